@@ -1,0 +1,187 @@
+# ------------------------------------------------------------------
+# flow.mk  slice synthesis and placement, one target a stage
+# ------------------------------------------------------------------
+# Each stage reads the last stage's database and writes its own under
+# build/hiz_slice. A stage runs again only when the content of one of
+# its inputs or settings changes, because its sum file is rewritten
+# only then.
+
+ifndef PLACE_ROUTE
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+
+# ==================================================================
+# Settings
+# ==================================================================
+
+# design
+export DESIGN            = hiz_slice
+export FLOW_DIR          = flow
+export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
+export SDC_FILE          = constraints/hiz_slice.sdc
+export SIGNOFF_MODE      = func
+export MACROS            = fakeram_256x128 fakeram7_256x32
+SLICE_RTL               ?= rtl/hiz_clock_gate.v rtl/hiz_sync.v rtl/hiz_bank_ram.v \
+                           rtl/hiz_resid_ram.v rtl/hiz_ring_node.v rtl/hiz_tag.v \
+                           rtl/hiz_update_pipe.v rtl/hiz_bank_xbar.v \
+                           rtl/hiz_query_lane.v rtl/hiz_slice.v
+SLICE_HEADERS           ?= rtl/hiz_params.vh
+SLICE_INCLUDE           ?= rtl
+SLICE                   ?= build/hiz_slice
+
+# cells kept out of synthesis and repair
+export DONT_USE_CELLS    = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+                           DFFASRHQNx1* DHL* DLL*
+
+# floorplan
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT       = 1.5
+export CORE_MARGIN       = 1.08
+
+# macros
+export MACRO_HALO        = 1.0
+
+# pins
+export PIN_LAYER         = M5
+
+# power grid
+export M6_BAND_COUNT     = 5
+
+# taps
+export TAP_DISTANCE      = 25
+
+# scan
+export SCAN_FLOPS        = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+                           DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+export SCAN_RING_CHAIN   = 8
+export SCAN_SYNC_FIRST   = *meta_q*
+export PARAMS_FILE       = $(SLICE_INCLUDE)/hiz_params.vh
+
+# placement
+export PLACE_DENSITY     = 0.62
+export PLACE_SEED        = 1
+
+# Signals route on M2 to M6. M1 holds only the rails and cell pins.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLOCK_LAYER   = M4
+export MAX_ROUTING_LAYER = M6
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+# Rewrites $@ with the sums of the files in $(1) and the words in $(2),
+# leaving it untouched when nothing changed.
+define sum_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@printf '%s\n' $(2) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs stage $(1) of the layout, flow/$(1).tcl, from $(2) into $(3),
+# with the further settings $(4).
+define run_stage
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	$(4) STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(SLICE)/reports \
+	    $(PLACE_ROUTE) $(FLOW_DIR)/$(1).tcl > $(SLICE)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/$(1).log; exit 1; }
+endef
+
+LOAD    = $(FLOW_DIR)/load.tcl $(SDC_FILE)
+LIBSETS = $(PLATFORM_DIR) $(MACROS) $(DONT_USE_CELLS) $(SIGNOFF_MODE) \
+          $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)
+
+# synthesis
+$(SLICE)/synth.sum: FORCE
+	$(call sum_inputs,$(SLICE_RTL) $(SLICE_HEADERS) $(SDC_FILE) tools/synth.tcl,$(THREADS) $(PLATFORM_DIR) $(DONT_USE_CELLS))
+$(SLICE)/synth.v: $(SLICE)/synth.sum
+	@mkdir -p $(SLICE)/logs $(SLICE)/reports
+	THREADS=$(THREADS) SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(SLICE_RTL)" SYNTH_INCLUDE=$(SLICE_INCLUDE) SYNTH_SDC=$(SDC_FILE) \
+	SYNTH_OUT=$@ SYNTH_REPORTS=$(SLICE)/reports \
+	    $(SYNTHESIZE) > $(SLICE)/logs/synth.log 2>&1 || { tail -20 $(SLICE)/logs/synth.log; exit 1; }
+
+# floorplan
+$(SLICE)/1_floorplan.sum: $(SLICE)/synth.v FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/floorplan.tcl,$(LIBSETS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN))
+$(SLICE)/1_floorplan.odb: $(SLICE)/1_floorplan.sum
+	$(call run_stage,floorplan,,$@,STAGE_NETLIST=$(SLICE)/synth.v)
+
+# scan flops
+$(SLICE)/2_scan_swap.sum: $(SLICE)/1_floorplan.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/scan_swap.tcl,$(LIBSETS) $(SCAN_FLOPS))
+$(SLICE)/2_scan_swap.odb: $(SLICE)/2_scan_swap.sum
+	$(call run_stage,scan_swap,$(SLICE)/1_floorplan.odb,$@)
+
+# macro placement
+$(SLICE)/3_macros.sum: $(SLICE)/2_scan_swap.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/macros.tcl,$(LIBSETS) $(MACRO_HALO))
+$(SLICE)/3_macros.odb: $(SLICE)/3_macros.sum
+	$(call run_stage,macros,$(SLICE)/2_scan_swap.odb,$@)
+
+# pin placement
+$(SLICE)/4_pins.sum: $(SLICE)/3_macros.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/pins.tcl,$(LIBSETS) $(PIN_LAYER))
+$(SLICE)/4_pins.odb: $(SLICE)/4_pins.sum
+	$(call run_stage,pins,$(SLICE)/3_macros.odb,$@)
+
+# taps
+$(SLICE)/5_tapcells.sum: $(SLICE)/4_pins.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/tapcells.tcl,$(LIBSETS) $(TAP_DISTANCE) $(MACRO_HALO))
+$(SLICE)/5_tapcells.odb: $(SLICE)/5_tapcells.sum
+	$(call run_stage,tapcells,$(SLICE)/4_pins.odb,$@)
+
+# power grid
+$(SLICE)/6_power.sum: $(SLICE)/5_tapcells.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/power.tcl,$(LIBSETS) $(M6_BAND_COUNT))
+$(SLICE)/6_power.odb: $(SLICE)/6_power.sum
+	$(call run_stage,power,$(SLICE)/5_tapcells.odb,$@)
+
+# scan chains, stitched after a first placement
+$(SLICE)/7_scan_stitch.sum: $(SLICE)/6_power.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(PARAMS_FILE) $(FLOW_DIR)/scan_stitch.tcl,$(LIBSETS) $(SCAN_RING_CHAIN) $(SCAN_SYNC_FIRST) $(PLACE_SEED))
+$(SLICE)/7_scan_stitch.odb: $(SLICE)/7_scan_stitch.sum
+	$(call run_stage,scan_stitch,$(SLICE)/6_power.odb,$@)
+
+# global placement
+$(SLICE)/8_global_place.sum: $(SLICE)/7_scan_stitch.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/global_place.tcl,$(LIBSETS) $(PLACE_DENSITY) $(PLACE_SEED))
+$(SLICE)/8_global_place.odb: $(SLICE)/8_global_place.sum
+	$(call run_stage,global_place,$(SLICE)/7_scan_stitch.odb,$@)
+
+# detailed placement, also as DEF
+$(SLICE)/9_detailed_place.sum: $(SLICE)/8_global_place.odb FORCE
+	$(call sum_inputs,$< $(LOAD) $(FLOW_DIR)/detailed_place.tcl,$(LIBSETS))
+$(SLICE)/9_detailed_place.odb: $(SLICE)/9_detailed_place.sum
+	$(call run_stage,detailed_place,$(SLICE)/8_global_place.odb,$@,PLACED_DEF=$(SLICE)/placed.def)
+$(SLICE)/placed.def: $(SLICE)/9_detailed_place.odb
+
+# ==================================================================
+# Floorplan and scan check
+# ==================================================================
+
+export CHECK_MAX_UTILIZATION = 62
+export CHECK_CHANNEL_MIN     = 14
+export CHECK_CHANNEL_MAX     = 22
+export CHECK_CHAIN_MAX       = 700
+
+# The check reads the placed DEF in a session of its own.
+CHECK_LAYOUT  = openroad -no_splash -exit
+CHECK_DEF    ?= $(SLICE)/placed.def
+
+hiz_slice-check-floorplan: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(SLICE)/synth.v \
+	    $(CHECK_LAYOUT) scripts/check_floorplan.tcl
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+hiz_slice-synth:     $(SLICE)/synth.v
+hiz_slice-floorplan: $(SLICE)/1_floorplan.odb
+hiz_slice-place:     $(SLICE)/9_detailed_place.odb
+
+.PHONY: FORCE hiz_slice-synth hiz_slice-floorplan hiz_slice-place hiz_slice-check-floorplan
+FORCE:
