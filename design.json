@@ -43,6 +43,7 @@
   "bench": {
     "top": "quincy_hiz_tb",
     "files": [
+      "tb/models/icg_cell.v",
       "tb/hiz_ref_model.sv",
       "tb/quincy_hiz_tb.sv"
     ],
@@ -52,7 +53,13 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=order",
+      "+test=mapping",
+      "+test=mixed +seed=1",
+      "+test=reset +kind=core",
+      "+test=reset +kind=ring",
+      "+test=reset +kind=both"
     ]
   },
   "spec": "doc/specification.rst",

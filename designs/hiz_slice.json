@@ -12,26 +12,77 @@
     "rtl/hiz_query_lane.v",
     "rtl/hiz_slice.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "hiz_slice_tb",
-    "files": ["tb/hiz_ref_model.sv", "tb/hiz_slice_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/models/icg_cell.v",
+      "tb/hiz_ref_model.sv",
+      "tb/hiz_slice_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=alloc",
+      "+test=ring",
+      "+test=bucket",
+      "+test=reset +kind=core",
+      "+test=reset +kind=ring",
+      "+test=reset +kind=both",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/hiz_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/hiz_slice.sdc"]},
-  "goal": {"figure": "cull_rate_per_lane", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/hiz_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cull_rate_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1393 @@
+// ------------------------------------------------------------------
+// hiz_slice_tb.sv  self-checking testbench of the culling slice
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module hiz_slice_tb;
+
+    import hiz_ref_pkg::*;
+
+    `include "hiz_params.vh"
+
+    // ==================================================================
+    // Bench settings
+    // ==================================================================
+
+    // Minimum reset lengths, from the specification (provisional there).
+    localparam int CORE_RESET_CYCLES = 4;
+    localparam int RING_RESET_CYCLES = 4;
+
+    localparam int FILL_CYCLES       = 256;
+    localparam int LATENCY_BOUND     = 7;
+    localparam int QUERY_WATCHDOG    = 1000;
+    localparam int RING_WATCHDOG     = 3000;
+    localparam int MAX_ERRORS        = 20;
+    localparam int RING_PHASE_PS     = 3137;
+
+    // ==================================================================
+    // Clocks
+    // ==================================================================
+
+    real period_ns;
+    real clk_high_ns;
+    real clk_low_ns;
+
+    logic clk      = 1'b0;
+    logic ring_clk = 1'b0;
+
+    int cyc              = 0;
+    int ring_posedge_cyc = 0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.909;
+        clk_high_ns = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+        clk_low_ns  = period_ns - clk_high_ns;
+        forever begin
+            #(clk_low_ns) clk = 1'b1;
+            #(clk_high_ns) clk = 1'b0;
+        end
+    end
+
+    // ring clock at 10 ns, started at a phase that is no multiple of the core period
+    initial begin
+        #(RING_PHASE_PS / 1000.0);
+        forever begin
+            #5.0 ring_clk = 1'b1;
+            #5.0 ring_clk = 1'b0;
+        end
+    end
+
+    always @(posedge clk)
+        cyc = cyc + 1;
+
+    always @(posedge ring_clk)
+        ring_posedge_cyc = cyc;
+
+    // ==================================================================
+    // Design under test
+    // ==================================================================
+
+    logic                   rst_n      = 1'b0;
+    logic                   ring_rst_n = 1'b0;
+    logic                   scan_en    = 1'b0;
+    logic [SCAN_CHAINS-1:0] scan_in    = '0;
+    wire  [SCAN_CHAINS-1:0] scan_out;
+
+    logic [LANES-1:0]    query_valid   = '0;
+    wire  [LANES-1:0]    query_ready;
+    logic [2*LANES-1:0]  query_surface = '0;
+    logic [11*LANES-1:0] query_page    = '0;
+    logic [6*LANES-1:0]  query_block   = '0;
+    logic [LANES-1:0]    query_func    = '0;
+    logic [24*LANES-1:0] query_z0      = '0;
+    logic [24*LANES-1:0] query_dzdx    = '0;
+    logic [24*LANES-1:0] query_dzdy    = '0;
+    logic [24*LANES-1:0] query_zmin    = '0;
+    logic [24*LANES-1:0] query_zmax    = '0;
+    wire  [LANES-1:0]    result_valid;
+    wire  [4*LANES-1:0]  result_mask;
+
+    logic        update_valid   = 1'b0;
+    wire         update_ready;
+    logic [1:0]  update_surface = '0;
+    logic [10:0] update_page    = '0;
+    logic [5:0]  update_block   = '0;
+    logic [95:0] update_min     = '0;
+    logic [95:0] update_max     = '0;
+
+    logic        ring_in_valid  = 1'b0;
+    wire         ring_in_ready;
+    logic [2:0]  ring_in_op     = '0;
+    logic [3:0]  ring_in_slice  = '0;
+    logic [7:0]  ring_in_addr   = '0;
+    logic [31:0] ring_in_data   = '0;
+    wire         ring_out_valid;
+    logic        ring_out_ready = 1'b0;
+    wire  [2:0]  ring_out_op;
+    wire  [3:0]  ring_out_slice;
+    wire  [7:0]  ring_out_addr;
+    wire  [31:0] ring_out_data;
+
+    hiz_slice dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .query_valid    (query_valid),
+        .query_ready    (query_ready),
+        .query_surface  (query_surface),
+        .query_page     (query_page),
+        .query_block    (query_block),
+        .query_func     (query_func),
+        .query_z0       (query_z0),
+        .query_dzdx     (query_dzdx),
+        .query_dzdy     (query_dzdy),
+        .query_zmin     (query_zmin),
+        .query_zmax     (query_zmax),
+        .result_valid   (result_valid),
+        .result_mask    (result_mask),
+        .update_valid   (update_valid),
+        .update_ready   (update_ready),
+        .update_surface (update_surface),
+        .update_page    (update_page),
+        .update_block   (update_block),
+        .update_min     (update_min),
+        .update_max     (update_max),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_ready  (ring_in_ready),
+        .ring_in_op     (ring_in_op),
+        .ring_in_slice  (ring_in_slice),
+        .ring_in_addr   (ring_in_addr),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_ready (ring_out_ready),
+        .ring_out_op    (ring_out_op),
+        .ring_out_slice (ring_out_slice),
+        .ring_out_addr  (ring_out_addr),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ==================================================================
+    // Credit rule at the slice ports
+    // ==================================================================
+
+    // A transfer is presented only within two cycles of ready, and never in reset.
+    for (genvar lane = 0; lane < LANES; lane++) begin : credit_rule
+        assert property (@(posedge clk) query_valid[lane] |->
+                         rst_n && (query_ready[lane] || $past(query_ready[lane]) || $past(query_ready[lane], 2)))
+            else $error("lane %0d query presented without credit", lane);
+    end
+
+    assert property (@(posedge clk) update_valid |->
+                     rst_n && (update_ready || $past(update_ready) || $past(update_ready, 2)))
+        else $error("update presented without credit");
+
+    // ==================================================================
+    // Bench state
+    // ==================================================================
+
+    typedef struct {
+        int     at;
+        bit     exact;
+        query_t q;
+    } query_item_t;
+
+    typedef struct {
+        int      at;
+        bit      exact;
+        bit      directed;
+        update_t u;
+    } update_item_t;
+
+    typedef struct {
+        ring_t r;
+        bit    reissue;
+    } ring_item_t;
+
+    hiz_slice_check chk;
+    hiz_stimulus    stim;
+
+    string test_name;
+    string reset_kind;
+    int    seed;
+    int    errors = 0;
+    bit    finished = 1'b0;
+    bit    abort    = 1'b0;
+    bit    trace    = 1'b0;
+
+    query_item_t  query_items[LANES][$];
+    update_item_t update_items[$];
+    ring_item_t   ring_items[$];
+
+    // traffic
+    bit query_traffic  = 1'b0;
+    bit update_traffic = 1'b0;
+    int query_rate     = 0;
+    int update_rate    = 0;
+    int sender_mode    = 0;
+    int shifted        = 0;
+
+    // credit history, bit 0 is the current cycle
+    bit [2:0] query_credit[LANES];
+    bit [2:0] update_credit = 3'd0;
+
+    // core reset
+    int core_reset_at    = 1;
+    int core_reset_left  = 0;
+    int core_reset_start = 1;
+    int core_reset_end   = 0;
+    int fill_end         = 32'h7FFF_FFFF;
+    int core_resets      = 0;
+    int first_access     = 0;
+    int first_credit     = 0;
+
+    // sustained window
+    int window_start   = 32'h7FFF_FFFF;
+    int window_end     = 32'h7FFF_FFFF;
+    int window_results = 0;
+
+    // ring port
+    bit         s_in_ready       = 1'b0;
+    bit         s_out_valid      = 1'b0;
+    ring_t      s_out;
+    bit         out_seen         = 1'b0;
+    ring_t      out_first;
+    int         out_last         = 0;
+    bit         ring_busy        = 1'b0;
+    int         ring_busy_since  = 0;
+    ring_t      ring_sent;
+    ring_t      ring_expect;
+    bit         ring_free_data   = 1'b0;
+    bit         ring_interrupted = 1'b0;
+    bit         ring_is_reissue  = 1'b0;
+    ring_rec    ring_window;
+    ring_rec    uncertain[$];
+    int         ring_accept_cyc  = 0;
+    int         ring_done        = 0;
+    int         ring_out_percent = 100;
+    int         ring_reset_at    = 0;
+    int         ring_reset_left  = RING_RESET_CYCLES;
+    int         ring_reset_edges = 0;
+    int         ring_resets      = 0;
+    int         ring_lost        = 0;
+    int         ring_last_transit = 0;
+
+    function void fail(string text);
+        errors++;
+        $display("BENCH FAIL %0t cycle %0d: %s", $realtime, cyc + 1, text);
+    endfunction
+
+    function int total_errors();
+        return errors + chk.errors;
+    endfunction
+
+    // ==================================================================
+    // Core side, once a cycle at the falling edge
+    // ==================================================================
+
+    function bit guaranteed(bit [2:0] credit);
+        case (sender_mode)
+            1:       return credit[1] | credit[2];
+            2:       return credit[0];
+            default: return |credit;
+        endcase
+    endfunction
+
+    function bit update_allowed(update_t u);
+        bit allocates;
+        allocates = stim.front.lookup(u.surface, u.page) < 0 && stim.front.resident(u.surface, u.page);
+        foreach (chk.rings[i])
+            if (!chk.rings[i].closed && ring_touches_tags(chk.rings[i].r))
+                if (allocates || ring_covers_page(chk.rings[i].r, u.surface, u.page))
+                    return 1'b0;
+        if (ring_in_valid && ring_items.size() > 0 && ring_applies(ring_items[0].r) && ring_touches_tags(ring_items[0].r))
+            if (allocates || ring_covers_page(ring_items[0].r, u.surface, u.page))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function bit ring_applies(ring_t r);
+        return r.slice[3] || r.slice[2:0] == 3'd0;
+    endfunction
+
+    task automatic core_step();
+        int now;
+        now = cyc + 1;
+
+        // results
+        for (int l = 0; l < LANES; l++) begin
+            if (result_valid[l] === 1'b1) begin
+                if ($isunknown(result_mask[4*l +: 4]))
+                    fail($sformatf("lane %0d result mask unknown", l));
+                chk.result(l, now, result_mask[4*l +: 4]);
+                if (trace)
+                    $display("trace %0d result lane %0d mask %h", now, l, result_mask[4*l +: 4]);
+                if (now >= window_start && now < window_end)
+                    window_results++;
+            end else if (result_valid[l] !== 1'b0 && now > core_reset_start + 1) begin
+                fail($sformatf("lane %0d result_valid unknown", l));
+            end
+        end
+
+        // core reset
+        if (core_reset_at > 0 && core_reset_at <= now) begin
+            core_reset_at    = 0;
+            core_reset_start = now;
+            core_reset_left  = CORE_RESET_CYCLES;
+            fill_end         = 32'h7FFF_FFFF;
+            core_resets++;
+            if (trace)
+                $display("trace %0d core reset for %0d cycles", now, CORE_RESET_CYCLES);
+            chk.core_reset(now, 1'b0);
+            stim.front.reset();
+            foreach (query_items[l])
+                query_items[l].delete();
+            update_items.delete();
+            if (ring_busy) begin
+                ring_interrupted = 1'b1;
+                ring_free_data   = 1'b1;
+            end
+        end
+        if (core_reset_left > 0) begin
+            rst_n = 1'b0;
+            core_reset_left--;
+        end else if (rst_n !== 1'b1) begin
+            rst_n          = 1'b1;
+            core_reset_end = now;
+            fill_end       = now + FILL_CYCLES - 2;
+        end
+
+        // credit
+        if (now > core_reset_start && now <= fill_end) begin
+            if (query_ready !== '0)
+                fail($sformatf("query_ready %b during reset or zero fill (reset from cycle %0d, released in %0d)",
+                               query_ready, core_reset_start, core_reset_end));
+            if (update_ready !== 1'b0)
+                fail($sformatf("update_ready %b during reset or zero fill (reset from cycle %0d, released in %0d)",
+                               update_ready, core_reset_start, core_reset_end));
+        end
+        for (int l = 0; l < LANES; l++)
+            query_credit[l] = {query_credit[l][1:0], rst_n === 1'b1 && query_ready[l] === 1'b1};
+        update_credit = {update_credit[1:0], rst_n === 1'b1 && update_ready === 1'b1};
+        if (first_credit == 0 && rst_n === 1'b1 && (query_ready !== '0 || update_ready !== 1'b0))
+            first_credit = now;
+
+        // queries
+        for (int l = 0; l < LANES; l++) begin
+            query_valid[l] = 1'b0;
+            if (rst_n === 1'b1 && query_traffic && query_items[l].size() == 0 && $urandom_range(99, 0) < query_rate) begin
+                query_item_t item;
+                item.at    = 0;
+                item.exact = 1'b0;
+                item.q     = stim.gen_query(l);
+                query_items[l].push_back(item);
+            end
+            if (rst_n === 1'b1 && query_items[l].size() > 0 && query_items[l][0].at <= now) begin
+                if (guaranteed(query_credit[l])) begin
+                    query_item_t item;
+                    item = query_items[l].pop_front();
+                    query_valid[l]           = 1'b1;
+                    query_surface[2*l +: 2]  = item.q.surface;
+                    query_page[11*l +: 11]   = item.q.page;
+                    query_block[6*l +: 6]    = item.q.block;
+                    query_func[l]            = item.q.func;
+                    query_z0[24*l +: 24]     = item.q.z0;
+                    query_dzdx[24*l +: 24]   = item.q.dzdx;
+                    query_dzdy[24*l +: 24]   = item.q.dzdy;
+                    query_zmin[24*l +: 24]   = item.q.zmin;
+                    query_zmax[24*l +: 24]   = item.q.zmax;
+                    void'(chk.accept_query(l, now, item.q));
+                    if (trace)
+                        $display("trace %0d query lane %0d %s", now, l, query_text(item.q));
+                    if (first_access == 0)
+                        first_access = now;
+                end else if (query_items[l][0].exact) begin
+                    shifted++;
+                    query_items[l][0].exact = 1'b0;
+                end
+            end
+        end
+
+        // updates
+        update_valid = 1'b0;
+        if (rst_n === 1'b1 && update_traffic && update_items.size() == 0 && $urandom_range(99, 0) < update_rate) begin
+            update_item_t item;
+            item.at       = 0;
+            item.exact    = 1'b0;
+            item.directed = 1'b0;
+            item.u        = stim.gen_update();
+            update_items.push_back(item);
+        end
+        if (rst_n === 1'b1 && update_items.size() > 0 && update_items[0].at <= now) begin
+            if (!update_allowed(update_items[0].u)) begin
+                if (!update_items[0].directed)
+                    void'(update_items.pop_front());
+            end else if (guaranteed(update_credit)) begin
+                update_item_t item;
+                item = update_items.pop_front();
+                update_valid   = 1'b1;
+                update_surface = item.u.surface;
+                update_page    = item.u.page;
+                update_block   = item.u.block;
+                update_min     = item.u.min;
+                update_max     = item.u.max;
+                chk.accept_update(now, item.u);
+                if (trace)
+                    $display("trace %0d update %s", now, update_text(item.u));
+                void'(stim.front.apply_update(item.u));
+                if (first_access == 0)
+                    first_access = now;
+            end else if (update_items[0].exact) begin
+                shifted++;
+                update_items[0].exact = 1'b0;
+            end
+        end
+
+        // checks in acceptance order, late enough for every ring event
+        chk.process(now - 8, now - 8);
+
+        if (chk.oldest_age(now) > QUERY_WATCHDOG)
+            fail($sformatf("a query has waited %0d cycles for its result", chk.oldest_age(now)));
+        if (ring_busy && now - ring_busy_since > RING_WATCHDOG)
+            fail($sformatf("ring packet %s accepted in cycle %0d never came out", ring_text(ring_sent), ring_busy_since));
+        if (total_errors() >= MAX_ERRORS)
+            abort = 1'b1;
+    endtask
+
+    always @(negedge clk)
+        if (chk != null)
+            core_step();
+
+    // ==================================================================
+    // Ring side, once a ring cycle at the falling edge
+    // ==================================================================
+
+    function void ring_in_taken(int first);
+        ring_item_t item;
+        ring_t      r;
+        bit [31:0]  data;
+        item             = ring_items.pop_front();
+        r                = item.r;
+        ring_busy        = 1'b1;
+        ring_busy_since  = first;
+        ring_sent        = r;
+        ring_accept_cyc  = first;
+        ring_interrupted = 1'b0;
+        ring_free_data   = 1'b0;
+        ring_is_reissue  = item.reissue;
+        data             = r.data;
+        ring_window      = null;
+        if (ring_applies(r)) begin
+            if (r.op >= OP_CFG_WRITE && r.op <= OP_CLEAR)
+                data = stim.front.apply_ring(r);
+            if (ring_changes_state(r))
+                ring_window = chk.ring_accept(first, r);
+        end
+        if (trace)
+            $display("trace %0d ring in %s", first, ring_text(r));
+        ring_expect.op    = r.op;
+        ring_expect.slice = {r.slice[3], r.slice[2:0] - 3'd1};
+        ring_expect.addr  = r.addr;
+        ring_expect.data  = data;
+    endfunction
+
+    function void ring_out_taken(ring_t r);
+        if (!ring_busy) begin
+            fail($sformatf("ring_out %s with no packet in flight", ring_text(r)));
+            return;
+        end
+        if (r.op !== ring_expect.op || r.slice !== ring_expect.slice || r.addr !== ring_expect.addr ||
+            (!ring_free_data && r.data !== ring_expect.data))
+            fail($sformatf("ring_out %s for packet %s accepted in cycle %0d, expected %s%s", ring_text(r),
+                           ring_text(ring_sent), ring_accept_cyc, ring_text(ring_expect),
+                           ring_free_data ? " (data free)" : ""));
+        if (trace)
+            $display("trace %0d ring out %s", out_last, ring_text(r));
+        ring_busy         = 1'b0;
+        ring_done++;
+        ring_last_transit = out_last - ring_accept_cyc;
+        if (ring_interrupted) begin
+            // a reset met the packet: its effect is settled by sending it again
+            if (ring_window != null) begin
+                uncertain.push_back(ring_window);
+                reissue(ring_sent);
+            end
+        end else begin
+            if (ring_window != null)
+                chk.ring_close(ring_window, out_last);
+            if (ring_is_reissue)
+                for (int i = uncertain.size() - 1; i >= 0; i--)
+                    if (uncertain[i].r == ring_sent) begin
+                        chk.ring_close(uncertain[i], out_last);
+                        uncertain.delete(i);
+                    end
+        end
+    endfunction
+
+    function void reissue(ring_t r);
+        ring_item_t item;
+        item.r       = r;
+        item.reissue = 1'b1;
+        ring_items.push_front(item);
+    endfunction
+
+    task automatic ring_step();
+        int    edge_cyc;
+        bit    was_reset;
+        ring_t sample;
+
+        edge_cyc  = ring_posedge_cyc;
+        was_reset = ring_rst_n !== 1'b1;
+
+        // transfers at the rising edge just passed
+        if (ring_in_valid && s_in_ready) begin
+            if (was_reset)
+                fail("ring_in accepted a packet during the ring reset");
+            else
+                ring_in_taken(edge_cyc + 1);
+        end
+        if (s_out_valid && ring_out_ready) begin
+            ring_out_taken(s_out);
+            out_seen = 1'b0;
+        end
+        if (was_reset)
+            ring_reset_edges++;
+        else
+            ring_reset_edges = 0;
+
+        // outputs of the new cycle
+        s_in_ready        = ring_in_ready === 1'b1;
+        s_out_valid       = ring_out_valid === 1'b1;
+        sample.op         = ring_out_op;
+        sample.slice      = ring_out_slice;
+        sample.addr       = ring_out_addr;
+        sample.data       = ring_out_data;
+        s_out             = sample;
+        if (ring_reset_edges > 0 && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+            fail($sformatf("ring_in_ready %b ring_out_valid %b during the ring reset", ring_in_ready, ring_out_valid));
+        if (ring_reset_edges == 0 && ring_resets > 0 && $isunknown({ring_in_ready, ring_out_valid}))
+            fail("ring handshake unknown");
+        if (s_out_valid && !out_seen) begin
+            out_seen  = 1'b1;
+            out_first = sample;
+            out_last  = edge_cyc;
+        end else if (s_out_valid && sample != out_first) begin
+            fail($sformatf("ring_out changed from %s to %s while held", ring_text(out_first), ring_text(sample)));
+        end
+
+        // ring reset
+        if (ring_reset_at > 0 && cyc + 1 >= ring_reset_at && ring_reset_left == RING_RESET_CYCLES) begin
+            ring_reset_at   = 0;
+            ring_reset_left = RING_RESET_CYCLES - 1;
+            ring_rst_n      = 1'b0;
+            ring_resets++;
+            if (trace)
+                $display("trace %0d ring reset from the ring edge after core edge %0d%s", cyc + 1, cyc, ring_busy ? ", packet in flight lost" : "");
+            out_seen        = 1'b0;
+            if (ring_busy) begin
+                ring_busy = 1'b0;
+                ring_lost++;
+                if (ring_window != null) begin
+                    uncertain.push_back(ring_window);
+                    reissue(ring_sent);
+                end
+            end
+        end else if (ring_rst_n !== 1'b1 && ring_reset_left > 0) begin
+            ring_reset_left--;
+        end else if (ring_rst_n !== 1'b1) begin
+            ring_rst_n      = 1'b1;
+            ring_reset_left = RING_RESET_CYCLES;
+            if (trace)
+                $display("trace %0d ring reset released", cyc + 1);
+        end
+
+        // packet in, or a probe during the reset after its first edge
+        if (ring_rst_n !== 1'b1) begin
+            ring_in_valid = ring_reset_left < RING_RESET_CYCLES - 1;
+            ring_in_op    = OP_NONE;
+            ring_in_slice = 4'd0;
+            ring_in_addr  = 8'd0;
+            ring_in_data  = 32'd0;
+        end else if (!ring_busy && ring_items.size() > 0) begin
+            ring_in_valid = 1'b1;
+            ring_in_op    = ring_items[0].r.op;
+            ring_in_slice = ring_items[0].r.slice;
+            ring_in_addr  = ring_items[0].r.addr;
+            ring_in_data  = ring_items[0].r.data;
+        end else begin
+            ring_in_valid = 1'b0;
+        end
+        // the bench takes nothing from ring_out while the ring is in reset
+        ring_out_ready = ring_rst_n === 1'b1 && $urandom_range(99, 0) < ring_out_percent;
+    endtask
+
+    always @(negedge ring_clk)
+        if (chk != null)
+            ring_step();
+
+    // ==================================================================
+    // Helpers for the runs
+    // ==================================================================
+
+    function int now_cycle();
+        return cyc + 1;
+    endfunction
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_ports_ready();
+        int limit;
+        limit = now_cycle() + 4 * FILL_CYCLES;
+        while (!(query_ready === '1 && update_ready === 1'b1 && rst_n === 1'b1)) begin
+            @(negedge clk);
+            if (now_cycle() > limit) begin
+                fail($sformatf("ports never granted credit: query_ready %b update_ready %b", query_ready, update_ready));
+                abort = 1'b1;
+                wait (1'b0);
+            end
+        end
+        @(negedge clk);
+    endtask
+
+    task automatic wait_ring_idle();
+        while (ring_busy || ring_items.size() > 0 || ring_rst_n !== 1'b1)
+            @(negedge clk);
+    endtask
+
+    task automatic wait_traffic_idle();
+        bit pending;
+        pending = 1'b1;
+        while (pending) begin
+            @(negedge clk);
+            pending = chk.outstanding() > 0 || update_items.size() > 0;
+            foreach (query_items[l])
+                if (query_items[l].size() > 0)
+                    pending = 1'b1;
+        end
+        wait_cycles(12);
+    endtask
+
+    function void ring_send(bit [2:0] op, bit [3:0] slice, bit [7:0] addr, bit [31:0] data);
+        ring_item_t item;
+        item.r.op    = op;
+        item.r.slice = slice;
+        item.r.addr  = addr;
+        item.r.data  = data;
+        item.reissue = 1'b0;
+        ring_items.push_back(item);
+    endfunction
+
+    function void send_query(int lane, int at, bit exact, query_t q);
+        query_item_t item;
+        item.at    = at;
+        item.exact = exact;
+        item.q     = q;
+        query_items[lane].push_back(item);
+    endfunction
+
+    function void send_update(int at, bit exact, update_t u);
+        update_item_t item;
+        item.at       = at;
+        item.exact    = exact;
+        item.directed = 1'b1;
+        item.u        = u;
+        update_items.push_back(item);
+    endfunction
+
+    // enables and the residency words of the page pool
+    task automatic load_state(bit [3:0] enables);
+        ring_send(OP_CFG_WRITE, 4'd0, 8'd0, {28'd0, enables});
+        foreach (stim.resid_words[word])
+            ring_send(OP_RES_WRITE, 4'd0, 8'(word), stim.resid_words[word]);
+        wait_ring_idle();
+    endtask
+
+    // one update to every resident page of the pool
+    task automatic allocate_pool();
+        foreach (stim.pool_page[i])
+            if (stim.front.resident(stim.pool_surface[i], stim.pool_page[i]))
+                send_update(0, 1'b0, stim.make_update(stim.pool_surface[i], stim.pool_page[i],
+                                                      stim.block_in(stim.update_banks)));
+        wait_traffic_idle();
+    endtask
+
+    task automatic traffic(bit queries, bit updates, int rate_q, int rate_u);
+        query_traffic  = queries;
+        update_traffic = updates;
+        query_rate     = rate_q;
+        update_rate    = rate_u;
+    endtask
+
+    task automatic finish_run();
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        wait_ring_idle();
+        wait_cycles(16);
+        chk.process(now_cycle(), now_cycle());
+        if (chk.outstanding() != 0)
+            fail($sformatf("%0d queries never returned", chk.outstanding()));
+        report_and_finish();
+    endtask
+
+    task automatic report_and_finish();
+        if (finished)
+            return;
+        finished = 1'b1;
+        chk.report();
+        $display("run %s: %0d cycles, %0d core resets, %0d ring resets, %0d ring packets (%0d lost to resets), %0d exact sequences shifted by credit, last ring transit %0d cycles",
+                 test_name, now_cycle(), core_resets, ring_resets, ring_done, ring_lost, shifted, ring_last_transit);
+        if (total_errors() == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", total_errors());
+            $error("bench failed");
+        end
+        $finish;
+    endtask
+
+    // ring reset starts at the first ring cycle from the given core cycle
+    task automatic ring_reset_from(int core_cycle);
+        ring_reset_at = core_cycle;
+    endtask
+
+    // ==================================================================
+    // Runs
+    // ==================================================================
+
+    // every lane and the update pipe on banks of their own
+    task automatic run_workload();
+        int groups;
+        stim.pool_random(4, 100);
+        load_state(4'hF);
+        groups = LANES + 1;
+        for (int l = 0; l < LANES; l++) begin
+            stim.lane_banks[l] = 0;
+            for (int b = 0; b < 8; b++)
+                if (b % groups == l)
+                    stim.lane_banks[l] |= 1 << b;
+        end
+        stim.update_banks = 0;
+        for (int b = 0; b < 8; b++)
+            if (b % groups == LANES)
+                stim.update_banks |= 1 << b;
+        stim.hit_percent        = 100;
+        stim.update_hit_percent = 100;
+        allocate_pool();
+
+        // bounds in every block, so that the lanes read real words
+        foreach (stim.pool_page[i])
+            for (int b = 0; b < 64; b++)
+                send_update(0, 1'b0, stim.make_update(stim.pool_surface[i], stim.pool_page[i], 6'(b)));
+        wait_traffic_idle();
+
+        traffic(1'b1, 1'b1, 100, 100);
+        wait_cycles(200);
+        window_start = now_cycle();
+        window_end   = window_start + 3000;
+        wait_cycles(3000 + 2);
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        $display("FIGURE cull_pixels_per_cycle %0d", 256 * window_results / (window_end - window_start));
+        $display("FIGURE query_lanes %0d", LANES);
+        $display("FIGURE latency_cycles %0d", chk.max_latency);
+    endtask
+
+    // constant plane at one depth
+    function query_t flat_query(bit [1:0] surface, bit [10:0] page, bit [5:0] block, bit func, bit [23:0] depth);
+        query_t q;
+        q.surface = surface;
+        q.page    = page;
+        q.block   = block;
+        q.func    = func;
+        q.z0      = depth;
+        q.dzdx    = 24'd0;
+        q.dzdy    = 24'd0;
+        q.zmin    = 24'h000000;
+        q.zmax    = 24'hFFFFFF;
+        return q;
+    endfunction
+
+    function update_t flat_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block, bit [23:0] low, bit [23:0] high);
+        update_t u;
+        u.surface = surface;
+        u.page    = page;
+        u.block   = block;
+        u.min     = {4{low}};
+        u.max     = {4{high}};
+        return u;
+    endfunction
+
+    function bit [5:0] other_block_in_bank(bit [5:0] block);
+        bit [2:0] by;
+        by = block[5:3] + 3'($urandom_range(7, 1));
+        return {by, by ^ 3'(bank_of(block))};
+    endfunction
+
+    // DR-1: update at n, query to the block at n+gap, the other lane on the
+    // same bank around it; gap 0 is the same-cycle form, checked as free
+    task automatic dr1_sequences(bit allocate);
+        bit [1:0]  surface;
+        bit [10:0] page;
+        bit [10:0] other;
+        bit [5:0]  block;
+        bit [5:0]  block2;
+        bit [23:0] depth;
+        bit        culls;
+        int        n;
+        int        lane_a;
+        int        lane_b;
+        int        set;
+        int        way;
+        bit [10:0] victim_page;
+        bit [1:0]  victim_surface;
+        culls = 1'b0;
+        for (int gap = 0; gap <= 2; gap++)
+            for (int offset = -2; offset <= 3; offset++)
+                for (int burst = 1; burst <= 3; burst += 2)
+                    for (int swap = 0; swap < 2; swap++) begin
+                        lane_a = (LANES > 1 && swap == 1) ? 1 : 0;
+                        lane_b = (LANES > 1) ? 1 - lane_a : -1;
+                        block  = 6'($urandom_range(63, 0));
+                        block2 = other_block_in_bank(block);
+                        depth  = 24'($urandom_range(24'hE00000, 24'h200000));
+                        culls  = !culls;
+
+                        if (allocate) begin
+                            // fill the set, dirty the victim's blocks, then allocate a new page in its frame
+                            set = $urandom_range(7, 0);
+                            for (int k = 0; k < 4; k++)
+                                send_update(0, 1'b0, flat_update(2'd1, 11'({k[1:0], 3'(set)}), 6'd0, 24'h000000, 24'hFFFFFF));
+                            wait_traffic_idle();
+                            way            = stim.front.next_victim(set);
+                            victim_page    = stim.front.tag_page[set][way];
+                            victim_surface = stim.front.tag_surface[set][way];
+                            send_update(0, 1'b0, flat_update(victim_surface, victim_page, block, depth - 24'h2000, depth - 24'h1000));
+                            send_update(0, 1'b0, flat_update(victim_surface, victim_page, block2, depth - 24'h2000, depth - 24'h1000));
+                            wait_traffic_idle();
+                            surface = 2'd1;
+                            page    = 11'({2'($urandom_range(3, 0)), 1'b1, 3'(set)});
+                            while (stim.front.lookup(surface, page) >= 0)
+                                page = 11'({2'($urandom_range(3, 0)), 1'b1, 3'(set)});
+                            other   = victim_page;
+                        end else begin
+                            surface = 2'd0;
+                            page    = 11'd8;
+                            other   = 11'd9;
+                        end
+
+                        wait_ports_ready();
+                        n = now_cycle() + 3;
+                        send_update(n, 1'b1, culls ? flat_update(surface, page, block, depth - 24'h30000, depth - 24'h20000)
+                                                   : flat_update(surface, page, block, depth - 24'h100, depth + 24'h100));
+                        send_query(lane_a, n + gap, 1'b1, flat_query(surface, page, block, 1'b0, depth));
+                        if (gap == 0)
+                            send_query(lane_a, n + 1, 1'b1, flat_query(surface, page, block, 1'b0, depth));
+                        if (lane_b >= 0) begin
+                            for (int k = 0; k < burst; k++)
+                                send_query(lane_b, n + gap + offset + k, 1'b1,
+                                           flat_query(surface, allocate ? page : other, block2, 1'b0, depth));
+                        end
+                        wait_traffic_idle();
+                        if (allocate) begin
+                            // the rest of the new page reads as full range
+                            send_query(0, 0, 1'b0, flat_query(surface, page, block2, 1'b0, depth));
+                            send_query(0, 0, 1'b0, flat_query(victim_surface, other, block, 1'b1, depth));
+                            wait_traffic_idle();
+                        end
+                    end
+    endtask
+
+    task automatic run_conflict();
+        stim.pool_clear();
+        stim.pool_add(2'd0, 11'd8, 1'b1);
+        stim.pool_add(2'd0, 11'd9, 1'b1);
+        for (int set = 0; set < 8; set++)
+            for (int k = 0; k < 8; k++)
+                stim.pool_add(2'd1, 11'({k[2:0], 3'(set)}), 1'b1);
+        load_state(4'hF);
+        send_update(0, 1'b0, flat_update(2'd0, 11'd8, 6'd0, 24'h000000, 24'hFFFFFF));
+        send_update(0, 1'b0, flat_update(2'd0, 11'd9, 6'd0, 24'h000000, 24'hFFFFFF));
+        wait_traffic_idle();
+
+        // ordering sequences on one page, then in a frame just allocated
+        dr1_sequences(1'b0);
+        dr1_sequences(1'b1);
+
+        // random stress on two banks with a handful of pages
+        stim.pool_clear();
+        stim.pool_add(2'd0, 11'd8, 1'b1);
+        stim.pool_add(2'd0, 11'd9, 1'b1);
+        stim.pool_add(2'd2, 11'd10, 1'b1);
+        stim.pool_add(2'd3, 11'd16, 1'b1);
+        stim.pool_add(2'd3, 11'd24, 1'b1);
+        load_state(4'hF);
+        allocate_pool();
+        for (int phase = 0; phase < 6; phase++) begin
+            int banks;
+            banks = (1 << $urandom_range(7, 0)) | (1 << $urandom_range(7, 0));
+            for (int l = 0; l < LANES; l++)
+                stim.lane_banks[l] = banks;
+            stim.update_banks       = banks;
+            stim.hit_percent        = 95;
+            stim.update_hit_percent = 95;
+            sender_mode             = phase % 3;
+            traffic(1'b1, 1'b1, 100 - 10 * phase, 100 - 15 * phase);
+            wait_cycles(800);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        sender_mode = 0;
+        wait_traffic_idle();
+    endtask
+
+    // bank starvation by queries of every lane on one bank
+    task automatic starve(int bank, int cycles);
+        for (int l = 0; l < LANES; l++)
+            stim.lane_banks[l] = 1 << bank;
+        stim.hit_percent = 100;
+        traffic(1'b1, 1'b0, 100, 0);
+        wait_cycles(cycles);
+    endtask
+
+    task automatic fill_set(int set, bit [1:0] surface, int count);
+        for (int k = 0; k < count; k++)
+            send_update(0, 1'b0, flat_update(surface, 11'({k[1:0], 3'(set)}), 6'($urandom_range(63, 0)), 24'h100000, 24'h200000));
+        wait_traffic_idle();
+    endtask
+
+    task automatic run_alloc();
+        bit [10:0] page;
+        bit [5:0]  block;
+        int        set;
+        int        way;
+
+        // pages k*8+set of surface 0 for k < 8: even k resident
+        stim.pool_clear();
+        for (int s = 0; s < 8; s++)
+            for (int k = 0; k < 8; k++)
+                stim.pool_add(2'd0, 11'({k[2:0], 3'(s)}), k % 2 == 0 || k < 5);
+        load_state(4'hF);
+
+        // DR-13: a query miss on a resident page leaves the set as it was
+        for (int s = 0; s < 8; s++) begin
+            fill_set(s, 2'd0, 4);
+            for (int k = 0; k < 8; k++)
+                for (int f = 0; f < 2; f++)
+                    send_query(k % LANES, 0, 1'b0, flat_query(2'd0, 11'({k[2:0], 3'(s)}), 6'($urandom_range(63, 0)), 1'(f), 24'h300000));
+            wait_traffic_idle();
+            send_update(0, 1'b0, flat_update(2'd0, 11'({3'd4, 3'(s)}), 6'd5, 24'h400000, 24'h500000));
+            wait_traffic_idle();
+            for (int k = 0; k < 5; k++)
+                send_query(k % LANES, 0, 1'b0, flat_query(2'd0, 11'({k[2:0], 3'(s)}), 6'd5, 1'b0, 24'h600000));
+            wait_traffic_idle();
+        end
+
+        // DR-3: non-resident updates into a full set evict nothing
+        for (int s = 0; s < 8; s++) begin
+            for (int k = 0; k < 12; k++)
+                send_update(0, 1'b0, flat_update(2'd0, 11'({(k % 2 == 0) ? 3'd5 : 3'd7, 3'(s)}), 6'($urandom_range(63, 0)), 24'h0, 24'h10));
+            for (int k = 0; k < 8; k++)
+                send_query(k % LANES, 0, 1'b0, flat_query(2'd0, 11'({k[2:0], 3'(s)}), 6'($urandom_range(63, 0)), 1'b1, 24'h080000));
+            wait_traffic_idle();
+        end
+
+        // DR-2: eviction while writes to the victim wait under bank starvation
+        for (int round = 0; round < 16; round++) begin
+            int        bank;
+            int        buffered;
+            bit [10:0] newcomer;
+            bit [5:0]  block2;
+            set      = $urandom_range(7, 0);
+            fill_set(set, 2'd0, 4);
+            way      = stim.front.next_victim(set);
+            page     = stim.front.tag_page[set][way];
+            block    = 6'($urandom_range(63, 0));
+            bank     = bank_of(block);
+            buffered = 1 + round % 3;
+            newcomer = 11'({3'd4, 3'(set)});
+            if (stim.front.lookup(2'd0, newcomer) >= 0)
+                newcomer = 11'({3'd6, 3'(set)});
+            block2 = (round % 2 == 0) ? other_block_in_bank(block) : 6'($urandom_range(63, 0));
+            starve(bank, 12);
+            for (int k = 0; k < buffered; k++)
+                send_update(0, 1'b0, flat_update(2'd0, page, k == 0 ? block : other_block_in_bank(block), 24'h700000, 24'h700100));
+            send_update(0, 1'b0, flat_update(2'd0, newcomer, block2, 24'h100000, 24'h100100));
+            wait_cycles(40);
+            traffic(1'b0, 1'b0, 0, 0);
+            wait_traffic_idle();
+            for (int f = 0; f < 2; f++) begin
+                send_query(0, 0, 1'b0, flat_query(2'd0, newcomer, block, 1'(f), 24'h7FFFFF));
+                send_query(LANES - 1, 0, 1'b0, flat_query(2'd0, newcomer, block2, 1'(f), 24'h7FFFFF));
+                send_query(0, 0, 1'b0, flat_query(2'd0, page, block, 1'(f), 24'h000000));
+            end
+            wait_traffic_idle();
+        end
+        for (int l = 0; l < LANES; l++)
+            stim.lane_banks[l] = 8'hFF;
+
+        // random misses, allocations and evictions with six pages a set
+        stim.pool_random(6, 60);
+        load_state(4'hF);
+        stim.hit_percent        = 60;
+        stim.update_hit_percent = 50;
+        for (int phase = 0; phase < 4; phase++) begin
+            sender_mode = phase % 3;
+            traffic(1'b1, 1'b1, 90, 90 - 20 * phase);
+            wait_cycles(1000);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        sender_mode = 0;
+        wait_traffic_idle();
+    endtask
+
+    // every ring operation with traffic running
+    task automatic ring_ops(int count);
+        for (int i = 0; i < count; i++) begin
+            bit [7:0]  word;
+            bit [3:0]  slice;
+            int        choice;
+            choice = $urandom_range(11, 0);
+            word   = 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))});
+            slice  = ($urandom_range(3, 0) == 0) ? 4'({1'b1, 3'($urandom_range(7, 0))}) : 4'd0;
+            case (choice)
+                0: ring_send(OP_CFG_WRITE, slice, 8'd0, {$urandom_range(15, 0) == 0 ? 28'd0 : 28'($urandom), 4'($urandom_range(15, 0) | 4'h3)});
+                1: ring_send(OP_CFG_READ,  slice, 8'd0, $urandom);
+                2: ring_send(OP_CFG_WRITE, slice, 8'($urandom_range(255, 1)), $urandom);
+                3: ring_send(OP_CFG_READ,  slice, 8'($urandom_range(255, 1)), $urandom);
+                4: ring_send(OP_RES_WRITE, slice, word, $urandom);
+                5: ring_send(OP_RES_READ,  slice, word, $urandom);
+                6: ring_send(OP_CLEAR,     slice, 8'($urandom_range(3, 0)), $urandom);
+                7: ring_send(OP_NONE,      slice, 8'($urandom), $urandom);
+                8: ring_send(3'd6,         slice, 8'($urandom), $urandom);
+                9: ring_send(3'd7,         slice, 8'($urandom), $urandom);
+                10: ring_send(3'($urandom_range(5, 1)), 4'($urandom_range(7, 1)), 8'($urandom_range(3, 0)), $urandom);
+                default: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'hF);
+            endcase
+            ring_out_percent = $urandom_range(3, 0) == 0 ? 30 : 100;
+            wait_ring_idle();
+        end
+        ring_out_percent = 100;
+    endtask
+
+    task automatic run_ring();
+        bit [10:0] page;
+        bit [5:0]  block;
+        int        set;
+        int        way;
+
+        stim.pool_random(4, 80);
+        load_state(4'hF);
+        allocate_pool();
+
+        // every operation under traffic, with allocations between the commands
+        stim.hit_percent        = 80;
+        stim.update_hit_percent = 70;
+        traffic(1'b1, 1'b1, 80, 80);
+        ring_ops(40);
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        load_state(4'hF);
+        allocate_pool();
+
+        // DR-2: residency write and clear while writes to the page wait
+        for (int round = 0; round < 8; round++) begin
+            int        bank;
+            bit [1:0]  surface;
+            set     = $urandom_range(7, 0);
+            page    = 11'({3'd0, 3'(set)});
+            surface = 2'd3;
+            send_update(0, 1'b0, flat_update(surface, page, 6'd0, 24'h100000, 24'h100100));
+            ring_send(OP_RES_WRITE, 4'd0, {surface, 6'd0}, 32'hFFFF_FFFF);
+            wait_ring_idle();
+            send_update(0, 1'b0, flat_update(surface, page, 6'd1, 24'h100000, 24'h100100));
+            wait_traffic_idle();
+            block = 6'($urandom_range(63, 0));
+            bank  = bank_of(block);
+            starve(bank, 12);
+            send_update(0, 1'b0, flat_update(surface, page, block, 24'h700000, 24'h700100));
+            wait_cycles(4);
+            if (round % 2 == 0)
+                ring_send(OP_CLEAR, 4'd0, {6'd0, surface}, 32'd0);
+            else
+                ring_send(OP_RES_WRITE, 4'd0, {surface, 6'd0}, 32'hFFFF_FFFF);
+            wait_ring_idle();
+            wait_cycles(20);
+            traffic(1'b0, 1'b0, 0, 0);
+            wait_traffic_idle();
+            send_update(0, 1'b0, flat_update(surface, page, other_block_in_bank(block), 24'h100000, 24'h100100));
+            wait_traffic_idle();
+            for (int f = 0; f < 2; f++)
+                send_query(0, 0, 1'b0, flat_query(surface, page, block, 1'(f), 24'h000000));
+            wait_traffic_idle();
+        end
+        for (int l = 0; l < LANES; l++)
+            stim.lane_banks[l] = 8'hFF;
+
+        // residency writes under update misses every cycle
+        stim.pool_random(6, 30);
+        load_state(4'hF);
+        stim.update_hit_percent = 0;
+        stim.hit_percent        = 50;
+        traffic(1'b1, 1'b1, 60, 100);
+        for (int i = 0; i < 10; i++) begin
+            bit [7:0] word;
+            word = 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))});
+            ring_send(OP_RES_WRITE, 4'd0, word, $urandom);
+            ring_send(OP_RES_READ, 4'd0, word, 32'd0);
+            wait_ring_idle();
+            wait_cycles($urandom_range(30, 0));
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+
+        // DR-14: commands in the first ring cycle after a core reset, met by the zero fill
+        for (int round = 0; round < 3; round++) begin
+            core_reset_at = now_cycle() + 2;
+            wait_cycles(2 + CORE_RESET_CYCLES);
+            ring_send(OP_RES_WRITE, 4'd0, 8'h00, 32'hA5A5_0F0F);
+            ring_send(OP_CFG_WRITE, 4'd0, 8'd0, 32'h0000_0007);
+            ring_send(OP_RES_READ, 4'd0, 8'h00, 32'd0);
+            ring_send(OP_CFG_READ, 4'd0, 8'd0, 32'd0);
+            ring_send(OP_RES_WRITE, 4'd0, 8'h40, 32'hFFFF_0000);
+            ring_send(OP_RES_READ, 4'd0, 8'h40, 32'd0);
+            ring_send(OP_CLEAR, 4'd1, 8'h01, 32'd0);
+            ring_send(OP_CLEAR, 4'd0, 8'h01, 32'd0);
+            wait_ports_ready();
+            wait_ring_idle();
+            stim.pool_random(4, 50);
+            load_state(4'hF);
+            stim.update_hit_percent = 30;
+            traffic(1'b1, 1'b1, 50, 80);
+            ring_ops(6);
+            traffic(1'b0, 1'b0, 0, 0);
+            wait_traffic_idle();
+        end
+    endtask
+
+    // DR-11: buckets at 0, 0xFFFFFF and equal buckets, both tests
+    task automatic run_bucket();
+        bit [23:0] values[12];
+        bit [10:0] page;
+        values = '{24'h000000, 24'h0000FF, 24'h000100, 24'h0001FF, 24'h123400, 24'h1234FF,
+                   24'h123500, 24'hFFFE00, 24'hFFFEFF, 24'hFFFF00, 24'hFFFF7F, 24'hFFFFFF};
+        stim.pool_clear();
+        stim.pool_add(2'd2, 11'd100, 1'b1);
+        load_state(4'hF);
+        page = 11'd100;
+
+        // stored bounds from the table, queries at every table value
+        for (int low = 0; low < 12; low++)
+            for (int high = low; high < 12; high += 2) begin
+                bit [5:0] block;
+                block = 6'($urandom_range(63, 0));
+                send_update(0, 1'b0, flat_update(2'd2, page, block, values[low], values[high]));
+                for (int v = 0; v < 12; v++)
+                    for (int f = 0; f < 2; f++)
+                        send_query((v + f) % LANES, 0, 1'b0, flat_query(2'd2, page, block, 1'(f), values[v]));
+                wait_traffic_idle();
+            end
+
+        // tiles with different bounds, planes crossing both ends, range clamps
+        for (int i = 0; i < 400; i++) begin
+            update_t  u;
+            query_t   q;
+            bit [5:0] block;
+            block = 6'($urandom_range(63, 0));
+            u.surface = 2'd2;
+            u.page    = page;
+            u.block   = block;
+            for (int t = 0; t < 4; t++) begin
+                bit [23:0] a;
+                bit [23:0] b;
+                a = values[$urandom_range(11, 0)];
+                b = values[$urandom_range(11, 0)];
+                u.min[24*t +: 24] = (a < b) ? a : b;
+                u.max[24*t +: 24] = (a < b) ? b : a;
+            end
+            if (i % 4 == 0)
+                send_update(0, 1'b0, u);
+            q.surface = 2'd2;
+            q.page    = page;
+            q.block   = block;
+            q.func    = 1'($urandom_range(1, 0));
+            q.z0      = values[$urandom_range(11, 0)] ^ 24'($urandom_range(3, 0));
+            case ($urandom_range(3, 0))
+                0: begin q.dzdx = 24'h7FFFFF; q.dzdy = 24'h800000; end
+                1: begin q.dzdx = 24'h800000; q.dzdy = 24'h800000; end
+                2: begin q.dzdx = 24'(signed_range(16'h100)); q.dzdy = 24'(signed_range(16'h100)); end
+                default: begin q.dzdx = 24'($urandom); q.dzdy = 24'($urandom); end
+            endcase
+            q.zmin = ($urandom_range(1, 0) == 0) ? 24'h000000 : values[$urandom_range(11, 0)];
+            q.zmax = ($urandom_range(1, 0) == 0) ? 24'hFFFFFF : values[$urandom_range(11, 0)];
+            send_query(i % LANES, 0, 1'b0, q);
+            if (i % 16 == 15)
+                wait_traffic_idle();
+        end
+        wait_traffic_idle();
+    endtask
+
+    // a packet that changes state, for the reset sweeps
+    function void sweep_packet(int index);
+        case (index % 5)
+            0: ring_send(OP_CFG_WRITE, 4'd0, 8'd0, 32'($urandom_range(15, 0)));
+            1: ring_send(OP_RES_WRITE, 4'd0, 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))}), $urandom);
+            2: ring_send(OP_CLEAR, 4'd0, 8'($urandom_range(3, 0)), 32'd0);
+            3: ring_send(OP_CFG_READ, 4'd0, 8'd0, 32'd0);
+            default: ring_send(OP_RES_READ, 4'd0, 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))}), 32'd0);
+        endcase
+    endfunction
+
+    // after a reset: the handshake passes fresh commands and applies each once
+    task automatic after_reset_checks(bit core);
+        bit [31:0] value;
+        if (core)
+            wait_ports_ready();
+        wait_ring_idle();
+        value = $urandom;
+        ring_send(OP_CFG_WRITE, 4'd0, 8'd0, {28'd0, value[3:0]});
+        ring_send(OP_CFG_READ, 4'd0, 8'd0, 32'd0);
+        ring_send(OP_RES_WRITE, 4'd0, 8'h3F, value);
+        ring_send(OP_RES_READ, 4'd0, 8'h3F, 32'd0);
+        wait_ring_idle();
+        if (core) begin
+            load_state(4'hF);
+            allocate_pool();
+        end else begin
+            ring_send(OP_CFG_WRITE, 4'd0, 8'd0, 32'hF);
+            wait_ring_idle();
+        end
+    endtask
+
+    // kind: 1 core, 2 ring, 3 both
+    task automatic reset_sweep(int kind);
+        int transit;
+        int step;
+        int offsets;
+
+        stim.pool_random(4, 70);
+        load_state(4'hF);
+        allocate_pool();
+        stim.hit_percent        = 80;
+        stim.update_hit_percent = 80;
+
+        // length of one transfer without a reset
+        traffic(1'b1, 1'b1, 70, 70);
+        sweep_packet(0);
+        wait_ring_idle();
+        transit = ring_last_transit;
+        // every core cycle of the transfer, or every ring cycle twice at random phases
+        step    = (kind == 2) ? 11 : 1;
+        offsets = (kind == 2) ? 2 * (transit / step + 3) : transit / step + 3;
+        $display("reset sweep: transfer of %0d cycles, %0d offsets", transit, offsets);
+
+        for (int i = 0; i < offsets; i++) begin
+            int first;
+            int core_count;
+            int ring_count;
+            // mid-traffic, from the state that the traffic left
+            traffic(1'b1, 1'b1, 70, 70);
+            wait_cycles($urandom_range(40, 5));
+            sweep_packet(i);
+            while (!ring_busy)
+                @(negedge clk);
+            first = ring_accept_cyc;
+            while (now_cycle() < first + (i % (transit / step + 3)) * step + (kind == 2 ? $urandom_range(10, 0) : 0) - 1)
+                @(negedge clk);
+            core_count = core_resets;
+            ring_count = ring_resets;
+            if (kind != 2)
+                core_reset_at = now_cycle() + 1;
+            if (kind != 1)
+                ring_reset_from(now_cycle() + (kind == 3 ? $urandom_range(3, 0) : 1));
+
+            // accesses queued during the resets go in the first cycle that allows them
+            if (kind != 1)
+                sweep_packet(i + 1);
+            if (kind != 2) begin
+                while (core_resets == core_count)
+                    @(negedge clk);
+                traffic(1'b0, 1'b0, 0, 0);
+                wait_cycles(1);
+                sweep_packet(i + 2);
+                for (int l = 0; l < LANES; l++)
+                    send_query(l, 0, 1'b0, stim.gen_query(l));
+                send_update(0, 1'b0, stim.gen_update());
+                first_access = 0;
+                first_credit = 0;
+            end
+            if (kind != 1) begin
+                while (ring_resets == ring_count || ring_rst_n !== 1'b1)
+                    @(negedge clk);
+            end
+            if (kind != 2) begin
+                wait_ports_ready();
+                if (sender_mode == 0 && first_access != first_credit)
+                    fail($sformatf("first access after the core reset in cycle %0d, credit from cycle %0d", first_access, first_credit));
+            end
+            after_reset_checks(kind != 2);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+    endtask
+
+    // everything at random
+    task automatic run_mixed();
+        stim.pool_random(5, 70);
+        load_state(4'hF);
+        allocate_pool();
+        for (int phase = 0; phase < 8; phase++) begin
+            int banks;
+            banks = (phase % 2 == 0) ? 8'hFF : ((1 << $urandom_range(7, 0)) | (1 << $urandom_range(7, 0)) | (1 << $urandom_range(7, 0)));
+            for (int l = 0; l < LANES; l++)
+                stim.lane_banks[l] = banks;
+            stim.update_banks       = banks;
+            stim.hit_percent        = $urandom_range(100, 50);
+            stim.update_hit_percent = $urandom_range(100, 30);
+            sender_mode             = $urandom_range(2, 0);
+            traffic(1'b1, 1'b1, $urandom_range(100, 30), $urandom_range(100, 30));
+            ring_ops(4);
+            wait_cycles(300);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        sender_mode = 0;
+        wait_traffic_idle();
+    endtask
+
+    // ==================================================================
+    // Main
+    // ==================================================================
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("kind=%s", reset_kind))
+            reset_kind = "both";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        trace = $test$plusargs("trace");
+        void'($urandom(seed));
+        for (int l = 0; l < LANES; l++)
+            query_credit[l] = 3'd0;
+        chk  = new("slice", LANES, LATENCY_BOUND);
+        stim = new(LANES);
+        $display("run %s %s seed %0d, %0d lanes, clock %0.3f ns", test_name, test_name == "reset" ? reset_kind : "", seed, LANES, period_ns);
+
+        // power-on reset of both domains at minimum length
+        ring_reset_at = 1;
+        wait_ports_ready();
+        wait_ring_idle();
+
+        case (test_name)
+            "workload":   run_workload();
+            "conflict":   run_conflict();
+            "alloc":      run_alloc();
+            "ring":       run_ring();
+            "bucket":     run_bucket();
+            "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
+            "mixed":      run_mixed();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+    // stop at the error limit without draining
+    initial begin
+        wait (abort == 1'b1);
+        report_and_finish();
+    end
+
+    // hard stop of the run
+    initial begin
+        #(2_000_000.0);
+        fail("watchdog: the run did not finish in 2 ms of simulated time");
+        $display("BENCH FAIL watchdog");
+        $error("bench watchdog");
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,1175 @@
+// ------------------------------------------------------------------
+// quincy_hiz_tb.sv  self-checking testbench of the culling unit
+// ------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module quincy_hiz_tb;
+
+    import hiz_ref_pkg::*;
+
+    `include "hiz_params.vh"
+
+    // ==================================================================
+    // Bench settings
+    // ==================================================================
+
+    localparam int PL = SLICES * LANES;
+
+    // Minimum reset lengths, from the specification (provisional there).
+    localparam int CORE_RESET_CYCLES = 4;
+    localparam int RING_RESET_CYCLES = 4;
+
+    // Cycles from a reset input falling to the ports refusing transfers:
+    // the synchronizer, the reset pipeline to the slices and the ready register.
+    localparam int CORE_RESET_ENTRY  = 8;
+    localparam int RING_RESET_ENTRY  = 3;
+
+    localparam int FILL_CYCLES       = 256;
+    localparam int QUERY_WATCHDOG    = 2000;
+    localparam int RING_WATCHDOG     = 8000;
+    localparam int MAX_ERRORS        = 20;
+    localparam int RING_PHASE_PS     = 3137;
+
+    // ==================================================================
+    // Clocks
+    // ==================================================================
+
+    real period_ns;
+    real clk_high_ns;
+    real clk_low_ns;
+
+    logic clk      = 1'b0;
+    logic ring_clk = 1'b0;
+
+    int cyc              = 0;
+    int ring_posedge_cyc = 0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.909;
+        clk_high_ns = $floor(period_ns * 1000.0 / 2.0) / 1000.0;
+        clk_low_ns  = period_ns - clk_high_ns;
+        forever begin
+            #(clk_low_ns) clk = 1'b1;
+            #(clk_high_ns) clk = 1'b0;
+        end
+    end
+
+    // ring clock at 10 ns, started at a phase that is no multiple of the core period
+    initial begin
+        #(RING_PHASE_PS / 1000.0);
+        forever begin
+            #5.0 ring_clk = 1'b1;
+            #5.0 ring_clk = 1'b0;
+        end
+    end
+
+    always @(posedge clk)
+        cyc = cyc + 1;
+
+    always @(posedge ring_clk)
+        ring_posedge_cyc = cyc;
+
+    // ==================================================================
+    // Design under test
+    // ==================================================================
+
+    logic                       rst_n      = 1'b0;
+    logic                       ring_rst_n = 1'b0;
+    logic                       scan_en    = 1'b0;
+    logic [TOP_SCAN_CHAINS-1:0] scan_in    = '0;
+    wire  [TOP_SCAN_CHAINS-1:0] scan_out;
+
+    logic [PL-1:0]       query_valid   = '0;
+    wire  [PL-1:0]       query_ready;
+    logic [2*PL-1:0]     query_surface = '0;
+    logic [11*PL-1:0]    query_page    = '0;
+    logic [6*PL-1:0]     query_block   = '0;
+    logic [PL-1:0]       query_func    = '0;
+    logic [24*PL-1:0]    query_z0      = '0;
+    logic [24*PL-1:0]    query_dzdx    = '0;
+    logic [24*PL-1:0]    query_dzdy    = '0;
+    logic [24*PL-1:0]    query_zmin    = '0;
+    logic [24*PL-1:0]    query_zmax    = '0;
+    wire  [PL-1:0]       result_valid;
+    wire  [4*PL-1:0]     result_mask;
+
+    logic [SLICES-1:0]     update_valid   = '0;
+    wire  [SLICES-1:0]     update_ready;
+    logic [2*SLICES-1:0]   update_surface = '0;
+    logic [11*SLICES-1:0]  update_page    = '0;
+    logic [6*SLICES-1:0]   update_block   = '0;
+    logic [96*SLICES-1:0]  update_min     = '0;
+    logic [96*SLICES-1:0]  update_max     = '0;
+
+    logic        ring_in_valid  = 1'b0;
+    wire         ring_in_ready;
+    logic [2:0]  ring_in_op     = '0;
+    logic [3:0]  ring_in_slice  = '0;
+    logic [7:0]  ring_in_addr   = '0;
+    logic [31:0] ring_in_data   = '0;
+    wire         ring_out_valid;
+    logic        ring_out_ready = 1'b0;
+    wire  [2:0]  ring_out_op;
+    wire  [3:0]  ring_out_slice;
+    wire  [7:0]  ring_out_addr;
+    wire  [31:0] ring_out_data;
+
+    quincy_hiz dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .query_valid    (query_valid),
+        .query_ready    (query_ready),
+        .query_surface  (query_surface),
+        .query_page     (query_page),
+        .query_block    (query_block),
+        .query_func     (query_func),
+        .query_z0       (query_z0),
+        .query_dzdx     (query_dzdx),
+        .query_dzdy     (query_dzdy),
+        .query_zmin     (query_zmin),
+        .query_zmax     (query_zmax),
+        .result_valid   (result_valid),
+        .result_mask    (result_mask),
+        .update_valid   (update_valid),
+        .update_ready   (update_ready),
+        .update_surface (update_surface),
+        .update_page    (update_page),
+        .update_block   (update_block),
+        .update_min     (update_min),
+        .update_max     (update_max),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_ready  (ring_in_ready),
+        .ring_in_op     (ring_in_op),
+        .ring_in_slice  (ring_in_slice),
+        .ring_in_addr   (ring_in_addr),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_ready (ring_out_ready),
+        .ring_out_op    (ring_out_op),
+        .ring_out_slice (ring_out_slice),
+        .ring_out_addr  (ring_out_addr),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // ==================================================================
+    // Bench state
+    // ==================================================================
+
+    typedef struct {
+        int     at;
+        bit     exact;
+        query_t q;
+    } query_item_t;
+
+    typedef struct {
+        int      at;
+        bit      exact;
+        bit      directed;
+        update_t u;
+    } update_item_t;
+
+    typedef struct {
+        ring_t r;
+        bit    reissue;
+    } ring_item_t;
+
+    typedef struct {
+        int      slice;
+        ring_rec rec;
+    } slice_ring_t;
+
+    hiz_slice_check chk  [SLICES];
+    hiz_stimulus    stim [SLICES];
+
+    string test_name;
+    string reset_kind;
+    int    seed;
+    int    errors   = 0;
+    bit    finished = 1'b0;
+    bit    abort    = 1'b0;
+    bit    trace    = 1'b0;
+    bit    ready_to_run = 1'b0;
+
+    query_item_t  query_items  [PL][$];
+    update_item_t update_items [SLICES][$];
+    ring_item_t   ring_items[$];
+
+    // traffic
+    bit query_traffic  = 1'b0;
+    bit update_traffic = 1'b0;
+    int query_rate     = 0;
+    int update_rate    = 0;
+    int shifted        = 0;
+    int query_refused  = 0;
+    int update_refused = 0;
+    int probe_valid    = 0;
+
+    // core reset, asynchronous at the top
+    int core_reset_at    = 0;
+    int core_reset_start = 1;
+    int core_reset_end   = 0;
+    int fill_end         = 32'h7FFF_FFFF;
+    int core_resets      = 0;
+    bit core_in_reset    = 1'b1;
+    int first_access     = 0;
+
+    // sustained window
+    int window_start   = 32'h7FFF_FFFF;
+    int window_end     = 32'h7FFF_FFFF;
+    int window_results = 0;
+
+    // ring port
+    bit          s_in_ready        = 1'b0;
+    bit          s_out_valid       = 1'b0;
+    ring_t       s_out;
+    bit          out_seen          = 1'b0;
+    ring_t       out_first;
+    int          out_last          = 0;
+    bit          ring_busy         = 1'b0;
+    int          ring_busy_since   = 0;
+    ring_t       ring_sent;
+    ring_t       ring_expect;
+    bit          ring_free_data    = 1'b0;
+    bit          ring_interrupted  = 1'b0;
+    bit          ring_is_reissue   = 1'b0;
+    slice_ring_t ring_windows[$];
+    slice_ring_t uncertain[$];
+    int          ring_accept_cyc   = 0;
+    int          ring_done         = 0;
+    int          ring_out_percent  = 100;
+    int          ring_reset_at     = 0;
+    bit          ring_in_reset     = 1'b1;
+    bit          ring_in_probe     = 1'b0;
+    int          ring_reset_edges  = 0;
+    int          ring_resets       = 0;
+    int          ring_lost         = 0;
+    int          ring_last_transit = 0;
+
+    function void fail(string text);
+        errors++;
+        $display("BENCH FAIL %0t cycle %0d: %s", $realtime, cyc + 1, text);
+    endfunction
+
+    function int total_errors();
+        int count;
+        count = errors;
+        foreach (chk[k])
+            count += chk[k].errors;
+        return count;
+    endfunction
+
+    function bit ring_applies(ring_t r, int slice);
+        return r.slice[3] || r.slice[2:0] == 3'(slice);
+    endfunction
+
+    function bit update_allowed(int slice, update_t u);
+        bit allocates;
+        allocates = stim[slice].front.lookup(u.surface, u.page) < 0 && stim[slice].front.resident(u.surface, u.page);
+        foreach (chk[slice].rings[i])
+            if (!chk[slice].rings[i].closed && ring_touches_tags(chk[slice].rings[i].r))
+                if (allocates || ring_covers_page(chk[slice].rings[i].r, u.surface, u.page))
+                    return 1'b0;
+        if (ring_in_valid && ring_items.size() > 0 && ring_applies(ring_items[0].r, slice) && ring_touches_tags(ring_items[0].r))
+            if (allocates || ring_covers_page(ring_items[0].r, u.surface, u.page))
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    // ==================================================================
+    // Resets, asynchronous to both clocks
+    // ==================================================================
+
+    initial begin
+        forever begin
+            @(negedge clk);
+            if (core_reset_at > 0 && cyc + 1 >= core_reset_at) begin
+                core_reset_at = 0;
+                #($urandom_range(400, 10) / 1000.0);
+                rst_n = 1'b0;
+                #(CORE_RESET_CYCLES * period_ns);
+                rst_n = 1'b1;
+            end
+        end
+    end
+
+    initial begin
+        forever begin
+            @(negedge ring_clk);
+            if (ring_reset_at > 0 && cyc + 1 >= ring_reset_at) begin
+                ring_reset_at = 0;
+                #($urandom_range(4900, 10) / 1000.0);
+                ring_rst_n = 1'b0;
+                #(RING_RESET_CYCLES * 10.0);
+                ring_rst_n = 1'b1;
+            end
+        end
+    end
+
+    // ==================================================================
+    // Core side, once a cycle at the falling edge
+    // ==================================================================
+
+    task automatic core_step();
+        int  now;
+        bit  grace;
+        now = cyc + 1;
+
+        // results
+        for (int n = 0; n < PL; n++) begin
+            if (result_valid[n] === 1'b1) begin
+                if ($isunknown(result_mask[4*n +: 4]))
+                    fail($sformatf("lane %0d result mask unknown", n));
+                chk[n / LANES].result(n % LANES, now, result_mask[4*n +: 4]);
+                if (trace)
+                    $display("trace %0d result lane %0d mask %h", now, n, result_mask[4*n +: 4]);
+                if (now >= window_start && now < window_end)
+                    window_results++;
+            end else if (result_valid[n] !== 1'b0 && !core_in_reset && now > fill_end) begin
+                fail($sformatf("lane %0d result_valid unknown", n));
+            end
+        end
+
+        // core reset as seen at this cycle's edge
+        // (the reset input changes a little after a falling edge, so the
+        // previous cycle's edge was the first to see it)
+        if (rst_n === 1'b0 && !core_in_reset) begin
+            core_in_reset    = 1'b1;
+            core_reset_start = now - 1;
+            fill_end         = 32'h7FFF_FFFF;
+            core_resets++;
+            if (trace)
+                $display("trace %0d core reset seen from cycle %0d", now, now - 1);
+            foreach (chk[k]) begin
+                chk[k].core_reset(now, 1'b1);
+                stim[k].front.reset();
+            end
+            if (ring_busy) begin
+                ring_interrupted = 1'b1;
+                ring_free_data   = 1'b1;
+            end
+        end else if (rst_n === 1'b1 && core_in_reset) begin
+            core_in_reset  = 1'b0;
+            core_reset_end = now - 1;
+            fill_end       = core_reset_end + FILL_CYCLES - 2;
+            foreach (chk[k])
+                chk[k].drop_free();
+        end
+        grace = core_in_reset ? (now < core_reset_start + CORE_RESET_ENTRY) : 1'b0;
+
+        // no credit during the reset and the zero fill
+        if (now >= core_reset_start + CORE_RESET_ENTRY && now <= fill_end) begin
+            if (query_ready !== '0)
+                fail($sformatf("query_ready %h during reset or zero fill (reset from cycle %0d, released in %0d)",
+                               query_ready, core_reset_start, core_reset_end));
+            if (update_ready !== '0)
+                fail($sformatf("update_ready %h during reset or zero fill (reset from cycle %0d, released in %0d)",
+                               update_ready, core_reset_start, core_reset_end));
+        end
+
+        // queries
+        for (int n = 0; n < PL; n++) begin
+            int k;
+            int l;
+            k = n / LANES;
+            l = n % LANES;
+            query_valid[n] = 1'b0;
+            if (query_traffic && query_items[n].size() == 0 && $urandom_range(99, 0) < query_rate) begin
+                query_item_t item;
+                item.at    = 0;
+                item.exact = 1'b0;
+                item.q     = stim[k].gen_query(l);
+                query_items[n].push_back(item);
+            end
+            if (query_items[n].size() > 0 && query_items[n][0].at <= now) begin
+                query_item_t item;
+                item = query_items[n][0];
+                query_valid[n]           = 1'b1;
+                query_surface[2*n +: 2]  = item.q.surface;
+                query_page[11*n +: 11]   = item.q.page;
+                query_block[6*n +: 6]    = item.q.block;
+                query_func[n]            = item.q.func;
+                query_z0[24*n +: 24]     = item.q.z0;
+                query_dzdx[24*n +: 24]   = item.q.dzdx;
+                query_dzdy[24*n +: 24]   = item.q.dzdy;
+                query_zmin[24*n +: 24]   = item.q.zmin;
+                query_zmax[24*n +: 24]   = item.q.zmax;
+                if (query_ready[n] === 1'b1) begin
+                    query_rec rec;
+                    void'(query_items[n].pop_front());
+                    rec = chk[k].accept_query(l, now, item.q);
+                    if (grace || core_in_reset)
+                        rec.free_value = 1'b1;
+                    if (trace)
+                        $display("trace %0d query lane %0d %s%s", now, n, query_text(item.q), rec.free_value ? " (free)" : "");
+                    if (first_access == 0)
+                        first_access = now;
+                end else begin
+                    query_refused++;
+                    if (item.exact) begin
+                        shifted++;
+                        query_items[n][0].exact = 1'b0;
+                    end
+                end
+            end
+        end
+
+        // updates
+        for (int k = 0; k < SLICES; k++) begin
+            update_valid[k] = 1'b0;
+            if (update_traffic && update_items[k].size() == 0 && $urandom_range(99, 0) < update_rate) begin
+                update_item_t item;
+                item.at       = 0;
+                item.exact    = 1'b0;
+                item.directed = 1'b0;
+                item.u        = stim[k].gen_update();
+                update_items[k].push_back(item);
+            end
+            if (update_items[k].size() > 0 && update_items[k][0].at <= now) begin
+                if (!update_allowed(k, update_items[k][0].u)) begin
+                    if (!update_items[k][0].directed)
+                        void'(update_items[k].pop_front());
+                end else begin
+                    update_item_t item;
+                    item = update_items[k][0];
+                    update_valid[k]          = 1'b1;
+                    update_surface[2*k +: 2] = item.u.surface;
+                    update_page[11*k +: 11]  = item.u.page;
+                    update_block[6*k +: 6]   = item.u.block;
+                    update_min[96*k +: 96]   = item.u.min;
+                    update_max[96*k +: 96]   = item.u.max;
+                    if (update_ready[k] === 1'b1) begin
+                        void'(update_items[k].pop_front());
+                        // an update taken while the reset takes hold is lost with the state
+                        if (!grace && !core_in_reset) begin
+                            chk[k].accept_update(now, item.u);
+                            void'(stim[k].front.apply_update(item.u));
+                        end
+                        if (trace)
+                            $display("trace %0d update slice %0d %s%s", now, k, update_text(item.u), (grace || core_in_reset) ? " (lost)" : "");
+                        if (first_access == 0)
+                            first_access = now;
+                    end else begin
+                        update_refused++;
+                        if (item.exact) begin
+                            shifted++;
+                            update_items[k][0].exact = 1'b0;
+                        end
+                    end
+                end
+            end
+        end
+
+        foreach (chk[k]) begin
+            chk[k].process(now - 8, now - 8);
+            if (chk[k].oldest_age(now) > QUERY_WATCHDOG && !core_in_reset)
+                fail($sformatf("slice %0d: a query has waited %0d cycles for its result", k, chk[k].oldest_age(now)));
+        end
+        if (ring_busy && now - ring_busy_since > RING_WATCHDOG)
+            fail($sformatf("ring packet %s accepted in cycle %0d never came out", ring_text(ring_sent), ring_busy_since));
+        if (total_errors() >= MAX_ERRORS)
+            abort = 1'b1;
+    endtask
+
+    always @(negedge clk)
+        if (ready_to_run)
+            core_step();
+
+    // ==================================================================
+    // Ring side, once a ring cycle at the falling edge
+    // ==================================================================
+
+    function void ring_in_taken(int first);
+        ring_item_t item;
+        ring_t      r;
+        bit [31:0]  data;
+        item             = ring_items.pop_front();
+        r                = item.r;
+        ring_busy        = 1'b1;
+        ring_busy_since  = first;
+        ring_sent        = r;
+        ring_accept_cyc  = first;
+        ring_interrupted = core_in_reset && cyc + 1 < core_reset_start + CORE_RESET_ENTRY;
+        ring_free_data   = ring_interrupted;
+        ring_is_reissue  = item.reissue;
+        data             = r.data;
+        ring_windows.delete();
+        for (int k = 0; k < SLICES; k++)
+            if (ring_applies(r, k)) begin
+                slice_ring_t entry;
+                if (r.op >= OP_CFG_WRITE && r.op <= OP_CLEAR)
+                    data = stim[k].front.apply_ring(r);
+                if (ring_changes_state(r)) begin
+                    entry.slice = k;
+                    entry.rec   = chk[k].ring_accept(first, r);
+                    ring_windows.push_back(entry);
+                end
+            end
+        if (trace)
+            $display("trace %0d ring in %s", first, ring_text(r));
+        ring_expect.op    = r.op;
+        ring_expect.slice = r.slice;
+        ring_expect.addr  = r.addr;
+        ring_expect.data  = (r.op == OP_CFG_READ || r.op == OP_RES_READ) ? data : r.data;
+    endfunction
+
+    function void reissue(ring_t r);
+        ring_item_t item;
+        item.r       = r;
+        item.reissue = 1'b1;
+        ring_items.push_front(item);
+    endfunction
+
+    function void ring_out_taken(ring_t r);
+        if (!ring_busy) begin
+            fail($sformatf("ring_out %s with no packet in flight", ring_text(r)));
+            return;
+        end
+        if (trace)
+            $display("trace %0d ring out %s", out_last, ring_text(r));
+        if (r.op !== ring_expect.op || r.slice !== ring_expect.slice || r.addr !== ring_expect.addr ||
+            (!ring_free_data && r.data !== ring_expect.data))
+            fail($sformatf("ring_out %s for packet %s accepted in cycle %0d, expected %s%s", ring_text(r),
+                           ring_text(ring_sent), ring_accept_cyc, ring_text(ring_expect),
+                           ring_free_data ? " (data free)" : ""));
+        ring_busy         = 1'b0;
+        ring_done++;
+        ring_last_transit = out_last - ring_accept_cyc;
+        if (ring_interrupted) begin
+            if (ring_windows.size() > 0) begin
+                foreach (ring_windows[i])
+                    uncertain.push_back(ring_windows[i]);
+                reissue(ring_sent);
+            end
+        end else begin
+            foreach (ring_windows[i])
+                chk[ring_windows[i].slice].ring_close(ring_windows[i].rec, out_last);
+            if (ring_is_reissue)
+                for (int i = uncertain.size() - 1; i >= 0; i--)
+                    if (uncertain[i].rec.r == ring_sent) begin
+                        chk[uncertain[i].slice].ring_close(uncertain[i].rec, out_last);
+                        uncertain.delete(i);
+                    end
+        end
+        ring_windows.delete();
+    endfunction
+
+    task automatic ring_step();
+        int    edge_cyc;
+        ring_t sample;
+
+        edge_cyc = ring_posedge_cyc;
+
+        // transfers at the rising edge just passed
+        if (ring_in_valid && s_in_ready) begin
+            if (ring_in_probe)
+                fail("ring_in accepted a packet during the ring reset");
+            else
+                ring_in_taken(edge_cyc + 1);
+        end
+        if (s_out_valid && ring_out_ready) begin
+            ring_out_taken(s_out);
+            out_seen = 1'b0;
+        end
+
+        // ring reset, counted in ring cycles from the first that sees it
+        if (ring_rst_n !== 1'b1) begin
+            if (!ring_in_reset) begin
+                ring_in_reset    = 1'b1;
+                ring_reset_edges = 0;
+                ring_resets++;
+                if (trace)
+                    $display("trace %0d ring reset seen%s", cyc + 1, ring_busy ? ", packet in flight lost" : "");
+                if (ring_busy) begin
+                    ring_busy = 1'b0;
+                    ring_lost++;
+                    if (ring_windows.size() > 0) begin
+                        foreach (ring_windows[i])
+                            uncertain.push_back(ring_windows[i]);
+                        reissue(ring_sent);
+                    end
+                    ring_windows.delete();
+                end
+            end else begin
+                ring_reset_edges++;
+            end
+        end else if (ring_in_reset) begin
+            ring_in_reset = 1'b0;
+            out_seen      = 1'b0;
+        end
+
+        // outputs of the new cycle
+        s_in_ready   = ring_in_ready === 1'b1;
+        s_out_valid  = ring_out_valid === 1'b1;
+        sample.op    = ring_out_op;
+        sample.slice = ring_out_slice;
+        sample.addr  = ring_out_addr;
+        sample.data  = ring_out_data;
+        s_out        = sample;
+        if (ring_in_reset && ring_reset_edges >= RING_RESET_ENTRY && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+            fail($sformatf("ring_in_ready %b ring_out_valid %b during the ring reset", ring_in_ready, ring_out_valid));
+        if (!ring_in_reset && ring_resets > 0 && $isunknown({ring_in_ready, ring_out_valid}))
+            fail("ring handshake unknown");
+        if (s_out_valid && !out_seen) begin
+            out_seen  = 1'b1;
+            out_first = sample;
+            out_last  = edge_cyc;
+        end else if (s_out_valid && sample != out_first) begin
+            fail($sformatf("ring_out changed from %s to %s while held", ring_text(out_first), ring_text(sample)));
+        end
+
+        // packet in, or a probe once the reset has taken hold
+        ring_in_probe = ring_in_reset && ring_reset_edges + 1 >= RING_RESET_ENTRY;
+        if (ring_in_probe) begin
+            ring_in_valid = 1'b1;
+            ring_in_op    = OP_NONE;
+            ring_in_slice = 4'd0;
+            ring_in_addr  = 8'd0;
+            ring_in_data  = 32'hDEAD_0000;
+        end else if (!ring_in_reset && !ring_busy && ring_items.size() > 0) begin
+            ring_in_valid = 1'b1;
+            ring_in_op    = ring_items[0].r.op;
+            ring_in_slice = ring_items[0].r.slice;
+            ring_in_addr  = ring_items[0].r.addr;
+            ring_in_data  = ring_items[0].r.data;
+        end else begin
+            ring_in_valid = 1'b0;
+        end
+        // the bench takes nothing from ring_out while the ring is in reset
+        ring_out_ready = !ring_in_reset && $urandom_range(99, 0) < ring_out_percent;
+    endtask
+
+    always @(negedge ring_clk)
+        if (ready_to_run)
+            ring_step();
+
+    // ==================================================================
+    // Helpers for the runs
+    // ==================================================================
+
+    function int now_cycle();
+        return cyc + 1;
+    endfunction
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_ports_ready();
+        int limit;
+        limit = now_cycle() + 4 * FILL_CYCLES + 200;
+        while (!(query_ready === '1 && update_ready === '1 && !core_in_reset)) begin
+            @(negedge clk);
+            if (now_cycle() > limit) begin
+                fail($sformatf("ports never granted credit: query_ready %b update_ready %b", query_ready, update_ready));
+                abort = 1'b1;
+                wait (1'b0);
+            end
+        end
+        @(negedge clk);
+    endtask
+
+    task automatic wait_ring_idle();
+        while (ring_busy || ring_items.size() > 0 || ring_in_reset)
+            @(negedge clk);
+    endtask
+
+    function int outstanding();
+        int count;
+        count = 0;
+        foreach (chk[k])
+            count += chk[k].outstanding();
+        foreach (query_items[n])
+            count += query_items[n].size();
+        foreach (update_items[k])
+            count += update_items[k].size();
+        return count;
+    endfunction
+
+    task automatic wait_traffic_idle();
+        while (outstanding() > 0)
+            @(negedge clk);
+        wait_cycles(12);
+    endtask
+
+    function void ring_send(bit [2:0] op, bit [3:0] slice, bit [7:0] addr, bit [31:0] data);
+        ring_item_t item;
+        item.r.op    = op;
+        item.r.slice = slice;
+        item.r.addr  = addr;
+        item.r.data  = data;
+        item.reissue = 1'b0;
+        ring_items.push_back(item);
+    endfunction
+
+    function void send_query(int lane, int at, bit exact, query_t q);
+        query_item_t item;
+        item.at    = at;
+        item.exact = exact;
+        item.q     = q;
+        query_items[lane].push_back(item);
+    endfunction
+
+    function void send_update(int slice, int at, bit exact, update_t u);
+        update_item_t item;
+        item.at       = at;
+        item.exact    = exact;
+        item.directed = 1'b1;
+        item.u        = u;
+        update_items[slice].push_back(item);
+    endfunction
+
+    // the same pages in every slice, with depths of their own; pages below 32
+    // of surfaces 0 and 1 need only two residency words on the ring
+    function void pool_all(int per_set, int percent_resident);
+        stim[0].pool_clear();
+        for (int set = 0; set < 8; set++)
+            for (int i = 0; i < per_set; i++)
+                stim[0].pool_add(2'(i % 2), 11'({2'(i / 2), 3'(set)}), $urandom_range(99, 0) < percent_resident);
+        for (int k = 1; k < SLICES; k++) begin
+            stim[k].pool_clear();
+            foreach (stim[0].pool_page[i])
+                stim[k].pool_add(stim[0].pool_surface[i], stim[0].pool_page[i],
+                                 stim[0].resid_words[int'({stim[0].pool_surface[i], stim[0].pool_page[i][10:5]})][stim[0].pool_page[i][4:0]]);
+        end
+    endfunction
+
+    task automatic load_state(bit [3:0] enables);
+        ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, {28'd0, enables});
+        foreach (stim[0].resid_words[word])
+            ring_send(OP_RES_WRITE, 4'b1000, 8'(word), stim[0].resid_words[word]);
+        wait_ring_idle();
+    endtask
+
+    task automatic allocate_pool();
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim[k].pool_page[i])
+                if (stim[k].front.resident(stim[k].pool_surface[i], stim[k].pool_page[i]))
+                    send_update(k, 0, 1'b0, stim[k].make_update(stim[k].pool_surface[i], stim[k].pool_page[i],
+                                                               stim[k].block_in(stim[k].update_banks)));
+        wait_traffic_idle();
+    endtask
+
+    task automatic traffic(bit queries, bit updates, int rate_q, int rate_u);
+        query_traffic  = queries;
+        update_traffic = updates;
+        query_rate     = rate_q;
+        update_rate    = rate_u;
+    endtask
+
+    function query_t flat_query(bit [1:0] surface, bit [10:0] page, bit [5:0] block, bit func, bit [23:0] depth);
+        query_t q;
+        q.surface = surface;
+        q.page    = page;
+        q.block   = block;
+        q.func    = func;
+        q.z0      = depth;
+        q.dzdx    = 24'd0;
+        q.dzdy    = 24'd0;
+        q.zmin    = 24'h000000;
+        q.zmax    = 24'hFFFFFF;
+        return q;
+    endfunction
+
+    function update_t flat_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block, bit [23:0] low, bit [23:0] high);
+        update_t u;
+        u.surface = surface;
+        u.page    = page;
+        u.block   = block;
+        u.min     = {4{low}};
+        u.max     = {4{high}};
+        return u;
+    endfunction
+
+    function bit [5:0] other_block_in_bank(bit [5:0] block);
+        bit [2:0] by;
+        by = block[5:3] + 3'($urandom_range(7, 1));
+        return {by, by ^ 3'(bank_of(block))};
+    endfunction
+
+    task automatic finish_run();
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        wait_ring_idle();
+        wait_cycles(16);
+        foreach (chk[k]) begin
+            chk[k].process(now_cycle(), now_cycle());
+            if (chk[k].outstanding() != 0)
+                fail($sformatf("slice %0d: %0d queries never returned", k, chk[k].outstanding()));
+        end
+        report_and_finish();
+    endtask
+
+    task automatic report_and_finish();
+        if (finished)
+            return;
+        finished = 1'b1;
+        foreach (chk[k])
+            chk[k].report();
+        $display("run %s: %0d cycles, %0d core resets, %0d ring resets, %0d ring packets (%0d lost to resets), %0d exact transfers shifted by ready, last ring transit %0d cycles",
+                 test_name, now_cycle(), core_resets, ring_resets, ring_done, ring_lost, shifted, ring_last_transit);
+        $display("run %s: %0d query and %0d update transfers presented and refused by ready", test_name, query_refused, update_refused);
+        if (total_errors() == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", total_errors());
+            $error("bench failed");
+        end
+        $finish;
+    endtask
+
+    // ==================================================================
+    // Runs
+    // ==================================================================
+
+    // every lane and every update port on banks of their own
+    task automatic run_workload();
+        int groups;
+        pool_all(4, 100);
+        load_state(4'hF);
+        groups = LANES + 1;
+        for (int k = 0; k < SLICES; k++) begin
+            for (int l = 0; l < LANES; l++) begin
+                stim[k].lane_banks[l] = 0;
+                for (int b = 0; b < 8; b++)
+                    if (b % groups == l)
+                        stim[k].lane_banks[l] |= 1 << b;
+            end
+            stim[k].update_banks = 0;
+            for (int b = 0; b < 8; b++)
+                if (b % groups == LANES)
+                    stim[k].update_banks |= 1 << b;
+            stim[k].hit_percent        = 100;
+            stim[k].update_hit_percent = 100;
+        end
+        allocate_pool();
+
+        // bounds in every block, so that the lanes read real words
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim[k].pool_page[i])
+                for (int b = 0; b < 64; b++)
+                    send_update(k, 0, 1'b0, stim[k].make_update(stim[k].pool_surface[i], stim[k].pool_page[i], 6'(b)));
+        wait_traffic_idle();
+
+        traffic(1'b1, 1'b1, 100, 100);
+        wait_cycles(200);
+        window_start = now_cycle();
+        window_end   = window_start + 2000;
+        wait_cycles(2000 + 2);
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        $display("FIGURE cull_pixels_per_cycle %0d", 256 * window_results / (window_end - window_start));
+        $display("FIGURE query_lanes %0d", LANES);
+    endtask
+
+    // DR-6: an update taken at the top before a query is seen by it, while
+    // the slice holds the update back behind queries on its bank
+    task automatic run_order();
+        pool_all(3, 100);
+        load_state(4'hF);
+        allocate_pool();
+        for (int round = 0; round < 12; round++) begin
+            int k;
+            int bank;
+            k    = round % SLICES;
+            bank = $urandom_range(7, 0);
+            for (int s = 0; s < SLICES; s++) begin
+                for (int l = 0; l < LANES; l++)
+                    stim[s].lane_banks[l] = (s != k) ? 8'hFF : (l == 0) ? (1 << bank) : (8'hFF & ~(1 << bank));
+                stim[s].update_banks       = (s == k) ? (1 << bank) : 8'hFF;
+                stim[s].hit_percent        = 100;
+                stim[s].update_hit_percent = 100;
+            end
+            // one lane of slice k on the bank at just under one query a cycle
+            // keeps its update buffer mostly full, so that its ready toggles
+            traffic(1'b1, 1'b1, 85, 100);
+            wait_cycles(60);
+
+            // updates that wait behind the queries, each followed by queries to its block
+            for (int i = 0; i < 16; i++) begin
+                bit [1:0]  surface;
+                bit [10:0] page;
+                bit [5:0]  block;
+                bit [23:0] depth;
+                int        n;
+                void'(stim[k].pick_page(1'b1, surface, page));
+                block = stim[k].block_in(1 << bank);
+                depth = 24'($urandom_range(24'hE00000, 24'h200000));
+                send_update(k, 0, 1'b0, (i % 2 == 0) ? flat_update(surface, page, block, depth - 24'h30000, depth - 24'h20000)
+                                                      : flat_update(surface, page, block, depth - 24'h100, depth + 24'h100));
+                n = now_cycle();
+                while (update_items[k].size() > 0 && now_cycle() < n + 2000)
+                    @(negedge clk);
+                if (update_items[k].size() > 0)
+                    fail($sformatf("slice %0d: update not taken in 2000 cycles with a query rate of 85%%", k));
+                n = now_cycle();
+                for (int l = 0; l < LANES; l++)
+                    send_query(k * LANES + l, n + l, 1'b0, flat_query(surface, page, block, 1'b0, depth));
+                wait_cycles($urandom_range(6, 1));
+            end
+            wait_cycles(40);
+            traffic(1'b0, 1'b0, 0, 0);
+            wait_traffic_idle();
+        end
+        for (int s = 0; s < SLICES; s++) begin
+            for (int l = 0; l < LANES; l++)
+                stim[s].lane_banks[l] = 8'hFF;
+            stim[s].update_banks = 8'hFF;
+        end
+    endtask
+
+    // DR-16: update port k and lanes k*LANES.. reach slice k only
+    task automatic run_mapping();
+        pool_all(2, 100);
+        load_state(4'hF);
+        for (int round = 0; round < 24; round++) begin
+            bit [1:0]  surface;
+            bit [10:0] page;
+            bit [5:0]  block;
+            surface = stim[0].pool_surface[round % stim[0].pool_page.size()];
+            page    = stim[0].pool_page[round % stim[0].pool_page.size()];
+            block   = 6'($urandom_range(63, 0));
+            // a different depth in each slice, written through its own port
+            for (int k = 0; k < SLICES; k++)
+                if (($urandom_range(3, 0) != 0) || k == round % SLICES)
+                    send_update(k, 0, 1'b0, flat_update(surface, page, block, 24'h100000 * (k + 1), 24'h100000 * (k + 1) + 24'h800));
+            wait_traffic_idle();
+            for (int n = 0; n < PL; n++)
+                for (int d = 0; d < 10; d++)
+                    send_query(n, 0, 1'b0, flat_query(surface, page, block, 1'(d % 2), 24'h100000 * d + 24'h80000));
+            wait_traffic_idle();
+        end
+
+        // ring packets addressed to each slice in turn, and to all
+        for (int k = 0; k < SLICES; k++)
+            ring_send(OP_CFG_WRITE, 4'(k), 8'd0, 32'(k % 4 == 0 ? 4'hF : 4'(k)));
+        for (int k = 0; k < SLICES; k++)
+            ring_send(OP_CFG_READ, 4'(k), 8'd0, 32'd0);
+        ring_send(OP_CFG_READ, 4'b1000, 8'd0, 32'd0);
+        for (int k = 0; k < SLICES; k++)
+            ring_send(OP_RES_READ, 4'(k), 8'd0, 32'd0);
+        wait_ring_idle();
+        for (int n = 0; n < PL; n++)
+            for (int d = 0; d < 4; d++) begin
+                bit [1:0]  surface;
+                bit [10:0] page;
+                void'(stim[n / LANES].pick_page(1'b1, surface, page));
+                send_query(n, 0, 1'b0, flat_query(surface, page, 6'($urandom_range(63, 0)), 1'(d % 2), 24'h080000 * d));
+            end
+        wait_traffic_idle();
+        ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+        wait_ring_idle();
+
+        // random traffic on every port
+        traffic(1'b1, 1'b1, 60, 60);
+        wait_cycles(1500);
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+    endtask
+
+    task automatic ring_ops(int count);
+        for (int i = 0; i < count; i++) begin
+            bit [7:0]  word;
+            bit [3:0]  slice;
+            int        choice;
+            choice = $urandom_range(10, 0);
+            word   = 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))});
+            slice  = ($urandom_range(2, 0) == 0) ? 4'b1000 : 4'($urandom_range(15, 0));
+            case (choice)
+                0: ring_send(OP_CFG_WRITE, slice, 8'd0, {28'($urandom), 4'($urandom_range(15, 0) | 4'h3)});
+                1: ring_send(OP_CFG_READ,  slice, 8'd0, $urandom);
+                2: ring_send(OP_CFG_WRITE, slice, 8'($urandom_range(255, 1)), $urandom);
+                3: ring_send(OP_CFG_READ,  slice, 8'($urandom_range(255, 1)), $urandom);
+                4: ring_send(OP_RES_WRITE, slice, word, $urandom);
+                5: ring_send(OP_RES_READ,  slice, word, $urandom);
+                6: ring_send(OP_CLEAR,     slice, 8'($urandom_range(3, 0)), $urandom);
+                7: ring_send(OP_NONE,      slice, 8'($urandom), $urandom);
+                8: ring_send(3'd6,         slice, 8'($urandom), $urandom);
+                9: ring_send(3'd7,         slice, 8'($urandom), $urandom);
+                default: ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+            endcase
+            ring_out_percent = $urandom_range(3, 0) == 0 ? 30 : 100;
+            wait_ring_idle();
+        end
+        ring_out_percent = 100;
+    endtask
+
+    // random stress on few banks, misses and evictions, ring commands between
+    task automatic run_mixed();
+        pool_all(5, 70);
+        load_state(4'hF);
+        allocate_pool();
+        for (int phase = 0; phase < 6; phase++) begin
+            for (int k = 0; k < SLICES; k++) begin
+                int banks;
+                banks = (phase % 2 == 0) ? 8'hFF : ((1 << $urandom_range(7, 0)) | (1 << $urandom_range(7, 0)));
+                for (int l = 0; l < LANES; l++)
+                    stim[k].lane_banks[l] = banks;
+                stim[k].update_banks       = banks;
+                stim[k].hit_percent        = $urandom_range(100, 50);
+                stim[k].update_hit_percent = $urandom_range(100, 30);
+            end
+            traffic(1'b1, 1'b1, $urandom_range(100, 30), $urandom_range(100, 30));
+            ring_ops(2);
+            wait_cycles(300);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+    endtask
+
+    function void sweep_packet(int index);
+        bit [3:0] slice;
+        slice = (index % 3 == 0) ? 4'b1000 : 4'(index % SLICES);
+        case (index % 5)
+            0: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'($urandom_range(15, 0)));
+            1: ring_send(OP_RES_WRITE, slice, 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))}), $urandom);
+            2: ring_send(OP_CLEAR, slice, 8'($urandom_range(3, 0)), 32'd0);
+            3: ring_send(OP_CFG_READ, slice, 8'd0, 32'd0);
+            default: ring_send(OP_RES_READ, slice, 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))}), 32'd0);
+        endcase
+    endfunction
+
+    task automatic after_reset_checks(bit core);
+        bit [31:0] value;
+        if (core)
+            wait_ports_ready();
+        wait_ring_idle();
+        value = $urandom;
+        ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, {28'd0, value[3:0]});
+        ring_send(OP_CFG_READ, 4'd7, 8'd0, 32'd0);
+        ring_send(OP_RES_WRITE, 4'(value[6:4]), 8'h3F, value);
+        ring_send(OP_RES_READ, 4'(value[6:4]), 8'h3F, 32'd0);
+        wait_ring_idle();
+        if (core) begin
+            load_state(4'hF);
+            allocate_pool();
+        end else begin
+            ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+            wait_ring_idle();
+        end
+    endtask
+
+    // kind: 1 core, 2 ring, 3 both; offsets spread over one transfer
+    task automatic reset_sweep(int kind, int offsets);
+        int transit;
+        int spacing;
+
+        pool_all(2, 100);
+        load_state(4'hF);
+        allocate_pool();
+
+        traffic(1'b1, 1'b1, 40, 40);
+        sweep_packet(0);
+        wait_ring_idle();
+        transit = ring_last_transit;
+        spacing = transit / offsets + 1;
+        $display("reset sweep: transfer of %0d cycles, %0d offsets %0d cycles apart", transit, offsets, spacing);
+
+        for (int i = 0; i < offsets; i++) begin
+            int first;
+            int core_count;
+            int ring_count;
+            traffic(1'b1, 1'b1, 40, 40);
+            wait_cycles($urandom_range(40, 5));
+            sweep_packet(i);
+            while (!ring_busy)
+                @(negedge clk);
+            first = ring_accept_cyc;
+            while (now_cycle() < first + i * spacing + $urandom_range(spacing - 1, 0) - 1)
+                @(negedge clk);
+            core_count = core_resets;
+            ring_count = ring_resets;
+            if (kind != 2)
+                core_reset_at = now_cycle() + 1;
+            if (kind != 1)
+                ring_reset_at = now_cycle() + (kind == 3 ? $urandom_range(3, 0) : 1);
+
+            // accesses presented through the resets and in the first cycle after them
+            sweep_packet(i + 1);
+            if (kind != 2) begin
+                while (core_resets == core_count || now_cycle() < core_reset_start + CORE_RESET_ENTRY)
+                    @(negedge clk);
+                traffic(1'b0, 1'b0, 0, 0);
+                first_access = 0;
+                for (int n = 0; n < PL; n++)
+                    send_query(n, 0, 1'b0, stim[n / LANES].gen_query(n % LANES));
+                for (int k = 0; k < SLICES; k++)
+                    send_update(k, 0, 1'b0, stim[k].gen_update());
+            end
+            if (kind != 1) begin
+                while (ring_resets == ring_count || ring_in_reset)
+                    @(negedge clk);
+            end
+            if (kind != 2) begin
+                while (core_in_reset)
+                    @(negedge clk);
+                wait_ports_ready();
+                if (first_access != 0 && first_access <= fill_end)
+                    fail($sformatf("first transfer after the reset taken in cycle %0d, before the zero fill can end", first_access));
+            end
+            after_reset_checks(kind != 2);
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+    endtask
+
+    // ==================================================================
+    // Main
+    // ==================================================================
+
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        if (!$value$plusargs("kind=%s", reset_kind))
+            reset_kind = "both";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        trace = $test$plusargs("trace");
+        void'($urandom(seed));
+        for (int k = 0; k < SLICES; k++) begin
+            chk[k]               = new($sformatf("slice %0d", k), LANES, 7);
+            chk[k].check_latency = 1'b0;
+            stim[k]              = new(LANES);
+        end
+        ready_to_run = 1'b1;
+        $display("run %s %s seed %0d, %0d slices of %0d lanes, clock %0.3f ns", test_name, test_name == "reset" ? reset_kind : "", seed, SLICES, LANES, period_ns);
+
+        // power-on reset of both domains
+        #(CORE_RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        #(7.3);
+        ring_rst_n = 1'b1;
+        wait_ports_ready();
+        wait_ring_idle();
+
+        case (test_name)
+            "workload":   run_workload();
+            "order":      run_order();
+            "mapping":    run_mapping();
+            "mixed":      run_mixed();
+            "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3,
+                                      reset_kind == "core" ? 48 : 24);
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+        finish_run();
+    end
+
+    initial begin
+        wait (abort == 1'b1);
+        report_and_finish();
+    end
+
+    initial begin
+        #(4_000_000.0);
+        fail("watchdog: the run did not finish in 4 ms of simulated time");
+        $display("BENCH FAIL watchdog");
+        $error("bench watchdog");
+        $finish;
+    end
+
+endmodule
