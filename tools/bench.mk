@@ -1,0 +1,28 @@
+# ------------------------------------------------------------------
+# bench.mk  testbench runs in poppy
+# ------------------------------------------------------------------
+# Takes its file and run lists from tb/bench.mk, which must be included
+# first. Every run is four-state from an unknown start; the reset runs
+# are repeated from a random two-state start of the design under test.
+
+SIMULATE ?= poppy sim --threads 1
+
+RESET_RUNS := test=reset,kind=core,seed=2 test=reset,kind=ring,seed=2 test=reset,kind=both,seed=2
+
+$(BENCH_DIR)/poppy/slice.f: $(BENCH_SLICE_FILES) $(BENCH_HEADERS)
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+rtl $(BENCH_SLICE_FILES) > $@
+
+$(BENCH_DIR)/poppy/top.f: $(BENCH_TOP_FILES) $(BENCH_HEADERS)
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+rtl $(BENCH_TOP_FILES) > $@
+
+.PHONY: poppy-slice poppy-top
+
+poppy-slice: $(BENCH_DIR)/poppy/slice.f
+	$(call run_bench,$(SIMULATE) -f $< --top hiz_slice_tb --seed $$seed,$(BENCH_DIR)/poppy/slice,$(SLICE_RUNS))
+	$(call run_bench,$(SIMULATE) -f $< --top hiz_slice_tb --seed $$seed --two-state=random:$$seed --two-state-module hiz_slice,$(BENCH_DIR)/poppy/slice_random,$(RESET_RUNS))
+
+poppy-top: $(BENCH_DIR)/poppy/top.f
+	$(call run_bench,$(SIMULATE) -f $< --top quincy_hiz_tb --seed $$seed,$(BENCH_DIR)/poppy/top,$(TOP_RUNS))
+	$(call run_bench,$(SIMULATE) -f $< --top quincy_hiz_tb --seed $$seed --two-state=random:$$seed --two-state-module quincy_hiz,$(BENCH_DIR)/poppy/top_random,$(RESET_RUNS))
