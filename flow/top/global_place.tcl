@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------
+# global_place.tcl  placement and repair of the top's own cells
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+
+global_placement \
+    -density     $::env(PLACE_DENSITY) \
+    -random_seed $::env(PLACE_SEED)
+
+# The port register regions have done their work once the registers
+# stand at the edges. Buffers that the repairs add behind a register
+# would join its group and be pulled back into the region, so the
+# groups and regions are dissolved here.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Slew, load and long wires, then setup against the slices' pins. Cell
+# area is cheap in the nearly empty spine, but every repeater counts
+# against the top's cell budget, so speed is bought at a low price and
+# the repairs choose from all buffer sizes.
+set_opt_config -area_per_period 0.5 -disable_buffer_pruning 1
+estimate_parasitics -placement
+repair_design
+
+# A small negative margin keeps setup repair from buying its own margin
+# of 1 to 1.5% of the period with about 3,500 more buffers. Sizing alone
+# then closes the spine runs with some 100 ps to spare.
+repair_timing -setup -setup_margin -10
+
+# Every net over 50 um is a spine run
+# and keeps to M4 and up, whose RC the estimates already take.
+set long_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 50 * [$block getDbUnitsPerMicron]} {
+        lappend long_nets [$net getName]
+    }
+}
+set_net_routing -layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $long_nets]
+puts "global_place: [llength $long_nets] nets over 50 um on M4 and up"
+
+report_design_area
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# load.tcl  libraries, design and constraints for a top stage
+# ------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+set libdir   $platform/lib/NLDM
+
+# slow corner, three thresholds, LVT flops, the slice's own view
+foreach vt {LVT RVT SLVT} {
+    read_liberty $libdir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libdir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $libdir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty $::env(SLICE_LIB)
+
+# design: the netlist at the first stage, the last database after it
+if {[info exists ::env(STAGE_NETLIST)]} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $::env(SLICE_LEF)
+    read_verilog $::env(STAGE_NETLIST)
+    link_design $::env(DESIGN)
+} else {
+    read_db $::env(STAGE_IN)
+}
+
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# The top's long wires run along the spine on M4 to M7, where global
+# placement sets them (global_place.tcl), so estimates take those
+# layers rather than the platform's mean of the lower ones.
+set_wire_rc -signal -layers {M4 M5 M6 M7}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# routing layers, once the floorplan has made tracks
+if {![info exists ::env(STAGE_NETLIST)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
