@@ -27,28 +27,28 @@ TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 \
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                    -Irtl -j $(BENCH_THREADS)
 
-# run_bench COMMAND LOGDIR RUNS: a log and a line a run, fails at the end;
-# the command may use $$seed
+# run_bench COMMAND LOGDIR RUNS: a log and a line a run, false when one
+# fails; the command may use $$seed
 define run_bench
-	@mkdir -p $(2); failed=0; \
-	for run in $(3); do \
-	    seed=1; case ,$$run, in *,seed=*) seed=$$(echo ,$$run, | sed 's/.*,seed=\([0-9]*\),.*/\1/');; esac; \
-	    args="+$$(echo $$run | sed 's/,/ +/g')"; \
-	    case ,$$run, in *,seed=*) ;; *) args="$$args +seed=$$seed";; esac; \
-	    log=$(2)/$$run.log; \
-	    start=$$(date +%s%N); \
-	    $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
-	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	    last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	        printf '%-24s %6s ms  pass\n' $$run $$ms; \
-	    else \
-	        printf '%-24s %6s ms  FAIL  %s\n' $$run $$ms "$$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-300)"; \
-	        failed=1; \
-	    fi; \
-	done; \
-	grep -h '^FIGURE ' $(2)/test=workload.log 2>/dev/null; \
-	exit $$failed
+( mkdir -p $(2); failed=0; \
+  for run in $(3); do \
+      seed=1; case ,$$run, in *,seed=*) seed=$$(echo ,$$run, | sed 's/.*,seed=\([0-9]*\),.*/\1/');; esac; \
+      args="+$$(echo $$run | sed 's/,/ +/g')"; \
+      case ,$$run, in *,seed=*) ;; *) args="$$args +seed=$$seed";; esac; \
+      log=$(2)/$$run.log; \
+      start=$$(date +%s%N); \
+      $(1) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+      ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+      last=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep -v '^\s*$$' | tail -n 1); \
+      if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+          printf '%-24s %6s ms  pass\n' $$run $$ms; \
+      else \
+          printf '%-24s %6s ms  FAIL  %s\n' $$run $$ms "$$(grep -m 1 'BENCH FAIL' $$log | cut -c 1-300)"; \
+          failed=1; \
+      fi; \
+  done; \
+  grep -h '^FIGURE ' $(2)/test=workload.log 2>/dev/null; \
+  exit $$failed )
 endef
 
 $(BENCH_DIR)/slice/hiz_slice_tb: $(BENCH_SLICE_FILES) $(BENCH_HEADERS)
@@ -64,7 +64,7 @@ $(BENCH_DIR)/top/quincy_hiz_tb: $(BENCH_TOP_FILES) $(BENCH_HEADERS)
 .PHONY: sim-slice sim-top
 
 sim-slice: $(BENCH_DIR)/slice/hiz_slice_tb
-	$(call run_bench,$<,$(BENCH_DIR)/slice/runs,$(SLICE_RUNS))
+	@$(call run_bench,$<,$(BENCH_DIR)/slice/runs,$(SLICE_RUNS))
 
 sim-top: $(BENCH_DIR)/top/quincy_hiz_tb
-	$(call run_bench,$<,$(BENCH_DIR)/top/runs,$(TOP_RUNS))
+	@$(call run_bench,$<,$(BENCH_DIR)/top/runs,$(TOP_RUNS))

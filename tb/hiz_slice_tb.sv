@@ -185,7 +185,7 @@ module hiz_slice_tb;
 
     typedef struct {
         ring_t r;
-        bit    reissue;
+        bit    resend;
     } ring_item_t;
 
     hiz_slice_check chk;
@@ -243,7 +243,7 @@ module hiz_slice_tb;
     ring_t      ring_expect;
     bit         ring_free_data   = 1'b0;
     bit         ring_interrupted = 1'b0;
-    bit         ring_is_reissue  = 1'b0;
+    bit         ring_is_resend   = 1'b0;
     ring_rec    ring_window;
     ring_rec    uncertain[$];
     int         ring_accept_cyc  = 0;
@@ -458,7 +458,7 @@ module hiz_slice_tb;
         ring_accept_cyc  = first;
         ring_interrupted = 1'b0;
         ring_free_data   = 1'b0;
-        ring_is_reissue  = item.reissue;
+        ring_is_resend   = item.resend;
         data             = r.data;
         ring_window      = null;
         if (ring_applies(r)) begin
@@ -494,12 +494,12 @@ module hiz_slice_tb;
             // a reset met the packet: its effect is settled by sending it again
             if (ring_window != null) begin
                 uncertain.push_back(ring_window);
-                reissue(ring_sent);
+                resend(ring_sent);
             end
         end else begin
             if (ring_window != null)
                 chk.ring_close(ring_window, out_last);
-            if (ring_is_reissue)
+            if (ring_is_resend)
                 for (int i = uncertain.size() - 1; i >= 0; i--)
                     if (uncertain[i].r == ring_sent) begin
                         chk.ring_close(uncertain[i], out_last);
@@ -508,10 +508,10 @@ module hiz_slice_tb;
         end
     endfunction
 
-    function void reissue(ring_t r);
+    function void resend(ring_t r);
         ring_item_t item;
         item.r       = r;
-        item.reissue = 1'b1;
+        item.resend = 1'b1;
         ring_items.push_front(item);
     endfunction
 
@@ -573,7 +573,7 @@ module hiz_slice_tb;
                 ring_lost++;
                 if (ring_window != null) begin
                     uncertain.push_back(ring_window);
-                    reissue(ring_sent);
+                    resend(ring_sent);
                 end
             end
         end else if (ring_rst_n !== 1'b1 && ring_reset_left > 0) begin
@@ -610,7 +610,7 @@ module hiz_slice_tb;
             ring_step();
 
     // ==================================================================
-    // Helpers for the runs
+    // Steps of the runs
     // ==================================================================
 
     function int now_cycle();
@@ -659,7 +659,7 @@ module hiz_slice_tb;
         item.r.slice = slice;
         item.r.addr  = addr;
         item.r.data  = data;
-        item.reissue = 1'b0;
+        item.resend = 1'b0;
         ring_items.push_back(item);
     endfunction
 

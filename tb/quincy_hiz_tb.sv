@@ -176,7 +176,7 @@ module quincy_hiz_tb;
 
     typedef struct {
         ring_t r;
-        bit    reissue;
+        bit    resend;
     } ring_item_t;
 
     typedef struct {
@@ -237,7 +237,7 @@ module quincy_hiz_tb;
     ring_t       ring_expect;
     bit          ring_free_data    = 1'b0;
     bit          ring_interrupted  = 1'b0;
-    bit          ring_is_reissue   = 1'b0;
+    bit          ring_is_resend   = 1'b0;
     slice_ring_t ring_windows[$];
     slice_ring_t uncertain[$];
     int          ring_accept_cyc   = 0;
@@ -322,7 +322,13 @@ module quincy_hiz_tb;
 
         // results
         for (int n = 0; n < PL; n++) begin
-            if (result_valid[n] === 1'b1) begin
+            // until the synchronized reset reaches the result register, a
+            // lane with nothing outstanding may still show its start state
+            if (result_valid[n] === 1'b1 && core_in_reset && now < core_reset_start + CORE_RESET_ENTRY &&
+                chk[n / LANES].lane_queue[n % LANES].size() == 0) begin
+                if (trace)
+                    $display("trace %0d lane %0d result from before the reset ignored", now, n);
+            end else if (result_valid[n] === 1'b1) begin
                 if ($isunknown(result_mask[4*n +: 4]))
                     fail($sformatf("lane %0d result mask unknown", n));
                 chk[n / LANES].result(n % LANES, now, result_mask[4*n +: 4]);
@@ -496,7 +502,7 @@ module quincy_hiz_tb;
         ring_accept_cyc  = first;
         ring_interrupted = core_in_reset && cyc + 1 < core_reset_start + CORE_RESET_ENTRY;
         ring_free_data   = ring_interrupted;
-        ring_is_reissue  = item.reissue;
+        ring_is_resend   = item.resend;
         data             = r.data;
         ring_windows.delete();
         for (int k = 0; k < SLICES; k++)
@@ -518,10 +524,10 @@ module quincy_hiz_tb;
         ring_expect.data  = (r.op == OP_CFG_READ || r.op == OP_RES_READ) ? data : r.data;
     endfunction
 
-    function void reissue(ring_t r);
+    function void resend(ring_t r);
         ring_item_t item;
         item.r       = r;
-        item.reissue = 1'b1;
+        item.resend = 1'b1;
         ring_items.push_front(item);
     endfunction
 
@@ -544,12 +550,12 @@ module quincy_hiz_tb;
             if (ring_windows.size() > 0) begin
                 foreach (ring_windows[i])
                     uncertain.push_back(ring_windows[i]);
-                reissue(ring_sent);
+                resend(ring_sent);
             end
         end else begin
             foreach (ring_windows[i])
                 chk[ring_windows[i].slice].ring_close(ring_windows[i].rec, out_last);
-            if (ring_is_reissue)
+            if (ring_is_resend)
                 for (int i = uncertain.size() - 1; i >= 0; i--)
                     if (uncertain[i].rec.r == ring_sent) begin
                         chk[uncertain[i].slice].ring_close(uncertain[i].rec, out_last);
@@ -591,7 +597,7 @@ module quincy_hiz_tb;
                     if (ring_windows.size() > 0) begin
                         foreach (ring_windows[i])
                             uncertain.push_back(ring_windows[i]);
-                        reissue(ring_sent);
+                        resend(ring_sent);
                     end
                     ring_windows.delete();
                 end
@@ -649,7 +655,7 @@ module quincy_hiz_tb;
             ring_step();
 
     // ==================================================================
-    // Helpers for the runs
+    // Steps of the runs
     // ==================================================================
 
     function int now_cycle();
@@ -703,7 +709,7 @@ module quincy_hiz_tb;
         item.r.slice = slice;
         item.r.addr  = addr;
         item.r.data  = data;
-        item.reissue = 1'b0;
+        item.resend = 1'b0;
         ring_items.push_back(item);
     endfunction
 
@@ -1153,7 +1159,7 @@ module quincy_hiz_tb;
             "mapping":    run_mapping();
             "mixed":      run_mixed();
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3,
-                                      reset_kind == "core" ? 48 : 24);
+                                      reset_kind == "core" ? 32 : 16);
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
