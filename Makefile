@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# Makefile  quincy-hiz builds, checks and landing tests
+# ------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tb/bench.mk
+include tools/bench.mk
+include tools/equiv.mk
+include model/model.mk
+
+SIGNOFF    ?= signoff
+SIGNOFF_OUT = build/signoff
+
+.DEFAULT_GOAL := ci
+
+# ==================================================================
+# Simulation and models
+# ==================================================================
+
+.PHONY: sim poppy
+sim:   sim-slice sim-top
+poppy: poppy-slice poppy-top
+
+# ==================================================================
+# Landing tests
+# ==================================================================
+
+# Checks of the stage logs: a constraint that names nothing is reported
+# by the timer as a warning, so the flow itself would go on.
+UNMATCHED = \[WARNING STA-0(36[0-9]|471)\]
+
+.PHONY: ci ci-function ci-place ci-logs ci-equiv ci-early
+
+ci: ci-function ci-place ci-equiv ci-early
+
+# bench, design description and mutants at both levels
+ci-function:
+	$(SIGNOFF) run signoff/hiz_slice.toml  --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-hiz_slice
+	$(SIGNOFF) run signoff/quincy_hiz.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-quincy_hiz
+
+# slice flow through placement, held to its floorplan and scan targets
+ci-place: hiz_slice-place ci-logs hiz_slice-check-floorplan
+
+ci-logs: hiz_slice-place
+	@if grep -E -H '$(UNMATCHED)' $(SLICE)/logs/*.log; then \
+	    echo "ci-logs: a constraint matches nothing"; exit 1; \
+	fi
+	@echo "ci-logs: every constraint matches"
+
+ci-equiv: hiz_slice-equiv
+
+# constraints and taps of both levels before routing
+ci-early: hiz_slice-place quincy_hiz-synth
+	$(SIGNOFF) run signoff/hiz_slice.toml  --early $(SLICE)/placed.def --out $(SIGNOFF_OUT)/early-hiz_slice
+	$(SIGNOFF) run signoff/quincy_hiz.toml --early $(TOP)/synth.v      --out $(SIGNOFF_OUT)/early-quincy_hiz
