@@ -28,8 +28,6 @@ module hiz_bank_xbar #(
   // read select
   input  wire [LANE_COUNT*8-1:0]  read_select,
   input  wire [LANE_COUNT-1:0]    read_func,
-  input  wire [LANE_COUNT-1:0]    forward_hit,
-  input  wire [LANE_COUNT*64-1:0] forward_bound,
   output wire [LANE_COUNT*64-1:0] read_bound
 );
 
@@ -68,38 +66,29 @@ module hiz_bank_xbar #(
       end else begin : turns
         reg  [POINTER_W-1:0]  pointer;
         reg  [POINTER_W-1:0]  pointer_next;
-        reg  [LANE_COUNT-1:0] pick;
-        reg                   found;
-        integer               step;
-        integer               index;
+        wire [LANE_COUNT-1:0] leader;
+        wire [LANE_COUNT-1:0] in_turn;
+        wire [LANE_COUNT-1:0] masked;
+        wire [LANE_COUNT-1:0] pool;
         integer               winner;
-        /* verilator lint_off UNUSEDSIGNAL */
-        integer               following;
-        /* verilator lint_on UNUSEDSIGNAL */
 
-        // first requesting lane at or after the pointer
-        always @(*) begin
-          pick  = {LANE_COUNT{1'b0}};
-          found = 1'b0;
-          for (step = 0; step < LANE_COUNT; step = step + 1) begin
-            index = step + {{(32-POINTER_W){1'b0}}, pointer};
-            if (index >= LANE_COUNT) begin
-              index = index - LANE_COUNT;
-            end
-            if (!found && request[index]) begin
-              pick[index] = 1'b1;
-              found       = 1'b1;
-            end
-          end
+        // lanes at or after the pointer go first, lowest number first
+        for (l = 0; l < LANE_COUNT; l = l + 1) begin : order
+          localparam [POINTER_W-1:0] INDEX = l;
+          assign leader[l]  = (pointer == INDEX);
+          assign in_turn[l] = |leader[l:0];
         end
 
-        // lane after the winner
+        assign masked = request & in_turn;
+        assign pool   = (|masked) ? masked : request;
+        assign grant  = pool & (~pool + {{(LANE_COUNT-1){1'b0}}, 1'b1});
+
+        // the lane after the winner leads next
         always @(*) begin
           pointer_next = pointer;
           for (winner = 0; winner < LANE_COUNT; winner = winner + 1) begin
-            following = (winner == LANE_COUNT - 1) ? 0 : winner + 1;
-            if (pick[winner]) begin
-              pointer_next = following[POINTER_W-1:0];
+            if (grant[winner]) begin
+              pointer_next = (winner == LANE_COUNT - 1) ? {POINTER_W{1'b0}} : winner[POINTER_W-1:0] + 1'b1;
             end
           end
         end
@@ -111,8 +100,6 @@ module hiz_bank_xbar #(
             pointer <= pointer_next;
           end
         end
-
-        assign grant = pick;
       end
 
       // address issue
@@ -135,8 +122,7 @@ module hiz_bank_xbar #(
   // ------------------------------------------------------------------
 
   // The less test reads the stored maximum, the greater test the stored
-  // minimum. The forwarded word is a ninth input of the select, so the
-  // bank data passes one AND-OR level before the Q3 register.
+  // minimum, so the bank data passes one AND-OR level to the Q3 register.
   generate
     for (l = 0; l < LANE_COUNT; l = l + 1) begin : lane
       wire [7:0]  select_max;
@@ -145,11 +131,11 @@ module hiz_bank_xbar #(
       integer     k;
       integer     t;
 
-      assign select_max = read_select[l*8 +: 8] & {8{~forward_hit[l] & ~read_func[l]}};
-      assign select_min = read_select[l*8 +: 8] & {8{~forward_hit[l] & read_func[l]}};
+      assign select_max = read_select[l*8 +: 8] & {8{~read_func[l]}};
+      assign select_min = read_select[l*8 +: 8] & {8{read_func[l]}};
 
       always @(*) begin
-        bound = {64{forward_hit[l]}} & forward_bound[l*64 +: 64];
+        bound = 64'd0;
         for (k = 0; k < BANKS; k = k + 1) begin
           for (t = 0; t < TILES; t = t + 1) begin
             bound[t*16 +: 16] = bound[t*16 +: 16]

@@ -39,9 +39,8 @@ module hiz_query_lane (
   input  wire [31:0]  kill_mask,
 
   // block-valid lookup
-  output wire [4:0]   valid_frame,
   output wire [5:0]   valid_block,
-  input  wire         valid_bit,
+  input  wire [31:0]  valid_column,
 
   // bank request
   output reg  [7:0]   bank_req,
@@ -54,14 +53,15 @@ module hiz_query_lane (
   output wire [4:0]   read_frame,
   output wire [5:0]   read_block,
   input  wire         forward_hit,
+  input  wire [63:0]  forward_bound,
   input  wire [63:0]  read_bound
 );
 
 `include "hiz_params.vh"
 
   localparam ENTRY_W = SURFACE_W + PAGE_W + BLOCK_W + 1 + 3 * DEPTH_W + BOUND_W;
-  localparam SUM_W   = 30;
-  localparam PART_W  = SUM_W - 8;
+  localparam SUM_W   = 29;
+  localparam PARTS_W = TILES * (SUM_W - 8) - 1;
 
   genvar i;
 
@@ -69,30 +69,56 @@ module hiz_query_lane (
   // input queue
   // ------------------------------------------------------------------
 
-  reg  [1:0]                      write_pointer;
-  reg  [1:0]                      read_pointer;
-  reg  [2:0]                      count;
-  wire [2:0]                      count_next;
-  wire                            accept;
-  wire                            pop;
-  wire [BOUND_W-1:0]              range_bound;
-  wire [ENTRY_W-1:0]              entry_in;
-  wire [QUEUE_DEPTH*ENTRY_W-1:0]  entries;
-  wire [ENTRY_W-1:0]              head;
+  // The queue head is a register of its own, so Q1 starts at flops. A
+  // request goes straight to the head when the head is free and the
+  // three entries behind it are empty.
+  localparam BEHIND = QUEUE_DEPTH - 1;
+
+  reg                        head_valid;
+  reg  [ENTRY_W-1:0]         head;
+  reg  [BEHIND-1:0]          write_slot;
+  reg  [BEHIND-1:0]          read_slot;
+  reg  [1:0]                 waiting;
+  wire [2:0]                 count;
+  wire [2:0]                 count_next;
+  wire                       accept;
+  wire                       pop;
+  wire                       head_free;
+  wire                       to_head;
+  wire                       to_queue;
+  wire                       from_queue;
+  wire [BOUND_W-1:0]         range_bound;
+  wire [ENTRY_W-1:0]         entry_in;
+  wire [BEHIND*ENTRY_W-1:0]  entries;
+  reg  [ENTRY_W-1:0]         queue_front;
+  wire                       head_clk;
+  integer                    front;
 
   assign accept      = query_valid & open;
   assign range_bound = query_func ? query_zmax[23:8] : query_zmin[23:8];
   assign entry_in    = {query_surface, query_page, query_block, query_func, query_z0, query_dzdx, query_dzdy, range_bound};
 
+  assign head_free   = ~head_valid | pop;
+  assign from_queue  = head_free & (waiting != 2'd0);
+  assign to_head     = head_free & (waiting == 2'd0) & accept;
+  assign to_queue    = accept & ~to_head;
+
+  // front entry, pointers one-hot
+  always @(*) begin
+    queue_front = {ENTRY_W{1'b0}};
+    for (front = 0; front < BEHIND; front = front + 1) begin
+      queue_front = queue_front | ({ENTRY_W{read_slot[front]}} & entries[front*ENTRY_W +: ENTRY_W]);
+    end
+  end
+
   generate
-    for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin : queue
-      localparam [1:0] INDEX = i;
+    for (i = 0; i < BEHIND; i = i + 1) begin : queue
       wire               entry_clk;
       reg  [ENTRY_W-1:0] entry;
 
       hiz_clock_gate u_gate (
         .clk       (clk),
-        .enable    (accept & (write_pointer == INDEX)),
+        .enable    (to_queue & write_slot[i]),
         .scan_en   (scan_en),
         .clk_gated (entry_clk)
       );
@@ -105,21 +131,39 @@ module hiz_query_lane (
     end
   endgenerate
 
-  assign head       = entries[read_pointer*ENTRY_W +: ENTRY_W];
+  // head register
+  hiz_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (from_queue | to_head),
+    .scan_en   (scan_en),
+    .clk_gated (head_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head <= from_queue ? queue_front : entry_in;
+  end
+
+  assign count      = {1'b0, waiting} + {2'b00, head_valid};
   assign count_next = count + {2'b00, accept} - {2'b00, pop};
 
   // pointers and credit
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
+      head_valid    <= 1'b0;
+      write_slot    <= {{(BEHIND-1){1'b0}}, 1'b1};
+      read_slot     <= {{(BEHIND-1){1'b0}}, 1'b1};
+      waiting       <= 2'd0;
       query_ready   <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {1'b0, accept};
-      read_pointer  <= read_pointer + {1'b0, pop};
-      count         <= count_next;
-      query_ready   <= open & (count_next <= QUEUE_DEPTH - CREDIT);
+      head_valid  <= ~head_free | from_queue | to_head;
+      waiting     <= waiting + {1'b0, to_queue} - {1'b0, from_queue};
+      query_ready <= open & (count_next <= QUEUE_DEPTH - CREDIT);
+      if (to_queue) begin
+        write_slot <= {write_slot[BEHIND-2:0], write_slot[BEHIND-1]};
+      end
+      if (from_queue) begin
+        read_slot <= {read_slot[BEHIND-2:0], read_slot[BEHIND-1]};
+      end
     end
   end
 
@@ -139,7 +183,7 @@ module hiz_query_lane (
   wire [2:0]         head_bank;
   wire [7:0]         head_bank_select;
 
-  assign q1_valid = (count != 3'd0);
+  assign q1_valid = head_valid;
   assign {head_surface, head_page, head_block, head_func, head_z0, head_dzdx, head_dzdy, head_bound} = head;
 
   assign look_surface     = head_surface;
@@ -147,40 +191,32 @@ module hiz_query_lane (
   assign head_bank        = head_block[2:0] ^ head_block[5:3];
   assign head_bank_select = 8'd1 << head_bank;
 
-  // seven and fifteen times each slope
-  wire [26:0]        dx_times8;
-  wire [26:0]        dx_times7;
-  wire [27:0]        dx_times16;
-  wire [27:0]        dx_times15;
-  wire [26:0]        dy_times8;
-  wire [26:0]        dy_times7;
-  wire [27:0]        dy_times16;
-  wire [27:0]        dy_times15;
-
-  assign dx_times8  = {head_dzdx, 3'b000};
-  assign dx_times7  = dx_times8 - {{3{head_dzdx[23]}}, head_dzdx};
-  assign dx_times16 = {head_dzdx, 4'b0000};
-  assign dx_times15 = dx_times16 - {{4{head_dzdx[23]}}, head_dzdx};
-  assign dy_times8  = {head_dzdy, 3'b000};
-  assign dy_times7  = dy_times8 - {{3{head_dzdy[23]}}, head_dzdy};
-  assign dy_times16 = {head_dzdy, 4'b0000};
-  assign dy_times15 = dy_times16 - {{4{head_dzdy[23]}}, head_dzdy};
-
   // A tile's minimum (less test) or maximum (greater test) lies at the
-  // near or far corner, chosen by the slope sign and the test.
+  // near or far corner, chosen by the slope sign and the test. Column 0
+  // adds 0 or 7 dzdx and column 1 adds 8 or 15 dzdx, rows alike. Each
+  // term is kept at the width its range needs, and both columns share
+  // their low three bits.
   wire               dx_far;
   wire               dy_far;
-  wire [26:0]        x_offset0;
-  wire [27:0]        x_offset1;
-  wire [26:0]        y_offset0;
-  wire [27:0]        y_offset1;
+  wire [SUM_W-1:0]   dx;
+  wire [SUM_W-1:0]   dy;
+  wire [SUM_W-1:0]   z0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [SUM_W-1:0]   x_near;
+  wire [SUM_W-1:0]   x_far;
+  wire [SUM_W-1:0]   y_near;
+  wire [SUM_W-1:0]   y_far;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign dx_far    = head_dzdx[23] ^ head_func;
-  assign dy_far    = head_dzdy[23] ^ head_func;
-  assign x_offset0 = dx_far ? dx_times7 : 27'd0;
-  assign x_offset1 = dx_far ? dx_times15 : {dx_times8[26], dx_times8};
-  assign y_offset0 = dy_far ? dy_times7 : 27'd0;
-  assign y_offset1 = dy_far ? dy_times15 : {dy_times8[26], dy_times8};
+  assign dx_far = head_dzdx[23] ^ head_func;
+  assign dy_far = head_dzdy[23] ^ head_func;
+  assign dx     = {{(SUM_W-24){head_dzdx[23]}}, head_dzdx};
+  assign dy     = {{(SUM_W-24){head_dzdy[23]}}, head_dzdy};
+  assign z0     = {{(SUM_W-24){1'b0}}, head_z0};
+  assign x_near = z0 + (dx_far ? (dx << 3) : {SUM_W{1'b0}}) - (dx_far ? dx : {SUM_W{1'b0}});
+  assign x_far  = z0 + (dx_far ? (dx << 4) : (dx << 3)) - (dx_far ? dx : {SUM_W{1'b0}});
+  assign y_near = (dy_far ? (dy << 3) : {SUM_W{1'b0}}) - (dy_far ? dy : {SUM_W{1'b0}});
+  assign y_far  = (dy_far ? (dy << 4) : (dy << 3)) - (dy_far ? dy : {SUM_W{1'b0}});
 
   // ------------------------------------------------------------------
   // Q2 bank request, block-valid read, plane sums
@@ -198,11 +234,12 @@ module hiz_query_lane (
   reg  [4:0]         q2_frame;
   reg  [5:0]         q2_block;
   reg                q2_func;
-  reg  [23:0]        q2_z0;
-  reg  [26:0]        q2_x_offset0;
-  reg  [27:0]        q2_x_offset1;
-  reg  [26:0]        q2_y_offset0;
-  reg  [27:0]        q2_y_offset1;
+  reg  [2:0]         q2_x_low;
+  reg  [27:3]        q2_x_near;
+  reg  [28:3]        q2_x_far;
+  reg  [2:0]         q2_y_low;
+  reg  [26:3]        q2_y_near;
+  reg  [27:3]        q2_y_far;
   reg  [15:0]        q2_bound;
 
   assign q2_grant   = |bank_grant;
@@ -212,7 +249,6 @@ module hiz_query_lane (
   assign q2_kill    = (evict_valid & (evict_frame == q2_frame)) | kill_mask[q2_frame];
 
   assign bank_word   = {q2_frame, q2_block[5:3]};
-  assign valid_frame = q2_frame;
   assign valid_block = q2_block;
 
   // stage control
@@ -244,41 +280,39 @@ module hiz_query_lane (
     q2_frame     <= look_frame;
     q2_block     <= head_block;
     q2_func      <= head_func;
-    q2_z0        <= head_z0;
-    q2_x_offset0 <= x_offset0;
-    q2_x_offset1 <= x_offset1;
-    q2_y_offset0 <= y_offset0;
-    q2_y_offset1 <= y_offset1;
+    q2_x_low     <= x_far[2:0];
+    q2_x_near    <= x_near[27:3];
+    q2_x_far     <= x_far[28:3];
+    q2_y_low     <= y_far[2:0];
+    q2_y_near    <= y_near[26:3];
+    q2_y_far     <= y_far[27:3];
     q2_bound     <= head_bound;
   end
 
   // corner depth of each tile
-  wire [SUM_W-1:0]     base;
-  wire [SUM_W-1:0]     x_term0;
-  wire [SUM_W-1:0]     x_term1;
-  wire [SUM_W-1:0]     y_term0;
-  wire [SUM_W-1:0]     y_term1;
-  wire [TILES*PART_W-1:0] q2_part;
+  wire [SUM_W-1:0]   x_term0;
+  wire [SUM_W-1:0]   x_term1;
+  wire [SUM_W-1:0]   y_term0;
+  wire [SUM_W-1:0]   y_term1;
+  wire [PARTS_W-1:0] q2_part;
 
-  assign base    = {6'd0, q2_z0};
-  assign x_term0 = {{3{q2_x_offset0[26]}}, q2_x_offset0};
-  assign x_term1 = {{2{q2_x_offset1[27]}}, q2_x_offset1};
-  assign y_term0 = {{3{q2_y_offset0[26]}}, q2_y_offset0};
-  assign y_term1 = {{2{q2_y_offset1[27]}}, q2_y_offset1};
+  assign x_term0 = {q2_x_near[27], q2_x_near, q2_x_low};
+  assign x_term1 = {q2_x_far, q2_x_low};
+  assign y_term0 = {{2{q2_y_near[26]}}, q2_y_near, q2_y_low};
+  assign y_term1 = {q2_y_far[27], q2_y_far, q2_y_low};
 
+  // Tile 0 (near column, near row) needs one bit less than the others.
   generate
     for (i = 0; i < TILES; i = i + 1) begin : corner
-      wire [SUM_W-1:0] x_term;
-      wire [SUM_W-1:0] y_term;
+      localparam PART   = (i == 0) ? SUM_W - 9 : SUM_W - 8;
+      localparam OFFSET = (i == 0) ? 0 : SUM_W - 9 + (i - 1) * (SUM_W - 8);
       /* verilator lint_off UNUSEDSIGNAL */
       wire [SUM_W-1:0] sum;
       /* verilator lint_on UNUSEDSIGNAL */
 
-      assign x_term = (i % 2 == 1) ? x_term1 : x_term0;
-      assign y_term = (i / 2 == 1) ? y_term1 : y_term0;
-      assign sum    = base + x_term + y_term;
+      assign sum = ((i % 2 == 1) ? x_term1 : x_term0) + ((i / 2 == 1) ? y_term1 : y_term0);
 
-      assign q2_part[i*PART_W +: PART_W] = sum[SUM_W-1:8];
+      assign q2_part[OFFSET +: PART] = sum[PART+7:8];
     end
   endgenerate
 
@@ -293,9 +327,10 @@ module hiz_query_lane (
   reg  [4:0]              q3_frame;
   reg  [5:0]              q3_block;
   reg                     q3_func;
-  reg                     q3_block_valid;
+  reg  [31:0]             q3_valid_column;
+  wire                    q3_block_valid;
   reg  [15:0]             q3_bound;
-  reg  [TILES*PART_W-1:0] q3_part;
+  reg  [PARTS_W-1:0]      q3_part;
   wire [TILES*BOUND_W-1:0] q3_query_bound;
 
   assign q3_load = q2_valid & q2_advance;
@@ -325,10 +360,15 @@ module hiz_query_lane (
     q3_frame       <= q2_frame;
     q3_block       <= q2_block;
     q3_func        <= q2_func;
-    q3_block_valid <= valid_bit;
+    q3_valid_column <= valid_column;
     q3_bound       <= q2_bound;
     q3_part        <= q2_part;
   end
+
+  // The block-valid bits of the block are taken at the grant, for every
+  // frame, and the frame selects one here. No write to the block can fall
+  // between, because the bank is busy with this read.
+  assign q3_block_valid = q3_valid_column[q3_frame];
 
   assign read_func  = q3_func;
   assign read_frame = q3_frame;
@@ -338,16 +378,18 @@ module hiz_query_lane (
   // upper bits of the corner depth and the bucket of the range bound.
   generate
     for (i = 0; i < TILES; i = i + 1) begin : clamp
-      wire [PART_W-1:0]  part;
+      localparam PART   = (i == 0) ? SUM_W - 9 : SUM_W - 8;
+      localparam OFFSET = (i == 0) ? 0 : SUM_W - 9 + (i - 1) * (SUM_W - 8);
+      wire [PART-1:0]    part;
       wire               below;
       wire               above;
       wire [15:0]        middle;
       wire [15:0]        lower_bound;
       wire [15:0]        upper_bound;
 
-      assign part        = q3_part[i*PART_W +: PART_W];
-      assign below       = part[PART_W-1];
-      assign above       = ~part[PART_W-1] & (|part[PART_W-2:16]);
+      assign part        = q3_part[OFFSET +: PART];
+      assign below       = part[PART-1];
+      assign above       = ~part[PART-1] & (|part[PART-2:16]);
       assign middle      = part[15:0];
       assign lower_bound = below ? q3_bound : (above ? 16'hffff : ((middle > q3_bound) ? middle : q3_bound));
       assign upper_bound = below ? 16'h0000 : (above ? q3_bound : ((middle < q3_bound) ? middle : q3_bound));
@@ -365,7 +407,10 @@ module hiz_query_lane (
   reg                      q4_pass;
   reg                      q4_func;
   reg  [TILES*BOUND_W-1:0] q4_query_bound;
-  reg  [TILES*BOUND_W-1:0] q4_stored_bound;
+  reg                      q4_forward;
+  reg  [TILES*BOUND_W-1:0] q4_forward_bound;
+  reg  [TILES*BOUND_W-1:0] q4_read_bound;
+  wire [TILES*BOUND_W-1:0] q4_stored_bound;
   wire [3:0]               cull;
 
   always @(posedge clk) begin
@@ -384,11 +429,16 @@ module hiz_query_lane (
   );
 
   always @(posedge q4_clk) begin
-    q4_pass         <= q3_live & (q3_block_valid | forward_hit);
-    q4_func         <= q3_func;
-    q4_query_bound  <= q3_query_bound;
-    q4_stored_bound <= read_bound;
+    q4_pass          <= q3_live & (q3_block_valid | forward_hit);
+    q4_func          <= q3_func;
+    q4_query_bound   <= q3_query_bound;
+    q4_forward       <= forward_hit;
+    q4_forward_bound <= forward_bound;
+    q4_read_bound    <= read_bound;
   end
+
+  // buffered write over the bank word
+  assign q4_stored_bound = q4_forward ? q4_forward_bound : q4_read_bound;
 
   generate
     for (i = 0; i < TILES; i = i + 1) begin : compare

@@ -115,9 +115,8 @@ module hiz_slice (
   wire [LANES*11-1:0]     look_page;
   wire [LANES-1:0]        look_hit;
   wire [LANES*5-1:0]      look_frame;
-  wire [LANES*5-1:0]      valid_frame;
   wire [LANES*6-1:0]      valid_block;
-  wire [LANES-1:0]        valid_bit;
+  wire [LANES*32-1:0]     valid_column;
 
   // cancellation
   wire                    evict_valid;
@@ -205,9 +204,8 @@ module hiz_slice (
         .evict_valid   (evict_valid),
         .evict_frame   (evict_frame),
         .kill_mask     (kill_mask),
-        .valid_frame   (valid_frame[n*5 +: 5]),
         .valid_block   (valid_block[n*6 +: 6]),
-        .valid_bit     (valid_bit[n]),
+        .valid_column  (valid_column[n*32 +: 32]),
         .bank_req      (lane_req[n*8 +: 8]),
         .bank_word     (lane_word[n*8 +: 8]),
         .bank_grant    (lane_grant[n*8 +: 8]),
@@ -216,6 +214,7 @@ module hiz_slice (
         .read_frame    (read_frame[n*5 +: 5]),
         .read_block    (read_block[n*6 +: 6]),
         .forward_hit   (forward_hit[n]),
+        .forward_bound (forward_bound[n*64 +: 64]),
         .read_bound    (read_bound[n*64 +: 64])
       );
     end
@@ -248,9 +247,8 @@ module hiz_slice (
     .look_page    (look_page),
     .look_hit     (look_hit),
     .look_frame   (look_frame),
-    .valid_frame  (valid_frame),
     .valid_block  (valid_block),
-    .valid_bit    (valid_bit),
+    .valid_column (valid_column),
     .write_valid  (write_valid),
     .write_frame  (write_frame),
     .write_block  (write_block),
@@ -341,8 +339,6 @@ module hiz_slice (
     .bank_rd       (bank_rd),
     .read_select   (read_select),
     .read_func     (read_func),
-    .forward_hit   (forward_hit),
-    .forward_bound (forward_bound),
     .read_bound    (read_bound)
   );
 

@@ -33,9 +33,8 @@ module hiz_tag #(
   input  wire [LANE_COUNT*11-1:0] look_page,
   output wire [LANE_COUNT-1:0]    look_hit,
   output wire [LANE_COUNT*5-1:0]  look_frame,
-  input  wire [LANE_COUNT*5-1:0]  valid_frame,
   input  wire [LANE_COUNT*6-1:0]  valid_block,
-  output wire [LANE_COUNT-1:0]    valid_bit,
+  output wire [LANE_COUNT*32-1:0] valid_column,
 
   // block-valid set by bank writes
   input  wire                    write_valid,
@@ -72,7 +71,7 @@ module hiz_tag #(
   // tag array
   // ------------------------------------------------------------------
 
-  // A frame is {set, way}; the tag is {surface, page[10:3]}.
+  // A frame is {set, way} and holds the tag {surface, page[10:3]}.
   reg  [FRAMES-1:0]        tag_valid;
   wire [FRAMES*TAG_W-1:0]  tag_value;
   wire [2*SETS-1:0]        victim_pointer;
@@ -333,7 +332,6 @@ module hiz_tag #(
       wire              hit;
       wire              same_page;
       wire              evicted;
-      wire [4:0]        bit_frame;
       wire [5:0]        bit_block;
 
       assign surface = look_surface[l*2 +: 2];
@@ -355,10 +353,12 @@ module hiz_tag #(
       assign look_hit[l]           = surface_enable[surface] & (same_page ? (u2_hit | resident) : (hit & ~evicted & ~kill_mask[frame]));
       assign look_frame[l*5 +: 5]  = same_page ? u2_frame : frame;
 
-      // block-valid bit at the grant
-      assign bit_frame    = valid_frame[l*5 +: 5];
-      assign bit_block    = valid_block[l*6 +: 6];
-      assign valid_bit[l] = block_valid[{bit_frame, bit_block}];
+      // block-valid bits of one block in every frame
+      assign bit_block = valid_block[l*6 +: 6];
+
+      for (f = 0; f < FRAMES; f = f + 1) begin : column
+        assign valid_column[l*32 + f] = block_valid[f*BLOCKS + bit_block];
+      end
     end
   endgenerate
 

@@ -65,32 +65,31 @@ module hiz_update_pipe #(
   // slot pointers and credit
   // ------------------------------------------------------------------
 
-  reg  [SLOT_W-1:0]  write_pointer;
-  reg  [SLOT_W-1:0]  read_pointer;
+  // Slots are taken and freed in turn, with one-hot pointers.
+  reg  [SLOTS-1:0]   write_slot;
+  reg  [SLOTS-1:0]   read_slot;
   reg  [SLOT_W-1:0]  count;
   wire [SLOT_W-1:0]  count_next;
-  wire [SLOT_W-1:0]  write_pointer_next;
-  wire [SLOT_W-1:0]  read_pointer_next;
+  wire [SLOTS-1:0]   read_slot_next;
   wire               accept;
   wire               pop;
 
-  assign accept             = update_valid & open;
-  assign count_next         = count + {2'b00, accept} - {2'b00, pop};
-  assign write_pointer_next = (write_pointer == SLOTS - 1) ? {SLOT_W{1'b0}} : write_pointer + 1'b1;
-  assign read_pointer_next  = (read_pointer == SLOTS - 1) ? {SLOT_W{1'b0}} : read_pointer + 1'b1;
+  assign accept         = update_valid & open;
+  assign count_next     = count + {2'b00, accept} - {2'b00, pop};
+  assign read_slot_next = {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= {SLOT_W{1'b0}};
-      read_pointer  <= {SLOT_W{1'b0}};
-      count         <= {SLOT_W{1'b0}};
-      update_ready  <= 1'b0;
+      write_slot   <= {{(SLOTS-1){1'b0}}, 1'b1};
+      read_slot    <= {{(SLOTS-1){1'b0}}, 1'b1};
+      count        <= {SLOT_W{1'b0}};
+      update_ready <= 1'b0;
     end else begin
       if (accept) begin
-        write_pointer <= write_pointer_next;
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
       end
       if (pop) begin
-        read_pointer <= read_pointer_next;
+        read_slot <= read_slot_next;
       end
       count        <= count_next;
       update_ready <= open & ~hold & (count_next <= SLOTS - CREDIT);
@@ -102,9 +101,9 @@ module hiz_update_pipe #(
   // ------------------------------------------------------------------
 
   reg  [5:0]         u1_block;
-  reg  [SLOT_W-1:0]  u1_slot;
+  reg  [SLOTS-1:0]   u1_slot;
   reg  [5:0]         u2_block;
-  reg  [SLOT_W-1:0]  u2_slot;
+  reg  [SLOTS-1:0]   u2_slot;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -121,7 +120,7 @@ module hiz_update_pipe #(
       u1_surface <= update_surface;
       u1_page    <= update_page;
       u1_block   <= update_block;
-      u1_slot    <= write_pointer;
+      u1_slot    <= write_slot;
     end
     u2_surface <= u1_surface;
     u2_page    <= u1_page;
@@ -155,7 +154,6 @@ module hiz_update_pipe #(
 
   generate
     for (i = 0; i < SLOTS; i = i + 1) begin : slot
-      localparam [SLOT_W-1:0] INDEX = i;
       wire              data_clk;
       wire              reserve;
       wire              release_slot;
@@ -165,9 +163,9 @@ module hiz_update_pipe #(
       reg  [5:0]        block;
       reg  [4:0]        frame;
 
-      assign reserve      = accept & (write_pointer == INDEX);
-      assign release_slot = pop & (read_pointer == INDEX);
-      assign decide       = u2_valid & (u2_slot == INDEX);
+      assign reserve      = accept & write_slot[i];
+      assign release_slot = pop & read_slot[i];
+      assign decide       = u2_valid & u2_slot[i];
 
       // A newer update to the same word replaces the older one, so at
       // most one live slot matches a forwarding address.
@@ -223,33 +221,51 @@ module hiz_update_pipe #(
   // The head's bank request, word and block are registered a cycle
   // ahead, so the grant path starts at flops.
   wire               grant;
-  wire [SLOT_W-1:0]  head_next;
-  wire [5:0]         head_block_next;
+  wire [SLOTS-1:0]   head_next;
+  reg                head_live_next;
+  reg  [4:0]         head_frame_next;
+  reg  [5:0]         head_block_next;
+  reg  [LINE_W-1:0]  head_data;
   wire [2:0]         head_bank_next;
   reg  [4:0]         head_frame;
   reg  [5:0]         head_block;
+  integer            h;
 
-  assign grant           = |bank_grant;
-  assign pop             = slot_busy[read_pointer] & slot_decided[read_pointer] & (~slot_live[read_pointer] | grant);
-  assign head_next       = pop ? read_pointer_next : read_pointer;
-  assign head_block_next = slot_block[head_next*6 +: 6];
-  assign head_bank_next  = head_block_next[2:0] ^ head_block_next[5:3];
+  assign grant     = |bank_grant;
+  assign pop       = |(read_slot & slot_busy & slot_decided & (~slot_live | {SLOTS{grant}}));
+  assign head_next = pop ? read_slot_next : read_slot;
+
+  // head of this cycle and of the next
+  always @(*) begin
+    head_live_next  = 1'b0;
+    head_frame_next = 5'd0;
+    head_block_next = 6'd0;
+    head_data       = {LINE_W{1'b0}};
+    for (h = 0; h < SLOTS; h = h + 1) begin
+      head_live_next  = head_live_next | (head_next[h] & live_next[h]);
+      head_frame_next = head_frame_next | ({5{head_next[h]}} & slot_frame_next[h*5 +: 5]);
+      head_block_next = head_block_next | ({6{head_next[h]}} & slot_block[h*6 +: 6]);
+      head_data       = head_data | ({LINE_W{read_slot[h]}} & slot_data[h*LINE_W +: LINE_W]);
+    end
+  end
+
+  assign head_bank_next = head_block_next[2:0] ^ head_block_next[5:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       bank_req <= 8'd0;
     end else begin
-      bank_req <= {8{live_next[head_next]}} & (8'd1 << head_bank_next);
+      bank_req <= {8{head_live_next}} & (8'd1 << head_bank_next);
     end
   end
 
   always @(posedge clk) begin
-    head_frame <= slot_frame_next[head_next*5 +: 5];
+    head_frame <= head_frame_next;
     head_block <= head_block_next;
   end
 
   assign bank_word   = {head_frame, head_block[5:3]};
-  assign write_data  = slot_data[read_pointer*LINE_W +: LINE_W];
+  assign write_data  = head_data;
   assign write_valid = grant;
   assign write_frame = head_frame;
   assign write_block = head_block;
@@ -288,5 +304,14 @@ module hiz_update_pipe #(
       assign forward_bound[i*64 +: 64] = bound;
     end
   endgenerate
+
+`ifndef SYNTHESIS
+  // credit check
+  always @(posedge clk) begin
+    if (rst_n && accept && count == SLOTS) begin
+      $error("hiz_update_pipe: update without credit");
+    end
+  end
+`endif
 
 endmodule
