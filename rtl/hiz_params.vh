@@ -5,10 +5,10 @@
 /* verilator lint_off UNUSEDPARAM */
 
 // organisation
-localparam LANES           = 2;
+localparam LANES           = 3;
 localparam SLICES          = 8;
-localparam SCAN_CHAINS     = 9;
-localparam TOP_OWN_CHAINS  = 7;
+localparam SCAN_CHAINS     = 10;
+localparam TOP_OWN_CHAINS  = 9;
 localparam TOP_SCAN_CHAINS = TOP_OWN_CHAINS + SLICES * SCAN_CHAINS;
 localparam LANE_INDEX_W    = (LANES > 2) ? 2 : 1;
 
