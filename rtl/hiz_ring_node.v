@@ -20,6 +20,7 @@ module hiz_ring_node (
     clk,
     rst_n,
     scan_en,
+    open,
     cmd_valid,
     cmd_op,
     cmd_addr,
@@ -56,6 +57,7 @@ module hiz_ring_node (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire              scan_en;
     /* verilator lint_on UNUSEDSIGNAL */
+    input  wire              open;
 
     output wire              cmd_valid;
     output wire [OP_W-1:0]   cmd_op;
@@ -182,7 +184,10 @@ module hiz_ring_node (
     // A request that falls while its command is applied was withdrawn by a
     // ring reset. The command still completes but is not acknowledged, so
     // the next request never meets a stale acknowledge.
-    assign core_copy   = ~core_busy_q & ~core_ack_q & core_req;
+    // The request is taken only after the zero fill, because at power-up
+    // the core can leave reset before the ring reset has cleared the
+    // request that its synchronizer samples.
+    assign core_copy   = open & ~core_busy_q & ~core_ack_q & core_req;
     assign core_answer = core_busy_q & cmd_done & ~core_withdrawn_q & core_req;
 
     // handshake state

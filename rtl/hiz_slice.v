@@ -377,6 +377,7 @@ module hiz_slice (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .open           (open),
     .cmd_valid      (cmd_valid),
     .cmd_op         (cmd_op),
     .cmd_addr       (cmd_addr),

@@ -243,6 +243,7 @@ module hiz_tag #(
   // Clear drops every tag of one surface, a residency write every tag
   // of the 32 pages of its word.
   wire [FRAMES*BLOCKS-1:0] block_valid;
+  wire [FRAMES-1:0]        take_mask;
 
   generate
     for (f = 0; f < FRAMES; f = f + 1) begin : frame_state
@@ -281,6 +282,7 @@ module hiz_tag #(
         end
       end
 
+      assign take_mask[f]                     = take;
       assign tag_value[f*TAG_W +: TAG_W]      = value;
       assign block_valid[f*BLOCKS +: BLOCKS]  = row;
     end
@@ -290,7 +292,7 @@ module hiz_tag #(
     if (!rst_n) begin
       tag_valid <= {FRAMES{1'b0}};
     end else begin
-      tag_valid <= (tag_valid & ~kill_mask) | ({{(FRAMES-1){1'b0}}, allocate} << u2_frame);
+      tag_valid <= (tag_valid & ~kill_mask) | take_mask;
     end
   end
 

@@ -295,7 +295,7 @@ module hiz_update_pipe #(
         bound = 64'd0;
         for (s = 0; s < SLOTS; s = s + 1) begin
           for (k = 0; k < TILES; k = k + 1) begin
-            bound[k*16 +: 16] = bound[k*16 +: 16] | ({16{match[s]}} & slot_data[s*LINE_W + k*32 + (forward_func[i] ? 0 : 16) +: 16]);
+            bound[k*16 +: 16] = bound[k*16 +: 16] | ({16{match[s]}} & (forward_func[i] ? slot_data[s*LINE_W + k*32 +: 16] : slot_data[s*LINE_W + k*32 + 16 +: 16]));
           end
         end
       end
