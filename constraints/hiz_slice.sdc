@@ -105,8 +105,8 @@ set_output_delay {*}$ring_edge -min 0             $ring_out
 # Scan
 # ==================================================================
 
-# Chains 0 to 7 shift on clk and chain 8 on ring_clk.
-set ring_chain 8
+# The last chain shifts on ring_clk and all others on clk.
+set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_scan_in  {}
 set core_scan_out {}
 foreach port [get_ports scan_in*] {

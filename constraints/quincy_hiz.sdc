@@ -118,14 +118,24 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # ==================================================================
 
 # Each chain shifts on one clock. The top's own chains come first, the
-# last of them on ring_clk, then nine for each slice with its chain 8 on
-# ring_clk.
-set slice_chains 9
-set chain_count  [llength [get_ports scan_in*]]
-set own_chains   [expr {$chain_count - 8 * $slice_chains}]
-set ring_chains  [list [expr {$own_chains - 1}]]
-for {set slice 0} {$slice < 8} {incr slice} {
-    lappend ring_chains [expr {$own_chains + $slice * $slice_chains + 8}]
+# last of them on ring_clk, then the chains of each slice in turn, the
+# last of each on ring_clk. The counts are read off the netlist: the
+# scan pins of a slice and the top's scan ports.
+set slices [get_cells -hierarchical -filter {ref_name == hiz_slice}]
+if {[llength $slices] == 0} {
+    error "quincy_hiz.sdc: no hiz_slice instance"
+}
+set slice_chains 0
+foreach pin [get_pins -of_objects [lindex $slices 0]] {
+    if {[string match {scan_in\[*\]} [get_property $pin name]]} {
+        incr slice_chains
+    }
+}
+set chain_count [llength [get_ports scan_in*]]
+set own_chains  [expr {$chain_count - [llength $slices] * $slice_chains}]
+set ring_chains [list [expr {$own_chains - 1}]]
+for {set slice 0} {$slice < [llength $slices]} {incr slice} {
+    lappend ring_chains [expr {$own_chains + ($slice + 1) * $slice_chains - 1}]
 }
 set core_scan {}
 set ring_scan {}

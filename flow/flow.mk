@@ -55,9 +55,15 @@ export TAP_DISTANCE      = 25
 # scan
 export SCAN_FLOPS        = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                            DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
-export SCAN_RING_CHAIN   = 8
 export SCAN_SYNC_FIRST   = *meta_q*
 export PARAMS_FILE       = $(SLICE_INCLUDE)/hiz_params.vh
+
+# The chain count is the RTL's, and the ring_clk chain is the last one.
+SCAN_CHAIN_COUNT        := $(shell sed -n 's/^ *localparam  *SCAN_CHAINS  *= *\([0-9][0-9]*\) *;.*/\1/p' $(PARAMS_FILE))
+ifeq ($(SCAN_CHAIN_COUNT),)
+$(error SCAN_CHAINS not found in $(PARAMS_FILE))
+endif
+export SCAN_RING_CHAIN  := $(shell echo $$(( $(SCAN_CHAIN_COUNT) - 1 )))
 
 # placement
 export PLACE_DENSITY     = 0.62

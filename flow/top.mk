@@ -158,12 +158,37 @@ $(TOP)/7_detailed_place.odb: $(TOP)/7_detailed_place.sum
 $(TOP)/placed.def: $(TOP)/7_detailed_place.odb
 
 # ==================================================================
+# Layout pictures
+# ==================================================================
+
+# Small pictures of both placed levels, drawn from their DEFs by the
+# open viewer. The top hides its dense M5 straps and their vias, so
+# that its cells show between the M6 and M7 straps.
+PICTURES       ?= doc/images
+PICTURE_WIDTH  ?= 800
+PICTURE_LAYOUT  = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(TOP_PLATFORM) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+                  openroad -no_splash -exit scripts/layout_picture.tcl
+
+$(PICTURES)/hiz_slice_placed.png: $(SLICE)/placed.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="" \
+	PICTURE_LEFS="$(foreach macro,$(MACROS),$(TOP_PLATFORM)/lef/$(macro).lef)" \
+	    $(PICTURE_LAYOUT) > $(SLICE)/logs/picture.log 2>&1 || { tail -20 $(SLICE)/logs/picture.log; exit 1; }
+
+$(PICTURES)/quincy_hiz_placed.png: $(TOP)/placed.def $(SLICE_LEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="M5 V4 V5" PICTURE_LEFS=$(SLICE_LEF) \
+	    $(PICTURE_LAYOUT) > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+pictures: $(PICTURES)/hiz_slice_placed.png $(PICTURES)/quincy_hiz_placed.png
+
+# ==================================================================
 # Targets
 # ==================================================================
 
-quincy_hiz-synth:     $(TOP)/synth.v
-quincy_hiz-floorplan: $(TOP)/1_floorplan.odb
-quincy_hiz-place:     $(TOP)/7_detailed_place.odb
+# Sign-off reads the slice's views at every corner, so each level's
+# target brings all of them up to date with the placed slice.
+quincy_hiz-synth:     $(TOP)/synth.v top-slice-views
+quincy_hiz-floorplan: $(TOP)/1_floorplan.odb top-slice-views
+quincy_hiz-place:     $(TOP)/7_detailed_place.odb top-slice-views
 
-.PHONY: FORCE top-slice-views quincy_hiz-synth quincy_hiz-floorplan quincy_hiz-place
+.PHONY: FORCE pictures top-slice-views quincy_hiz-synth quincy_hiz-floorplan quincy_hiz-place
 FORCE:

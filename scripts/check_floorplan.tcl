@@ -288,10 +288,12 @@ regexp {localparam\s+SCAN_CHAINS\s*=\s*(\d+)} [read $params] -> chains
 close $params
 
 # The instance pins that a net reaches, through buffers and inverters.
+# A scan hop between distant flops can hold a repeater chain of seven
+# or more, so the search goes as deep as the clock search below.
 proc reached {net} {
     set found {}
     set nets  [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set further {}
         foreach net $nets {
             foreach iterm [$net getITerms] {

@@ -31,7 +31,16 @@ foreach group [$block getGroups] {
 # the repairs choose from all buffer sizes.
 set_opt_config -area_per_period 0.5 -disable_buffer_pruning 1
 estimate_parasitics -placement
+
+# The spine runs are repeated with BUFx6f and larger, which the later
+# sizing takes down again where slack allows. At three lanes that left
+# the top with 52 ps of setup slack at placement, against 2 ps with
+# every buffer size allowed here, at the same area.
+set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx5_*}
+set_dont_use $small_buffers
 repair_design
+unset_dont_use $small_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 
 # A small negative margin keeps setup repair from buying its own margin
 # of 1 to 1.5% of the period with about 3,500 more buffers. Sizing alone

@@ -17,10 +17,29 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 # The top's own chains are the first TOP_OWN_CHAINS scan ports. The
 # last of them takes the ring_clk flops, the others share the clk
 # flops evenly.
-set params [read [open $::env(PARAMS_FILE)]]
-regexp {TOP_OWN_CHAINS\s*=\s*(\d+)} $params -> own_chains
+set file   [open $::env(PARAMS_FILE)]
+set params [read $file]
+close $file
+foreach name {TOP_OWN_CHAINS SCAN_CHAINS SLICES} {
+    if {![regexp "localparam\\s+$name\\s*=\\s*(\\d+)" $params -> count($name)]} {
+        error "scan_stitch: $name not found in $::env(PARAMS_FILE)"
+    }
+}
+set own_chains  $count(TOP_OWN_CHAINS)
 set core_chains [expr {$own_chains - 1}]
 set ring_chain  [expr {$own_chains - 1}]
+
+# The scan ports hold the own chains and then every slice's.
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+        incr ports
+    }
+}
+set want [expr {$own_chains + $count(SLICES) * $count(SCAN_CHAINS)}]
+if {$ports != $want} {
+    error "scan_stitch: $ports scan inputs, the parameters give $want"
+}
 
 set core_clock [[$block findBTerm clk] getNet]
 set ring_clock [[$block findBTerm ring_clk] getNet]
