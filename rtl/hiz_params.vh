@@ -7,7 +7,7 @@
 // organisation
 localparam LANES           = 3;
 localparam SLICES          = 8;
-localparam SCAN_CHAINS     = 10;
+localparam SCAN_CHAINS     = 11;
 localparam TOP_OWN_CHAINS  = 9;
 localparam TOP_SCAN_CHAINS = TOP_OWN_CHAINS + SLICES * SCAN_CHAINS;
 localparam LANE_INDEX_W    = (LANES > 2) ? 2 : 1;
