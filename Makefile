@@ -33,14 +33,21 @@ poppy: poppy-slice poppy-top
 # by the timer as a warning, so the flow itself would go on.
 UNMATCHED = \[WARNING STA-0(36[0-9]|471)\]
 
-.PHONY: ci ci-function ci-place ci-logs ci-equiv ci-early
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-place ci-logs ci-equiv ci-early
 
+# The parts are independent, so make -j runs them side by side.
 ci: ci-function ci-place ci-equiv ci-early
 
 # bench, design description and mutants at both levels
-ci-function:
-	$(SIGNOFF) run signoff/hiz_slice.toml  --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-hiz_slice
-	$(SIGNOFF) run signoff/quincy_hiz.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-quincy_hiz
+SIGNOFF_CORES ?= 5
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	$(SIGNOFF) run signoff/hiz_slice.toml  --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-hiz_slice
+
+ci-function-top:
+	$(SIGNOFF) run signoff/quincy_hiz.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-quincy_hiz
 
 # slice flow through placement, held to its floorplan and scan targets
 ci-place: hiz_slice-place ci-logs hiz_slice-check-floorplan
