@@ -15,7 +15,8 @@ The plan was reviewed before any design work, against the requirements alone,
 by reviewers who had no part in it. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show, each with
 its failing case. The plan was then changed as each fix below says, and no
-requirement was eased. The specification already contains every fix.
+requirement was eased. The specification contains every fix, in the form in
+which it was built.
 
 The review found these items sound: the macro area of 11,587 um2 a slice, the
 word, frame and residency geometry, the bank swizzle, the payload widths,
@@ -24,12 +25,19 @@ path, the grant path, the spine run, the top port budgets, the north-edge pin
 count, the channel mouths, the scan load time and the size of the second
 revision.
 
+Later work changed the architecture in the five points of section 3.1. Those
+changes are given the same review, and its findings are kept apart, in
+section 3.2.
+
 
 2 Findings
 ==========
 
 The findings of the design review of the plan are listed below, each with its
-failing case, severity, fix and the test or flow run that covers it.
+failing case, severity, fix and the test or flow run that covers it. Tests are
+named by their runs of the slice bench (``hiz_slice_tb``) or the top bench
+(``quincy_hiz_tb``), models by the counterexamples of the specification,
+section Protocol models, and flow runs by their record.
 
 .. list-table::
    :header-rows: 1
@@ -43,85 +51,169 @@ failing case, severity, fix and the test or flow run that covers it.
    * - DR-1
      - Update U to block B is accepted in cycle n, query Q to B in n+1, and the other lane holds B's bank in n+2. Q reads the old word in n+3, U writes in n+4 and leaves the buffer, and Q compares in n+5 with nothing to match.
      - serious
-     - Q3 matches the write buffer and a retired-write register, which keeps each write visible for two cycles after it, on the full address. The newest match replaces the word read and the block-valid bit.
-     - ``hiz_slice_tb`` ``test=conflict``, with the sequence, its same-cycle form, and the same with a register at the bank outputs if one is placed
+     - Q3 matches the live slots of the write buffer on frame and block, and a match replaces the word read and the block-valid bit. The retired-write register of the first fix was dropped later (section 3, C-3).
+     - slice ``test=conflict``, with the sequence at gaps of 0 to 2 cycles and the other lanes on the same bank, in a page and in a frame just allocated. Counterexample 4.
    * - DR-2
      - Update U1 to page P waits at the buffer head under query traffic while update U2 to resident page P3 of the same set misses and evicts P. U1 then writes P's bounds into P3's frame, so queries to P3 cull against P's depths. A residency write or clear that removes P does the same.
      - serious
      - Every request in flight carries its frame and page. Committing an allocation, a residency write and a clear cancel every request in flight for the page that loses its tag.
-     - ``hiz_slice_tb`` ``test=alloc`` (eviction with writes buffered under bank starvation) and ``test=ring`` (residency write and clear with writes buffered)
+     - slice ``test=alloc`` (eviction with writes buffered under bank starvation) and ``test=ring`` (residency write and clear with writes buffered). Counterexamples 2 and 3.
    * - DR-3
      - A set holds resident pages A to D. An update to non-resident page N evicts A at once and is then dropped, so A's bounds are lost, and a stream of such updates empties the tags.
      - serious
-     - The victim is committed only when the residency bit returns resident. Until then the page waits in an allocation register that every lookup compares, a lookup of the victim counts as a miss, and one allocation is in flight at a time.
-     - ``hiz_slice_tb`` ``test=alloc`` (non-resident updates into a full set, then queries to A to D still cull)
+     - The victim is taken only when the residency bit is 1. The plan's allocation register was dropped later, because every allocation is decided and committed in its one U2 cycle (section 3, C-4).
+     - slice ``test=alloc`` (non-resident updates into a full set, then queries to A to D still cull)
    * - DR-4
      - With a toggle handshake between the clocks, a ring reset clears the request toggle, which the core takes for a new command. A core reset clears the acknowledge, so the core applies a stale packet again and the next packet passes unapplied.
      - serious
-     - A four-phase level handshake whose idle state is where either reset returns it. The core copies the packet when it sees the request, applies an open request again after a core reset, and applies nothing before its reset and zero fill have ended.
-     - ``test=reset`` on both benches, with each reset alone in each cycle of a handshake and both together, from random start states, at the minimum length
+     - A four-phase level handshake whose idle state is where either reset returns it. The core copies the packet when it sees the request, applies an open request again after a core reset, and applies nothing before its reset and zero fill have ended. The read data is taken after the acknowledge falls, and a command withdrawn by a ring reset is applied without an acknowledge.
+     - ``test=reset,kind=core``, ``test=reset,kind=ring`` and ``test=reset,kind=both`` on both benches, in each cycle of a handshake, from random start states, at the minimum length. Counterexample 5.
    * - DR-5
      - M1 rails and M6 straps both run horizontally and M5 straps ran only over the banks, so nothing joined the grid to the cells of the logic band and the channels. One reserved M6 band of a third of the height would also leave each M5 strap bridging about 22 um each way, about 2.7% of drop by itself.
      - serious
      - M2 followpins, M5 straps across the whole core, and M6 straps outside reserved bands of at most 10 um.
-     - grid and drop at the slice's first full pass
+     - grid and drop at the slice's first full pass, not yet run
    * - DR-6
      - Slice 3's write buffer is full, yet a two-entry register slice at the top accepts update U to block B in cycle t. A query to B accepted at t+1 enters the slice first and returns the old bounds at the top's ports.
      - serious
      - Single port registers with credit flow control, and equal fixed latency from the top's ports to each slice for queries and updates.
-     - ``quincy_hiz_tb`` ``test=order``, under slice backpressure
+     - top ``test=order``, under slice backpressure
    * - DR-7
      - An update and a query to the same new page, accepted in one cycle, look up the tags together. The query misses and returns 0, while a rule that puts the update first expects its bounds.
      - moderate
      - A query accepted in the same cycle as an update, or earlier, may see the old or the new bounds. Only later queries are bound.
-     - the checker of every ``hiz_slice_tb`` run, ``test=conflict`` in particular, accepts either outcome in those cases only and checks later queries exactly
+     - the checker of every slice run, ``test=conflict`` in particular, accepts either outcome in those cases only and checks later queries exactly
    * - DR-8
      - The top and the slices each synchronized ``rst_n`` and could leave reset a cycle apart, and the top's register slices took two transfers a port during the slices' reset and zero fill.
      - moderate
-     - The top synchronizes each reset once and pipelines it to every slice at equal depth. A slice grants no credit until its zero fill ends.
-     - ``quincy_hiz_tb`` ``test=reset``, with no acceptance during or right after each reset and an access in the first cycle after each reset ends
+     - The top synchronizes each reset once and sends it to every slice from a register of its own, and its own registers take the reset one stage earlier, so that its ports are idle exactly while the slices are in reset. A slice grants no credit until its zero fill ends.
+     - top ``test=reset,kind=core``, ``test=reset,kind=ring`` and ``test=reset,kind=both``, with no acceptance during or right after each reset and an access in the first cycle after each reset ends
    * - DR-9
      - Two-entry register slices on every port bit held 2 x (16 x 140 + 8 x 211 + 16 x 5) = 8,016 flops and about 4,000 multiplexers before repeaters, beyond the top's 14,000 cells.
      - moderate
      - Single port registers with credit flow control, as for DR-6.
-     - first synthesis of the top, counted
+     - run top-place-1, with 4,175 scan flops of the top's own at two lanes
    * - DR-10
      - The split of the drop limit between the levels was not derived. With about 0.55 A for the die fed only along the spine, one M7 strap showed about 8% of drop.
      - moderate
-     - The top's M7 straps are fed at every crossing with the chip's M8 straps, whose pitch the integration notes give. The top may place supply straps in the reserved M6 bands. The limit is split as 0.75% in the slice and 2.25% in the top.
-     - grid and drop at the first full pass of both levels
+     - The top's M7 straps are fed at every crossing with the chip's M8 straps, at most 21.6 um apart for each net, as the integration notes give. The limit is split as 0.75% in the slice and 2.25% in the top.
+     - grid and drop at the first full pass of both levels, not yet run. The top's own estimate at two lanes is 1.50% on VDD and 1.26% on VSS.
    * - DR-11
      - Rounding a tile maximum of 0xFFFFFF up to 16 bits gives 0x10000. Wrapped, every less test on that tile culls. Saturated, with culling at equality, a triangle at 0xFFFF80 is culled against 0xFFFFFF.
      - moderate
      - A stored bound is the 16-bit bucket (value >> 8), and a tile is culled only on a strict difference of buckets.
-     - ``hiz_slice_tb`` ``test=bucket``, at 0, 0xFFFFFF and equal buckets for both tests
+     - slice ``test=bucket``, at 0, 0xFFFFFF and equal buckets for both tests
    * - DR-12
      - At 3,500 cells a lane the slice came to 22,000 cells at two lanes and about 26,400 at three, so the LANES rule would choose three. About 830 flops and 16 adders a lane come nearer 5,000 cells.
      - moderate
      - The lane budget is derived again, giving about 25,000 cells at two lanes and 31,000 at three, and every figure that depends on LANES is worked for both. The rule stands. One lane would leave no stall path for the second revision and needs a rework first.
-     - first synthesis of the slice, counted at each LANES value tried
+     - run lanes-count, at each value from 1 to 3, which chose three lanes (section 3, C-1)
    * - DR-13
      - Read literally, "a resident miss allocates at full range" covers queries too.
      - moderate, declined
      - None. A query that misses returns 0 whatever the residency, and allocating for it would evict a page with real bounds to hold full range. Only updates allocate, and the specification says so.
-     - ``hiz_slice_tb`` ``test=alloc``, where a query miss on a resident page leaves the set unchanged
+     - slice ``test=alloc``, where a query miss on a resident page leaves the set unchanged
    * - DR-14
      - The residency RAM has one port for update misses, ring accesses and the zero fill. With an update missing in every cycle a ring access found no free cycle, and one applied during the zero fill was overwritten.
      - minor
      - A ring command takes a cycle from the update lookup and waits until the zero fill has ended.
-     - ``hiz_slice_tb`` ``test=ring``, with residency writes under miss traffic and during the zero fill
+     - slice ``test=ring``, with residency writes under miss traffic and during the zero fill
    * - DR-15
      - In the second revision, a wait counter kept for the head only restarts with each new head, the update payload clock gate is off while the head waits, and chains stitched full leave no place for new flops.
      - minor
      - The wait is the number of cycles the head entry has requested its bank. The counter sits on a clock leaf that runs while the head waits, and the chains keep spare places.
-     - ``hiz_slice_tb`` ``test=conflict`` on both revisions, with a wait of at most four cycles under saturated query traffic in the second and the unbounded wait shown in the base
+     - slice ``test=conflict`` on both revisions, with a wait of at most four cycles under saturated query traffic in the second and the unbounded wait shown in the base. The second revision is not yet built.
    * - DR-16
      - The requirement has the top route the eight backend ports to the slices, while the plan wires port k to slice k.
      - minor, declined
      - None. A crossbar would let an update wait at the top behind another port while later queries passed it, which breaks the ordering rules at the top's ports, and its 8 x 211-bit selects exceed the top's estimate. The interface specification and the integration notes state that the backend sends each update on its slice's port.
-     - ``quincy_hiz_tb`` ``test=mapping``
+     - top ``test=mapping``
    * - DR-17
      - About 5,400 flops at 0.29 to 0.36 um2 each leave about 0.06 um2 for each other cell within the planned 2,900 um2 of cells.
      - minor
      - The cell area is taken as about 3,800 um2, which gives a core near 211 x 140 um at 52%.
-     - first synthesis sets the outline, slice placement confirms the utilization
+     - run lanes-count sets the cell count, and run slice-place-1 gave 51.9% starting utilization on a core of 207.25 x 138.24 um at two lanes. The three-lane outline is not yet placed.
+
+
+3 Review of the changes
+=======================
+
+3.1 Changes
+-----------
+
+The changes below were made after the review of the plan, each from a
+synthesis count, a derivation or a protocol model. Each row gives the reason
+and what was checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 35 38
+
+   * - Change
+     - What changed
+     - Reason
+     - Checked by
+   * - C-1
+     - ``LANES`` = 3
+     - The rule of the specification, section Size and the LANES rule. The
+       three-lane slice came to 25,144 cells, 856 from 26,000, against 5,506
+       at two lanes.
+     - Run lanes-count, at commits 514459c and 7a57266. Every figure that
+       depends on ``LANES`` worked again for three lanes in the
+       specification (cull rate, pins, scan chains, spine, outline). Slice and
+       top ``test=workload`` measure the rate at three lanes.
+   * - C-2
+     - Write buffer of 6 slots instead of 4
+     - With the credit window of three cycles and three updates in flight in
+       a steady flow, 4 slots cannot sustain one update per cycle.
+     - The arithmetic of the specification, section Write buffer. Slice
+       ``test=workload`` (one update per cycle sustained) and
+       ``test=conflict``. Counterexample 6.
+   * - C-3
+     - No retired-write registers
+     - The forwarding match is taken in Q3, the cycle after the read is
+       issued, and every update that the read did not see is still in the
+       buffer then.
+     - The pipeline model with the retired-write match turned off still
+       passes. Slice ``test=conflict`` (the DR-1 sequences). Counterexample 4.
+   * - C-4
+     - No allocation register
+     - The residency word is read in U1 for every update, so every allocation
+       is decided and committed in its one U2 cycle, and the victim is taken
+       only when the residency bit is 1.
+     - The pipeline model (tags and words follow the in-order reference).
+       Slice ``test=alloc`` (DR-3) and ``test=conflict`` (a frame just
+       allocated). Counterexamples 1 and 3.
+   * - C-5
+     - Reset minimums of 32 ``clk`` and 6 ``ring_clk`` cycles, and the
+       power-up rule
+     - The provisional 4 ``clk`` cycles fell short of the 27 that the
+       handshake needs, and 4 ``ring_clk`` cycles fall short of the 6 needed
+       in mode ``shift``. The derivation is in the specification, section
+       Minimum lengths.
+     - The messages model. ``test=reset,kind=core``, ``test=reset,kind=ring``
+       and ``test=reset,kind=both`` on both benches, at the minimum lengths,
+       from random start states. Counterexample 5.
+
+3.2 Findings
+------------
+
+The findings of the review of the changes of section 3.1 are listed below, in
+the form of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 27 9 27 22
+
+   * - Finding
+     - Change
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - \-
+     - \-
+     - not yet reviewed
+     - \-
+     - \-
+     - \-

@@ -18,8 +18,8 @@ levels with the same port names. ``hiz_slice`` is one culling slice with
 with eight slices, ``8 * LANES`` query lanes and eight update groups. Both
 levels carry the configuration ring.
 
-``L`` stands for ``LANES`` throughout, planned at 2 and allowed from 1 to 3.
-The field formats, the cull rule and the address map are given in the
+``L`` stands for ``LANES`` throughout, which is 3. Widths are given as formulas
+in ``L`` and as values at ``L`` = 3. The field formats, the cull rule and the address map are given in the
 specification, section Addresses and formats. This document gives what is seen
 at the ports and registers.
 
@@ -33,85 +33,87 @@ accepted in a cycle with a smaller number.
 2 Slice ports
 =============
 
-The ports of ``hiz_slice`` are listed below. Every output is driven from a
-register. Lane ``n`` of a vector field occupies the bits given in section 4.
+The ports of ``hiz_slice`` are listed below with their widths for any ``L``
+and at ``L`` = 3. Every output is driven from a register. Lane ``n`` of a
+vector field occupies the bits given in section 4.
 
-==================  ===  =========  ============  ==========================================================
-Port                Dir  Width      Clock         Description
-==================  ===  =========  ============  ==========================================================
-``clk``             in   1          \-            core clock, 909 ps in ``func``, 10 ns in ``shift``
-``rst_n``           in   1          ``clk``       core reset, active low, synchronous
-``ring_clk``        in   1          \-            ring clock, 10 ns, asynchronous to ``clk``
-``ring_rst_n``      in   1          ``ring_clk``  ring reset, active low, synchronous
-``query_valid``     in   L          ``clk``       a query is presented on lane n
-``query_ready``     out  L          ``clk``       credit of lane n (section 5.2)
-``query_surface``   in   2L         ``clk``       surface
-``query_page``      in   11L        ``clk``       page within the slice
-``query_block``     in   6L         ``clk``       block ``{by, bx}``
-``query_func``      in   L          ``clk``       0 less test, 1 greater test
-``query_z0``        in   24L        ``clk``       plane depth at the centre of pixel (0, 0)
-``query_dzdx``      in   24L        ``clk``       plane slope in x, two's complement
-``query_dzdy``      in   24L        ``clk``       plane slope in y, two's complement
-``query_zmin``      in   24L        ``clk``       least depth of the triangle
-``query_zmax``      in   24L        ``clk``       greatest depth of the triangle
-``result_valid``    out  L          ``clk``       high for one cycle with each result of lane n
-``result_mask``     out  4L         ``clk``       bit t set when tile t is culled
-``update_valid``    in   1          ``clk``       an update is presented
-``update_ready``    out  1          ``clk``       credit of the update port (section 5.2)
-``update_surface``  in   2          ``clk``       surface
-``update_page``     in   11         ``clk``       page within the slice
-``update_block``    in   6          ``clk``       block ``{by, bx}``
-``update_min``      in   96         ``clk``       tile minima, tile t at ``[24t+23:24t]``
-``update_max``      in   96         ``clk``       tile maxima, tile t at ``[24t+23:24t]``
-``ring_in_valid``   in   1          ``ring_clk``  a packet is presented
-``ring_in_ready``   out  1          ``ring_clk``  the node takes a packet
-``ring_in_op``      in   3          ``ring_clk``  operation
-``ring_in_slice``   in   4          ``ring_clk``  slice field, ``[3]`` all, ``[2:0]`` hop count
-``ring_in_addr``    in   8          ``ring_clk``  address
-``ring_in_data``    in   32         ``ring_clk``  data
-``ring_out_valid``  out  1          ``ring_clk``  a packet is presented to the next node
-``ring_out_ready``  in   1          ``ring_clk``  the next node takes the packet
-``ring_out_op``     out  3          ``ring_clk``  operation
-``ring_out_slice``  out  4          ``ring_clk``  slice field after this node
-``ring_out_addr``   out  8          ``ring_clk``  address
-``ring_out_data``   out  32         ``ring_clk``  data, read data filled in by this node
-``scan_en``         in   1          \-            scan shift enable and test enable of every clock gate, low in ``func``
-``scan_in``         in   9          see text      chain inputs
-``scan_out``        out  9          see text      chain outputs
-==================  ===  =========  ============  ==========================================================
+==================  ===  ======  ======  ============  ==========================================================
+Port                Dir  Width   L = 3   Clock         Description
+==================  ===  ======  ======  ============  ==========================================================
+``clk``             in   1       1       \-            core clock, 909 ps in ``func``, 10 ns in ``shift``
+``rst_n``           in   1       1       ``clk``       core reset, active low, synchronous
+``ring_clk``        in   1       1       \-            ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``      in   1       1       ``ring_clk``  ring reset, active low, synchronous
+``query_valid``     in   L       3       ``clk``       a query is presented on lane n
+``query_ready``     out  L       3       ``clk``       credit of lane n (section 5.2)
+``query_surface``   in   2L      6       ``clk``       surface
+``query_page``      in   11L     33      ``clk``       page within the slice
+``query_block``     in   6L      18      ``clk``       block ``{by, bx}``
+``query_func``      in   L       3       ``clk``       0 less test, 1 greater test
+``query_z0``        in   24L     72      ``clk``       plane depth at the centre of pixel (0, 0)
+``query_dzdx``      in   24L     72      ``clk``       plane slope in x, two's complement
+``query_dzdy``      in   24L     72      ``clk``       plane slope in y, two's complement
+``query_zmin``      in   24L     72      ``clk``       least depth of the triangle
+``query_zmax``      in   24L     72      ``clk``       greatest depth of the triangle
+``result_valid``    out  L       3       ``clk``       high for one cycle with each result of lane n
+``result_mask``     out  4L      12      ``clk``       bit t set when tile t is culled
+``update_valid``    in   1       1       ``clk``       an update is presented
+``update_ready``    out  1       1       ``clk``       credit of the update port (section 5.2)
+``update_surface``  in   2       2       ``clk``       surface
+``update_page``     in   11      11      ``clk``       page within the slice
+``update_block``    in   6       6       ``clk``       block ``{by, bx}``
+``update_min``      in   96      96      ``clk``       tile minima, tile t at ``[24t+23:24t]``
+``update_max``      in   96      96      ``clk``       tile maxima, tile t at ``[24t+23:24t]``
+``ring_in_valid``   in   1       1       ``ring_clk``  a packet is presented
+``ring_in_ready``   out  1       1       ``ring_clk``  the node takes a packet
+``ring_in_op``      in   3       3       ``ring_clk``  operation
+``ring_in_slice``   in   4       4       ``ring_clk``  slice field, ``[3]`` all, ``[2:0]`` hop count
+``ring_in_addr``    in   8       8       ``ring_clk``  address
+``ring_in_data``    in   32      32      ``ring_clk``  data
+``ring_out_valid``  out  1       1       ``ring_clk``  a packet is presented to the next node
+``ring_out_ready``  in   1       1       ``ring_clk``  the next node takes the packet
+``ring_out_op``     out  3       3       ``ring_clk``  operation
+``ring_out_slice``  out  4       4       ``ring_clk``  slice field after this node
+``ring_out_addr``   out  8       8       ``ring_clk``  address
+``ring_out_data``   out  32      32      ``ring_clk``  data, read data filled in by this node
+``scan_en``         in   1       1       \-            scan shift enable and test enable of every clock gate, low in ``func``
+``scan_in``         in   10      10      see text      chain inputs
+``scan_out``        out  10      10      see text      chain outputs
+==================  ===  ======  ======  ============  ==========================================================
 
-Scan chains 0 to 7 of the slice are on ``clk`` and chain 8 is on ``ring_clk``.
-The chains are stitched by the layout flow, so in the RTL ``scan_in`` is unread
-and ``scan_out`` is tied to 0.
+The slice has 777 pins at ``L`` = 3. Scan chains 0 to 8 of the slice are on
+``clk`` and chain 9 is on ``ring_clk`` (``SCAN_CHAINS`` is 10). The chains are
+stitched by the layout flow, so in the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0.
 
 
 3 Top ports
 ===========
 
 The ports of ``quincy_hiz`` are listed below with their widths for any ``L`` and
-at ``L`` = 2. The query and result vectors hold ``8L`` lanes, and the update
+at ``L`` = 3. The query and result vectors hold ``8L`` lanes, and the update
 vectors hold eight groups.
 
 ==================  ===  ==========  ======  ============  ========================================================
-Port                Dir  Width       L = 2   Clock         Description
+Port                Dir  Width       L = 3   Clock         Description
 ==================  ===  ==========  ======  ============  ========================================================
 ``clk``             in   1           1       \-            core clock
 ``rst_n``           in   1           1       async         core reset, active low, synchronized in the top
 ``ring_clk``        in   1           1       \-            ring clock, asynchronous to ``clk``
 ``ring_rst_n``      in   1           1       async         ring reset, active low, synchronized in the top
-``query_valid``     in   8L          16      ``clk``       lane n presents a query
-``query_ready``     out  8L          16      ``clk``       lane n can take a query (section 5.3)
-``query_surface``   in   16L         32      ``clk``       as at the slice
-``query_page``      in   88L         176     ``clk``       as at the slice
-``query_block``     in   48L         96      ``clk``       as at the slice
-``query_func``      in   8L          16      ``clk``       as at the slice
-``query_z0``        in   192L        384     ``clk``       as at the slice
-``query_dzdx``      in   192L        384     ``clk``       as at the slice
-``query_dzdy``      in   192L        384     ``clk``       as at the slice
-``query_zmin``      in   192L        384     ``clk``       as at the slice
-``query_zmax``      in   192L        384     ``clk``       as at the slice
-``result_valid``    out  8L          16      ``clk``       high for one cycle with each result of lane n
-``result_mask``     out  32L         64      ``clk``       as at the slice
+``query_valid``     in   8L          24      ``clk``       lane n presents a query
+``query_ready``     out  8L          24      ``clk``       lane n can take a query (section 5.3)
+``query_surface``   in   16L         48      ``clk``       as at the slice
+``query_page``      in   88L         264     ``clk``       as at the slice
+``query_block``     in   48L         144     ``clk``       as at the slice
+``query_func``      in   8L          24      ``clk``       as at the slice
+``query_z0``        in   192L        576     ``clk``       as at the slice
+``query_dzdx``      in   192L        576     ``clk``       as at the slice
+``query_dzdy``      in   192L        576     ``clk``       as at the slice
+``query_zmin``      in   192L        576     ``clk``       as at the slice
+``query_zmax``      in   192L        576     ``clk``       as at the slice
+``result_valid``    out  8L          24      ``clk``       high for one cycle with each result of lane n
+``result_mask``     out  32L         96      ``clk``       as at the slice
 ``update_valid``    in   8           8       ``clk``       group k presents an update
 ``update_ready``    out  8           8       ``clk``       group k can take an update (section 5.3)
 ``update_surface``  in   16          16      ``clk``       as at the slice
@@ -132,19 +134,21 @@ Port                Dir  Width       L = 2   Clock         Description
 ``ring_out_addr``   out  8           8       ``ring_clk``  as at the slice
 ``ring_out_data``   out  32          32      ``ring_clk``  as at the slice
 ``scan_en``         in   1           1       \-            as at the slice
-``scan_in``         in   see text    \-      see text      chain inputs
-``scan_out``        out  see text    \-      see text      chain outputs
+``scan_in``         in   see text    89      see text      chain inputs
+``scan_out``        out  see text    89      see text      chain outputs
 ==================  ===  ==========  ======  ============  ========================================================
 
-Lane ``n`` of the top belongs to lane ``n % L`` of slice ``n / L``. Update group
-``k`` belongs to slice ``k``. The ring enters slice 0, passes the slices in
-order and leaves slice 7.
+The top has 5,513 pins at ``L`` = 3. Lane ``n`` of the top belongs to lane
+``n % L`` of slice ``n / L``. Update group ``k`` belongs to slice ``k``. The
+ring enters slice 0, passes the slices in order and leaves slice 7.
 
-The scan vectors are ``TOP_OWN_CHAINS + 72`` bits wide. Indices 0 to
-``TOP_OWN_CHAINS - 1`` are the top's own chains, and chain ``c`` of slice ``s``
-is at index ``TOP_OWN_CHAINS + 9s + c``. The top's last own chain is on
-``ring_clk`` and the others on ``clk``. ``TOP_OWN_CHAINS`` is fixed by the
-RTL's parameter header.
+The scan vectors are ``TOP_OWN_CHAINS + 8 * SCAN_CHAINS`` bits wide, which is
+9 + 8 x 10 = 89. Indices 0 to ``TOP_OWN_CHAINS - 1`` (0 to 8) are the top's own
+chains, and chain ``c`` of slice ``s`` is at index
+``TOP_OWN_CHAINS + s * SCAN_CHAINS + c``, which is ``9 + 10s + c``. The top's
+last own chain (8) and the last chain of each slice (``18 + 10s``) are on
+``ring_clk``, and the other 80 on ``clk``. Both counts are fixed by the RTL's
+parameter header.
 
 
 4 Payload packing
@@ -206,10 +210,25 @@ with the same index.
 
 No port accepts a transfer while the logic behind it is in reset. The query and
 update ports of a slice also accept nothing while the residency zero fill runs
-after a core reset. The fill writes the 256 residency words one per cycle, so
-credit returns no earlier than 256 cycles after the reset ends. The
-minimum length of each reset and its effect are given in the specification,
-section Resets.
+after a core reset. The fill writes the 256 residency words one per cycle, and
+the ports open when it ends, 256 cycles after the reset ends at the slice.
+
+Both resets are asynchronous at the top's ports and are synchronized there. The
+minimum lengths at the top's ports are listed below. Their derivation and the
+effect of each reset are given in the specification, section Resets.
+
+==============  ============================  =================================================
+Reset           Minimum low at the top port   Also, from an unknown state such as power-up
+==============  ============================  =================================================
+``rst_n``       32 ``clk`` cycles             low until ``ring_rst_n`` has been low 5 ``ring_clk`` cycles
+``ring_rst_n``  6 ``ring_clk`` cycles         low until ``rst_n`` has been low 8 ``clk`` cycles
+==============  ============================  =================================================
+
+Both clocks must run during either reset. A slice's reset input follows the
+top's ``rst_n`` after 4 ``clk`` edges and its ``ring_rst_n`` after 3
+``ring_clk`` edges, and the top's ports are idle, or free again, from the same
+edge. A transfer accepted at the top between the port's fall and that edge is
+discarded with the rest of the domain's state.
 
 5.2 Credit rule at the slice
 ----------------------------
@@ -225,8 +244,23 @@ The query lanes and the update port of the slice follow the rule below.
 3. Outside reset and the zero fill, a sender may present a transfer in cycle
    ``u`` only if ready was high in cycle ``u``, ``u-1`` or ``u-2``. A transfer
    presented otherwise breaks the protocol and is flagged by an assertion in the
-   slice.
+   slice's testbench.
 4. During reset and the zero fill ready is low, and ``*_valid`` is ignored.
+   Ready rises in the cycle after the fill ends.
+
+The thresholds that the slice uses are listed below. Each leaves room for the
+three transfers that one ready can let in.
+
+=================  ==========  ===============================================================================
+Port               Capacity    Ready is high in the next cycle when
+=================  ==========  ===============================================================================
+``query_*`` lane   4 entries   the lane's queue holds at most 4 - 3 = 1 entry after the cycle
+``update_*``       6 slots     at most 6 - 3 = 3 write-buffer slots are in use after the cycle, and no ring command waits
+=================  ==========  ===============================================================================
+
+A ring command lowers ``update_ready`` from the cycle in which it starts to
+the cycle in which it uses the residency port (section 7.5). Query credit does
+not depend on ring commands.
 
 5.3 Valid and ready at the top
 ------------------------------
@@ -236,13 +270,14 @@ The query lanes and update groups of the top follow the rule below.
 1. A transfer takes place in a cycle in which ``*_valid`` and ``*_ready`` are
    both high. The payload is sampled only in that cycle.
 2. ``*_ready`` is a register and does not depend on ``*_valid`` in the same
-   cycle. The sender may raise or drop valid and change the payload in any
-   cycle.
+   cycle. It is the slice's ready of the previous cycle. The sender may raise
+   or drop valid and change the payload in any cycle.
 3. Ready is low during the core reset and until the slice behind the port
-   grants credit after its zero fill.
-4. A transfer accepted at the top is accepted by its slice one cycle later, for
-   queries and updates alike. The ordering rules of the specification therefore
-   hold at the top's ports with acceptance counted at the top.
+   grants credit after its zero fill, one cycle after the slice's ready rises.
+4. A transfer accepted at the top is accepted by its slice exactly one cycle
+   later, for queries and updates alike. The ordering rules of the
+   specification therefore hold at the top's ports with acceptance counted at
+   the top.
 
 5.4 Ring ports
 --------------
@@ -251,8 +286,11 @@ The ring ports follow a valid and ready rule on ``ring_clk`` at both levels. A
 packet moves in a cycle in which valid and ready are both high.
 ``ring_in_ready`` is a register. Once ``ring_out_valid`` is high it stays high,
 with the packet unchanged, until the packet is taken. ``ring_in_ready`` is low
-and ``ring_out_valid`` is low during the ring reset. Packets leave
-``ring_out_*`` in the order in which they entered ``ring_in_*``.
+and ``ring_out_valid`` is low during the ring reset. In the first cycle after
+the ring reset ends at the slices, ``ring_in_ready`` is high. The ring runs at
+half rate, so each port takes or presents at most one packet every two
+``ring_clk`` cycles. Packets leave ``ring_out_*`` in the order in which they
+entered ``ring_in_*``.
 
 5.5 Results
 -----------
@@ -290,7 +328,8 @@ whatever the surface enables.
 6.3 Latency
 -----------
 
-The latencies seen at the ports are listed below. A query meets a bank conflict
+The latencies seen at the ports are listed below. The slice latency of 5
+cycles also holds right after allocations and evictions. A query meets a bank conflict
 when it, or a query ahead of it in its lane, requests its bank in a cycle in
 which the bank is granted to another requester. In the base revision only
 another lane can take a bank from a query.
@@ -298,7 +337,7 @@ another lane can take a bank from a query.
 ==========================================================  ======================================
 Path                                                        Cycles
 ==========================================================  ======================================
-Query accepted at the slice to its result at the slice      at most 7 absent bank conflicts, 5 planned
+Query accepted at the slice to its result at the slice      5 absent bank conflicts, against a bound of 7
 Query or update accepted at the top to acceptance at slice  1
 Result at the slice to the result at the top                1
 Query accepted at the top to its result at the top          the slice latency plus 2
@@ -391,8 +430,8 @@ A residency word write and a clear cancel the requests in flight for the pages
 whose tags they invalidate. A residency write invalidates those tags whatever
 the bits written, and allocates nothing. A read addressed to every slice is
 overwritten by each slice in turn, so ``ring_out_data`` carries slice 7's value.
-Whether a packet with ``op`` 0, 6 or 7 addressed to a slice waits for that
-slice's core is free.
+A packet with ``op`` 0, 6 or 7 is forwarded at once by every node, whatever its
+slice field, and never reaches a core.
 
 7.4 Registers
 -------------
@@ -430,12 +469,18 @@ marks the page resident, so updates to it can allocate.
 7.5 When a command takes effect
 -------------------------------
 
-A slice applies a command at one point between two of its updates. That point
-lies after the packet is taken on the slice's ``ring_in_*`` and before it is
-presented on its ``ring_out_*``. At the top, the point lies between the
-packet's transfer on the top's ``ring_in_*`` and on its ``ring_out_*``. A slice
-applies its commands in ring order. Commands addressed to every slice take
-effect in each slice at its own point, with no order between slices.
+A slice applies a command at one point between two of its updates, after its
+core reset and zero fill have ended. The command lowers ``update_ready``, uses
+the residency port in the first cycle in which no update is in the pipe's
+residency read (U1 in the specification, section Update pipe), and changes
+tags and configuration in the next cycle, in which no update is deciding its
+lookup (U2). The updates accepted before that point take effect before the
+command, and every later update after it. That point lies after the packet is
+taken on the slice's ``ring_in_*`` and before it is presented on its
+``ring_out_*``. At the top, the point lies between the packet's transfer on
+the top's ``ring_in_*`` and on its ``ring_out_*``. A slice applies its
+commands in ring order. Commands addressed to every slice take effect in each
+slice at its own point, with no order between slices.
 
 
 8 Concurrent requests
@@ -460,12 +505,12 @@ below.
    * - Requests
      - Outcome
    * - Update U, then query Q in a later cycle
-     - Q sees U's bounds. This holds while U waits for its bank, in the cycle of U's write and in the cycles after it (DR-1).
+     - Q sees U's bounds. This holds while U waits for its bank, in the cycle of U's write and in the cycles after it (DR-1), and also when U allocates the page in the cycle of Q's tag lookup.
    * - Query Q in the same cycle as update U, or before it
      - Q sees the bounds before U or after U. The order is free (DR-7).
-   * - Updates U1, then U2
-     - The block keeps U2's bounds. A query after U2 sees U2's bounds. A query after U1 and no later than U2 sees U1's or U2's bounds.
-   * - Queries on two lanes, in any cycles
+   * - Update U, then update V
+     - The block keeps V's bounds, and V cancels U if U is still buffered. A query after V sees V's bounds. A query after U and no later than V sees U's or V's bounds.
+   * - Queries on different lanes, in any cycles
      - Each is answered on its own. They meet only on the bank.
 
 8.2 One bank
@@ -480,9 +525,9 @@ Requests that meet on one bank in one cycle have the outcomes below.
    * - Requests
      - Outcome
    * - Queries of two or more lanes
-     - One is granted and the others wait, with the lanes taking turns. Which lane goes first is free. Each waiting query meets a bank conflict.
+     - One is granted and the others wait. The lanes take turns, the lane after the winner leading next. Which lane goes first is free. Each waiting query meets a bank conflict.
    * - Queries and the head of the write buffer
-     - In the base revision a query wins and the update waits, with no bound under query traffic. In the second revision an update that has requested its bank in four cycles without a grant wins in the next cycle. Every result follows the ordering rules whichever wins.
+     - In the base revision a query wins and the update waits, with no bound under query traffic. The update is granted in a cycle in which no lane requests the bank. In the second revision an update that has requested its bank in four cycles without a grant wins in the next cycle. Every result follows the ordering rules whichever wins.
 
 8.3 One set
 -----------
@@ -525,16 +570,17 @@ Requests that meet on one frame have the outcomes below.
    * - Requests
      - Outcome
    * - Update W to page P still in flight, then an update that evicts P
-     - W writes nothing, sets no block-valid bit and forwards to no query. The frame holds full range for the new page, apart from the new page's own updates (DR-2).
+     - W's bounds are never seen. If W is still buffered when the allocation commits, it is cancelled and writes nothing, sets no block-valid bit and forwards to no query (DR-2). If W's write falls on the same edge as the allocation, the row clear wins and the block reads full range. The frame holds full range for the new page, apart from the new page's own updates.
    * - Update W to page P still in flight, then a residency write covering P or a clear of P's surface
-     - W writes nothing, and queries to P after the command's point return 0 (DR-2).
+     - W is cancelled if it is still buffered, and queries to P after the command's point return 0 (DR-2).
    * - Query to P in flight when P loses its frame
      - The mask follows P's bounds or is 0. The order is free, because the request that removed P came later.
 
 8.5 The residency RAM
 ---------------------
 
-Requests that meet on the residency RAM have the outcomes below. Queries never
+Requests that meet on the residency RAM have the outcomes below. Every update
+reads its residency word and uses the bit only on a tag miss. Queries never
 read it.
 
 .. list-table::
@@ -546,7 +592,7 @@ read it.
    * - Ring residency command during the zero fill
      - The command waits until the fill has ended, so the fill never overwrites it (DR-14).
    * - Ring residency command and update misses
-     - The command takes one cycle from the update lookup. Updates before its point use the old word and updates after it use the new word. Updates that miss in every cycle do not hold it off (DR-14).
+     - The command lowers ``update_ready`` and uses the residency port in the first cycle in which no update reads it. Updates before its point use the old word and updates after it use the new word. Updates in every cycle do not hold it off, because the lowered ready stops them within the credit window (DR-14).
    * - Update that misses, to a page of a word being written
      - The update falls on one side of the command's point. Which side is free while the packet is in the slice's node.
 

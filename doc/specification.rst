@@ -29,17 +29,18 @@ and placed eight times. The top holds the port registers, the fixed routing of
 the update ports to the slices, the head of the ring and the distribution of
 clocks, resets and scan.
 
-=====  ==============  =========  ==================  =========================================
-Level  Module          Instances  Cells (estimate)    Macros
-=====  ==============  =========  ==================  =========================================
-Slice  ``hiz_slice``           8  26,000              8 ``fakeram_256x128``, 1 ``fakeram7_256x32``
-Top    ``quincy_hiz``          1  14,000 of its own   8 ``hiz_slice``
-=====  ==============  =========  ==================  =========================================
+=====  ==============  =========  =============================  =========================================
+Level  Module          Instances  Cells                          Macros
+=====  ==============  =========  =============================  =========================================
+Slice  ``hiz_slice``           8  25,144 at synthesis (3 lanes)  8 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+Top    ``quincy_hiz``          1  14,000 of its own (estimate)   8 ``hiz_slice``
+=====  ==============  =========  =============================  =========================================
 
-A slice has ``LANES`` query lanes (section 8) and one update port. Each result
-covers a block of 256 pixels, so the unit tests 8 x ``LANES`` x 256 pixels per
-cycle. At two lanes this is 4,096 pixels per cycle, which at 1.1 GHz gives
-4.5 Tpixel/s. At three lanes it is 6,144 pixels per cycle and 6.8 Tpixel/s.
+A slice has ``LANES`` query lanes and one update port. ``LANES`` is 3, chosen
+by the rule of section 8. Each result covers a block of 256 pixels, so a slice
+tests 3 x 256 = 768 pixels per cycle and the unit 8 x 768 = 6,144. At 1.1 GHz
+this is 6.8 Tpixel/s, above the 4,096 pixels per cycle and 4.5 Tpixel/s that
+set the clock.
 
 The names below are used in every file, constraint and limit of the project.
 
@@ -200,10 +201,10 @@ synchronizers sit behind wrappers.
 ====================  ===================  ==============================================
 Unit                  Module               Work
 ====================  ===================  ==============================================
-Query lane (x LANES)  ``hiz_query_lane``   input queue, plane to tile bounds, compare, result
-Tag and residency     ``hiz_tag``          32 tags in flops, allocation, block-valid bits, residency reads
+Query lane (x 3)      ``hiz_query_lane``   input queue, plane to tile bounds, forwarding match, compare, result
+Tag and residency     ``hiz_tag``          32 tags in flops, allocation, block-valid bits, residency, ring commands, zero fill
 Bank crossbar         ``hiz_bank_xbar``    one arbiter per bank, address issue, read-data select
-Update pipe           ``hiz_update_pipe``  input stages, write buffer, forwarding
+Update pipe           ``hiz_update_pipe``  acceptance, write buffer of 6 slots, bank requests
 Ring node             ``hiz_ring_node``    ring-clock packet stage, handshake to the core
 Bank wrapper          ``hiz_bank_ram``     ``fakeram_256x128``
 Residency wrapper     ``hiz_resid_ram``    ``fakeram7_256x32``
@@ -211,53 +212,117 @@ Clock gate wrapper    ``hiz_clock_gate``   ``ICGx1_ASAP7_75t_L``, test enable on
 Synchronizer wrapper  ``hiz_sync``         two-flop synchronizer, width by parameter
 ====================  ===================  ==============================================
 
-3.2 Query pipeline
-------------------
+3.2 Query lane
+--------------
 
-A query lane accepts one request per cycle into its input queue. The stages are
-counted from the edge that accepts the request at the slice port.
+A lane accepts one request per cycle. A query accepted in cycle ``t`` returns
+its result in cycle ``t+5``, also right after allocations and evictions, against
+the bound of 7 cycles. The stages are listed below.
 
-=====  ======================================================================
-Stage  Work
-=====  ======================================================================
-Q1     tag lookup in the request's set, bank and word select, plane terms ``7*dzdx``, ``15*dzdx``, ``7*dzdy``, ``15*dzdy``
-Q2     bank arbitration and issue of address and enables to the bank pins, tile minimum and maximum, clamp to the range, bucket select
-Q3     SRAM read (240 ps with the 10% derate of the typical-only view), 8:1 read select, forwarding match, register
-Q4     block-valid and forwarding override, compare, mask register
-Q5     result register at the port
-=====  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
 
-The planned latency is 5 cycles against a bound of 7, absent bank conflicts.
-The two spare cycles are kept for the read path, in case placed timing needs a
-register at the bank outputs. A lane whose bank is taken by another requester
-stalls at Q2, and its input queue holds what arrives meanwhile. Results leave a
-lane in request order. The bound holds right after allocations and evictions as
-well.
+   * - Stage
+     - Cycle
+     - Work
+   * - Input queue
+     - edge ``t``
+     - A head register and three entries. The queue keeps the 16-bit bucket
+       of the range bound that the test uses (``zmin`` for the less test,
+       ``zmax`` for the greater test) instead of the 24-bit value.
+   * - Q1
+     - ``t+1``
+     - Tag lookup, which also takes the update decided in U2 in this cycle
+       and a ring command being applied (section 3.8). Plane terms
+       ``z0 + {0, 7, 8, 15} x dzdx`` and ``{0, 7, 8, 15} x dzdy``, each a
+       sum of at most three operands. One bank-request flop for each bank.
+   * - Q2
+     - ``t+2``
+     - Bank grant, and address and enables to the bank. The block-valid bits
+       of this block in all 32 frames are taken. The query is cancelled if
+       its frame is evicted or invalidated. The four tile corner sums.
+   * - Q3
+     - ``t+3``
+     - SRAM read and 8:1 select of the stored maximum (less test) or minimum
+       (greater test). Match against the write buffer on frame and block.
+       The frame's block-valid bit is picked. The tile bound is clamped to
+       the query range, on buckets.
+   * - Q4
+     - ``t+4``
+     - A forwarded word replaces the word read. Compare. The mask is 0 for a
+       miss, a cancelled query or a block at full range.
+   * - Result
+     - ``t+5``
+     - ``result_valid`` and ``result_mask`` registers at the port.
+
+Only the bound that the test uses is computed. Clamping on buckets gives the
+same result as section 2.3, because the shift by 8 keeps the order of depths.
+A lane stalls only in Q2, when it loses its bank, and its queue holds what
+arrives meanwhile. Results leave a lane in request order.
 
 3.3 Update pipe
 ---------------
 
-The update pipe accepts one update per cycle. U1 looks up the tag. U2 puts the
-update into the write buffer, an in-order queue (four entries planned). The
-buffer's head requests its bank and waits there while queries hold it. The
-write replaces the whole word and sets the block's block-valid bit.
-``update_ready`` is driven from the free buffer entries less the updates in U1
-and U2, so every accepted update reaches the buffer two cycles after its
-acceptance. Queue depths and the exact cases in which the pipe stalls are the
-RTL's choice. They are visible only through ``*_ready`` and the credit rule of
-the interface specification.
+The update pipe accepts one update per cycle and never stalls. The steps of an
+update accepted in cycle ``a`` are listed below.
 
-3.4 Bank arbitration
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Step
+     - Cycle
+     - Work
+   * - Accept
+     - edge ``a``
+     - The update takes the next write-buffer slot in order. The buckets of
+       its bounds are stored from the port.
+   * - U1
+     - ``a+1``
+     - Residency word read at ``{surface, page[10:5]}``.
+   * - U2
+     - ``a+2``
+     - Compare with the tags left by the previous update and take the
+       residency bit. Decide hit, allocate (lowest free way, else the
+       round-robin victim) or drop. Commit the tag, clear the frame's 64
+       block-valid bits, and cancel the buffered writes and the queries in
+       flight on the frame. Fill in the slot's frame and live bit.
+   * - Head
+     - ``a+3`` on
+     - The request and address flops are prepared a cycle ahead. The slot
+       writes the whole word when its bank is granted and sets the block's
+       block-valid bit.
+
+The residency word is read for every update in U1, and its bit is used only
+when the tags miss in U2. A dropped or cancelled update leaves a slot that is
+not live and writes nothing. A newer update to the same word cancels the older
+buffered one, so at most one live slot matches any word.
+
+3.4 Write buffer
+----------------
+
+The write buffer has 6 slots. The credit rule of the interface specification
+lets a sender present a transfer up to two cycles after it last saw ready, so
+``update_ready`` is high only while at most 6 - 3 = 3 slots are in use after
+the cycle. In a steady flow of one update per cycle, each update holds its slot
+from its acceptance until its write at ``a+3``, so three slots are in use. With
+4 slots ready would be high only at one slot in use, and one update per cycle
+could not be sustained. Six slots is the least that sustains it.
+
+3.5 Bank arbitration
 --------------------
 
 Each bank has its own arbiter. In one cycle it takes the requests of the lanes
 and of the write-buffer head, grants one, and drives the winner's address,
 ``ce_in`` and ``we_in`` to the bank. In the base revision a query always wins
-over the update, and the lanes share a bank round-robin. Every requester stalls
-on its own grant signal, so a change of the grant function (section 13) leaves
-the stall logic alone. Arbitration and issue together take one cycle.
+over the update (``update_win = update_req & ~lane_any``), and the lanes share a
+bank through a rotating pointer, with the lane after the winner leading next.
+Every requester stalls on its own grant signal, so a change of the grant
+function (section 13) leaves the stall logic alone. Arbitration and issue
+together take one cycle.
 
-3.5 Ordering
+3.6 Ordering
 ------------
 
 Requests are ordered by the cycle in which the slice port accepts them. The
@@ -279,61 +344,69 @@ The outcome of every pair of requests that can meet on one block, set, frame,
 bank or the residency RAM is listed in the interface specification, section
 Concurrent requests.
 
-3.6 Forwarding and cancellation
+3.7 Forwarding and cancellation
 -------------------------------
 
 The update pipe keeps each accepted update in its write buffer until its write.
-After the write it keeps the update visible in a retired-write register for as
-many cycles as a read can precede its compare, which is two cycles with the
-planned pipeline and three with a register at the bank outputs. Each lane takes
-its match in Q3, the cycle its read data returns, against the buffer and the
-retired writes on the full address (surface, page, block). At Q4 the newest
-match replaces both the word read and the block-valid bit.
+Each lane takes its match in Q3 against the live slots on frame and block, and
+at Q4 a match replaces the word read and counts as block-valid. Matching on the
+frame is enough, because every slot of a frame that changes page is cancelled.
 
-Every request in flight carries its frame and page. Three events cancel the
-requests in flight for the pages that lose their tag:
+No retired-write registers are needed. The match is taken in Q3, the cycle
+after the read is issued in Q2. An update whose write the read did not see
+writes in Q2's cycle or later, so it is still in the buffer when Q3 looks. A
+register at the bank outputs would need the match to stay in that cycle, with
+the matched word carried one stage further to the compare. A match taken with
+the delayed read data would miss a write that left the buffer in between, and
+would again need retired-write registers.
 
-- the commit of an allocation, for the victim page,
+Every request in flight carries its frame. Three events cancel the requests in
+flight for the pages that lose their tag:
+
+- the commit of an allocation in U2, for the victim page,
 - a residency word write, for the 32 pages that the word covers,
 - a surface clear, for every page of that surface.
 
 A cancelled update writes nothing, sets no block-valid bit and forwards to no
 query. A cancelled query returns a mask of zero.
 
-3.7 Tags and residency
+3.8 Tags and residency
 ----------------------
 
-A lookup compares the four tags of the request's set, and also the allocation in
-flight, if there is one. On a hit the block reads its bank word, or reads as
-full range when its block-valid bit is clear. The block-valid bits are 32 x 64
-flops, set by update writes and cleared by allocation.
+A lookup compares the four tags of the request's set. On a hit the block reads
+its bank word, or reads as full range when its block-valid bit is clear. The
+block-valid bits are 32 x 64 flops, set by update writes and cleared by
+allocation.
 
 Only updates allocate. A query that misses returns a mask of zero without
 reading residency, and so does a query to a disabled surface. Allocating for a
 query would evict a page with real bounds to hold full range.
 
-An update that misses reads the residency bit of its page. If the page is not
-resident, the update is dropped and nothing changes. If it is resident, the
-allocation is committed. The victim is the set's lowest-numbered invalid way,
-or, when every way is valid, the way named by the set's round-robin pointer.
-The pointer is 2 bits for each set, resets to 0 and advances by one after each
-eviction that it chose. The victim's tag is replaced, the frame's 64
-block-valid bits are cleared, which is full range, and the update then writes
-its own block. Clears and residency writes make ways invalid and leave the
-pointers as they are.
+Every allocation is decided and committed in its one U2 cycle, so no
+allocation register is needed. If the page is not resident, the update is
+dropped and nothing changes. If it is resident, the victim is the set's
+lowest-numbered invalid way, or, when every way is valid, the way named by the
+set's round-robin pointer. The pointer is 2 bits for each set, resets to 0 and
+advances by one after each eviction that it chose. A victim is taken only when
+the residency bit is 1. The victim's tag is replaced and the frame's 64
+block-valid bits are cleared, which is full range. Clears and residency writes
+make ways invalid and leave the pointers as they are.
 
-Until the residency bit returns, the page is held in an allocation register
-that every lookup also compares. A lookup of the victim page while its
-allocation is in flight counts as a miss, and updates to the page being
-allocated take its residency outcome. In the planned design one allocation is
-in flight at a time and an update that misses while another is in flight waits
-in U1. The RTL may use another mechanism that meets the ordering rules of
-section 3.5.
+The U2 decision is committed at the end of its cycle. A query accepted in the
+cycle after the update has its Q1 lookup in that U2 cycle, so Q1 takes the
+decision directly: the page that U2 allocates hits, and the victim page misses.
+A ring command being applied is taken in the same way. Later queries see the
+committed tags.
+
+A write of the buffer head and an allocation of the same frame can fall on one
+edge. The row clear then wins, and the block reads full range. The write
+belongs to the page that lost the frame and would otherwise leave its bound in
+the new page.
 
 A page enters the tags only when resident, and a residency write removes the
 tags of every page it covers. Every page held in the tags is therefore
-resident. Only the update pipe and the ring read the residency RAM, at most one
-access per cycle, so residency never holds up a query.
+resident. Only the update pipe, the zero fill and the ring use the residency
+RAM, at most one access per cycle, so residency never holds up a query.
 
 
 4 Ring and configuration
@@ -348,33 +421,46 @@ returns the packet on ``ring_out_*``. Each slice has one packet register in its
 ``hiz_ring_node``. A packet holds an operation, a slice field, an address and 32
 data bits. The operations write and read the configuration register, write and
 read residency words, and clear the tags of one surface. A node hands a packet
-addressed to its slice to the core and forwards it only after the core has
-applied it. Other packets pass at once. Packets leave the ring in the order in
-which they entered it. The packet fields, the operation codes and the slice
-field rule are given in the interface specification, section Ring.
+addressed to its slice with operation 1 to 5 to the core and forwards it only
+after the core has applied it. Operations 0, 6 and 7 and packets for other
+slices pass at once and never reach the core. The ring runs at half rate, one
+packet every two ``ring_clk`` cycles in each stage. Packets leave the ring in
+the order in which they entered it. The packet fields, the operation codes and
+the slice field rule are given in the interface specification, section Ring.
 
 4.2 Handshake to the core
 -------------------------
 
 ``hiz_ring_node`` owns every path between the clocks. It passes a packet to the
-core domain through a four-phase level handshake, with a two-flop ``hiz_sync``
-on the request and another on the acknowledge. The steps are listed below.
+core domain through a four-phase level handshake. The request
+(``ring_req_q``) crosses to ``clk`` and the acknowledge (``core_ack_q``) to
+``ring_clk``, each through a two-flop ``hiz_sync``. The steps are listed below.
 
-====  =====  =================================================================
+====  =====  ======================================================================
 Step  Side   Action
-====  =====  =================================================================
-1     ring   With the acknowledge seen low, the node raises the request and holds the packet stable.
-2     core   The node's ``clk`` side sees the request and copies the packet. The core applies it, and the acknowledge rises with any read data.
-3     ring   The node sees the acknowledge, takes the read data and drops the request.
-4     core   The core sees the request low and drops the acknowledge.
-5     ring   The node sees the acknowledge low and forwards the packet.
-====  =====  =================================================================
+====  =====  ======================================================================
+1     ring   The node takes the packet and raises the request in the same cycle.
+2     core   Two ``clk`` edges later the request is seen, the packet is copied and ``cmd_valid`` rises.
+3     core   The core applies the command and pulses ``cmd_done``. The node stores ``cmd_rdata`` and raises the acknowledge.
+4     ring   Two ``ring_clk`` edges later the acknowledge is seen and the request dropped.
+5     core   Two ``clk`` edges later the low request is seen and the acknowledge dropped.
+6     ring   Two ``ring_clk`` edges later the low acknowledge is seen. A read takes the stored read data into the packet, and ``ring_out_valid`` rises.
+====  =====  ======================================================================
 
-The core applies a command only after its reset and the residency zero fill
-have ended, and only in a cycle that it takes from the update lookup, so the
-command falls between two updates. Every operation gives the same result when
-applied twice, so an open request seen after a core reset is applied again.
-The node never raises the request while its synchronized acknowledge is high.
+The read data is taken after the acknowledge falls, not when it is first seen.
+The packet is stable while the request is high, and the stored read data is
+stable from the acknowledge until the next command is answered, so neither
+needs a synchronizer. The copy is enabled by the synchronized request and the
+read data is taken under the synchronized acknowledge.
+
+The core can take longer than a ring cycle to apply a command, during the
+zero fill or while it waits for a free update lookup. If the request falls
+while a copied command is being applied, the command was withdrawn by a ring
+reset. The core still applies it, but the node raises no acknowledge for it
+and returns to idle. After a ring reset the node takes no packet until it sees
+the acknowledge low. A request therefore never meets an acknowledge that
+belongs to an earlier command. Every operation gives the same result when
+applied twice, so a command applied again after a core reset does no harm.
 
 Inside the slice the node meets the core with the signals below, all on
 ``clk``.
@@ -390,10 +476,20 @@ Signal         Dir   Width  Meaning
 ``cmd_rdata``  in       32  read data, sampled with ``cmd_done``
 =============  ====  =====  ===============================================================
 
-Directions are those of the node. The core raises ``cmd_done`` only out of
-reset, after the zero fill, and in a cycle taken from the update lookup.
+Directions are those of the node.
 
-4.3 Configuration
+4.3 Command timing in the core
+------------------------------
+
+The core takes a command only after its reset and the residency zero fill have
+ended. The command first lowers ``update_ready`` and waits for a cycle in which
+U1 is empty. It uses the residency port in that cycle, and applies its tag and
+configuration changes in the next cycle, in which U2 is empty. The command
+therefore falls exactly between two updates. Updates that the credit window
+still lets in pass U1 first, so the wait is a few cycles even when an update
+arrives in every cycle. ``cmd_done`` is a one-cycle pulse.
+
+4.4 Configuration
 -----------------
 
 The configuration register holds one enable for each surface and resets to all
@@ -405,25 +501,23 @@ a mask of zero, and updates are processed whatever the enables.
 =====
 
 The top takes every input port in a single register, drives every output port
-from a register, and uses credit flow control toward the slices. Its
-``query_ready`` and ``update_ready`` are registers driven from its count of the
-credit that each slice grants. Every transfer accepted at the top reaches its
-slice one cycle later, for queries and updates alike. An update accepted at the
-top before a query is therefore accepted by the slice before that query, which
-carries the ordering rules of section 3.5 to the top's ports. Results return
-through one register stage.
+from a register, and passes each slice's credit on. Its ``query_ready`` and
+``update_ready`` registers take the slice's ready of the previous cycle, and a
+transfer is registered for the slice only when valid and the registered ready
+are both high. Every transfer accepted at the top reaches its slice exactly
+one cycle later, for queries and updates alike. A slice ready of cycle ``t``
+lets the top accept in cycle ``t+1``, and the slice sees that transfer in
+``t+2``, inside its credit window. An update accepted at the top before a
+query is therefore accepted by the slice before that query, which carries the
+ordering rules of section 3.6 to the top's ports. Results return through one
+register stage.
 
-Query lane ``n`` belongs to slice ``n / LANES`` and update group ``k`` to
-slice ``k``. The update routing is fixed. A crossbar would let an update wait
-at the top behind another port while later queries passed it.
+Query lane ``n`` belongs to slice ``n / 3`` and update group ``k`` to slice
+``k``. The update routing is fixed. A crossbar would let an update wait at the
+top behind another port while later queries passed it.
 
 The ring head sits at the northwest corner. It registers ``ring_in_*``, launches
 packets into slice 0 and returns the packets from slice 7 on ``ring_out_*``.
-
-If placed timing shows that the spine run to the far columns cannot close in
-one cycle, a second register is placed at those columns for queries and
-updates alike, and one for results. Only the latency at the slice ports is
-bounded, and equal delay of queries and updates keeps the ordering.
 
 
 6 Resets
@@ -433,33 +527,72 @@ bounded, and equal delay of queries and updates keeps the ordering.
 -------------
 
 The top synchronizes ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``
-once each, through ``hiz_sync``, and sends each to every slice over a reset
-pipeline of equal depth. The top and all slices therefore leave each reset in
-the same cycle. The slices take both resets as synchronous inputs. All logic is
-reset synchronously, because no ASAP7 scan flop has an asynchronous reset. A
-clock-gated register that has a reset value has its gate enabled while its
-domain is in reset.
+once each, through ``hiz_sync``. The core reset then passes two registers and
+reaches every slice from a register of its own. The ring reset passes one
+register, again one for each slice. The top's own registers take each reset
+one stage earlier than the slices, so that its registered port outputs are idle
+in exactly the cycles in which the slices' reset inputs are low. The delays
+from the ports are listed below, counted in edges of the reset's own clock
+after the port changes. One more edge is needed when the port changes inside
+the synchronizer's setup window.
 
-No port accepts a transfer while the logic behind it is in reset. The query and
-update ports also refuse transfers until the residency zero fill has ended.
+==============  ==============================  ==================================
+Reset           Slice reset input follows port  Top ports idle or free again
+==============  ==============================  ==================================
+``rst_n``       after 4 ``clk`` edges           from the 4th edge, both ways
+``ring_rst_n``  after 3 ``ring_clk`` edges      from the 3rd edge, both ways
+==============  ==============================  ==================================
+
+The slices take both resets as synchronous inputs. All logic is reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset. A
+registered output at a slice port takes its reset value one cycle after the
+reset input falls. A clock-gated register that has a reset value has its gate
+enabled while its domain is in reset.
+
+No port accepts a transfer while the logic behind it is in reset, and the top
+never presents a transfer in a cycle in which a slice's reset input is low. A
+transfer accepted at the top between the port's fall and the idle ports is
+discarded with the rest of the domain's state. The query and update ports also
+refuse transfers until the residency zero fill has ended.
 
 6.2 Core reset alone
 --------------------
 
 A core reset with the ring running has the effects below.
 
-- The input queues, pipelines, write buffer and retired writes are emptied.
-  Queries accepted before the reset return no result.
-- Every tag and block-valid bit is cleared, the round-robin pointers return to
-  0 and the allocation register is emptied.
+- The input queues, pipelines and write buffer are emptied. Queries accepted
+  before the reset return no result.
+- Every tag and block-valid bit is cleared and the round-robin pointers return
+  to 0.
 - The surface enables return to all disabled.
 - After the reset ends, the slice writes zeros to all 256 residency words, one
   word per cycle. It grants no credit at the query and update ports until the
-  fill has ended.
+  fill has ended, and ``query_ready`` and ``update_ready`` at the top rise one
+  cycle after the slice's.
 - The core side of the handshake returns to idle with the acknowledge low and
-  no copy held.
-- The ring keeps running. A packet for the slice waits in its node, and an open
-  request is applied after the zero fill.
+  no copy held. The ring keeps running, and the packets for the slice wait in
+  its node.
+
+A command applied before the reset does not survive it. The effect on a command
+in the handshake depends on the step it has reached, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step at the reset
+     - Outcome
+   * - Request not yet seen, or copy held
+     - The copy is dropped. The request is still open when the reset ends, so
+       the command is applied after the zero fill.
+   * - Command applied, acknowledge raised
+     - If the node saw the acknowledge before the reset took it down, the
+       packet is forwarded with the read data of that application and is not
+       applied again. Otherwise the request is still open and the command is
+       applied again after the zero fill.
+   * - Request dropped, or packet passed on
+     - No effect on the packet. Its read data is that of the application
+       before the reset.
 
 6.3 Ring reset alone
 --------------------
@@ -469,39 +602,60 @@ A ring reset with the core running has the effects below.
 - Every packet register of the ring, in the top and in the slices, is emptied,
   and the packets in the ring are lost. ``ring_in_ready`` and
   ``ring_out_valid`` are low during the reset.
-- The ring side of the handshake returns to idle with the request low. A command
-  whose handshake had begun may or may not be applied.
+- A command that the core has copied is still applied once, without an
+  acknowledge. A command whose request the core has not yet seen is not
+  applied.
 - The core state (tags, bounds, residency, enables) is unchanged, and queries
   and updates go on.
-- The node raises no request for a new packet until it sees the acknowledge
-  low.
+- After the reset each node takes no packet until it sees the acknowledge low.
+  In the first cycle after the reset ends at the slices, ``ring_in_ready`` is
+  high and a packet is taken.
 
-6.4 Both resets
----------------
+6.4 Both resets and power-up
+----------------------------
 
 With both resets asserted together, every effect of sections 6.2 and 6.3 takes
 place. The first ring command is applied after the zero fill.
 
+From an unknown state, as at power-up, the ring side may hold what looks like
+an open request. The core must therefore leave reset only after the ring reset
+has cleared it. Both resets are held low together, ``rst_n`` until
+``ring_rst_n`` has been low for 5 ``ring_clk`` cycles, and ``ring_rst_n`` until
+``rst_n`` has been low for 8 ``clk`` cycles. Each is also held for its own
+minimum length. Both clocks must run during either reset.
+
 6.5 Minimum lengths
 -------------------
 
-Each reset must be held low at the top's port for at least the length below.
-The reset pipeline carries the pulse to every slice at its full length. At the
-slice ports the same lengths apply, counted in cycles of the reset's own clock.
-These lengths are provisional until the ring and top RTL is complete.
+Each reset alone must be held low at the top's port for at least the length
+below.
 
-==============  ==============  =====================  ==================================================
-Reset           Clock           Minimum (provisional)  Reason
-==============  ==============  =====================  ==================================================
-``rst_n``       ``clk``         4 cycles               two for the synchronizer, one for an edge in its setup window, one spare
-``ring_rst_n``  ``ring_clk``    4 cycles               two for the synchronizer, two for the node's acknowledge synchronizer to see the core drop the acknowledge
-==============  ==============  =====================  ==================================================
+==============  =======================  ======  ============================================
+Reset           Minimum                  Needed  Derivation
+==============  =======================  ======  ============================================
+``rst_n``       32 ``clk`` cycles        27      1 + 2 x T\ :sub:`ring` / T\ :sub:`clk` + 3 at the slice, + 1 at the port
+``ring_rst_n``  6 ``ring_clk`` cycles    3       2 + ceil(4 x T\ :sub:`clk` / T\ :sub:`ring`), 6 when both clocks run at 10 ns
+==============  =======================  ======  ============================================
 
-The ring reset must outlast the core's answer to a falling request. The core
-sees the request fall within three ``clk`` cycles, finishes any command it has
-copied and drops the acknowledge, all well within one ``ring_clk`` cycle of
-10 ns. Two more ``ring_clk`` cycles carry the low acknowledge through the
-node's synchronizer, so the node leaves reset with the acknowledge seen low.
+The core reset must outlast the node's answer to an acknowledge that the reset
+took down. The acknowledge register takes its reset value one edge after the
+slice's reset input falls. The ring side can still see the acknowledge for two
+``ring_clk`` periods after it falls, and then drops the request. The core must
+see that drop before its first decision after the reset, which uses the
+request of three ``clk`` edges earlier (two synchronizer stages and a setup
+window). At the slice this is 1 + 2 x 10 / 0.909 + 3 = 26 ``clk`` cycles, and
+the port's own synchronizer adds one, 27 in all. Otherwise the core would copy
+a request that is already closed and apply its command a second time after
+the node has passed the packet on. The minimum of 32 cycles keeps 5 cycles over
+that.
+
+The ring reset must outlast the core's answer to the falling request. The core
+sees the request fall within three ``clk`` cycles and drops an acknowledge
+within one more, and the low acknowledge then takes two ``ring_clk`` periods
+through the node's synchronizer. In mode ``func`` the four ``clk`` cycles fit in
+one ``ring_clk`` cycle, so 3 cycles are needed. In mode ``shift`` both clocks
+run at 10 ns and the same count gives 2 + 4 = 6, which is the minimum for both
+modes.
 
 
 7 Clocking, scan and clock gating
@@ -530,19 +684,37 @@ have no hold check.
 --------
 
 Every flop is a scan flop (``SDFH`` cells). A chain keeps to one clock domain
-and holds about 700 flops, with a few places left for the second revision. The
-slice has 9 chains, chains 0 to 7 on ``clk`` and chain 8 on ``ring_clk``, for
-its about 5,400 flops. The chains are stitched by location after the first
-global placement. The RTL leaves ``scan_in`` unread and ties ``scan_out`` to
-0. Shift runs at 100 MHz on both clocks, so a full load of 700 flops takes
-7 us.
+and holds at most about 700 flops, with a few places left for the second
+revision. The chains are stitched by location after the first global
+placement. The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. Shift
+runs at 100 MHz on both clocks, so a full load of 700 flops takes 7 us.
 
-At the top, the top's own chains come first, followed by chain ``c`` of slice
-``s`` at index ``TOP_OWN_CHAINS + s * 9 + c``. The top has about 4,150 flops of
-its own on ``clk`` at two lanes (2,256 query input, 1,696 update input, 80
-result and 72 credit flops, and the reset pipelines), which take 6 or 7 chains,
-and its ring flops take one more. The count ``TOP_OWN_CHAINS`` is set by the
-RTL.
+The slice has 10 chains (``SCAN_CHAINS``), chains 0 to 8 on ``clk`` and chain 9
+on ``ring_clk``. Its 6,375 flops at three lanes give about 700 for each of the
+nine ``clk`` chains, and the ring node's flops (53 at the two-lane placement)
+fill chain 9.
+
+The top has 9 chains of its own (``TOP_OWN_CHAINS``), chains 0 to 7 on ``clk``
+and chain 8 on ``ring_clk``. Its own flops at three lanes are counted below.
+
+==========================================  ====================  =====
+Flops                                       Count                 Total
+==========================================  ====================  =====
+Query payload                               24 lanes x 140        3,360
+Update payload                              8 groups x 211        1,688
+Valid                                       24 + 8                32
+Ready                                       24 + 8                32
+Result                                      24 lanes x 5          120
+Reset path on ``clk``                       \-                    11
+Own flops on ``clk``                        \-                    5,243
+==========================================  ====================  =====
+
+The 5,243 flops fill 8 chains of about 656, and the 108 flops on ``ring_clk``
+(98 in the ring head and tail, 10 in the reset path) fill one. The slices'
+chains follow the top's own, chain ``c`` of slice ``s`` at index
+``TOP_OWN_CHAINS + s x SCAN_CHAINS + c``, which is ``9 + 10s + c``. The top
+therefore has 9 + 8 x 10 = 89 chains. Chains 8 and ``18 + 10s`` shift on
+``ring_clk``, and the other 80 on ``clk``.
 
 7.3 Clock gating and cells
 --------------------------
@@ -558,41 +730,36 @@ and RVT where slack allows. SLVT cells make up at most 28% of the cells.
 8 Size and the LANES rule
 =========================
 
-The cell budget of one slice is estimated below for two and three lanes. The
-first synthesis replaces it. A lane carries about 830 flops and 16 adders,
-which comes to about 5,000 cells.
+``LANES`` is the number of query lanes of a slice, allowed from 1 to 3. It is
+set once, after the first synthesis of the full RTL, to the value whose slice
+cell count lies nearest 26,000, and the cull rate follows. It is kept in the
+common parameter header only, and ``hiz_slice`` is instantiated at the top
+without a parameter override.
 
-===========================================  =========  =========
-Unit                                         2 lanes    3 lanes
-===========================================  =========  =========
-Query lanes                                  10,000     15,000
-Tag unit with block-valid bits               9,000      9,000
-Update pipe                                  2,500      2,500
-Bank crossbar                                2,500      3,500
-Ring node, resets, clock gates               1,000      1,000
-Total                                        25,000     31,000
-===========================================  =========  =========
+The slice RTL of commit 514459c was synthesized at each value with only the
+header changed. The counts are listed below. They include the nine macros.
 
-The slice holds about 5,400 flops at two lanes. At about 0.32 um2 a flop
-(0.29 to 0.36 um2) they take 1,730 um2, and the other 19,600 cells at about
-0.105 um2 take 2,060 um2, so the cell area at synthesis is about 3,800 um2. At
-three lanes about 6,230 flops and 24,770 other cells come to about 4,600 um2.
+=====  ======  =========  ====================  ======
+LANES  Cells   Registers  Distance from 26,000  Chosen
+=====  ======  =========  ====================  ======
+1      15,918  4,477      10,082                no
+2      20,494  5,426      5,506                 no
+3      25,144  6,375      856                   yes
+=====  ======  =========  ====================  ======
 
-``LANES`` is the number of query lanes of a slice, planned at 2 and allowed
-from 1 to 3. It is set once, after the first synthesis of the full RTL, to the
-value whose slice cell count lies nearest 26,000, and the cull rate follows. It
-is kept in the common parameter header only, and ``hiz_slice`` is instantiated
-at the top without a parameter override. At one lane the lane would never lose
-its bank in the base revision, so its stall path would be synthesized away and
-the second revision would need a new one. The plan is reworked before that
-value is taken. The counts of the first synthesis are recorded below.
+``LANES`` is 3 from commit 87ce013. An earlier count at commit 7a57266, before
+the query lane was reworked, gave 15,896, 21,849 and 27,451 cells and also
+pointed to three lanes. Each lane adds about 4,650 cells and 950 registers.
+The plan's estimate of 31,000 cells at three lanes, about 5,000 a lane, was
+high. One lane would have left no stall path for the second revision, since a
+lone lane never loses its bank in the base revision.
 
-=====  ============  ====================  ======
-LANES  Slice cells   Distance from 26,000  Chosen
-=====  ============  ====================  ======
-2      not yet run   not yet run           \-
-3      not yet run   not yet run           \-
-=====  ============  ====================  ======
+The unit's cell budget at three lanes follows. The eight slices come to
+8 x 25,144 = 201,152 cells, and with the top's estimate of 14,000 the unit has
+about 215,000 cells, of which 25,144 + 14,000 = 39,144 are unique. The top's
+own flops grow to 5,351 at three lanes (section 7.2). The two-lane top placement
+had 20,878 cells of its own, 12,358 of them repeaters, so the top's estimate is
+already exceeded at two lanes, by its repeaters.
 
 
 9 Floorplans
@@ -601,19 +768,32 @@ LANES  Slice cells   Distance from 26,000  Chosen
 9.1 Slice outline
 -----------------
 
-The slice is a rectangle near 1.5:1, sized at 52% starting utilization. Its
-area follows from the macros and the cells at synthesis:
+The slice is a rectangle near 1.5:1, sized at 52% starting utilization from the
+macro footprints and the cell area at synthesis. The three-lane outline follows
+from the synthesized three-lane slice, whose area of 15,466 um2 holds 11,352
+um2 of macro area in the timing views and 4,115 um2 of standard cells:
 
 - banks: 8 x 16.72 x 84 um = 11,236 um2,
 - residency RAM: 8.36 x 42 um = 351 um2,
 - macros together: 11,587 um2,
-- cells: about 3,800 um2,
-- core area: (11,587 + 3,800) / 0.52 = 29,590 um2,
-- width: sqrt(29,590 x 1.5) = 211 um, height: 29,590 / 211 = 140 um.
+- core area: (11,587 + 4,115) / 0.52 = 30,196 um2,
+- width: sqrt(30,196 x 1.5) = 212.8 um, height: 30,196 / 212.8 = 141.9 um,
+- on the grid: 3,942 sites of 0.054 um and 526 rows of 0.27 um, 212.87 x
+  142.02 um, 51.9%.
 
-The core is near 211 x 140 um (29,540 um2, 52.1%), on the 0.27 um row grid. At
-three lanes the same steps with 4,600 um2 of cells give 31,130 um2 and about
-216 x 144 um. The final outline is set from the first synthesis.
+The slice figures at two lanes, from the first placement, and at three lanes
+are listed below. The three-lane estimates are the arithmetic of this section
+and sections 9.2 and 9.5, and the first three-lane placement replaces them.
+
+=====================================  =====================  ======================  =====================
+Figure                                 Two lanes, placed      Three lanes, estimate   Three lanes, placed
+=====================================  =====================  ======================  =====================
+Core                                   207.25 x 138.24 um     212.87 x 142.02 um      not yet run
+Starting utilization                   51.9%                  51.9%                   not yet run
+Bank channel width                     18.36 um               19.78 um                not yet run
+M6 tracks over the core                2,160                  2,219                   not yet run
+Reserved M6 bands                      5 of 9.216 um (720)    5 of 9.472 um (740)     not yet run
+=====================================  =====================  ======================  =====================
 
 9.2 Banks and channels
 ----------------------
@@ -621,69 +801,72 @@ three lanes the same steps with 4,600 um2 of cells give 31,130 um2 and about
 The eight banks stand in one row along the south edge. Each bank has its 267
 signal pins on M4 along one long side. The banks form four facing pairs, the
 west bank of each pair placed ``MY`` and the east bank ``R0``, so the 2 x 267
-pins of a pair open into one shared channel of 16 um. The read-data select of
-the first level and the write-data fanout of each pair are placed in its
-channel.
+pins of a pair open into one shared channel. The pairs stand back to back, and
+the channels take all the width that the banks leave, (212.87 - 8 x 16.72) / 4
+= 19.78 um at three lanes. The read-data select of the first level and the
+write-data fanout of each pair are placed in its channel.
 
-The row fits the width as follows. Four pairs take 4 x (2 x 16.72 + 16) =
-197.8 um. The remaining 13.2 um of the 211 um width gives about 2 um between
-pairs and 3.6 um at each end.
-
-A channel sends its wires north. Each lane takes 128 bits of read data from
-each pair, after the first select level, the update's 128 write-data bits
-enter, and about 20 address, enable and select wires serve the two banks. This
-is about 400 wires at two lanes and 530 at three. A 16 um channel has 444 M3
-tracks (36 nm pitch) and 333 M5 tracks (48 nm pitch), 777 vertical tracks in
-all, so the channel is 51% full at two lanes and 68% at three. The channels are
-judged at global routing.
+A channel sends its wires north. By the plan's count each lane takes 128 bits
+of read data from each pair, the update's 128 write-data bits enter, and about
+20 address, enable and select wires serve the two banks, about 530 wires at
+three lanes. A channel of 19.78 um has 549 M3 tracks (36 nm pitch) and 412 M5
+tracks (48 nm pitch), 961 vertical tracks in all, so it is 55% full. The
+channels are judged at global routing.
 
 9.3 Logic band
 --------------
 
 The lanes, the tag unit and the update pipe fill the band between the banks and
-the north edge, 140 - 84 = 56 um high less the bank halo, about 55 um. The
-residency RAM (42 um high) stands in this band at the west end, placed ``MY``
-so that its pins face the tag unit to its east.
+the north edge, 142.02 - 84 = 58 um high less the bank halo of 1 um, about
+57 um at three lanes. The residency RAM (42 um high) stands in this band at the
+west end, just above bank 0, placed ``MY`` so that its pins face the tag unit
+to its east.
 
 9.4 Pins
 --------
 
-Every pin is on the north edge, which faces the spine, on M5. The query
-and result pins take the west half, the update pins the east half, the ring
-pins, ``ring_clk`` and ``ring_rst_n`` the west end, and ``clk``, ``rst_n`` and
-the scan pins the middle. The pins are counted below.
+Every pin is on the north edge, which faces the spine, on M5. The ring pins,
+``ring_clk``, ``ring_rst_n`` and scan chain 9 take the west end (1% to 10% of
+the width), the query and result pins the west half (10% to 47%), ``clk``,
+``rst_n``, ``scan_en`` and the other chains the middle (47% to 53%) and the
+update pins the east half (53% to 99%). The pins are counted below for three
+lanes.
 
-=====================================  =========  =========
-Pins                                   2 lanes    3 lanes
-=====================================  =========  =========
-Query and result (147 a lane)          294        441
-Update (211 payload, valid, ready)     213        213
-Ring (49 in, 49 out)                   98         98
-Clocks and resets                      4          4
-Scan (``scan_en``, 9 in, 9 out)        19         19
-Total                                  628        775
-=====================================  =========  =========
+=====================================  =========
+Pins                                   3 lanes
+=====================================  =========
+Query and result (147 a lane)          441
+Update (211 payload, valid, ready)     213
+Ring (49 in, 49 out)                   98
+Clocks and resets                      4
+Scan (``scan_en``, 10 in, 10 out)      21
+Total                                  777
+=====================================  =========
 
-The 211 um edge has 4,395 M5 tracks, about seven for each pin at two lanes.
+The query stretch of 37% of 212.87 um holds 1,641 M5 tracks, about 3.7 for each
+of its 441 pins.
 
 9.5 Reserved M6 bands
 ---------------------
 
 The slice routes on M1 to M6. A third of its M6 tracks is left to the top, in
 bands of at most 10 um that are kept free of slice routing and shown open in the
-slice's abstract. M6 runs horizontally at a pitch of 64 nm, so the 140 um
-height holds 2,187 tracks and a third of them is 729 tracks, or 46.7 um. Five
-bands of 9.34 um (146 tracks each, 730 in all) are used, each centred in one of
-five equal slots of 28 um. The gaps of 18.7 um between the bands hold the
-slice's M6 supply straps and routing.
+slice's abstract. M6 runs horizontally at a pitch of 64 nm. Each band holds the
+least whole number of tracks that makes the five bands together a third of the
+tracks over the core, and each is centred in one of five equal slots of the
+core height. At three lanes the 142.02 um height holds 2,219 tracks, a third is
+740, and five bands of 148 tracks are 9.472 um each. The stretches between the
+bands hold the slice's M6 supply straps and routing.
 
 9.6 Top arrangement
 -------------------
 
 The slices stand in two rows of four about a central spine that runs east to
-west, with channels of 10 um between neighbours. The south row is placed ``R0``
-and the north row ``MX``, so the pin edges of both rows face the spine. The
-ring runs in a loop from the northwest corner, with the slices placed as below.
+west, with channels of 5.0 um between neighbours, within the limit of 10 um.
+Nothing of the top runs between neighbouring slices. The south row is placed
+``R0`` and the north row ``MX``, so the pin edges of both rows face the spine.
+The ring runs in a loop from the northwest corner through neighbours only and
+returns beside its head, with the slices placed as below.
 
 =========  ========  ========  ========  ========
 Row        Column 0  Column 1  Column 2  Column 3
@@ -693,70 +876,88 @@ South      slice 7   slice 6   slice 5   slice 4
 =========  ========  ========  ========  ========
 
 The query and result ports, ``clk`` and ``rst_n`` are on the west edge at the
-spine. The update ports and the scan ports are on the east edge at the spine.
-The ring ports, ``ring_clk`` and ``ring_rst_n`` are at the northwest corner. The
-top routes on M1 to M7 and may use the slices' reserved M6 bands for buses and
-for its own supply straps.
+spine, and the update ports on the east edge at the spine. The ring ports,
+``ring_clk`` and ``ring_rst_n`` are on the west edge above the spine, toward
+the northwest corner, and the scan ports on the west edge below it, toward the
+southwest corner. The port registers stand in regions 100 um in from each edge,
+whose input wire gives the hold margin at the fast corner. The top routes on M1
+to M7.
 
 9.7 Spine width
 ---------------
 
 The spine width is set by the section that carries the most wires. Each lane
 has 142 query wires (140 payload bits, valid and ready) and 5 result wires, 147
-in all, so a slice has 294 at two lanes and 441 at three. Each update group has
-213 wires. At a cut through the spine, the query buses of the slices east of
-the cut cross it from the west, and the update and scan buses of the slices
-west of the cut cross it from the east. Moving the cut east by one column
-removes 2 x 294 query wires and adds 2 x 213 update and 2 x 18 scan wires, so
-the fullest section is the west end, which carries every query bus:
+in all, so a slice has 441 at three lanes. Each update group has 213 wires. At
+a cut through the spine, the query buses of the slices east of the cut cross it
+from the west, and the update buses of the slices west of the cut cross it from
+the east, and ``clk`` and ``rst_n`` cross every cut. Moving the cut east by one
+column removes 2 x 441 query wires and adds 2 x 213 update wires, so the
+fullest section is the west end, which carries every query bus:
 
-- wires: 8 x 294 = 2,352 at two lanes, 8 x 441 = 3,528 at three,
-- horizontal tracks: M4 at 48 nm and M6 at 64 nm give 20.8 + 15.6 = 36.5
+- wires: 8 x 441 + 2 = 3,530,
+- horizontal tracks: M4 at 48 nm and M6 at 64 nm give 20.83 + 15.63 = 36.46
   tracks per um,
-- half of them kept for repeater access, vias and the spine's supply, 18.2
-  wires per um,
-- width: 2,352 / 18.2 = 129 um, taken as 130 um at two lanes, and
-  3,528 / 18.2 = 194 um, taken as 195 um at three.
+- half of them kept for the spine's own registers, the M6 supply straps and the
+  vias to the slice pins, 18.23 wires per um,
+- width: 3,530 / 18.23 = 193.6 um, which is 718 rows, 193.86 um.
 
-The reserved M6 bands over the slices are not counted. They stay free for the
-top's supply straps and for relief at global routing.
+The same steps gave 2,354 wires and 129.3 um at two lanes, the width of the
+first top placement. The reserved M6 bands over the slices are not counted.
 
 9.8 Top outline
 ---------------
 
-The top core follows from the slice outline, the channels and the spine:
+The top's die follows from the slice die, the channels, the spine and margins
+of 8.1 um west, 5.4 um east and 2.7 um north and south. The west margin carries
+the ring and scan wires from the corners to the spine. The figures are listed
+below. The two-lane top gives a slice die of (866.8 - 28.5) / 4 = 209.58 um by
+(416.6 - 5.4 - 129.3) / 2 = 140.95 um, 2.33 um and 2.71 um more than its core.
+At three lanes the same margins on the estimated core of section 9.1 give a
+slice die of 215.19 x 144.73 um.
 
-- width: 4 x 211 + 3 x 10 = 874 um at two lanes, 4 x 216 + 3 x 10 = 894 um at three,
-- height: 2 x 140 + 130 = 410 um at two lanes, 2 x 144 + 195 = 483 um at three.
+=========  =================================  =====================  ======================  ===================
+Figure     Formed as                          Two lanes, placed      Three lanes, estimate   Three lanes, placed
+=========  =================================  =====================  ======================  ===================
+Width      8.1 + 4 x slice + 3 x 5.0 + 5.4    866.8 um               889.3 um                not yet run
+Height     2.7 + 2 x slice + spine + 2.7      416.6 um               488.7 um                not yet run
+Spine      section 9.7                        129.3 um               193.86 um               not yet run
+=========  =================================  =====================  ======================  ===================
 
-The west edge at the spine offers 130 x 36.5 = 4,745 pin places on M4 and M6
-for the 2,352 query and result pins at two lanes. The longest spine run, from
-the west edge to the query pins of the east column, is about 800 um.
+The west edge at the spine offers one slot on every second M4 and M6 track,
+193.86 x 18.23 = 3,534 slots for the 3,528 query and result pins, ``clk`` and
+``rst_n``. The longest spine run, from the west edge to the query pins of the
+east column, is about 800 um.
 
 
 10 Power grid and IR drop
 =========================
 
 The slice grid has M1 rails on the cell rows with M2 followpins over them, M5
-straps across the whole core, and M6 straps in the gaps between the reserved
-bands. Over the banks the M5 straps reach the banks' M4 supply bars. The M6
-straps are the slice's supply pins. No point under a band lies more than 4.7 um
-(half a band) from an M6 strap, where one band of a third of the height would
-leave about 22 um.
+straps across the whole core, and M6 straps in the stretches between the
+reserved bands, two pairs in each stretch. Over the banks the M5 straps reach
+the banks' M4 supply bars. The M6 straps are the slice's supply pins. No point
+under a band lies more than 4.7 um (half a band) from an M6 strap, where one
+band of a third of the height would leave about 22 um.
 
-The top crosses the slices with M7 straps, which are its supply pins, and may
-add its own straps in the reserved M6 bands. The chip feeds the M7 straps at
-every crossing with its own M8 straps, whose pitch the integration notes state.
-The top's drop analysis takes its sources at those crossings.
+The top crosses the slices with M7 straps of 0.544 um, one every 5.4 um, which
+are its supply pins, and brings them down to its cell rails in the spine on M5
+and M6. The M7 straps land on each slice's M6 straps. The chip feeds the M7
+straps where its own M8 straps cross them, at a pitch of at most 21.6 um for
+each net, as the integration notes state. The top places no straps in the
+slices' reserved M6 bands. The top's drop analysis takes its sources at the M8
+crossings.
 
 The static drop limit of 3% for each rail is shared between the levels, because
 their drops add. The slice has 0.75% and the top 2.25%, which is 5.25 mV and
 15.75 mV at the nominal 0.7 V. The top takes the larger share because its
 straps carry the current of all eight slices, about 0.55 A for the unit, while
 a slice strap carries only its own slice's current over a short run. The
-analysis takes 3.5 mW for each ``fakeram_256x128`` and 0.8 mW for each
-``fakeram7_256x32``, which is 28.8 mW of macro power in a slice and 230.4 mW in
-the unit. Cell power comes from the activity of the sustained workload run.
+top's own estimate at two lanes, with chip M8 feeds every 21.6 um, is 1.50% on
+VDD and 1.26% on VSS. It is not a sign-off figure. The analysis takes 3.5 mW
+for each ``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, which is
+28.8 mW of macro power in a slice and 230.4 mW in the unit. Cell power comes
+from the activity of the sustained workload run.
 
 
 11 Timing
@@ -788,28 +989,35 @@ Ports                          Clock         Budget  Left inside
 ``scan_*`` (shift)             both          4.0 ns  5.975 ns
 =============================  ============  ======  ===========
 
+Both reset ports have no phase to either clock and pass the top's
+synchronizers before any other logic reads them. Each is bounded to one core
+period from its port, with no hold check.
+
 11.3 Slice port budgets
 -----------------------
 
 A path from a top port register to a slice input register, or from a slice
-output register to a top result register, has one cycle of 909 - 25 = 884 ps.
-The top's share covers the clock-to-output of its register and up to about
-800 um of repeated wire, about 700 ps. The slice keeps the remaining 184 ps,
-which covers a short route from the pin to a register placed beside it, or from
-a register to the pin. The slice therefore registers every ``clk`` input,
-resets included, next to its pin.
+output register to a top result register, has one cycle of 909 ps. The top
+spends 66% of it, 600 ps, on the clock-to-output of its register and up to
+about 800 um of repeated spine wire. The first top placement (two lanes) met
+this budget, its worst path running from the east port register to slice 0's
+``update_max[13]``. The slice keeps the other 309 ps, or 284 ps after the
+uncertainty, for a short route between the pin and a register placed beside it.
+
+The top's last core reset stage is a register of its own for each slice and
+stands beside that slice, so the wire outside is short. ``rst_n`` therefore
+takes 40% of the cycle outside, 364 ps, and the slice keeps 60% for its reset
+tree, which reaches every flop.
 
 =================================================  ============  =======  ===========
 Slice ports                                        Clock         Outside  Left inside
 =================================================  ============  =======  ===========
-``query_*`` and ``update_*`` inputs, ``rst_n``     ``clk``       700 ps   184 ps
-``query_ready``, ``update_ready``, ``result_*``    ``clk``       700 ps   184 ps
+``query_*`` and ``update_*`` inputs                ``clk``       600 ps   284 ps
+``query_ready``, ``update_ready``, ``result_*``    ``clk``       600 ps   284 ps
+``rst_n``                                          ``clk``       364 ps   520 ps
 ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``      ``ring_clk``  4.0 ns   5.975 ns
 ``scan_*`` (shift)                                 both          4.0 ns   5.975 ns
 =================================================  ============  =======  ===========
-
-If a column register is placed on the spine (section 5), the split is made
-again for the shorter run.
 
 11.4 Internal paths
 -------------------
@@ -825,20 +1033,50 @@ path (about 600 ps), the grant path from arbitration to the bank pins (about
 A transaction-level reference model in SystemVerilog is written from this
 specification. Each level has a self-checking testbench that compares every
 result with the model: ``hiz_slice_tb`` for the slice and ``quincy_hiz_tb`` for
-the top. The runs are listed below.
+the top. The runs are listed below. Every run of the slice bench checks the
+credit rule at the ports with an assertion.
 
-=================  =====  ==============================================================
-Run                Bench  Covers
-=================  =====  ==============================================================
-``test=workload``  both   every lane and the update port busy on distinct banks, throughput, latency, activity for power
-``test=conflict``  slice  bank-conflict stress with the ordering rules, forwarding sequences
-``test=alloc``     slice  tag misses, allocation, eviction with writes buffered, non-resident updates
-``test=ring``      slice  ring commands in traffic, residency writes under miss traffic and during the zero fill
-``test=reset``     both   each reset alone and both together in mid-traffic and mid-handshake, at the minimum length, from a random start state
-``test=bucket``    slice  the cull rule at equal buckets and at 0 and 0xFFFFFF
-``test=order``     top    the ordering rules at the top's ports under slice backpressure
-``test=mapping``   top    lane and group to slice mapping
-=================  =====  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Run
+     - Bench
+     - Covers
+   * - ``test=workload``
+     - both
+     - every lane and the update port busy on distinct banks, throughput,
+       latency, activity for power
+   * - ``test=conflict``
+     - slice
+     - bank-conflict stress with the ordering rules, forwarding sequences on
+       one page and in a frame just allocated
+   * - ``test=alloc``
+     - slice
+     - tag misses, allocation, eviction with writes buffered, non-resident
+       updates
+   * - ``test=ring``
+     - slice
+     - ring commands in traffic, residency writes under miss traffic and
+       during the zero fill
+   * - ``test=bucket``
+     - slice
+     - the cull rule at equal buckets and at 0 and 0xFFFFFF
+   * - ``test=reset,kind=core``, ``test=reset,kind=ring``,
+       ``test=reset,kind=both``
+     - both
+     - each reset alone and both together, in mid-traffic and in each cycle
+       of a transfer between the clocks, at the minimum length, from a random
+       start state, with an access in the first cycle after each reset ends
+   * - ``test=mixed,seed=1``, ``test=mixed,seed=2``
+     - both
+     - every kind of request at random (seed 2 on the slice bench only)
+   * - ``test=order``
+     - top
+     - the ordering rules at the top's ports under slice backpressure
+   * - ``test=mapping``
+     - top
+     - lane and group to slice mapping
 
 The workload run prints the lines below.
 
@@ -850,9 +1088,10 @@ Line                              Meaning
 ``FIGURE latency_cycles``         longest latency from request to result at the slice ports (slice bench)
 ================================  ====================================================
 
-The slice bench must show at least 256 pixels per cycle for each lane and a
-latency of at most 7 cycles. The top bench must show at least 2,048 pixels per
-cycle for each lane of a slice, counted over the eight slices.
+The slice bench must show at least 256 pixels per cycle for each lane, 768 at
+three lanes, and a latency of at most 7 cycles. The top bench must show at
+least 2,048 pixels per cycle for each lane of a slice, counted over the eight
+slices, 6,144 at three lanes.
 
 
 13 Second revision
@@ -860,10 +1099,13 @@ cycle for each lane of a slice, counted over the eight slices.
 
 The second revision changes the grant rule. An update at the head of the write
 buffer that has requested its bank in four cycles without a grant wins the bank
-in the next cycle over both lanes. Its wait is therefore at most four cycles,
+in the next cycle over every lane. Its wait is therefore at most four cycles,
 and a query can then lose its bank to an update, which counts as a bank
 conflict. The ordering rules are unchanged. A wait counter is added to the head
-entry and each bank's grant function is changed, with no new stall path.
+slot and each bank's grant function is changed, with no new stall path. The
+change starts from the update's bank-request flops (``u_update.bank_req``) and
+the grant term ``update_win = update_req & ~lane_any`` of each bank in the
+crossbar.
 
 The counter's flops sit on a clock leaf that runs while the head waits, and go
 into chains with places to spare. The change is applied as a script on the
@@ -877,18 +1119,101 @@ limits. Both revisions use the same port names.
 14 Protocol models
 ==================
 
-The ordering rules of sections 3.5 to 4.2 are model-checked in two small Murphi
-models at the smallest size at which requests collide. One model covers the
-request and ring messages, and one covers the slice pipeline cycle by cycle with
-its tables and only the stalls and bypasses stated here. Both check ownership,
-data, order and deadlock. Their results are recorded below.
+14.1 Models
+-----------
 
-=========================  ==============  ========================================
-Model                      Result          Decisions and omissions
-=========================  ==============  ========================================
-Request and ring messages  not yet run
-Slice pipeline             not yet run
-=========================  ==============  ========================================
+The ordering rules of sections 3.6 to 4.3 and the resets of section 6 are
+model-checked in two small Murphi models at the smallest size at which requests
+collide. They run with ``make model``, outside CI, on rumur 2025.02.02. Both
+check ownership, data, order and deadlock. The models and their results are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Model
+     - Covers and cuts
+     - Leaves out
+   * - Request and ring messages (``hiz_messages``)
+     - The ring handshake with both resets asserted at any time, the update
+       port's credit through the top's register into a slice queue of 4, and
+       the zero fill. Configuration writes, residency writes and clears. One
+       rule is one edge of one clock. An unexpected acknowledge, a packet
+       forwarded unapplied, a stale packet applied, a command applied twice
+       without a core reset, a transfer during the fill or without credit,
+       and a queue overflow are errors. 66,640 states, 1,556,296 rules fired,
+       2 s, pass.
+     - Query lanes, read commands and their data, packets for other nodes,
+       more than one node and the top's reset pipeline. It assumes that
+       ``clk`` takes at least one edge in every ``ring_clk`` period.
+   * - Slice pipeline (``hiz_pipeline``)
+     - The tags, U1 and U2, the write buffer, the bank grant, the query lane's
+       stages, forwarding, cancellation and the block-valid bits, cycle by
+       cycle against an in-order reference. Cut to one set of two ways, three
+       pages, two blocks on one bank, one lane, at most 3 updates and 3
+       queries a run, and queries to page 0 block 0 only. It checks one frame
+       for each page, block-valid bits that belong to the frame's page, tags
+       and words that follow the reference, query results within the in-order
+       outcomes and a write buffer that drains. 698,745 states, 1,744,237
+       rules fired, about 60 s, pass.
+     - A second lane, ring commands in traffic, surface enables, the mask
+       arithmetic, a register at the bank outputs and the second revision.
+
+With the retired-write match turned off, the pipeline model still passes, which
+confirms section 3.7.
+
+14.2 Counterexamples
+--------------------
+
+With each fix below removed, a model gives the counterexample listed. Each
+decided a rule of this specification, and each is covered by a run of the slice
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 29 26 18
+
+   * - No.
+     - Fix removed
+     - Counterexample
+     - Decision
+     - Slice run
+   * - 1
+     - Q1 bypass of the U2 decision
+     - A query accepted the cycle after an allocating update misses.
+     - Q1 takes the decision of U2 in the same cycle (section 3.8).
+     - ``test=conflict``
+   * - 2
+     - Cancellation
+     - A buffered write lands in a frame allocated again (DR-2).
+     - An allocation, a residency write and a clear cancel the requests in
+       flight on the frame (section 3.7).
+     - ``test=alloc``, ``test=ring``
+   * - 3
+     - Row clear over a write on one edge
+     - A grant and an eviction of the same frame on one edge leave the old
+       bound in the new page.
+     - The row clear wins (section 3.8).
+     - ``test=alloc``
+   * - 4
+     - Write-buffer match
+     - A query after an update waiting for its bank reads the old word (DR-1).
+     - Q3 matches the live slots (section 3.7).
+     - ``test=conflict``
+   * - 5
+     - Reset lengths
+     - A reset shorter than the handshake needs lets a stale packet be applied.
+     - The minimum lengths of section 6.5.
+     - ``test=reset,kind=core``, ``test=reset,kind=ring``,
+       ``test=reset,kind=both``
+   * - 6
+     - Credit threshold
+     - A looser threshold lets the slice queue overflow.
+     - Ready only while the occupancy after the cycle leaves room for three
+       transfers (section 3.4, and the interface specification, section
+       Transfers).
+     - ``test=workload``, ``test=conflict``
 
 
 15 Known risks
@@ -899,10 +1224,10 @@ The risks below are carried with their planned answers.
 ==============================================  ==============================================================
 Risk                                            Planned answer
 ==============================================  ==============================================================
-8 x 128 read pins into two 8:1 selects          facing pairs, first select level in each channel, channels judged at global routing
-One-cycle grant fanning out to every bank       arbiters placed at their banks, request flops duplicated for each bank column
-Spine run of about 800 um in one cycle          port registers at the edges, a column register if placed timing needs it
+8 x 128 read pins into three 8:1 selects        facing pairs, first select level in each channel, channels judged at global routing
+One-cycle grant fanning out to every bank       arbiters placed at their banks, request flops for each bank
+Spine run of about 800 um in one cycle          port registers in regions 100 um in from each edge
 Typical-only SRAM views                         10% derate, figures marked as estimates
-LANES = 1 chosen by the count                   plan reworked before that value is taken
-Top drop with a grid that ends on M7            M7 straps fed at every chip M8 crossing, top straps in the reserved M6 bands
+Top repeaters vary from 20,900 to 28,100        open, traced to the clock-path entries of the slice's timing view
+Top drop with a grid that ends on M7            M7 straps fed at every chip M8 crossing, at most 21.6 um apart
 ==============================================  ==============================================================

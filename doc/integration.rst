@@ -1,0 +1,200 @@
+..
+   ------------------------------------------------------------------
+   integration.rst  notes for placing quincy-hiz on the chip
+   ------------------------------------------------------------------
+
+=============================
+quincy-hiz integration notes
+=============================
+
+
+1 Block
+=======
+
+``quincy_hiz`` is the hierarchical-Z culling unit of the rasterizer front end,
+built in ASAP7 for a core clock of 1.1 GHz at SS, 0.63 V, 100 C. It is
+delivered as one hard block that holds eight placed ``hiz_slice`` instances of
+three query lanes each and the top's own logic. It routes on M1 to M7. Its
+ports and their rules are given in the interface specification, and its design
+in the specification.
+
+
+2 Hand-off views
+================
+
+The views below are handed over for both revisions. The flow currently ends
+at detailed placement at both levels, with ideal clocks. No clock tree,
+routing or extraction has been run, so no routed view exists yet, and the
+Makefile does not yet build the hand-off views. The state of each view is
+listed with it.
+
+=========  ===================================================================  =================
+View       Contents                                                             State
+=========  ===================================================================  =================
+GDS        layout of the top with the slices merged in                          not yet delivered
+LEF        abstract of the top: outline, pins, M7 supply straps, blockages      not yet delivered
+Liberty    timing model of the top at SS, TT and FF                             not yet delivered
+Netlist    top and slice netlists after routing                                 not yet delivered
+SPEF       parasitics extracted from the routed layout at each corner           not yet delivered
+SDC        the top's constraints, one file for modes ``func`` and ``shift``     written
+=========  ===================================================================  =================
+
+3 Outline and pins
+==================
+
+The top is a rectangle with the slices in two rows of four about a central
+spine that runs east to west. Its outline follows from the slice outline, as
+the specification derives in section Top outline. The figures are listed
+below.
+
+=========================  ====================  =====================  ====================
+Figure                     Two lanes, placed     Three lanes, estimate  Three lanes, placed
+=========================  ====================  =====================  ====================
+Die                        866.8 x 416.6 um      889.3 x 488.7 um       not yet run
+Spine                      129.3 um              193.86 um              not yet run
+Channels between slices    5.0 um                5.0 um                 not yet run
+=========================  ====================  =====================  ====================
+
+Every pin is on the west or the east edge, on M4 and M6, as listed below. The
+rasterizer is expected to the west and the backend to the east.
+
+=================================================  ==================================================
+Ports                                              Edge
+=================================================  ==================================================
+``query_*``, ``result_*``, ``clk``, ``rst_n``      west, at the spine
+``update_*``                                       east, at the spine
+``ring_*``, ``ring_clk``, ``ring_rst_n``           west, above the spine, toward the northwest corner
+``scan_en``, ``scan_in``, ``scan_out``             west, below the spine, toward the southwest corner
+=================================================  ==================================================
+
+At three lanes the west edge at the spine holds 3,530 pins, the east edge 1,704,
+the northwest corner 100 and the southwest corner 179. The top's port registers stand in regions
+100 um in from each edge.
+
+
+4 Clocks and resets
+===================
+
+The two clocks are asynchronous to each other in both modes, as listed below.
+
+============  =====  ======  ===================
+Clock         Mode   Period  Use
+============  =====  ======  ===================
+``clk``       func   909 ps  core, 1.1 GHz
+``clk``       shift  10 ns   scan shift, 100 MHz
+``ring_clk``  both   10 ns   ring, 100 MHz
+============  =====  ======  ===================
+
+Both resets are active low and asynchronous at the top's ports. The top
+synchronizes each on its own clock, so neither needs a phase to either clock.
+Both clocks must run during either reset. The lengths below must be met at the
+top's ports.
+
+==============  =======================  ==========================================================
+Reset           Minimum low              From an unknown state, such as power-up, also low until
+==============  =======================  ==========================================================
+``rst_n``       32 ``clk`` cycles        ``ring_rst_n`` has been low for 5 ``ring_clk`` cycles
+``ring_rst_n``  6 ``ring_clk`` cycles    ``rst_n`` has been low for 8 ``clk`` cycles
+==============  =======================  ==========================================================
+
+Either reset may also be asserted alone at any time. A core reset empties the
+query and update traffic and the tags, and after it the slices fill their
+residency memories with zeros for 256 cycles. ``query_ready`` and
+``update_ready`` stay low until then. A ring reset loses the packets in the
+ring and leaves the core state as it was. The effects are given in the
+specification, section Resets.
+
+
+5 Port timing
+=============
+
+The top's port budgets, taken by the chip outside the block, are listed below.
+They are counted from the mean clock arrival at the top's port registers.
+
+=============================  ============  ======
+Ports                          Clock         Budget
+=============================  ============  ======
+``query_*``, ``result_*``      ``clk``       410 ps
+``update_*``                   ``clk``       455 ps
+``ring_in_*``, ``ring_out_*``  ``ring_clk``  4.0 ns
+``scan_*`` (shift)             both          4.0 ns
+=============================  ============  ======
+
+Every input is taken in one register and every output driven from one.
+``query_ready`` and ``update_ready`` are registers and do not depend on valid
+in the same cycle. Results have no ready, and the receiver must take each
+result in the cycle in which ``result_valid`` is high.
+
+
+6 Senders
+=========
+
+The rasterizer and the backend must send each request on the ports of the slice
+that owns its page, with the page's index within that slice. Query lane ``n``
+of the top belongs to slice ``n / 3``, and update group ``k`` to slice ``k``.
+Both senders must use the same mapping of screen pages to slices for each
+surface. The unit carries no slice number and makes no check, so a request sent
+on another slice's ports is taken as that slice's page with the same index. The
+mapping is given in the interface specification, section Page ownership.
+
+
+7 Scan
+======
+
+The top has 89 scan chains. Its own chains take indices 0 to 8, and chain ``c``
+of slice ``s`` is at index ``9 + 10s + c``, for ``c`` from 0 to 9. Chains 8 and
+``18 + 10s`` shift on ``ring_clk`` and the other 80 on ``clk``. Shift runs at
+100 MHz on both clocks with ``scan_en`` high. A chain holds at most about 700
+flops, so a full load takes about 7 us. ``scan_en`` must be low in mode
+``func``, where it also holds every clock gate's test enable low.
+
+
+8 Ring
+======
+
+The ring head sits at the northwest corner. The chip sends packets on
+``ring_in_*`` and takes them on ``ring_out_*``, both on ``ring_clk`` with a
+valid and ready rule. The ring runs at half rate, one packet every two
+``ring_clk`` cycles at each port. Packets leave in the order in which they
+entered. The packet format and the operations are given in the interface
+specification, section Ring.
+
+
+9 Power
+=======
+
+The top's supply pins are its M7 straps, 0.544 um wide with one strap every
+5.4 um. The chip must feed them from its own M8 straps where those cross them,
+at a pitch of at most 21.6 um for each net. The top's drop analysis takes its
+sources at those crossings.
+
+The static IR drop limit is 3% of the supply on each rail, counted from the M8
+crossings down to the cells. It is shared between the levels, because their
+drops add, as listed below.
+
+======  ======  =======================
+Level   Share   At the nominal 0.7 V
+======  ======  =======================
+Top     2.25%   15.75 mV
+Slice   0.75%   5.25 mV
+Total   3%      21 mV
+======  ======  =======================
+
+The unit draws about 0.55 A. Its 72 SRAM macros are taken at 3.5 mW for each
+``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, 230.4 mW in all.
+The top's own estimate at two lanes, with M8 feeds every 21.6 um, is 1.50% on
+VDD and 1.26% on VSS. It is an estimate, not a sign-off figure.
+
+
+10 Not yet delivered
+====================
+
+The items below are not yet delivered.
+
+- The flow ends at detailed placement at both levels. Clock tree, routing,
+  extraction and the routed views of section 2 do not exist yet.
+- The three-lane slice and top have not yet been placed, so the three-lane
+  outline, spine and pin positions of section 3 are estimates.
+- The second revision, which changes the bank grant, is not yet built.
+- No level has passed sign-off, and the drop figures of section 9 are not
+  yet measured.
