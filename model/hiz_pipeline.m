@@ -6,67 +6,84 @@
 -- three pages of one surface mapping to that set, two blocks that share a
 -- bank, one query lane and the update pipe. A stored bound is abstracted to
 -- a value 1 or 2, and a result to the value it culls against, with 0 for a
--- result that culls nothing (miss, full range, cancelled).
+-- result that culls nothing (miss, full range, cancelled). Residency is fixed
+-- per run, so the bit that U1 reads is taken at U2 from the page.
 
 -- A run is cut to three updates and three queries so that it ends within
--- five minutes. Queries go to page 0 block 0 only, and only updates of that
--- block may carry value 1, so a forward from a wrong address still shows.
--- The mutation switches below stay true in the checked model.
+-- five minutes. Queries go to block 0 of page 0 or of page 2, which may be
+-- non-resident, and only updates of page 0 block 0 may carry value 1, so a
+-- forward from a wrong address still shows. Three updates never fill six
+-- slots, so make also runs this model with three slots, four updates and two
+-- queries, where the credit window alone keeps a slot free.
+
+-- The slots are kept in acceptance order from the head, which stands for the
+-- rotating slot pointers. With one lane a query never loses its bank, so Q2
+-- never stalls. The mutation switches below stay true in the checked model.
+-- READ_REGISTER stays false. It moves the forwarding match to Q4, where the
+-- read data would arrive behind a register at the bank outputs.
 
 -- sizes
 const
-  WAYS         : 2;
-  PAGES        : 3;
-  BLOCKS       : 2;
-  DEPTH        : 4;
-  RETIRE       : 2;
-  CLEAR_WINS   : true;
-  BYPASS       : true;
-  CANCEL       : true;
-  UPDATES      : 3;
-  QUERIES      : 3;
+  WAYS          : 2;
+  PAGES         : 3;
+  BLOCKS        : 2;
+  SLOTS         : 6;
+  CREDIT        : 3;
+  UPDATES       : 3;
+  QUERIES       : 3;
+  CLEAR_WINS    : true;
+  BYPASS        : true;
+  CANCEL        : true;
+  SUPERSEDE     : true;
+  READ_REGISTER : false;
 
 type
-  way_t    : 0..WAYS-1;
-  page_t   : 0..PAGES-1;
-  block_t  : 0..BLOCKS-1;
-  data_t   : 1..2;
-  value_t  : 0..2;
-  depth_t  : 0..DEPTH;
+  way_t     : 0..WAYS-1;
+  page_t    : 0..PAGES-1;
+  block_t   : 0..BLOCKS-1;
+  data_t    : 1..2;
+  value_t   : 0..2;
+  count_t   : 0..SLOTS;
+  slot_i    : 0..SLOTS-1;
   value_set : array [value_t] of boolean;
 
-  query_t : record
-    page    : page_t;
-    block   : block_t;
-    hit     : boolean;
-    frame   : way_t;
-    cancel  : boolean;
-    read    : data_t;
-    fwd     : boolean;
-    fwd_data : data_t;
-    result  : value_t;
-    allowed : value_set;
-  end;
-
-  update_t : record
-    page     : page_t;
-    block    : block_t;
-    data     : data_t;
-    resident : boolean;
-  end;
-
-  entry_t : record
-    frame  : way_t;
-    page   : page_t;
-    block  : block_t;
-    data   : data_t;
-    cancel : boolean;
-  end;
-
-  write_t : record
+  -- payload fields are undefined where the RTL holds a stale value
+  slot_t : record
+    live  : boolean;
+    frame : way_t;
     page  : page_t;
     block : block_t;
     data  : data_t;
+  end;
+
+  q2_t : record
+    page    : page_t;
+    request : boolean;
+    frame   : way_t;
+    block   : block_t;
+    allowed : value_set;
+  end;
+
+  q3_t : record
+    page    : page_t;
+    live    : boolean;
+    frame   : way_t;
+    block   : block_t;
+    valid   : boolean;
+    read    : data_t;
+    allowed : value_set;
+  end;
+
+  q4_t : record
+    page    : page_t;
+    pass    : boolean;
+    live    : boolean;
+    frame   : way_t;
+    block   : block_t;
+    forward : boolean;
+    bound   : data_t;
+    read    : data_t;
+    allowed : value_set;
   end;
 
   tag_t : record
@@ -78,26 +95,31 @@ var
   -- residency, fixed per run
   resident    : array [page_t] of boolean;
 
-  -- tags, allocation pointer, block-valid bits, bank words
+  -- tags, victim pointer, block-valid rows, bank words
   tag         : array [way_t] of tag_t;
   pointer     : way_t;
   block_valid : array [way_t] of array [block_t] of boolean;
   word        : array [way_t] of array [block_t] of data_t;
   owner       : array [way_t] of array [block_t] of page_t;
 
-  -- query lane Q1 to Q5
-  query_valid : array [1..5] of boolean;
-  query       : array [1..5] of query_t;
+  -- query lane, head register to Q4
+  q1_valid    : boolean;
+  q1_page     : page_t;
+  q1_allowed  : value_set;
+  q2_valid    : boolean;
+  q2          : q2_t;
+  q3_valid    : boolean;
+  q3          : q3_t;
+  q4_valid    : boolean;
+  q4          : q4_t;
 
-  -- update pipe U1, U2, write buffer, retired writes
+  -- update pipe, slots in acceptance order from the head
   u1_valid    : boolean;
-  u1          : update_t;
   u2_valid    : boolean;
-  u2          : update_t;
-  count       : depth_t;
-  buffer      : array [0..DEPTH-1] of entry_t;
-  retired_valid : array [0..RETIRE-1] of boolean;
-  retired     : array [0..RETIRE-1] of write_t;
+  count       : count_t;
+  slot        : array [slot_i] of slot_t;
+  ready       : boolean;
+  ready_last  : array [1..2] of boolean;
 
   -- request budget
   updates_left : 0..UPDATES;
@@ -156,10 +178,25 @@ begin
   endif;
 end;
 
-procedure clear_query(i : 1..5);
+-- live slot holding a frame and block, newest first
+function forward_slot(f : way_t; b : block_t) : value_t;
 begin
-  query_valid[i] := false;
-  undefine query[i];
+  for i := SLOTS-1 to 0 by -1 do
+    if i < count then
+      if slot[i].live then
+        if slot[i].frame = f & slot[i].block = b then
+          return slot[i].data;
+        endif;
+      endif;
+    endif;
+  end;
+  return 0;
+end;
+
+procedure clear_slot(i : slot_i);
+begin
+  undefine slot[i];
+  slot[i].live := false;
 end;
 
 -- every page resident, or the last one not
@@ -189,226 +226,244 @@ begin
       ref_value[p][b] := 0;
     end;
   end;
-  for i : 1..5 do
-    clear_query(i);
-  end;
+  q1_valid := false;
+  undefine q1_allowed;
+  q2_valid := false;
+  undefine q2;
+  q3_valid := false;
+  undefine q3;
+  q4_valid := false;
+  undefine q4;
   u1_valid := false;
-  undefine u1;
   u2_valid := false;
-  undefine u2;
-  count := 0;
-  undefine buffer;
-  for i : 0..RETIRE-1 do
-    retired_valid[i] := false;
-  end;
-  undefine retired;
+  count    := 0;
+  undefine slot;
+  ready         := true;
+  ready_last[1] := false;
+  ready_last[2] := false;
 end;
 end;
 
 -- core clock edge
-ruleset qv : boolean; qp : page_t; qb : block_t;
+ruleset qv : boolean; qp : page_t;
         uv : boolean; up : page_t; ub : block_t; ud : data_t do
 rule "edge"
-  qp = 0 & qb = 0
+  (qv ? qp != 1 : qp = 0)
   & (uv | up = 0 & ub = 0 & ud = 1)
   & (ud = 1 -> up = 0 & ub = 0)
   & (qv -> queries_left > 0)
-  & (uv -> updates_left > 0)
+  & (uv -> updates_left > 0 & (ready | ready_last[1] | ready_last[2]))
 ==>
 var
-  q_grant    : boolean;
-  u_grant    : boolean;
+  q_request  : boolean;
+  u_request  : boolean;
+  grant      : boolean;
   pop        : boolean;
-  head       : entry_t;
-  decided    : boolean;
-  alloc      : boolean;
-  frame      : way_t;
+  head       : slot_t;
+  u2_index   : slot_i;
+  hit        : boolean;
+  commit     : boolean;
+  allocate   : boolean;
   evict      : boolean;
-  evicted    : page_t;
+  frame      : way_t;
+  victim     : way_t;
   found      : boolean;
-  next       : query_t;
-  accept_u   : boolean;
-  before     : value_t;
-  matched    : boolean;
-  age        : 0..RETIRE-1;
+  page       : page_t;
+  block      : block_t;
+  look_hit   : boolean;
+  look_frame : way_t;
+  q2_kill    : boolean;
+  matched    : value_t;
+  next2      : q2_t;
+  next3      : q3_t;
+  next4      : q4_t;
+  result     : value_t;
 begin
   if qv then
     queries_left := queries_left - 1;
   endif;
-  accept_u := uv & count + (u1_valid ? 1 : 0) + (u2_valid ? 1 : 0) < DEPTH;
 
-  -- result port
-  if query_valid[5] then
-    assert query[5].allowed[query[5].result] "query result outside the in-order outcomes";
-  endif;
-
-  -- bank arbitration, queries win
-  q_grant := query_valid[2] & query[2].hit & !query[2].cancel;
-  pop     := false;
-  u_grant := false;
+  -- bank arbitration, queries always win
+  -- The head's registered request is its live bit after the last edge, so
+  -- a write cancelled in this cycle can still be granted.
+  q_request := q2_valid & q2.request;
+  u_request := false;
+  pop       := false;
   if count > 0 then
-    head := buffer[0];
-    if head.cancel then
-      pop := true;
-    elsif !q_grant then
-      u_grant := true;
-      pop     := true;
-    endif;
+    head      := slot[0];
+    u_request := head.live;
+    pop       := (count > (u1_valid ? 1 : 0) + (u2_valid ? 1 : 0)) & (!head.live | !q_request);
   endif;
+  grant := u_request & !q_request;
 
-  -- Q4 to Q5, block-valid and forwarding override
-  if query_valid[4] then
-    next := query[4];
-    if next.cancel | !next.hit then
-      next.result := 0;
-    elsif next.fwd then
-      next.result := next.fwd_data;
-    elsif block_valid[next.frame][next.block] then
-      next.result := next.read;
-    else
-      next.result := 0;
-    endif;
-    undefine next.read;
-    undefine next.fwd;
-    undefine next.fwd_data;
-    query[5] := next;
-    query_valid[5] := true;
-  else
-    clear_query(5);
-  endif;
-
-  -- Q3 to Q4, forwarding match, newest first
-  if query_valid[3] then
-    next := query[3];
-    matched := false;
-    if next.hit & !next.cancel then
-      for i := DEPTH-1 to 0 by -1 do
-        if !matched & i < count then
-          if !buffer[i].cancel & buffer[i].page = next.page & buffer[i].block = next.block then
-            matched := true;
-            next.fwd_data := buffer[i].data;
-          endif;
-        endif;
-      end;
-      for i := 0 to RETIRE-1 do
-        if !matched & retired_valid[i] then
-          if retired[i].page = next.page & retired[i].block = next.block then
-            matched := true;
-            next.fwd_data := retired[i].data;
-          endif;
-        endif;
-      end;
-    endif;
-    next.fwd := matched;
-    query[4] := next;
-    query_valid[4] := true;
-  else
-    clear_query(4);
-  endif;
-
-  -- Q2 to Q3, bank read
-  if query_valid[2] then
-    next := query[2];
-    if q_grant then
-      if !isundefined(word[next.frame][next.block]) then
-        next.read := word[next.frame][next.block];
-      endif;
-    endif;
-    query[3] := next;
-    query_valid[3] := true;
-  else
-    clear_query(3);
-  endif;
-
-  -- Q1 to Q2, lookup against committed tags
-  if query_valid[1] then
-    next := query[1];
-    next.hit := false;
+  -- U2 decision against committed tags
+  hit      := false;
+  commit   := false;
+  allocate := false;
+  evict    := false;
+  if u2_valid then
+    u2_index := count - 1 - (u1_valid ? 1 : 0);
+    page     := slot[u2_index].page;
+    block    := slot[u2_index].block;
     for w : way_t do
-      if tag[w].valid & tag[w].page = next.page then
-        next.hit   := true;
-        next.frame := w;
+      if tag[w].valid & tag[w].page = page then
+        hit   := true;
+        frame := w;
       endif;
     end;
-    query[2] := next;
-    query_valid[2] := true;
-  else
-    clear_query(2);
+    if !hit & resident[page] then
+      found := false;
+      for w : way_t do
+        if !found & !tag[w].valid then
+          found  := true;
+          frame  := w;
+        endif;
+      end;
+      if !found then
+        frame  := pointer;
+        victim := pointer;
+        evict  := true;
+      endif;
+      allocate := true;
+    endif;
+    commit := hit | allocate;
   endif;
 
-  -- bank write and retired writes
-  if u_grant then
-    assert tag[head.frame].valid & tag[head.frame].page = head.page "write into a frame of another page";
+  -- Q1 lookup with the bypass of the U2 decision
+  if q1_valid then
+    look_hit := false;
+    if BYPASS & u2_valid & page = q1_page then
+      look_hit := commit;
+      if commit then
+        look_frame := frame;
+      endif;
+    else
+      for w : way_t do
+        if tag[w].valid & tag[w].page = q1_page then
+          look_hit   := true;
+          look_frame := w;
+        endif;
+      end;
+      if BYPASS & look_hit & evict then
+        look_hit := look_frame != victim;
+      endif;
+    endif;
+  endif;
+
+  -- Q2 cancellation
+  q2_kill := false;
+  if q_request then
+    q2_kill := CANCEL & evict & q2.frame = victim;
+  endif;
+
+  -- Q4 to result, check against the in-order outcomes
+  if q4_valid then
+    next4 := q4;
+    if READ_REGISTER & !isundefined(next4.live) then
+      matched := forward_slot(next4.frame, next4.block);
+      next4.forward := matched != 0;
+      if next4.forward then
+        next4.bound := matched;
+      endif;
+      next4.pass := next4.pass | next4.forward;
+    endif;
+    if !next4.pass then
+      result := 0;
+    elsif next4.forward then
+      result := next4.bound;
+    else
+      result := next4.read;
+    endif;
+    assert next4.allowed[result] "query result outside the in-order outcomes";
+  endif;
+
+  -- Q3 to Q4, match against live slots before this edge
+  if q3_valid then
+    next3 := q3;
+    undefine next4;
+    next4.page    := next3.page;
+    next4.allowed := next3.allowed;
+    next4.pass    := next3.live & next3.valid;
+    next4.forward := false;
+    if next3.live then
+      if READ_REGISTER then
+        next4.live  := true;
+        next4.frame := next3.frame;
+        next4.block := next3.block;
+      else
+        matched := forward_slot(next3.frame, next3.block);
+        next4.forward := matched != 0;
+        if next4.forward then
+          next4.bound := matched;
+          next4.pass  := true;
+        endif;
+      endif;
+      if !isundefined(next3.read) then
+        next4.read := next3.read;
+      endif;
+    endif;
+    q4 := next4;
+    q4_valid := true;
+  else
+    q4_valid := false;
+    undefine q4;
+  endif;
+
+  -- Q2 to Q3, grant, bank read and block-valid capture
+  if q2_valid then
+    next2 := q2;
+    undefine next3;
+    next3.page    := next2.page;
+    next3.allowed := next2.allowed;
+    next3.live    := next2.request & !q2_kill;
+    if next3.live then
+      next3.frame := next2.frame;
+      next3.block := next2.block;
+      next3.valid := block_valid[next2.frame][next2.block];
+      if !isundefined(word[next2.frame][next2.block]) then
+        next3.read := word[next2.frame][next2.block];
+      endif;
+    endif;
+    q3 := next3;
+    q3_valid := true;
+  else
+    q3_valid := false;
+    undefine q3;
+  endif;
+
+  -- Q1 to Q2
+  if q1_valid then
+    undefine next2;
+    next2.page    := q1_page;
+    next2.allowed := q1_allowed;
+    next2.request := look_hit;
+    if look_hit then
+      next2.frame := look_frame;
+      next2.block := 0;
+    endif;
+    q2 := next2;
+    q2_valid := true;
+  else
+    q2_valid := false;
+    undefine q2;
+  endif;
+
+  -- head write when granted
+  if grant then
     word[head.frame][head.block]        := head.data;
     owner[head.frame][head.block]       := head.page;
     block_valid[head.frame][head.block] := true;
   endif;
-  age := RETIRE-1;
-  while age > 0 do
-    retired_valid[age] := retired_valid[age-1];
-    if retired_valid[age-1] then
-      retired[age] := retired[age-1];
-    else
-      undefine retired[age];
-    endif;
-    age := age - 1;
-  end;
-  retired_valid[0] := u_grant;
-  if u_grant then
-    retired[0].page  := head.page;
-    retired[0].block := head.block;
-    retired[0].data  := head.data;
-  else
-    undefine retired[0];
-  endif;
 
-  -- write buffer pop
-  if pop then
-    for i := 0 to DEPTH-2 do
-      buffer[i] := buffer[i+1];
-    end;
-    undefine buffer[DEPTH-1];
-    count := count - 1;
-  endif;
-
-  -- U2 decision against committed tags
-  decided := false;
-  alloc   := false;
-  evict   := false;
-  if u2_valid then
-    found := false;
-    for w : way_t do
-      if tag[w].valid & tag[w].page = u2.page then
-        found := true;
-        frame := w;
-      endif;
-    end;
-    if found then
-      decided := true;
-    elsif u2.resident then
-      for w : way_t do
-        if !found & !tag[w].valid then
-          found := true;
-          frame := w;
-        endif;
-      end;
-      if !found then
-        frame   := pointer;
-        evict   := true;
-        evicted := tag[frame].page;
-        pointer := (pointer + 1) % WAYS;
-      endif;
-      decided := true;
-      alloc   := true;
-    endif;
-  endif;
-
-  -- allocation commit
-  if alloc then
+  -- allocation commit, the row clear over a write in the same cycle
+  if allocate then
     tag[frame].valid := true;
-    tag[frame].page  := u2.page;
+    tag[frame].page  := page;
+    if evict then
+      pointer := (pointer + 1) % WAYS;
+    endif;
     for b : block_t do
-      if CLEAR_WINS | !(u_grant & head.frame = frame & head.block = b) then
+      if CLEAR_WINS | !(grant & head.frame = frame & head.block = b) then
         block_valid[frame][b] := false;
         undefine word[frame][b];
         undefine owner[frame][b];
@@ -416,86 +471,84 @@ begin
     end;
   endif;
 
-  -- cancel requests in flight on the replaced frame
-  if evict & CANCEL then
-    for i := 2 to 4 do
-      if query_valid[i] then
-        if query[i].hit & query[i].frame = frame then
-          query[i].cancel := true;
+  -- cancel buffered writes on the victim frame and older writes of the word
+  for i : slot_i do
+    if i < count then
+      if slot[i].live then
+        if CANCEL & evict & slot[i].frame = victim then
+          clear_slot(i);
+        elsif SUPERSEDE & commit & slot[i].frame = frame & slot[i].block = block then
+          clear_slot(i);
         endif;
       endif;
-    end;
-    for i := 0 to DEPTH-1 do
-      if i < count then
-        if buffer[i].frame = frame then
-          buffer[i].cancel := true;
-        endif;
-      endif;
-    end;
-  endif;
+    endif;
+  end;
 
-  -- registered bypass of the decision into Q2
-  if alloc & BYPASS & query_valid[2] then
-    if query[2].page = u2.page then
-      query[2].hit   := true;
-      query[2].frame := frame;
+  -- slot of U2 takes its frame, or is dropped
+  if u2_valid then
+    if commit then
+      slot[u2_index].live  := true;
+      slot[u2_index].frame := frame;
+    else
+      clear_slot(u2_index);
     endif;
   endif;
 
-  -- write buffer push
-  if decided then
-    assert count < DEPTH "write buffer overflow";
-    buffer[count].frame  := frame;
-    buffer[count].page   := u2.page;
-    buffer[count].block  := u2.block;
-    buffer[count].data   := u2.data;
-    buffer[count].cancel := false;
+  -- head release
+  if pop then
+    for i := 0 to SLOTS-2 do
+      slot[i] := slot[i+1];
+    end;
+    clear_slot(SLOTS-1);
+    count := count - 1;
+  endif;
+
+  -- acceptance takes the next slot
+  if uv then
+    assert count + (pop ? 1 : 0) < SLOTS "update accepted without a free slot";
+    updates_left := updates_left - 1;
+    slot[count].live  := false;
+    slot[count].page  := up;
+    slot[count].block := ub;
+    slot[count].data  := ud;
     count := count + 1;
   endif;
-
-  -- U1 to U2 with the residency bit
   u2_valid := u1_valid;
-  if u1_valid then
-    u2 := u1;
-    u2.resident := resident[u1.page];
-  else
-    undefine u2;
-  endif;
+  u1_valid := uv;
 
-  -- acceptance, update credit counts U1 and U2
-  u1_valid := accept_u;
-  if accept_u then
-    u1.page  := up;
-    u1.block := ub;
-    u1.data  := ud;
-  else
-    undefine u1;
-  endif;
+  -- credit, held for three cycles by the sender
+  ready_last[2] := ready_last[1];
+  ready_last[1] := ready;
+  ready         := count <= SLOTS - CREDIT;
 
+  -- query acceptance
+  q1_valid := qv;
   if qv then
-    query_valid[1] := true;
-    undefine query[1];
-    query[1].page   := qp;
-    query[1].block  := qb;
-    query[1].cancel := false;
+    q1_page := qp;
     for v : value_t do
-      query[1].allowed[v] := false;
+      q1_allowed[v] := false;
     end;
-    before := ref_lookup(qp, qb);
-    query[1].allowed[before] := true;
+    q1_allowed[ref_lookup(qp, 0)] := true;
   else
-    clear_query(1);
+    undefine q1_page;
+    undefine q1_allowed;
   endif;
 
   -- reference, with the order free from the acceptance cycle on
-  if accept_u then
-    updates_left := updates_left - 1;
+  if uv then
     ref_update(up, ub, ud);
-    for i := 1 to 5 do
-      if query_valid[i] then
-        query[i].allowed[ref_lookup(query[i].page, query[i].block)] := true;
-      endif;
-    end;
+    if q1_valid then
+      q1_allowed[ref_lookup(q1_page, 0)] := true;
+    endif;
+    if q2_valid then
+      q2.allowed[ref_lookup(q2.page, 0)] := true;
+    endif;
+    if q3_valid then
+      q3.allowed[ref_lookup(q3.page, 0)] := true;
+    endif;
+    if q4_valid then
+      q4.allowed[ref_lookup(q4.page, 0)] := true;
+    endif;
   endif;
 end;
 end;
@@ -510,6 +563,20 @@ invariant "block-valid belongs to the frame's page"
   forall w : way_t do forall b : block_t do
     block_valid[w][b] -> (tag[w].valid & owner[w][b] = tag[w].page)
   end end;
+
+invariant "live slot belongs to its frame's page"
+  forall i : slot_i do
+    (i < count & slot[i].live) -> (tag[slot[i].frame].valid & tag[slot[i].frame].page = slot[i].page)
+  end;
+
+invariant "one live slot per word"
+  forall i : slot_i do forall j : slot_i do
+    (i < j & j < count & slot[i].live & slot[j].live)
+      -> !(slot[i].frame = slot[j].frame & slot[i].block = slot[j].block)
+  end end;
+
+invariant "requesting query belongs to its frame's page"
+  (q2_valid & q2.request) -> (tag[q2.frame].valid & tag[q2.frame].page = q2.page);
 
 -- tags and data against the reference once updates drain
 invariant "tags follow the in-order reference"

@@ -9,12 +9,13 @@ MODEL_BUILD   := build/model
 MODEL_THREADS ?= 2
 MODEL_LIMIT   := 300
 MODEL_CFLAGS  := -O2 -mcx16
-MODELS        := hiz_messages hiz_pipeline
+MODELS        := hiz_messages hiz_pipeline hiz_pipeline_credit
 
 # The pipeline model runs a bounded budget of requests, so its last state
 # idles by design. Progress there is checked by its liveness properties.
 MODEL_FLAGS_hiz_messages :=
 MODEL_FLAGS_hiz_pipeline := --deadlock-detection off
+MODEL_FLAGS_hiz_pipeline_credit := --deadlock-detection off
 
 .PHONY: model model-tools
 
@@ -23,6 +24,19 @@ model-tools:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tools
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) $< --output $@
+
+# The credit run is the pipeline model at three slots, four updates and two
+# queries, the smallest size at which the buffer can fill. The line count is
+# kept, so messages point at the source lines.
+$(MODEL_BUILD)/hiz_pipeline_credit.m: $(MODEL_DIR)/hiz_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^\(  SLOTS  *: \)6;/\13;/' \
+	    -e 's/^\(  UPDATES  *: \)3;/\14;/' \
+	    -e 's/^\(  QUERIES  *: \)3;/\12;/' $< > $@
+	@test $$(grep -cE '^  (SLOTS +: 3|UPDATES +: 4|QUERIES +: 2);' $@) -eq 3
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) $< --output $@
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
@@ -45,6 +59,6 @@ model: $(MODELS:%=$(MODEL_BUILD)/%.bin)
 	    verdict=FAIL; fail=1; \
 	    grep -m1 -E 'failed|read of undefined|deadlock' $(MODEL_BUILD)/$$m.log; \
 	  fi; \
-	  printf '%-14s %-8s %s in %d s\n' $$m $$verdict "$$states" $$seconds; \
+	  printf '%-20s %-8s %s in %d s\n' $$m $$verdict "$$states" $$seconds; \
 	done; \
 	exit $$fail
