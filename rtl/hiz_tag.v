@@ -13,9 +13,7 @@ module hiz_tag #(
   // update lookup
   input  wire                    u1_valid,
   input  wire [1:0]              u1_surface,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [10:0]             u1_page,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  wire                    u2_valid,
   input  wire [1:0]              u2_surface,
   input  wire [10:0]             u2_page,
@@ -116,8 +114,8 @@ module hiz_tag #(
   assign u2_way        = u2_hit ? u2_hit_way : u2_victim_way;
   assign u2_frame      = {u2_set, u2_way};
 
-  // The residency bit arrives late in the cycle; only these gates and
-  // the lane bypass follow it.
+  // The residency bit arrives late in the cycle. Only these gates, the
+  // lane bypass and the U1 read enable follow it.
   assign resident    = resid_rd[u2_page[4:0]];
   assign allocate    = u2_valid & ~u2_hit & resident;
   assign u2_commit   = u2_valid & (u2_hit | resident);
@@ -125,12 +123,50 @@ module hiz_tag #(
   assign evict_frame = {u2_set, u2_pointer};
 
   // ------------------------------------------------------------------
+  // U1 pre-lookup
+  // ------------------------------------------------------------------
+
+  // An update that hits the committed tags on a frame that neither the
+  // U2 decision nor a command takes away in this cycle still hits in U2,
+  // so it skips the residency read. The eviction test carries the
+  // residency bit of U2, so a path runs from the RAM's output to its own
+  // enable within the cycle. A hit frame holds the update's own tag, so
+  // an eviction touches it when the pointer names the matching way, and a
+  // command's kill of it is found from the page alone.
+  wire [2:0]          u1_set;
+  wire [TAG_W-1:0]    u1_tag;
+  wire [WAYS-1:0]     u1_match;
+  wire                u1_hit;
+  wire                u1_evicted;
+  wire                u1_covered;
+  wire                u1_killed;
+  wire                u1_sure;
+  wire                u1_read;
+
+  assign u1_set = u1_page[2:0];
+  assign u1_tag = {u1_surface, u1_page[10:3]};
+
+  generate
+    for (f = 0; f < WAYS; f = f + 1) begin : u1_way_lookup
+      localparam [1:0] WAY = f;
+      assign u1_match[f] = tag_valid[{u1_set, WAY}] & (tag_value[{u1_set, WAY}*TAG_W +: TAG_W] == u1_tag);
+    end
+  endgenerate
+
+  assign u1_hit     = |u1_match;
+  assign u1_evicted = evict_valid & (u2_set == u1_set) & u1_match[u2_pointer];
+  assign u1_sure    = u1_hit & ~u1_killed & ~u1_evicted;
+  assign u1_read    = u1_valid & ~u1_sure;
+
+  // ------------------------------------------------------------------
   // ring command sequence
   // ------------------------------------------------------------------
 
-  // A command waits for a cycle with no update in U1 and takes the
-  // residency port then (CMD_WAIT), so U2 is empty in the next cycle,
-  // when it changes tags and configuration (CMD_EXEC).
+  // A command waits for a cycle in which U1 is empty or holds a sure hit
+  // on a page that the command leaves in the tags, and takes the
+  // residency port then (CMD_WAIT). It changes tags and configuration in
+  // the next cycle (CMD_EXEC), in which U2 is empty or that hit, so no
+  // U2 decision meets the command's own tag change.
   reg  [1:0]          cmd_state;
   wire                cmd_start;
   wire                cmd_access;
@@ -147,10 +183,13 @@ module hiz_tag #(
   assign op_resident_read  = (cmd_op == OP_RES_RD);
   assign op_clear          = (cmd_op == OP_CLEAR);
 
+  assign u1_covered = (op_clear & (u1_surface == cmd_addr[1:0])) | (op_resident_write & ({u1_surface, u1_page[10:5]} == cmd_addr));
+
   assign cmd_start  = (cmd_state == CMD_IDLE) & open & cmd_valid;
-  assign cmd_access = (cmd_state == CMD_WAIT) & ~u1_valid;
+  assign cmd_access = (cmd_state == CMD_WAIT) & (~u1_valid | (u1_sure & ~u1_covered));
   assign cmd_exec   = (cmd_state == CMD_EXEC);
   assign hold       = cmd_start | (cmd_state == CMD_WAIT);
+  assign u1_killed  = cmd_exec & u1_covered;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -231,7 +270,7 @@ module hiz_tag #(
     end
   end
 
-  assign resid_ce   = filling | (cmd_access & (op_resident_write | op_resident_read)) | u1_valid;
+  assign resid_ce   = filling | (cmd_access & (op_resident_write | op_resident_read)) | u1_read;
   assign resid_we   = filling | (cmd_access & op_resident_write);
   assign resid_addr = filling ? fill_addr : (cmd_access ? cmd_addr : {u1_surface, u1_page[10:5]});
   assign resid_wd   = filling ? 32'd0 : cmd_data;

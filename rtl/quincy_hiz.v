@@ -107,12 +107,16 @@ module quincy_hiz (
     // Each reset is synchronized once and reaches every slice through
     // registers of equal depth, the last one placed at the slice and kept
     // apart from its equals in synthesis. The top's own registers take the
-    // reset one stage earlier, so that its registered port outputs are idle
-    // in exactly the cycles in which the slices see their reset low.
+    // reset one stage earlier, so that its registered outputs to the slices
+    // are idle in exactly the cycles in which the slices see their reset
+    // low. The ready and valid registers of the top's ports take it from the
+    // synchronizer, one stage earlier again, so that no port offers a
+    // transfer while the register behind it is in reset.
     wire                              core_sync_n;
     reg                               core_reset_n;
     reg  [SLICES-1:0]                 slice_reset_n;
-    wire                              ring_reset_n;
+    wire                              ring_sync_n;
+    reg                               ring_reset_n;
     reg  [SLICES-1:0]                 slice_ring_reset_n;
 
     hiz_sync #(
@@ -128,7 +132,7 @@ module quincy_hiz (
     ) u_ring_reset_sync (
         .clk (ring_clk),
         .d   (ring_rst_n),
-        .q   (ring_reset_n)
+        .q   (ring_sync_n)
     );
 
     always @(posedge clk) begin
@@ -137,6 +141,7 @@ module quincy_hiz (
     end
 
     always @(posedge ring_clk) begin
+        ring_reset_n       <= ring_sync_n;
         slice_ring_reset_n <= {SLICES{ring_reset_n}};
     end
 
@@ -175,20 +180,27 @@ module quincy_hiz (
     wire [TILES*PORT_LANES-1:0]       slice_result_mask;
     wire [SLICES-1:0]                 slice_update_ready;
 
-    // credit and valid
+    // credit and results at the ports
     always @(posedge clk) begin
-        if (!core_reset_n) begin
+        if (!core_sync_n) begin
             query_ready_q  <= {PORT_LANES{1'b0}};
-            query_valid_q  <= {PORT_LANES{1'b0}};
             update_ready_q <= {SLICES{1'b0}};
-            update_valid_q <= {SLICES{1'b0}};
             result_valid_q <= {PORT_LANES{1'b0}};
         end else begin
             query_ready_q  <= slice_query_ready;
-            query_valid_q  <= query_valid & query_ready_q;
             update_ready_q <= slice_update_ready;
-            update_valid_q <= update_valid & update_ready_q;
             result_valid_q <= slice_result_valid;
+        end
+    end
+
+    // transfers to the slices
+    always @(posedge clk) begin
+        if (!core_reset_n) begin
+            query_valid_q  <= {PORT_LANES{1'b0}};
+            update_valid_q <= {SLICES{1'b0}};
+        end else begin
+            query_valid_q  <= query_valid & query_ready_q;
+            update_valid_q <= update_valid & update_ready_q;
         end
     end
 
@@ -252,18 +264,25 @@ module quincy_hiz (
     assign tail_take = link_valid[SLICES] & tail_ready_q;
     assign tail_hold = tail_valid_q & ~ring_out_ready;
 
-    // head and tail state
+    // ring port handshake
     always @(posedge ring_clk) begin
-        if (!ring_reset_n) begin
+        if (!ring_sync_n) begin
             head_ready_q <= 1'b0;
-            head_valid_q <= 1'b0;
-            tail_ready_q <= 1'b0;
             tail_valid_q <= 1'b0;
         end else begin
             head_ready_q <= ~(head_take | head_hold);
+            tail_valid_q <= tail_take | tail_hold;
+        end
+    end
+
+    // handshake with slices 0 and 7
+    always @(posedge ring_clk) begin
+        if (!ring_reset_n) begin
+            head_valid_q <= 1'b0;
+            tail_ready_q <= 1'b0;
+        end else begin
             head_valid_q <= head_take | head_hold;
             tail_ready_q <= ~(tail_take | tail_hold);
-            tail_valid_q <= tail_take | tail_hold;
         end
     end
 
