@@ -37,7 +37,8 @@ The findings of the design review of the plan are listed below, each with its
 failing case, severity, fix and the test or flow run that covers it. Tests are
 named by their runs of the slice bench (``hiz_slice_tb``) or the top bench
 (``quincy_hiz_tb``), models by the counterexamples of the specification,
-section Protocol models, and flow runs by their record.
+section Protocol models (A to F from the pipeline model), and flow runs by
+their record.
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +53,12 @@ section Protocol models, and flow runs by their record.
      - Update U to block B is accepted in cycle n, query Q to B in n+1, and the other lane holds B's bank in n+2. Q reads the old word in n+3, U writes in n+4 and leaves the buffer, and Q compares in n+5 with nothing to match.
      - serious
      - Q3 matches the live slots of the write buffer on frame and block, and a match replaces the word read and the block-valid bit. The retired-write register of the first fix was dropped later (section 3, C-3).
-     - slice ``test=conflict``, with the sequence at gaps of 0 to 2 cycles and the other lanes on the same bank, in a page and in a frame just allocated. Counterexample 4.
+     - slice ``test=conflict``, with the sequence at gaps of 0 to 2 cycles and the other lanes on the same bank, in a page and in a frame just allocated. The pipeline model's data check, and counterexample D for a register at the bank outputs.
    * - DR-2
      - Update U1 to page P waits at the buffer head under query traffic while update U2 to resident page P3 of the same set misses and evicts P. U1 then writes P's bounds into P3's frame, so queries to P3 cull against P's depths. A residency write or clear that removes P does the same.
      - serious
      - Every request in flight carries its frame and page. Committing an allocation, a residency write and a clear cancel every request in flight for the page that loses its tag.
-     - slice ``test=alloc`` (eviction with writes buffered under bank starvation) and ``test=ring`` (residency write and clear with writes buffered). Counterexamples 2 and 3.
+     - slice ``test=alloc`` (eviction with writes buffered under bank starvation) and ``test=ring`` (residency write and clear with writes buffered). Counterexamples B and C.
    * - DR-3
      - A set holds resident pages A to D. An update to non-resident page N evicts A at once and is then dropped, so A's bounds are lost, and a stream of such updates empties the tags.
      - serious
@@ -67,7 +68,7 @@ section Protocol models, and flow runs by their record.
      - With a toggle handshake between the clocks, a ring reset clears the request toggle, which the core takes for a new command. A core reset clears the acknowledge, so the core applies a stale packet again and the next packet passes unapplied.
      - serious
      - A four-phase level handshake whose idle state is where either reset returns it. The core copies the packet when it sees the request, applies an open request again after a core reset, and applies nothing before its reset and zero fill have ended. The read data is taken after the acknowledge falls, and a command withdrawn by a ring reset is applied without an acknowledge.
-     - ``test=reset,kind=core``, ``test=reset,kind=ring`` and ``test=reset,kind=both`` on both benches, in each cycle of a handshake, from random start states, at the minimum length. Counterexample 5.
+     - ``test=reset,kind=core``, ``test=reset,kind=ring`` and ``test=reset,kind=both`` on both benches, in each cycle of a handshake, from random start states, at the minimum length. The messages model, with its counterexample for resets that are too short.
    * - DR-5
      - M1 rails and M6 straps both run horizontally and M5 straps ran only over the banks, so nothing joined the grid to the cells of the logic band and the channels. One reserved M6 band of a third of the height would also leave each M5 strap bridging about 22 um each way, about 2.7% of drop by itself.
      - serious
@@ -92,7 +93,7 @@ section Protocol models, and flow runs by their record.
      - Two-entry register slices on every port bit held 2 x (16 x 140 + 8 x 211 + 16 x 5) = 8,016 flops and about 4,000 multiplexers before repeaters, beyond the top's 14,000 cells.
      - moderate
      - Single port registers with credit flow control, as for DR-6.
-     - run top-place-1, with 4,175 scan flops of the top's own at two lanes
+     - run top-place-1, with 4,175 scan flops of the top's own at two lanes, and run top-place-3, with 10,914 cells of its own at synthesis at three lanes (section 3.2, R-4)
    * - DR-10
      - The split of the drop limit between the levels was not derived. With about 0.55 A for the die fed only along the spine, one M7 strap showed about 8% of drop.
      - moderate
@@ -132,7 +133,7 @@ section Protocol models, and flow runs by their record.
      - About 5,400 flops at 0.29 to 0.36 um2 each leave about 0.06 um2 for each other cell within the planned 2,900 um2 of cells.
      - minor
      - The cell area is taken as about 3,800 um2, which gives a core near 211 x 140 um at 52%.
-     - run lanes-count sets the cell count, and run slice-place-1 gave 51.9% starting utilization on a core of 207.25 x 138.24 um at two lanes. The three-lane outline is not yet placed.
+     - run lanes-count sets the cell count, and run slice-place-1 gave 51.9% starting utilization on a core of 207.25 x 138.24 um at two lanes. Run slice-place-3 gave 51.9% on 212.87 x 142.02 um at three lanes.
 
 
 3 Review of the changes
@@ -168,38 +169,43 @@ and what was checked.
        a steady flow, 4 slots cannot sustain one update per cycle.
      - The arithmetic of the specification, section Write buffer. Slice
        ``test=workload`` (one update per cycle sustained) and
-       ``test=conflict``. Counterexample 6.
+       ``test=conflict``. Counterexample F.
    * - C-3
      - No retired-write registers
      - The forwarding match is taken in Q3, the cycle after the read is
        issued, and every update that the read did not see is still in the
        buffer then.
-     - The pipeline model with the retired-write match turned off still
-       passes. Slice ``test=conflict`` (the DR-1 sequences). Counterexample 4.
+     - The pipeline model as built, which has no retired-write registers,
+       passes its data check, DR-1 included. Slice ``test=conflict`` (the
+       DR-1 sequences). Counterexample D.
    * - C-4
      - No allocation register
-     - The residency word is read in U1 for every update, so every allocation
-       is decided and committed in its one U2 cycle, and the victim is taken
-       only when the residency bit is 1.
+     - Every update that misses reads its residency word in U1, so every
+       allocation is decided and committed in its one U2 cycle, and the victim
+       is taken only when the residency bit is 1.
      - The pipeline model (tags and words follow the in-order reference).
        Slice ``test=alloc`` (DR-3) and ``test=conflict`` (a frame just
-       allocated). Counterexamples 1 and 3.
+       allocated). Counterexamples A and C.
    * - C-5
      - Reset minimums of 32 ``clk`` and 6 ``ring_clk`` cycles, and the
-       power-up rule
+       power-up rule that ``ring_rst_n`` falls no later than ``rst_n`` rises
      - The provisional 4 ``clk`` cycles fell short of the 27 that the
        handshake needs, and 4 ``ring_clk`` cycles fall short of the 6 needed
        in mode ``shift``. The derivation is in the specification, section
-       Minimum lengths.
+       Minimum lengths. The power-up rule holds because the core copies a
+       request only after its zero fill (specification, section Both resets
+       and power-up).
      - The messages model. ``test=reset,kind=core``, ``test=reset,kind=ring``
        and ``test=reset,kind=both`` on both benches, at the minimum lengths,
-       from random start states. Counterexample 5.
+       from random start states, and slice ``test=reset,kind=both`` for the
+       power-up rule (section 3.2, R-1).
 
 3.2 Findings
 ------------
 
-The findings of the review of the changes of section 3.1 are listed below, in
-the form of section 2.
+The changes of section 3.1, and the other places where the implementation
+departs from the plan, were reviewed in the same way. The findings are listed
+below in the form of section 2, each with the change that it concerns.
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +217,58 @@ the form of section 2.
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - \-
+   * - R-1
+     - C-5
+     - A node holds a request, and both resets fall together at their minimum lengths, ``rst_n`` for 32 ``clk`` cycles and ``ring_rst_n`` for 6 ``ring_clk`` cycles. The ring reset reaches the node at 38 ns, but the core leaves reset at 33 ns and copies the packet, so a leftover command is applied.
+     - moderate
+     - The core copies a request only after its zero fill has ended (commit 4ef2d79), which keeps it about 233 ns behind its reset. The power-up rule is that ``ring_rst_n`` falls no later than ``rst_n`` rises.
+     - slice ``test=reset,kind=both``
+   * - R-2
+     - C-2
+     - The plan's fallback of a column register on the spine breaks the credit rule. The top then sees a ready two cycles old, and transfers arrive in cycles ``t`` to ``t+4``, which needs 8 write-buffer slots against the 6 built.
+     - moderate
+     - None built, because the spine closes in one cycle at placement. The specification, section Top, gives the slots and queue entries that a column register of W cycles needs.
+     - none, no column register is built
+   * - R-3
+     - C-1
+     - At three lanes the spine runs reach about 650 um, and the budget of 600 ps outside the slice had no margin.
+     - moderate
+     - None needed. Run top-place-3 met the budget with 2.2 ps to spare, with large repeaters in the first repair round. A register region for each column is the next step if routing loses it.
+     - run top-place-3
+   * - R-4
+     - C-1
+     - The top outgrows the plan. Run top-place-3 placed 35,278 cells of the top's own, about 17,500 of them repeaters on the spine buses, against the plan's estimate of 14,000.
+     - moderate
+     - None. The growth is recorded. Synthesis gives 10,914 cells, inside the size limit of sign-off.
+     - run top-place-3
+   * - R-5
+     - C-4
+     - The residency RAM was read for every update, while the requirements have it read only on a tag miss.
+     - moderate
+     - U1 looks each update up against the committed tags and reads residency only when the update is not a sure hit (commit 7b18faf). The U2 decision is unchanged, and ring commands may also take a cycle whose U1 holds a sure hit.
+     - all slice and top runs pass on commit 7b18faf; no bench run yet meets a ring command that covers the page of a sure hit in U1, which is listed as a gap
+   * - R-6
+     - C-3
+     - The pipeline model still modelled the plan, so its passes did not speak for the slice as built.
+     - moderate
+     - The pipeline model was rewritten to the rules as built (commit 5161612).
+     - ``hiz_pipeline`` and ``hiz_pipeline_credit`` pass, and counterexamples A to F each fail with their fix removed
+   * - R-7
+     - C-5
+     - After a reset fell, ready stayed high at the top's query, update and ring ports for the first cycles, while the registers behind them were already in reset.
+     - minor
+     - The ready and valid registers at the top's ports take each reset from its synchronizer, so they fall after 3 edges, one before the logic behind them (commit 7b18faf). The slices' ring reset gained one stage.
+     - top ``test=reset`` with ``kind=core``, ``kind=ring`` and ``kind=both``. The ring ports are checked from the 3rd edge. The core ports are checked only from the 8th edge, so their entry at the 3rd edge is not yet covered.
+   * - R-8
      - \-
-     - not yet reviewed
-     - \-
-     - \-
-     - \-
+     - In places the documents still described the plan instead of the design as built.
+     - minor
+     - The documents were brought to the design as built.
+     - this record and the specification
+
+The review found these sound: the ordering (the Q1 bypass, and the write buffer
+live by Q3), DR-1 with the write one cycle before the query's grant, one cycle
+after it and in the query's Q3, a newer update cancelling the older one,
+evictions in Q1, Q2 and Q3, the reuse of a frame, the tags, the credit
+arithmetic, the placing of ring commands, the idle top ports in reset, the
+query arithmetic and the round robin of three lanes.

@@ -45,14 +45,16 @@ SDC        the top's constraints, one file for modes ``func`` and ``shift``     
 The top is a rectangle with the slices in two rows of four about a central
 spine that runs east to west. Its outline follows from the slice outline, as
 the specification derives in section Top outline. The figures are listed
-below.
+below. The three-lane placement is run top-place-3, on the slice of run
+slice-place-3.
 
 =========================  ====================  =====================  ====================
 Figure                     Two lanes, placed     Three lanes, estimate  Three lanes, placed
 =========================  ====================  =====================  ====================
-Die                        866.8 x 416.6 um      889.3 x 488.7 um       not yet run
-Spine                      129.3 um              193.86 um              not yet run
-Channels between slices    5.0 um                5.0 um                 not yet run
+Die                        866.8 x 416.6 um      889.3 x 488.7 um       888.62 x 487.62 um
+Slice die                  209.58 x 140.95 um    215.19 x 144.73 um     215.03 x 144.18 um
+Spine                      129.3 um              193.86 um              193.86 um
+Channels between slices    5.0 um                5.0 um                 5.0 um
 =========================  ====================  =====================  ====================
 
 Every pin is on the west or the east edge, on M4 and M6, as listed below. The
@@ -67,9 +69,9 @@ Ports                                              Edge
 ``scan_en``, ``scan_in``, ``scan_out``             west, below the spine, toward the southwest corner
 =================================================  ==================================================
 
-At three lanes the west edge at the spine holds 3,530 pins, the east edge 1,704,
-the northwest corner 100 and the southwest corner 179. The top's port registers stand in regions
-100 um in from each edge.
+At three lanes the top has 5,529 pins. The west edge at the spine holds 3,530
+of them, the east edge 1,704, the northwest corner 100 and the southwest corner
+195. The top's port registers stand in regions 100 um in from each edge.
 
 
 4 Clocks and resets
@@ -91,11 +93,21 @@ Both clocks must run during either reset. The lengths below must be met at the
 top's ports.
 
 ==============  =======================  ==========================================================
-Reset           Minimum low              From an unknown state, such as power-up, also low until
+Reset           Minimum low              From an unknown state, such as power-up
 ==============  =======================  ==========================================================
-``rst_n``       32 ``clk`` cycles        ``ring_rst_n`` has been low for 5 ``ring_clk`` cycles
-``ring_rst_n``  6 ``ring_clk`` cycles    ``rst_n`` has been low for 8 ``clk`` cycles
+``rst_n``       32 ``clk`` cycles        \-
+``ring_rst_n``  6 ``ring_clk`` cycles    falls no later than ``rst_n`` rises
 ==============  =======================  ==========================================================
+
+At power-up a wider overlap is recommended as a margin, ``rst_n`` low until
+``ring_rst_n`` has been low for 5 ``ring_clk`` cycles and ``ring_rst_n`` low
+until ``rst_n`` has been low for 8 ``clk`` cycles.
+
+The top's ready and valid outputs fall 3 edges of their clock after the reset
+port falls (one more inside the synchronizer's setup window). A transfer
+presented in those first cycles may be accepted and is then lost, so the
+rasterizer, the backend and the ring's sender must stop presenting transfers
+before they assert a reset.
 
 Either reset may also be asserted alone at any time. A core reset empties the
 query and update traffic and the tags, and after it the slices fill their
@@ -141,9 +153,10 @@ mapping is given in the interface specification, section Page ownership.
 7 Scan
 ======
 
-The top has 89 scan chains. Its own chains take indices 0 to 8, and chain ``c``
-of slice ``s`` is at index ``9 + 10s + c``, for ``c`` from 0 to 9. Chains 8 and
-``18 + 10s`` shift on ``ring_clk`` and the other 80 on ``clk``. Shift runs at
+The top has 97 scan chains. Its own chains take indices 0 to 8, and chain ``c``
+of slice ``s`` is at index ``9 + 11s + c``, for ``c`` from 0 to 10. Chains 8 and
+``19 + 11s`` shift on ``ring_clk``, 9 chains in all, and the other 88 on
+``clk``. Shift runs at
 100 MHz on both clocks with ``scan_en`` high. A chain holds at most about 700
 flops, so a full load takes about 7 us. ``scan_en`` must be low in mode
 ``func``, where it also holds every clock gate's test enable low.
@@ -193,8 +206,8 @@ The items below are not yet delivered.
 
 - The flow ends at detailed placement at both levels. Clock tree, routing,
   extraction and the routed views of section 2 do not exist yet.
-- The three-lane slice and top have not yet been placed, so the three-lane
-  outline, spine and pin positions of section 3 are estimates.
+- The three-lane figures of section 3 come from placement only (run
+  top-place-3), with no routed run behind them yet.
 - The second revision, which changes the bank grant, is not yet built.
 - No level has passed sign-off, and the drop figures of section 9 are not
   yet measured.

@@ -77,14 +77,14 @@ Port                Dir  Width   L = 3   Clock         Description
 ``ring_out_addr``   out  8       8       ``ring_clk``  address
 ``ring_out_data``   out  32      32      ``ring_clk``  data, read data filled in by this node
 ``scan_en``         in   1       1       \-            scan shift enable and test enable of every clock gate, low in ``func``
-``scan_in``         in   10      10      see text      chain inputs
-``scan_out``        out  10      10      see text      chain outputs
+``scan_in``         in   11      11      see text      chain inputs
+``scan_out``        out  11      11      see text      chain outputs
 ==================  ===  ======  ======  ============  ==========================================================
 
-The slice has 777 pins at ``L`` = 3. Scan chains 0 to 8 of the slice are on
-``clk`` and chain 9 is on ``ring_clk`` (``SCAN_CHAINS`` is 10). The chains are
-stitched by the layout flow, so in the RTL ``scan_in`` is unread and
-``scan_out`` is tied to 0.
+The slice has 779 pins at ``L`` = 3, 22 of them scan chain pins. Scan chains 0
+to 9 of the slice are on ``clk`` and chain 10 is on ``ring_clk``
+(``SCAN_CHAINS`` is 11). The chains are stitched by the layout flow, so in the
+RTL ``scan_in`` is unread and ``scan_out`` is tied to 0.
 
 
 3 Top ports
@@ -134,21 +134,21 @@ Port                Dir  Width       L = 3   Clock         Description
 ``ring_out_addr``   out  8           8       ``ring_clk``  as at the slice
 ``ring_out_data``   out  32          32      ``ring_clk``  as at the slice
 ``scan_en``         in   1           1       \-            as at the slice
-``scan_in``         in   see text    89      see text      chain inputs
-``scan_out``        out  see text    89      see text      chain outputs
+``scan_in``         in   see text    97      see text      chain inputs
+``scan_out``        out  see text    97      see text      chain outputs
 ==================  ===  ==========  ======  ============  ========================================================
 
-The top has 5,513 pins at ``L`` = 3. Lane ``n`` of the top belongs to lane
+The top has 5,529 pins at ``L`` = 3. Lane ``n`` of the top belongs to lane
 ``n % L`` of slice ``n / L``. Update group ``k`` belongs to slice ``k``. The
 ring enters slice 0, passes the slices in order and leaves slice 7.
 
 The scan vectors are ``TOP_OWN_CHAINS + 8 * SCAN_CHAINS`` bits wide, which is
-9 + 8 x 10 = 89. Indices 0 to ``TOP_OWN_CHAINS - 1`` (0 to 8) are the top's own
+9 + 8 x 11 = 97. Indices 0 to ``TOP_OWN_CHAINS - 1`` (0 to 8) are the top's own
 chains, and chain ``c`` of slice ``s`` is at index
-``TOP_OWN_CHAINS + s * SCAN_CHAINS + c``, which is ``9 + 10s + c``. The top's
-last own chain (8) and the last chain of each slice (``18 + 10s``) are on
-``ring_clk``, and the other 80 on ``clk``. Both counts are fixed by the RTL's
-parameter header.
+``TOP_OWN_CHAINS + s * SCAN_CHAINS + c``, which is ``9 + 11s + c``. The top's
+last own chain (8) and the last chain of each slice (``19 + 11s``) are on
+``ring_clk``, 9 chains in all, and the other 88 on ``clk``. Both counts are
+fixed by the RTL's parameter header.
 
 
 4 Payload packing
@@ -217,18 +217,35 @@ Both resets are asynchronous at the top's ports and are synchronized there. The
 minimum lengths at the top's ports are listed below. Their derivation and the
 effect of each reset are given in the specification, section Resets.
 
-==============  ============================  =================================================
+==============  ============================  ===================================================
 Reset           Minimum low at the top port   Also, from an unknown state such as power-up
-==============  ============================  =================================================
-``rst_n``       32 ``clk`` cycles             low until ``ring_rst_n`` has been low 5 ``ring_clk`` cycles
-``ring_rst_n``  6 ``ring_clk`` cycles         low until ``rst_n`` has been low 8 ``clk`` cycles
-==============  ============================  =================================================
+==============  ============================  ===================================================
+``rst_n``       32 ``clk`` cycles             \-
+``ring_rst_n``  6 ``ring_clk`` cycles         falls no later than ``rst_n`` rises
+==============  ============================  ===================================================
 
-Both clocks must run during either reset. A slice's reset input follows the
-top's ``rst_n`` after 4 ``clk`` edges and its ``ring_rst_n`` after 3
-``ring_clk`` edges, and the top's ports are idle, or free again, from the same
-edge. A transfer accepted at the top between the port's fall and that edge is
-discarded with the rest of the domain's state.
+Both clocks must run during either reset. At power-up a wider overlap is
+recommended as a margin, ``rst_n`` low until ``ring_rst_n`` has been low for 5
+``ring_clk`` cycles and ``ring_rst_n`` low until ``rst_n`` has been low for 8
+``clk`` cycles, which the benches apply.
+
+The edges from a reset's fall at the top's port to its effects are listed
+below, counted on the reset's own clock. One more edge is needed when the port
+falls inside the synchronizer's setup window.
+
+==============  ============================================================  ==========================
+Reset           Top port outputs low after                                    Slice reset input follows
+==============  ============================================================  ==========================
+``rst_n``       3 edges: ``query_ready``, ``update_ready``, ``result_valid``  after 4 ``clk`` edges
+``ring_rst_n``  3 edges: ``ring_in_ready``, ``ring_out_valid``                after 4 ``ring_clk`` edges
+==============  ============================================================  ==========================
+
+With the port falling in cycle ``P``, a transfer presented at the top in
+cycles ``P`` to ``P+2`` may still be accepted and is then lost with the rest of
+the domain's state. A sender must therefore stop presenting transfers before it
+asserts a reset. When ``ring_rst_n`` rises, ``ring_in_ready`` is high again
+after 3 ``ring_clk`` edges. When ``rst_n`` rises, the top's ready follows the
+slices' credit, which stays low until the zero fill has ended.
 
 5.2 Credit rule at the slice
 ----------------------------
@@ -259,8 +276,10 @@ Port               Capacity    Ready is high in the next cycle when
 =================  ==========  ===============================================================================
 
 A ring command lowers ``update_ready`` from the cycle in which it starts to
-the cycle in which it uses the residency port (section 7.5). Query credit does
-not depend on ring commands.
+the cycle in which it uses the residency port (section 7.5). Under a steady
+flow of updates that is 2 cycles when the command can take a cycle in which the
+update pipe holds a sure hit that the command leaves alone, and 5 cycles
+otherwise. Query credit does not depend on ring commands.
 
 5.3 Valid and ready at the top
 ------------------------------
@@ -470,17 +489,20 @@ marks the page resident, so updates to it can allocate.
 -------------------------------
 
 A slice applies a command at one point between two of its updates, after its
-core reset and zero fill have ended. The command lowers ``update_ready``, uses
-the residency port in the first cycle in which no update is in the pipe's
-residency read (U1 in the specification, section Update pipe), and changes
-tags and configuration in the next cycle, in which no update is deciding its
-lookup (U2). The updates accepted before that point take effect before the
-command, and every later update after it. That point lies after the packet is
-taken on the slice's ``ring_in_*`` and before it is presented on its
-``ring_out_*``. At the top, the point lies between the packet's transfer on
-the top's ``ring_in_*`` and on its ``ring_out_*``. A slice applies its
-commands in ring order. Commands addressed to every slice take effect in each
-slice at its own point, with no order between slices.
+core reset and zero fill have ended. The command lowers ``update_ready`` and
+uses the residency port in the first cycle in which the update pipe's U1 stage
+is empty or holds a sure hit on a page that the command leaves in the tags. A
+sure hit is an update that hits the tags and skips its residency read
+(specification, section Update pipe). A residency write of that page's word or
+a clear of its surface waits on. The command changes tags and configuration in
+the next cycle, in which the U2 stage is empty or holds that hit. The updates
+accepted before that point take effect before the command, and every later
+update after it. That point lies after the packet is taken on the slice's
+``ring_in_*`` and before it is presented on its ``ring_out_*``. At the top, the
+point lies between the packet's transfer on the top's ``ring_in_*`` and on its
+``ring_out_*``. A slice applies its commands in ring order. Commands addressed
+to every slice take effect in each slice at its own point, with no order
+between slices.
 
 
 8 Concurrent requests
@@ -579,9 +601,10 @@ Requests that meet on one frame have the outcomes below.
 8.5 The residency RAM
 ---------------------
 
-Requests that meet on the residency RAM have the outcomes below. Every update
-reads its residency word and uses the bit only on a tag miss. Queries never
-read it.
+Requests that meet on the residency RAM have the outcomes below. An update
+reads its residency word only when it is not a sure hit, that is on a tag miss
+or on a hit to a frame that is being evicted or invalidated, and uses the bit
+only on a tag miss. Queries never read it.
 
 .. list-table::
    :header-rows: 1
@@ -592,7 +615,7 @@ read it.
    * - Ring residency command during the zero fill
      - The command waits until the fill has ended, so the fill never overwrites it (DR-14).
    * - Ring residency command and update misses
-     - The command lowers ``update_ready`` and uses the residency port in the first cycle in which no update reads it. Updates before its point use the old word and updates after it use the new word. Updates in every cycle do not hold it off, because the lowered ready stops them within the credit window (DR-14).
+     - The command lowers ``update_ready`` and uses the residency port in the first cycle in which no update reads it and the update in U1, if any, is not on a page that the command covers. Updates before its point use the old word and updates after it use the new word. Updates in every cycle do not hold it off, because the lowered ready stops them within the credit window (DR-14).
    * - Update that misses, to a page of a word being written
      - The update falls on one side of the command's point. Which side is free while the packet is in the slice's node.
 

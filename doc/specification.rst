@@ -29,12 +29,12 @@ and placed eight times. The top holds the port registers, the fixed routing of
 the update ports to the slices, the head of the ring and the distribution of
 clocks, resets and scan.
 
-=====  ==============  =========  =============================  =========================================
-Level  Module          Instances  Cells                          Macros
-=====  ==============  =========  =============================  =========================================
-Slice  ``hiz_slice``           8  25,144 at synthesis (3 lanes)  8 ``fakeram_256x128``, 1 ``fakeram7_256x32``
-Top    ``quincy_hiz``          1  14,000 of its own (estimate)   8 ``hiz_slice``
-=====  ==============  =========  =============================  =========================================
+=====  ==============  =========  ========================================  =========================================
+Level  Module          Instances  Cells                                     Macros
+=====  ==============  =========  ========================================  =========================================
+Slice  ``hiz_slice``           8  25,144 at synthesis (3 lanes)             8 ``fakeram_256x128``, 1 ``fakeram7_256x32``
+Top    ``quincy_hiz``          1  10,914 of its own at synthesis (3 lanes)  8 ``hiz_slice``
+=====  ==============  =========  ========================================  =========================================
 
 A slice has ``LANES`` query lanes and one update port. ``LANES`` is 3, chosen
 by the rule of section 8. Each result covers a block of 256 pixels, so a slice
@@ -280,7 +280,9 @@ update accepted in cycle ``a`` are listed below.
        its bounds are stored from the port.
    * - U1
      - ``a+1``
-     - Residency word read at ``{surface, page[10:5]}``.
+     - Lookup against the committed tags. The residency word at
+       ``{surface, page[10:5]}`` is read only when the update is not a sure
+       hit.
    * - U2
      - ``a+2``
      - Compare with the tags left by the previous update and take the
@@ -294,9 +296,15 @@ update accepted in cycle ``a`` are listed below.
        writes the whole word when its bank is granted and sets the block's
        block-valid bit.
 
-The residency word is read for every update in U1, and its bit is used only
-when the tags miss in U2. A dropped or cancelled update leaves a slot that is
-not live and writes nothing. A newer update to the same word cancels the older
+An update in U1 is a sure hit when it hits the committed tags, the U2 eviction
+of the same cycle does not take that way, and no command being applied removes
+its page. A sure hit still hits in U2, so it needs no residency bit and skips
+the read. Every other update (a miss, or a hit on a frame that is being evicted
+or invalidated) reads its residency word in U1. The U2 decision is the same in
+both cases.
+
+A dropped or cancelled update leaves a slot that is not live and writes
+nothing. A newer update to the same word cancels the older
 buffered one, so at most one live slot matches any word.
 
 3.4 Write buffer
@@ -357,8 +365,9 @@ after the read is issued in Q2. An update whose write the read did not see
 writes in Q2's cycle or later, so it is still in the buffer when Q3 looks. A
 register at the bank outputs would need the match to stay in that cycle, with
 the matched word carried one stage further to the compare. A match taken with
-the delayed read data would miss a write that left the buffer in between, and
-would again need retired-write registers.
+the delayed read data would miss a write that landed and freed its slot in
+between, and would need a retired-write register for one cycle. The pipeline
+model shows both (section 14.2, counterexample D).
 
 Every request in flight carries its frame. Three events cancel the requests in
 flight for the pages that lose their tag:
@@ -483,11 +492,16 @@ Directions are those of the node.
 
 The core takes a command only after its reset and the residency zero fill have
 ended. The command first lowers ``update_ready`` and waits for a cycle in which
-U1 is empty. It uses the residency port in that cycle, and applies its tag and
-configuration changes in the next cycle, in which U2 is empty. The command
-therefore falls exactly between two updates. Updates that the credit window
-still lets in pass U1 first, so the wait is a few cycles even when an update
-arrives in every cycle. ``cmd_done`` is a one-cycle pulse.
+U1 is empty or holds a sure hit (section 3.3) on a page that the command leaves
+in the tags. A command that covers the page of the update in U1, a residency
+write of its word or a clear of its surface, waits on. The command uses the
+residency port in that cycle, and applies its tag and configuration changes in
+the next cycle, in which U2 is empty or holds that hit. The command therefore
+falls exactly between two updates. Updates that the credit window still lets
+in pass U1 first, so the wait is a few cycles even when an update arrives in
+every cycle. Under a steady flow of updates, ``update_ready`` is low for 2
+cycles for a command that finds such a sure hit, and for 5 cycles otherwise.
+``cmd_done`` is a one-cycle pulse.
 
 4.4 Configuration
 -----------------
@@ -516,6 +530,16 @@ Query lane ``n`` belongs to slice ``n / 3`` and update group ``k`` to slice
 ``k``. The update routing is fixed. A crossbar would let an update wait at the
 top behind another port while later queries passed it.
 
+The spine run closes in one cycle at placement (section 11.3), and no column
+register is built. A register of W cycles at the columns, on the transfers and
+on the ready alike, would lengthen the credit window of every port from 3 to
+3 + 2W cycles. The write buffer must hold the 3 slots in use in a steady flow
+(section 3.4) and one window of arrivals, 6 + 2W slots, and each lane queue its
+1 steady entry and one window, 4 + 2W entries. The thresholds of the interface
+specification, section Credit rule at the slice, stay as they are. For W = 1
+the ready that the top sees is two cycles old, transfers arrive in cycles
+``t`` to ``t+4``, and 8 slots and 6 entries are needed.
+
 The ring head sits at the northwest corner. It registers ``ring_in_*``, launches
 packets into slice 0 and returns the packets from slice 7 on ``ring_out_*``.
 
@@ -527,21 +551,31 @@ packets into slice 0 and returns the packets from slice 7 on ``ring_out_*``.
 -------------
 
 The top synchronizes ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``
-once each, through ``hiz_sync``. The core reset then passes two registers and
-reaches every slice from a register of its own. The ring reset passes one
-register, again one for each slice. The top's own registers take each reset
-one stage earlier than the slices, so that its registered port outputs are idle
-in exactly the cycles in which the slices' reset inputs are low. The delays
-from the ports are listed below, counted in edges of the reset's own clock
-after the port changes. One more edge is needed when the port changes inside
-the synchronizer's setup window.
+once each, through ``hiz_sync``. Each reset then passes two registers and
+reaches every slice from a register of its own. The top's registers that feed
+the slices take each reset one stage earlier than the slices, so that their
+outputs are idle in exactly the cycles in which the slices' reset inputs are
+low. The ready and valid registers at the top's ports take it straight from
+the synchronizer, one stage earlier again, so that no port offers a transfer
+while the register behind it is in reset. The delays from the ports are listed
+below, counted in edges of the reset's own clock after the port falls. One more
+edge is needed when the port falls inside the synchronizer's setup window.
 
-==============  ==============================  ==================================
-Reset           Slice reset input follows port  Top ports idle or free again
-==============  ==============================  ==================================
-``rst_n``       after 4 ``clk`` edges           from the 4th edge, both ways
-``ring_rst_n``  after 3 ``ring_clk`` edges      from the 3rd edge, both ways
-==============  ==============================  ==================================
+==============  ============================================================  ==========================
+Reset           Top port outputs low                                          Slice reset input follows
+==============  ============================================================  ==========================
+``rst_n``       ``query_ready``, ``update_ready``, ``result_valid``, 3 edges  4 ``clk`` edges
+``ring_rst_n``  ``ring_in_ready``, ``ring_out_valid``, 3 edges                4 ``ring_clk`` edges
+==============  ============================================================  ==========================
+
+With the port falling in cycle ``P``, the top's port outputs are low from cycle
+``P+3`` and the slices are in reset from cycle ``P+4``. A transfer presented at
+the top in cycles ``P`` to ``P+2`` can still be accepted, and is then lost with
+the rest of the domain's state, so a sender must stop presenting transfers
+before it asserts a reset. When ``ring_rst_n`` rises, ``ring_in_ready`` is high
+again after 3 ``ring_clk`` edges, and a packet taken then reaches slice 0 after
+the slices' ring reset has ended. When ``rst_n`` rises, the top's ready follows
+the slices' credit, which stays low until the zero fill has ended.
 
 The slices take both resets as synchronous inputs. All logic is reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset. A
@@ -550,10 +584,9 @@ reset input falls. A clock-gated register that has a reset value has its gate
 enabled while its domain is in reset.
 
 No port accepts a transfer while the logic behind it is in reset, and the top
-never presents a transfer in a cycle in which a slice's reset input is low. A
-transfer accepted at the top between the port's fall and the idle ports is
-discarded with the rest of the domain's state. The query and update ports also
-refuse transfers until the residency zero fill has ended.
+never presents a transfer in a cycle in which a slice's reset input is low. The
+query and update ports also refuse transfers until the residency zero fill has
+ended.
 
 6.2 Core reset alone
 --------------------
@@ -617,12 +650,18 @@ A ring reset with the core running has the effects below.
 With both resets asserted together, every effect of sections 6.2 and 6.3 takes
 place. The first ring command is applied after the zero fill.
 
-From an unknown state, as at power-up, the ring side may hold what looks like
-an open request. The core must therefore leave reset only after the ring reset
-has cleared it. Both resets are held low together, ``rst_n`` until
-``ring_rst_n`` has been low for 5 ``ring_clk`` cycles, and ``ring_rst_n`` until
-``rst_n`` has been low for 8 ``clk`` cycles. Each is also held for its own
-minimum length. Both clocks must run during either reset.
+A node can hold a request from before the resets, or, from an unknown state,
+what looks like one. The core copies a request only after its zero fill has
+ended, so the ring reset must reach the node before then. With both resets
+falling together at their minimum lengths, the ring reset reaches the nodes at
+about 38 ns and the core leaves reset at about 33 ns, and the fill of 256
+cycles, about 233 ns, keeps the copy well behind the ring reset. The ring reset
+takes at most about 40 ns from the port to the nodes, so at power-up
+``ring_rst_n`` must fall no later than ``rst_n`` rises. Each reset is also held
+for its own minimum length, and both clocks must run during either reset. The
+benches hold a wider overlap at power-up, ``rst_n`` low until ``ring_rst_n``
+has been low for 5 ``ring_clk`` cycles and ``ring_rst_n`` low until ``rst_n``
+has been low for 8 ``clk`` cycles, which is recommended as a margin.
 
 6.5 Minimum lengths
 -------------------
@@ -689,10 +728,12 @@ revision. The chains are stitched by location after the first global
 placement. The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. Shift
 runs at 100 MHz on both clocks, so a full load of 700 flops takes 7 us.
 
-The slice has 10 chains (``SCAN_CHAINS``), chains 0 to 8 on ``clk`` and chain 9
-on ``ring_clk``. Its 6,375 flops at three lanes give about 700 for each of the
-nine ``clk`` chains, and the ring node's flops (53 at the two-lane placement)
-fill chain 9.
+The slice has 11 chains (``SCAN_CHAINS``), chains 0 to 9 on ``clk`` and chain
+10 on ``ring_clk``. Its 6,375 flops at three lanes are 6,322 on ``clk``, which
+fill the ten ``clk`` chains with 632 to 634 each, and the ring node's 53, which
+fill chain 10. Nine ``clk`` chains would hold 702 to 704 flops each, over the
+700 that the floorplan check allows, and would leave no place for the second
+revision.
 
 The top has 9 chains of its own (``TOP_OWN_CHAINS``), chains 0 to 7 on ``clk``
 and chain 8 on ``ring_clk``. Its own flops at three lanes are counted below.
@@ -709,12 +750,12 @@ Reset path on ``clk``                       \-                    11
 Own flops on ``clk``                        \-                    5,243
 ==========================================  ====================  =====
 
-The 5,243 flops fill 8 chains of about 656, and the 108 flops on ``ring_clk``
-(98 in the ring head and tail, 10 in the reset path) fill one. The slices'
+The 5,243 flops fill 8 chains of about 656, and the 109 flops on ``ring_clk``
+(98 in the ring head and tail, 11 in the reset path) fill one. The slices'
 chains follow the top's own, chain ``c`` of slice ``s`` at index
-``TOP_OWN_CHAINS + s x SCAN_CHAINS + c``, which is ``9 + 10s + c``. The top
-therefore has 9 + 8 x 10 = 89 chains. Chains 8 and ``18 + 10s`` shift on
-``ring_clk``, and the other 80 on ``clk``.
+``TOP_OWN_CHAINS + s x SCAN_CHAINS + c``, which is ``9 + 11s + c``. The top
+therefore has 9 + 8 x 11 = 97 chains. Chains 8 and ``19 + 11s`` (``s`` from 0
+to 7) shift on ``ring_clk``, 9 chains in all, and the other 88 on ``clk``.
 
 7.3 Clock gating and cells
 --------------------------
@@ -754,12 +795,14 @@ The plan's estimate of 31,000 cells at three lanes, about 5,000 a lane, was
 high. One lane would have left no stall path for the second revision, since a
 lone lane never loses its bank in the base revision.
 
-The unit's cell budget at three lanes follows. The eight slices come to
-8 x 25,144 = 201,152 cells, and with the top's estimate of 14,000 the unit has
-about 215,000 cells, of which 25,144 + 14,000 = 39,144 are unique. The top's
-own flops grow to 5,351 at three lanes (section 7.2). The two-lane top placement
-had 20,878 cells of its own, 12,358 of them repeaters, so the top's estimate is
-already exceeded at two lanes, by its repeaters.
+The unit's cell count at three lanes follows. The eight slices come to
+8 x 25,144 = 201,152 cells, and the top's own logic to 10,914 cells at
+synthesis, so the unit has about 212,000 cells after synthesis, of which
+25,144 + 10,914 = 36,058 are unique. The top's own flops are 5,352 at three
+lanes (section 7.2). Placement adds repeaters on the spine buses. The two-lane
+top placement had 20,878 cells of its own, 12,358 of them repeaters, and run
+top-place-3 placed 35,278 at three lanes, about 17,500 of them repeaters,
+against the plan's estimate of 14,000 (design review record, section 3.2).
 
 
 9 Floorplans
@@ -783,16 +826,22 @@ um2 of macro area in the timing views and 4,115 um2 of standard cells:
 
 The slice figures at two lanes, from the first placement, and at three lanes
 are listed below. The three-lane estimates are the arithmetic of this section
-and sections 9.2 and 9.5, and the first three-lane placement replaces them.
+and sections 9.2, 9.4, 9.5 and 9.8. The three-lane placement is run
+slice-place-3.
 
 =====================================  =====================  ======================  =====================
 Figure                                 Two lanes, placed      Three lanes, estimate   Three lanes, placed
 =====================================  =====================  ======================  =====================
-Core                                   207.25 x 138.24 um     212.87 x 142.02 um      not yet run
-Starting utilization                   51.9%                  51.9%                   not yet run
-Bank channel width                     18.36 um               19.78 um                not yet run
-M6 tracks over the core                2,160                  2,219                   not yet run
-Reserved M6 bands                      5 of 9.216 um (720)    5 of 9.472 um (740)     not yet run
+Core                                   207.25 x 138.24 um     212.87 x 142.02 um      212.87 x 142.02 um
+Aspect ratio of the core               1.499:1                1.499:1                 1.499:1
+Die                                    \-                     215.19 x 144.73 um      215.03 x 144.18 um
+Starting utilization                   51.9%                  51.9%                   51.9%
+Utilization after placement            \-                     \-                      54%
+Bank channel width                     18.36 um               19.78 um                19.76 um
+M6 tracks over the core                2,160                  2,219                   2,219
+Reserved M6 bands                      5 of 9.216 um (720)    5 of 9.472 um (740)     5 of 9.47 um (740)
+Share of M6 tracks reserved            33.3%                  33.3%                   33.3%
+Pins on the north edge, on M5          \-                     779                     779, 777 of them signal
 =====================================  =====================  ======================  =====================
 
 9.2 Banks and channels
@@ -803,8 +852,9 @@ signal pins on M4 along one long side. The banks form four facing pairs, the
 west bank of each pair placed ``MY`` and the east bank ``R0``, so the 2 x 267
 pins of a pair open into one shared channel. The pairs stand back to back, and
 the channels take all the width that the banks leave, (212.87 - 8 x 16.72) / 4
-= 19.78 um at three lanes. The read-data select of the first level and the
-write-data fanout of each pair are placed in its channel.
+= 19.78 um at three lanes. Run slice-place-3 placed them 19.76 um wide. The
+read-data select of the first level and the write-data fanout of each pair are
+placed in its channel.
 
 A channel sends its wires north. By the plan's count each lane takes 128 bits
 of read data from each pair, the update's 128 write-data bits enter, and about
@@ -826,7 +876,7 @@ to its east.
 --------
 
 Every pin is on the north edge, which faces the spine, on M5. The ring pins,
-``ring_clk``, ``ring_rst_n`` and scan chain 9 take the west end (1% to 10% of
+``ring_clk``, ``ring_rst_n`` and scan chain 10 take the west end (1% to 10% of
 the width), the query and result pins the west half (10% to 47%), ``clk``,
 ``rst_n``, ``scan_en`` and the other chains the middle (47% to 53%) and the
 update pins the east half (53% to 99%). The pins are counted below for three
@@ -839,9 +889,12 @@ Query and result (147 a lane)          441
 Update (211 payload, valid, ready)     213
 Ring (49 in, 49 out)                   98
 Clocks and resets                      4
-Scan (``scan_en``, 10 in, 10 out)      21
-Total                                  777
+Scan (``scan_en``, 11 in, 11 out)      23
+Total                                  779
 =====================================  =========
+
+Run slice-place-3 placed all 779 pins on the north edge on M5, the 777 signal
+pins and the two clock pins.
 
 The query stretch of 37% of 212.87 um holds 1,641 M5 tracks, about 3.7 for each
 of its 441 pins.
@@ -914,14 +967,17 @@ the ring and scan wires from the corners to the spine. The figures are listed
 below. The two-lane top gives a slice die of (866.8 - 28.5) / 4 = 209.58 um by
 (416.6 - 5.4 - 129.3) / 2 = 140.95 um, 2.33 um and 2.71 um more than its core.
 At three lanes the same margins on the estimated core of section 9.1 give a
-slice die of 215.19 x 144.73 um.
+slice die of 215.19 x 144.73 um. Run top-place-3 placed the slice die of run
+slice-place-3, 215.03 x 144.18 um.
 
 =========  =================================  =====================  ======================  ===================
 Figure     Formed as                          Two lanes, placed      Three lanes, estimate   Three lanes, placed
 =========  =================================  =====================  ======================  ===================
-Width      8.1 + 4 x slice + 3 x 5.0 + 5.4    866.8 um               889.3 um                not yet run
-Height     2.7 + 2 x slice + spine + 2.7      416.6 um               488.7 um                not yet run
-Spine      section 9.7                        129.3 um               193.86 um               not yet run
+Slice die  section 9.1                        209.58 x 140.95 um     215.19 x 144.73 um      215.03 x 144.18 um
+Width      8.1 + 4 x slice + 3 x 5.0 + 5.4    866.8 um               889.3 um                888.62 um
+Height     2.7 + 2 x slice + spine + 2.7      416.6 um               488.7 um                487.62 um
+Spine      section 9.7                        129.3 um               193.86 um               193.86 um (718 rows)
+Channels   section 9.6                        5.0 um                 5.0 um                  5.0 um
 =========  =================================  =====================  ======================  ===================
 
 The west edge at the spine offers one slot on every second M4 and M6 track,
@@ -1001,8 +1057,12 @@ output register to a top result register, has one cycle of 909 ps. The top
 spends 66% of it, 600 ps, on the clock-to-output of its register and up to
 about 800 um of repeated spine wire. The first top placement (two lanes) met
 this budget, its worst path running from the east port register to slice 0's
-``update_max[13]``. The slice keeps the other 309 ps, or 284 ps after the
-uncertainty, for a short route between the pin and a register placed beside it.
+``update_max[13]``. At three lanes, with spine runs of about 650 um, run
+top-place-3 met it with 2.2 ps to spare (51.9 ps against the slice views of
+run top-place-3a), after the first repair round was held to large repeaters. Should routing lose that margin, the port registers
+get a register region for each column. The slice keeps the other 309 ps, or
+284 ps after the uncertainty, for a short route between the pin and a register
+placed beside it.
 
 The top's last core reset stage is a register of its own for each slice and
 stands beside that slice, so the wire outside is short. ``rst_n`` therefore
@@ -1124,9 +1184,13 @@ limits. Both revisions use the same port names.
 
 The ordering rules of sections 3.6 to 4.3 and the resets of section 6 are
 model-checked in two small Murphi models at the smallest size at which requests
-collide. They run with ``make model``, outside CI, on rumur 2025.02.02. Both
-check ownership, data, order and deadlock. The models and their results are
-listed below.
+collide. The pipeline model follows the slice as built (commit 5161612), and
+``make model`` runs it twice, at its own size and in a credit run cut to 3
+slots, 4 updates and 2 queries, the smallest size at which the buffer can fill.
+The runs take place outside CI, on rumur 2025.02.02, each limited to five
+minutes. Both models check ownership, data and order. The messages model also
+checks deadlock, and the pipeline model, whose bounded runs end idle by design,
+checks instead that the write buffer drains. The models are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1142,78 +1206,105 @@ listed below.
        rule is one edge of one clock. An unexpected acknowledge, a packet
        forwarded unapplied, a stale packet applied, a command applied twice
        without a core reset, a transfer during the fill or without credit,
-       and a queue overflow are errors. 66,640 states, 1,556,296 rules fired,
-       2 s, pass.
+       and a queue overflow are errors.
      - Query lanes, read commands and their data, packets for other nodes,
        more than one node and the top's reset pipeline. It assumes that
        ``clk`` takes at least one edge in every ``ring_clk`` period.
    * - Slice pipeline (``hiz_pipeline``)
-     - The tags, U1 and U2, the write buffer, the bank grant, the query lane's
-       stages, forwarding, cancellation and the block-valid bits, cycle by
-       cycle against an in-order reference. Cut to one set of two ways, three
-       pages, two blocks on one bank, one lane, at most 3 updates and 3
-       queries a run, and queries to page 0 block 0 only. It checks one frame
-       for each page, block-valid bits that belong to the frame's page, tags
-       and words that follow the reference, query results within the in-order
-       outcomes and a write buffer that drains. 698,745 states, 1,744,237
-       rules fired, about 60 s, pass.
-     - A second lane, ring commands in traffic, surface enables, the mask
-       arithmetic, a register at the bank outputs and the second revision.
+     - One rule is one ``clk`` edge. The tags, U1 and U2, the write buffer
+       with a slot taken at acceptance, the bank grant, the query lane's
+       stages with the Q1 bypass of the U2 decision, the Q2 cancel, the Q3
+       match on frame and block, the row clear over a same-edge write, and
+       the block-valid bits, against an in-order reference. It has no
+       retired-write registers. Cut to one set of two ways, three pages of
+       one surface, two blocks on one bank, one lane, at most 3 updates and
+       3 queries a run (4 and 2 in the credit run), and queries to block 0
+       only. It checks one frame for each page, block-valid bits and live
+       slots that belong to their frame's page, one live slot for each word,
+       tags and words that follow the reference, query results within the
+       in-order outcomes and a write buffer that drains.
+     - A second lane, ring commands in traffic and the command's kill of
+       tags, surface enables, the mask arithmetic, the latency bound and the
+       second revision.
 
-With the retired-write match turned off, the pipeline model still passes, which
-confirms section 3.7.
+The results are listed below.
+
+=======================  =========  ===========  ====  =======
+Run                      States     Rules fired  Time  Verdict
+=======================  =========  ===========  ====  =======
+``hiz_messages``         66,640     1,556,296    2 s   pass
+``hiz_pipeline``         665,996    2,214,379    54 s  pass
+``hiz_pipeline_credit``  1,165,779  2,980,106    72 s  pass
+=======================  =========  ===========  ====  =======
+
+The pipeline model passes the data check, DR-1 included, without retired-write
+registers. With a register at the bank outputs (variant ``READ_REGISTER``) it
+fails, because a write lands and frees its slot between the read and a match
+taken one cycle late. The match must therefore stay in Q3 and travel with the
+read data, or a retired-write register must hold each write for one cycle
+(section 3.7).
 
 14.2 Counterexamples
 --------------------
 
-With each fix below removed, a model gives the counterexample listed. Each
-decided a rule of this specification, and each is covered by a run of the slice
-bench.
+With each fix below removed, the pipeline model gives the counterexample
+listed. Each decided a rule of this specification. The slice bench run that
+covers each is named, or the case is covered by the model only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 22 29 26 18
+   :widths: 5 20 29 28 18
 
-   * - No.
+   * - Case
      - Fix removed
      - Counterexample
      - Decision
      - Slice run
-   * - 1
+   * - A
      - Q1 bypass of the U2 decision
      - A query accepted the cycle after an allocating update misses.
      - Q1 takes the decision of U2 in the same cycle (section 3.8).
      - ``test=conflict``
-   * - 2
-     - Cancellation
-     - A buffered write lands in a frame allocated again (DR-2).
-     - An allocation, a residency write and a clear cancel the requests in
-       flight on the frame (section 3.7).
-     - ``test=alloc``, ``test=ring``
-   * - 3
-     - Row clear over a write on one edge
-     - A grant and an eviction of the same frame on one edge leave the old
-       bound in the new page.
-     - The row clear wins (section 3.8).
-     - ``test=alloc``
-   * - 4
-     - Write-buffer match
-     - A query after an update waiting for its bank reads the old word (DR-1).
-     - Q3 matches the live slots (section 3.7).
+   * - B
+     - Q2 cancel
+     - After an eviction, a query to page 0 is forwarded the bounds of
+       page 1, the page that took its frame.
+     - A query in flight on a frame that is evicted or invalidated is
+       cancelled and returns 0 (sections 3.2 and 3.7).
      - ``test=conflict``
-   * - 5
-     - Reset lengths
-     - A reset shorter than the handshake needs lets a stale packet be applied.
-     - The minimum lengths of section 6.5.
-     - ``test=reset,kind=core``, ``test=reset,kind=ring``,
-       ``test=reset,kind=both``
-   * - 6
+   * - C
+     - Row clear over a write on one edge
+     - The write wins over the row clear, and the new page reads the old
+       page's bound.
+     - The row clear wins, and the block reads full range (section 3.8).
+     - ``test=alloc``
+   * - D
+     - Match in Q3 (variant ``READ_REGISTER``)
+     - With a register at the bank outputs and the match taken one cycle
+       later, a write lands and frees its slot between the read and the
+       match, and the query misses it (DR-1).
+     - No register at the bank outputs. The match is taken in Q3 and
+       travels with the read data, and a bank-output register would need a
+       retired-write register (section 3.7).
+     - covered by the model only, because no bank-output register is built
+   * - E
+     - Cancel of the older write of a word
+     - Two live slots hold one word.
+     - A newer update to a word cancels the older buffered one, so at most
+       one live slot matches (section 3.3).
+     - ``test=conflict``
+   * - F
      - Credit threshold
-     - A looser threshold lets the slice queue overflow.
-     - Ready only while the occupancy after the cycle leaves room for three
-       transfers (section 3.4, and the interface specification, section
-       Transfers).
-     - ``test=workload``, ``test=conflict``
+     - With the threshold one slot too loose, the write buffer overflows.
+     - Ready only while the slots in use after the cycle leave room for the
+       three transfers of the credit window (section 3.4, and the interface
+       specification, section Credit rule at the slice).
+     - ``test=workload``, and the credit assertion of every slice run
+
+The messages model decided the minimum reset lengths (section 6.5). With a
+reset shorter than the handshake needs, it applies a stale packet. The reset
+runs of both benches, ``test=reset`` with ``kind=core``, ``kind=ring`` and
+``kind=both``, cover the lengths.
 
 
 15 Known risks
@@ -1226,7 +1317,7 @@ Risk                                            Planned answer
 ==============================================  ==============================================================
 8 x 128 read pins into three 8:1 selects        facing pairs, first select level in each channel, channels judged at global routing
 One-cycle grant fanning out to every bank       arbiters placed at their banks, request flops for each bank
-Spine run of about 800 um in one cycle          port registers in regions 100 um in from each edge
+Spine run of about 800 um in one cycle          port registers in regions 100 um in from each edge, met with 51.9 ps to spare in run top-place-3, a register region for each column if routing loses it
 Typical-only SRAM views                         10% derate, figures marked as estimates
 Top repeaters vary from 20,900 to 28,100        open, traced to the clock-path entries of the slice's timing view
 Top drop with a grid that ends on M7            M7 straps fed at every chip M8 crossing, at most 21.6 um apart
