@@ -57,9 +57,9 @@
       "+test=alloc",
       "+test=ring",
       "+test=bucket",
-      "+test=reset +kind=core",
-      "+test=reset +kind=ring",
-      "+test=reset +kind=both",
+      "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2"
     ]

@@ -13,9 +13,12 @@ module hiz_slice_tb;
     // Bench settings
     // ==================================================================
 
-    // Minimum reset lengths, from the specification (provisional there).
-    localparam int CORE_RESET_CYCLES = 4;
-    localparam int RING_RESET_CYCLES = 4;
+    // Minimum reset lengths, from the specification. At power-up each reset
+    // is also held until the other has been low for its own count.
+    localparam int CORE_RESET_CYCLES = 32;
+    localparam int RING_RESET_CYCLES = 6;
+    localparam int POWER_UP_RING_LOW = 5;
+    localparam int POWER_UP_CORE_LOW = 8;
 
     localparam int FILL_CYCLES       = 256;
     localparam int LATENCY_BOUND     = 7;
@@ -63,6 +66,18 @@ module hiz_slice_tb;
 
     always @(posedge ring_clk)
         ring_posedge_cyc = cyc;
+
+    // edges that have seen each reset low, counted from its fall
+    int core_low_edges = 0;
+    int ring_low_edges = 0;
+    bit power_up       = 1'b1;
+    bit ring_power_up  = 1'b1;
+
+    always @(posedge clk)
+        core_low_edges = (rst_n !== 1'b1) ? core_low_edges + 1 : 0;
+
+    always @(posedge ring_clk)
+        ring_low_edges = (ring_rst_n !== 1'b1) ? ring_low_edges + 1 : 0;
 
     // ==================================================================
     // Design under test
@@ -199,7 +214,9 @@ module hiz_slice_tb;
     bit    abort    = 1'b0;
     bit    trace    = 1'b0;
 
-    query_item_t  query_items[LANES][$];
+    // A fixed-size array of queues has its entries mixed up in Verilator 5.046,
+    // so the lane queues are a dynamic array sized at the start.
+    query_item_t  query_items[][$];
     update_item_t update_items[$];
     ring_item_t   ring_items[$];
 
@@ -229,6 +246,7 @@ module hiz_slice_tb;
     int window_start   = 32'h7FFF_FFFF;
     int window_end     = 32'h7FFF_FFFF;
     int window_results = 0;
+    int lane_results[LANES];
 
     // ring port
     bit         s_in_ready       = 1'b0;
@@ -294,6 +312,27 @@ module hiz_slice_tb;
         return r.slice[3] || r.slice[2:0] == 3'd0;
     endfunction
 
+    // the payload of an idle port is free, so it is driven at random
+    function void scramble_query(int l);
+        query_surface[2*l +: 2] = 2'($urandom);
+        query_page[11*l +: 11]  = 11'($urandom);
+        query_block[6*l +: 6]   = 6'($urandom);
+        query_func[l]           = 1'($urandom);
+        query_z0[24*l +: 24]    = 24'($urandom);
+        query_dzdx[24*l +: 24]  = 24'($urandom);
+        query_dzdy[24*l +: 24]  = 24'($urandom);
+        query_zmin[24*l +: 24]  = 24'($urandom);
+        query_zmax[24*l +: 24]  = 24'($urandom);
+    endfunction
+
+    function void scramble_update();
+        update_surface = 2'($urandom);
+        update_page    = 11'($urandom);
+        update_block   = 6'($urandom);
+        update_min     = {$urandom, $urandom, $urandom};
+        update_max     = {$urandom, $urandom, $urandom};
+    endfunction
+
     task automatic core_step();
         int now;
         now = cyc + 1;
@@ -306,8 +345,10 @@ module hiz_slice_tb;
                 chk.result(l, now, result_mask[4*l +: 4]);
                 if (trace)
                     $display("trace %0d result lane %0d mask %h", now, l, result_mask[4*l +: 4]);
-                if (now >= window_start && now < window_end)
+                if (now >= window_start && now < window_end) begin
                     window_results++;
+                    lane_results[l]++;
+                end
             end else if (result_valid[l] !== 1'b0 && now > core_reset_start + 1) begin
                 fail($sformatf("lane %0d result_valid unknown", l));
             end
@@ -317,7 +358,7 @@ module hiz_slice_tb;
         if (core_reset_at > 0 && core_reset_at <= now) begin
             core_reset_at    = 0;
             core_reset_start = now;
-            core_reset_left  = CORE_RESET_CYCLES;
+            core_reset_left  = power_up ? 0 : CORE_RESET_CYCLES;
             fill_end         = 32'h7FFF_FFFF;
             core_resets++;
             if (trace)
@@ -335,7 +376,13 @@ module hiz_slice_tb;
         if (core_reset_left > 0) begin
             rst_n = 1'b0;
             core_reset_left--;
+        end else if (rst_n !== 1'b1 && power_up &&
+                     (core_low_edges < CORE_RESET_CYCLES || ring_low_edges < POWER_UP_RING_LOW)) begin
+            rst_n = 1'b0;
         end else if (rst_n !== 1'b1) begin
+            if (trace)
+                $display("trace %0d core reset released after %0d edges, ring reset low for %0d", now, core_low_edges, ring_low_edges);
+            power_up       = 1'b0;
             rst_n          = 1'b1;
             core_reset_end = now;
             fill_end       = now + FILL_CYCLES - 2;
@@ -390,6 +437,8 @@ module hiz_slice_tb;
                     query_items[l][0].exact = 1'b0;
                 end
             end
+            if (!query_valid[l])
+                scramble_query(l);
         end
 
         // updates
@@ -426,6 +475,8 @@ module hiz_slice_tb;
                 update_items[0].exact = 1'b0;
             end
         end
+        if (!update_valid)
+            scramble_update();
 
         // checks in acceptance order, late enough for every ring event
         chk.process(now - 8, now - 8);
@@ -576,13 +627,21 @@ module hiz_slice_tb;
                     resend(ring_sent);
                 end
             end
+        end else if (ring_rst_n !== 1'b1 && ring_power_up) begin
+            if (ring_low_edges >= RING_RESET_CYCLES && (core_low_edges >= POWER_UP_CORE_LOW || rst_n === 1'b1)) begin
+                ring_power_up   = 1'b0;
+                ring_rst_n      = 1'b1;
+                ring_reset_left = RING_RESET_CYCLES;
+                if (trace)
+                    $display("trace %0d ring reset released after %0d edges, core reset low for %0d", cyc + 1, ring_low_edges, core_low_edges);
+            end
         end else if (ring_rst_n !== 1'b1 && ring_reset_left > 0) begin
             ring_reset_left--;
         end else if (ring_rst_n !== 1'b1) begin
             ring_rst_n      = 1'b1;
             ring_reset_left = RING_RESET_CYCLES;
             if (trace)
-                $display("trace %0d ring reset released", cyc + 1);
+                $display("trace %0d ring reset released after %0d edges", cyc + 1, ring_low_edges);
         end
 
         // packet in, or a probe during the reset after its first edge
@@ -600,6 +659,10 @@ module hiz_slice_tb;
             ring_in_data  = ring_items[0].r.data;
         end else begin
             ring_in_valid = 1'b0;
+            ring_in_op    = 3'($urandom);
+            ring_in_slice = 4'($urandom);
+            ring_in_addr  = 8'($urandom);
+            ring_in_data  = $urandom;
         end
         // the bench takes nothing from ring_out while the ring is in reset
         ring_out_ready = ring_rst_n === 1'b1 && $urandom_range(99, 0) < ring_out_percent;
@@ -923,6 +986,28 @@ module hiz_slice_tb;
         traffic(1'b0, 1'b0, 0, 0);
         sender_mode = 0;
         wait_traffic_idle();
+
+        // lanes take turns on a bank, so under full contention on one bank
+        // each lane gets an equal share of the results
+        for (int bank = 0; bank < 8; bank++) begin
+            bit [1:0]  surface;
+            bit [10:0] page;
+            void'(stim.pick_page(1'b1, surface, page));
+            for (int l = 0; l < LANES; l++) begin
+                lane_results[l] = 0;
+                for (int i = 0; i < 80; i++)
+                    send_query(l, 0, 1'b0, stim.make_query(surface, page, stim.block_in(1 << bank), 1'($urandom_range(1, 0))));
+            end
+            window_results = 0;
+            window_start   = now_cycle() + 40;
+            window_end     = window_start + 150;
+            wait_traffic_idle();
+            for (int l = 0; l < LANES; l++)
+                if (lane_results[l] * LANES < window_results - 2 * LANES || lane_results[l] * LANES > window_results + 2 * LANES)
+                    fail($sformatf("bank %0d under full contention: lane %0d returned %0d of %0d results", bank, l, lane_results[l], window_results));
+        end
+        window_start = 32'h7FFF_FFFF;
+        window_end   = 32'h7FFF_FFFF;
     endtask
 
     // bank starvation by queries of every lane on one bank
@@ -1147,6 +1232,31 @@ module hiz_slice_tb;
             traffic(1'b0, 1'b0, 0, 0);
             wait_traffic_idle();
         end
+
+        // A read waits in the node through the zero fill and is lost to a
+        // ring reset alone. The packets after it arrive before the fill
+        // ends, and each must be applied once with its own read data.
+        for (int round = 0; round < 3; round++) begin
+            bit [3:0] enables;
+            int       count;
+            enables       = 4'($urandom_range(14, 1));
+            core_reset_at = now_cycle() + 2;
+            wait_cycles(2 + CORE_RESET_CYCLES - 16);
+            ring_send((round % 2 == 0) ? OP_CFG_READ : OP_RES_READ, 4'd0, 8'h00, 32'd0);
+            while (!ring_busy)
+                @(negedge clk);
+            wait_cycles(30 + 11 * round);
+            count = ring_resets;
+            ring_reset_from(now_cycle() + 1);
+            while (ring_resets == count || ring_rst_n !== 1'b1)
+                @(negedge clk);
+            ring_send(OP_CFG_WRITE, 4'd0, 8'd0, {28'd0, enables});
+            ring_send(OP_CFG_READ, 4'd0, 8'd0, 32'd0);
+            ring_send(OP_RES_READ, 4'd0, 8'h01, 32'd0);
+            wait_ports_ready();
+            wait_ring_idle();
+        end
+        load_state(4'hF);
     endtask
 
     // DR-11: buckets at 0, 0xFFFFFF and equal buckets, both tests
@@ -1168,9 +1278,73 @@ module hiz_slice_tb;
                 send_update(0, 1'b0, flat_update(2'd2, page, block, values[low], values[high]));
                 for (int v = 0; v < 12; v++)
                     for (int f = 0; f < 2; f++)
-                        send_query((v + f) % LANES, 0, 1'b0, flat_query(2'd2, page, block, 1'(f), values[v]));
+                        for (int l = 0; l < LANES; l++)
+                            send_query(l, 0, 1'b0, flat_query(2'd2, page, block, 1'(f), values[v]));
                 wait_traffic_idle();
             end
+
+        // Planes whose deciding corner lies on a bucket edge, against stored
+        // bounds one bucket away, so that an error of any size in the plane
+        // arithmetic moves the corner across the edge and changes the mask.
+        for (int batch = 0; batch < 16; batch++) begin
+            query_t cases[16];
+            for (int i = 0; i < 16; i++) begin
+                query_t  q;
+                update_t u;
+                longint  dx;
+                longint  dy;
+                longint  z;
+                longint  depth;
+                int      t;
+                int      cx;
+                int      cy;
+                int      span;
+                bit      high_edge;
+                bit [15:0] bucket;
+                do begin
+                    span      = (i % 3 == 0) ? 24'h0000FF : (i % 3 == 1) ? 24'h00FFFF : 24'h0FFFFF;
+                    dx        = signed_range(span);
+                    dy        = signed_range(span);
+                    q.func    = 1'($urandom_range(1, 0));
+                    t         = $urandom_range(3, 0);
+                    cx        = ((dx >= 0) == (q.func == 1'b0)) ? 8 * (t % 2) : 8 * (t % 2) + 7;
+                    cy        = ((dy >= 0) == (q.func == 1'b0)) ? 8 * (t / 2) : 8 * (t / 2) + 7;
+                    bucket    = 16'($urandom_range(16'hFEFF, 16'h0100));
+                    high_edge = 1'($urandom_range(1, 0));
+                    depth     = longint'({bucket, high_edge ? 8'hFF : 8'h00});
+                    z         = depth - cx * dx - cy * dy;
+                end while (z < 0 || z > 24'hFFFFFF);
+                q.surface = 2'd2;
+                q.page    = page;
+                q.block   = 6'(batch * 4 + i / 4) ^ 6'(i % 4 << 4);
+                q.z0      = 24'(z);
+                q.dzdx    = 24'(dx);
+                q.dzdy    = 24'(dy);
+                q.zmin    = 24'h000000;
+                q.zmax    = 24'hFFFFFF;
+                cases[i]  = q;
+                u.surface = q.surface;
+                u.page    = q.page;
+                u.block   = q.block;
+                for (int k = 0; k < 4; k++) begin
+                    u.min[24*k +: 24] = 24'($urandom_range(24'h7FFFFF, 0));
+                    u.max[24*k +: 24] = 24'($urandom_range(24'hFFFFFF, 24'h800000));
+                end
+                if (q.func == 1'b0) begin
+                    u.min[24*t +: 24] = 24'h000000;
+                    u.max[24*t +: 24] = {high_edge ? bucket : bucket - 16'd1, 8'($urandom)};
+                end else begin
+                    u.min[24*t +: 24] = {high_edge ? bucket + 16'd1 : bucket, 8'($urandom)};
+                    u.max[24*t +: 24] = 24'hFFFFFF;
+                end
+                send_update(0, 1'b0, u);
+            end
+            wait_traffic_idle();
+            for (int i = 0; i < 16; i++)
+                for (int l = 0; l < LANES; l++)
+                    send_query(l, 0, 1'b0, cases[i]);
+            wait_traffic_idle();
+        end
 
         // tiles with different bounds, planes crossing both ends, range clamps
         for (int i = 0; i < 400; i++) begin
@@ -1351,13 +1525,14 @@ module hiz_slice_tb;
             seed = 1;
         trace = $test$plusargs("trace");
         void'($urandom(seed));
+        query_items = new[LANES];
         for (int l = 0; l < LANES; l++)
             query_credit[l] = 3'd0;
         chk  = new("slice", LANES, LATENCY_BOUND);
         stim = new(LANES);
         $display("run %s %s seed %0d, %0d lanes, clock %0.3f ns", test_name, test_name == "reset" ? reset_kind : "", seed, LANES, period_ns);
 
-        // power-on reset of both domains at minimum length
+        // power-up reset of both domains at minimum length
         ring_reset_at = 1;
         wait_ports_ready();
         wait_ring_idle();

@@ -15,9 +15,12 @@ module quincy_hiz_tb;
 
     localparam int PL = SLICES * LANES;
 
-    // Minimum reset lengths, from the specification (provisional there).
-    localparam int CORE_RESET_CYCLES = 4;
-    localparam int RING_RESET_CYCLES = 4;
+    // Minimum reset lengths, from the specification. At power-up each reset
+    // is also held until the other has been low for its own count.
+    localparam int CORE_RESET_CYCLES = 32;
+    localparam int RING_RESET_CYCLES = 6;
+    localparam int POWER_UP_RING_LOW = 5;
+    localparam int POWER_UP_CORE_LOW = 8;
 
     // Cycles from a reset input falling to the ports refusing transfers:
     // the synchronizer, the reset pipeline to the slices and the ready register.
@@ -69,6 +72,16 @@ module quincy_hiz_tb;
 
     always @(posedge ring_clk)
         ring_posedge_cyc = cyc;
+
+    // edges that have seen each reset low, counted from its fall
+    int core_low_edges = 0;
+    int ring_low_edges = 0;
+
+    always @(posedge clk)
+        core_low_edges = (rst_n !== 1'b1) ? core_low_edges + 1 : 0;
+
+    always @(posedge ring_clk)
+        ring_low_edges = (ring_rst_n !== 1'b1) ? ring_low_edges + 1 : 0;
 
     // ==================================================================
     // Design under test
@@ -196,8 +209,10 @@ module quincy_hiz_tb;
     bit    trace    = 1'b0;
     bit    ready_to_run = 1'b0;
 
-    query_item_t  query_items  [PL][$];
-    update_item_t update_items [SLICES][$];
+    // A fixed-size array of queues has its entries mixed up in Verilator 5.046,
+    // so the lane and port queues are dynamic arrays sized at the start.
+    query_item_t  query_items  [][$];
+    update_item_t update_items [][$];
     ring_item_t   ring_items[$];
 
     // traffic
@@ -315,6 +330,27 @@ module quincy_hiz_tb;
     // Core side, once a cycle at the falling edge
     // ==================================================================
 
+    // the payload of an idle port is free, so it is driven at random
+    function void scramble_query(int n);
+        query_surface[2*n +: 2] = 2'($urandom);
+        query_page[11*n +: 11]  = 11'($urandom);
+        query_block[6*n +: 6]   = 6'($urandom);
+        query_func[n]           = 1'($urandom);
+        query_z0[24*n +: 24]    = 24'($urandom);
+        query_dzdx[24*n +: 24]  = 24'($urandom);
+        query_dzdy[24*n +: 24]  = 24'($urandom);
+        query_zmin[24*n +: 24]  = 24'($urandom);
+        query_zmax[24*n +: 24]  = 24'($urandom);
+    endfunction
+
+    function void scramble_update(int k);
+        update_surface[2*k +: 2] = 2'($urandom);
+        update_page[11*k +: 11]  = 11'($urandom);
+        update_block[6*k +: 6]   = 6'($urandom);
+        update_min[96*k +: 96]   = {$urandom, $urandom, $urandom};
+        update_max[96*k +: 96]   = {$urandom, $urandom, $urandom};
+    endfunction
+
     task automatic core_step();
         int  now;
         bit  grace;
@@ -423,6 +459,8 @@ module quincy_hiz_tb;
                     end
                 end
             end
+            if (!query_valid[n])
+                scramble_query(n);
         end
 
         // updates
@@ -469,6 +507,8 @@ module quincy_hiz_tb;
                     end
                 end
             end
+            if (!update_valid[k])
+                scramble_update(k);
         end
 
         foreach (chk[k]) begin
@@ -645,6 +685,10 @@ module quincy_hiz_tb;
             ring_in_data  = ring_items[0].r.data;
         end else begin
             ring_in_valid = 1'b0;
+            ring_in_op    = 3'($urandom);
+            ring_in_slice = 4'($urandom);
+            ring_in_addr  = 8'($urandom);
+            ring_in_data  = $urandom;
         end
         // the bench takes nothing from ring_out while the ring is in reset
         ring_out_ready = !ring_in_reset && $urandom_range(99, 0) < ring_out_percent;
@@ -731,12 +775,12 @@ module quincy_hiz_tb;
     endfunction
 
     // the same pages in every slice, with depths of their own; pages below 32
-    // of surfaces 0 and 1 need only two residency words on the ring
-    function void pool_all(int per_set, int percent_resident);
+    // of surfaces 0 and 1 need at most two residency words on the ring
+    function void pool_all(int per_set, int percent_resident, int surfaces = 2);
         stim[0].pool_clear();
         for (int set = 0; set < 8; set++)
             for (int i = 0; i < per_set; i++)
-                stim[0].pool_add(2'(i % 2), 11'({2'(i / 2), 3'(set)}), $urandom_range(99, 0) < percent_resident);
+                stim[0].pool_add(2'(i % surfaces), 11'({2'(i / surfaces), 3'(set)}), $urandom_range(99, 0) < percent_resident);
         for (int k = 1; k < SLICES; k++) begin
             stim[k].pool_clear();
             foreach (stim[0].pool_page[i])
@@ -1028,9 +1072,7 @@ module quincy_hiz_tb;
         wait_traffic_idle();
     endtask
 
-    function void sweep_packet(int index);
-        bit [3:0] slice;
-        slice = (index % 3 == 0) ? 4'b1000 : 4'(index % SLICES);
+    function void sweep_packet(int index, bit [3:0] slice);
         case (index % 5)
             0: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'($urandom_range(15, 0)));
             1: ring_send(OP_RES_WRITE, slice, 8'({2'($urandom_range(3, 0)), 6'($urandom_range(1, 0))}), $urandom);
@@ -1040,41 +1082,50 @@ module quincy_hiz_tb;
         endcase
     endfunction
 
+    // after a reset: the handshake passes fresh commands and applies each
+    // once, and a core reset has left the enables and residency cleared
     task automatic after_reset_checks(bit core);
         bit [31:0] value;
+        bit [3:0]  slice;
         if (core)
             wait_ports_ready();
         wait_ring_idle();
         value = $urandom;
-        ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, {28'd0, value[3:0]});
-        ring_send(OP_CFG_READ, 4'd7, 8'd0, 32'd0);
-        ring_send(OP_RES_WRITE, 4'(value[6:4]), 8'h3F, value);
-        ring_send(OP_RES_READ, 4'(value[6:4]), 8'h3F, 32'd0);
-        wait_ring_idle();
+        slice = 4'(value[6:4]);
         if (core) begin
+            ring_send(OP_CFG_READ, slice, 8'd0, 32'd0);
+            ring_send(OP_RES_READ, slice, 8'd0, 32'd0);
             load_state(4'hF);
             allocate_pool();
         end else begin
-            ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+            ring_send(OP_CFG_WRITE, slice, 8'd0, {28'd0, value[3:0]});
+            ring_send(OP_CFG_READ, slice, 8'd0, 32'd0);
+            ring_send(OP_RES_WRITE, slice, 8'h3F, value);
+            ring_send(OP_RES_READ, slice, 8'h3F, 32'd0);
+            ring_send(OP_CFG_WRITE, slice, 8'd0, 32'hF);
             wait_ring_idle();
         end
     endtask
 
-    // kind: 1 core, 2 ring, 3 both; offsets spread over one transfer
-    task automatic reset_sweep(int kind, int offsets);
+    // kind: 1 core, 2 ring, 3 both. Each sweep packet goes to slice 0, and
+    // the resets fall in every ring cycle of its transfer, at a random core
+    // phase within that ring cycle.
+    task automatic reset_sweep(int kind);
         int transit;
-        int spacing;
+        int step;
+        int offsets;
 
-        pool_all(2, 100);
+        pool_all(2, 100, 1);
         load_state(4'hF);
         allocate_pool();
 
         traffic(1'b1, 1'b1, 40, 40);
-        sweep_packet(0);
+        sweep_packet(0, 4'd0);
         wait_ring_idle();
         transit = ring_last_transit;
-        spacing = transit / offsets + 1;
-        $display("reset sweep: transfer of %0d cycles, %0d offsets %0d cycles apart", transit, offsets, spacing);
+        step    = 11;
+        offsets = transit / step + 2;
+        $display("reset sweep: transfer of %0d cycles, %0d offsets %0d cycles apart", transit, offsets, step);
 
         for (int i = 0; i < offsets; i++) begin
             int first;
@@ -1082,11 +1133,11 @@ module quincy_hiz_tb;
             int ring_count;
             traffic(1'b1, 1'b1, 40, 40);
             wait_cycles($urandom_range(40, 5));
-            sweep_packet(i);
+            sweep_packet(i, 4'd0);
             while (!ring_busy)
                 @(negedge clk);
             first = ring_accept_cyc;
-            while (now_cycle() < first + i * spacing + $urandom_range(spacing - 1, 0) - 1)
+            while (now_cycle() < first + i * step + $urandom_range(step - 1, 0) - 1)
                 @(negedge clk);
             core_count = core_resets;
             ring_count = ring_resets;
@@ -1096,7 +1147,7 @@ module quincy_hiz_tb;
                 ring_reset_at = now_cycle() + (kind == 3 ? $urandom_range(3, 0) : 1);
 
             // accesses presented through the resets and in the first cycle after them
-            sweep_packet(i + 1);
+            sweep_packet(i + 1, 4'($urandom_range(7, 0)));
             if (kind != 2) begin
                 while (core_resets == core_count || now_cycle() < core_reset_start + CORE_RESET_ENTRY)
                     @(negedge clk);
@@ -1137,6 +1188,8 @@ module quincy_hiz_tb;
             seed = 1;
         trace = $test$plusargs("trace");
         void'($urandom(seed));
+        query_items  = new[PL];
+        update_items = new[SLICES];
         for (int k = 0; k < SLICES; k++) begin
             chk[k]               = new($sformatf("slice %0d", k), LANES, 7);
             chk[k].check_latency = 1'b0;
@@ -1145,11 +1198,24 @@ module quincy_hiz_tb;
         ready_to_run = 1'b1;
         $display("run %s %s seed %0d, %0d slices of %0d lanes, clock %0.3f ns", test_name, test_name == "reset" ? reset_kind : "", seed, SLICES, LANES, period_ns);
 
-        // power-on reset of both domains
-        #(CORE_RESET_CYCLES * period_ns);
-        rst_n = 1'b1;
-        #(7.3);
-        ring_rst_n = 1'b1;
+        // power-up reset of both domains, each released a little after the
+        // edge that completes its minimum
+        fork
+            begin
+                wait (core_low_edges >= CORE_RESET_CYCLES && ring_low_edges >= POWER_UP_RING_LOW);
+                #($urandom_range(400, 10) / 1000.0);
+                if (trace)
+                    $display("trace %0d core reset released after %0d edges, ring reset low for %0d", now_cycle(), core_low_edges, ring_low_edges);
+                rst_n = 1'b1;
+            end
+            begin
+                wait (ring_low_edges >= RING_RESET_CYCLES && (core_low_edges >= POWER_UP_CORE_LOW || rst_n === 1'b1));
+                #($urandom_range(4900, 10) / 1000.0);
+                if (trace)
+                    $display("trace %0d ring reset released after %0d edges", now_cycle(), ring_low_edges);
+                ring_rst_n = 1'b1;
+            end
+        join
         wait_ports_ready();
         wait_ring_idle();
 
@@ -1158,8 +1224,7 @@ module quincy_hiz_tb;
             "order":      run_order();
             "mapping":    run_mapping();
             "mixed":      run_mixed();
-            "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3,
-                                      reset_kind == "core" ? 32 : 16);
+            "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
