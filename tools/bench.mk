@@ -17,15 +17,15 @@ $(BENCH_DIR)/poppy/top.f: $(BENCH_TOP_FILES) $(BENCH_HEADERS)
 	@mkdir -p $(@D)
 	@printf '%s\n' +incdir+rtl $(BENCH_TOP_FILES) > $@
 
-.PHONY: poppy-slice poppy-top
+.PHONY: xsim-slice xsim-top
 
-poppy-slice: $(BENCH_DIR)/poppy/slice.f
+xsim-slice: $(BENCH_DIR)/poppy/slice.f
 	@status=0; \
 	$(call run_bench,$(SIMULATE) -f $< --top hiz_slice_tb --seed $$seed,$(BENCH_DIR)/poppy/slice,$(SLICE_RUNS)) || status=1; \
 	$(call run_bench,$(SIMULATE) -f $< --top hiz_slice_tb --seed $$seed --two-state=random:$$seed --two-state-module hiz_slice,$(BENCH_DIR)/poppy/slice_random,$(RESET_RUNS)) || status=1; \
 	exit $$status
 
-poppy-top: $(BENCH_DIR)/poppy/top.f
+xsim-top: $(BENCH_DIR)/poppy/top.f
 	@status=0; \
 	$(call run_bench,$(SIMULATE) -f $< --top quincy_hiz_tb --seed $$seed,$(BENCH_DIR)/poppy/top,$(TOP_RUNS)) || status=1; \
 	$(call run_bench,$(SIMULATE) -f $< --top quincy_hiz_tb --seed $$seed --two-state=random:$$seed --two-state-module quincy_hiz,$(BENCH_DIR)/poppy/top_random,$(RESET_RUNS)) || status=1; \
