@@ -21,9 +21,9 @@ SIGNOFF_OUT = build/signoff
 # Simulation and models
 # ==================================================================
 
-.PHONY: sim poppy
+.PHONY: sim xsim
 sim:   sim-slice sim-top
-poppy: poppy-slice poppy-top
+xsim: xsim-slice xsim-top
 
 # ==================================================================
 # Landing tests
