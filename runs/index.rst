@@ -23,11 +23,14 @@ slice-place-2      4ef2d79   3      detailed place     +9.9       0          no 
 slice-place-3      7b18faf   3      detailed place     +2.9       0          no tree   n/a    n/a    16,467 (54%)
 top-place-3a       4ef2d79   3      detailed place     +51.9      0          +26 (SS)  n/a    n/a    253,000 (60%)
 top-place-3        7b18faf   3      detailed place     +2.2       0          +25 (SS)  n/a    n/a    252,897 (60%)
+ci-clean-1         e94a839   3      detailed place     +2.9       0          no tree   n/a    n/a    16,467 (slice)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 No run has reached routing, so the DRC count is not yet measured for any
 of them. The records are lanes-count, slice-place-1 (with its rework,
-1b), top-place-1 and slice-place-3 (with slice-place-2 and top-place-3).
+1b), top-place-1, slice-place-3 (with slice-place-2 and top-place-3) and
+ci-clean-1, the landing test on a clean checkout, which failed on the
+top's mutant check.
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
