@@ -23,7 +23,7 @@ slice-place-2      4ef2d79   3      detailed place     +9.9       0          no 
 slice-place-3      7b18faf   3      detailed place     +2.9       0          no tree   n/a    n/a    16,467 (54%)
 top-place-3a       4ef2d79   3      detailed place     +51.9      0          +26 (SS)  n/a    n/a    253,000 (60%)
 top-place-3        7b18faf   3      detailed place     +2.2       0          +25 (SS)  n/a    n/a    252,897 (60%)
-ci-clean-1         e94a839   3      detailed place     +2.9       0          no tree   n/a    n/a    16,467 (slice)
+ci-clean-1         e94a839   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 No run has reached routing, so the DRC count is not yet measured for any
