@@ -64,3 +64,23 @@ lane picks the range bucket by the test select as it accepts a query.
 In run top-place-3a (commit 4ef2d79, ten slice chains) the top had
 +51.9 ps against the slice views of that time.
 Not run: clock tree, routing, extraction, hold repair.
+
+4 Early sign-off excerpts
+=========================
+
+The early constraint checks of the landing test on a clean checkout
+(run ci-clean-1, commit e94a839, the same RTL as 7b18faf) printed these
+lines for the placed slice and the synthesized top.
+
+.. code-block:: text
+
+   hiz_slice, placed.def
+   PASS  placement    2 of 2 items passed, 6 s
+   PASS  exceptions   3 of 3 items passed, 97 s
+   PASS  constrained  19 of 19 items passed, 97 s
+   PASS  sdc          21 of 21 items passed, 98 s
+
+   quincy_hiz, synth.v
+   PASS  exceptions   3 of 3 items passed, 52 s
+   PASS  constrained  19 of 19 items passed, 53 s
+   PASS  sdc          21 of 21 items passed, 56 s
