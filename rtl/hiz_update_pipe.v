@@ -307,8 +307,21 @@ module hiz_update_pipe #(
 
 `ifndef SYNTHESIS
   // credit check
+  // The check is armed by a reset held for 16 cycles, so that the random
+  // values of a start without reset, which can reach rst_n through the
+  // top's reset pipeline for a few cycles, raise no false error.
+  reg [4:0] reset_cycles = 5'd0;
+
   always @(posedge clk) begin
-    if (rst_n && accept && count == SLOTS) begin
+    if (!rst_n && reset_cycles != 5'd16) begin
+      reset_cycles <= reset_cycles + 5'd1;
+    end else if (rst_n && reset_cycles != 5'd16) begin
+      reset_cycles <= 5'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_cycles == 5'd16 && rst_n && accept && count == SLOTS) begin
       $error("hiz_update_pipe: update without credit");
     end
   end
