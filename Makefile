@@ -33,10 +33,11 @@ xsim: xsim-slice xsim-top
 # by the timer as a warning, so the flow itself would go on.
 UNMATCHED = \[WARNING STA-0(36[0-9]|471)\]
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-place ci-logs ci-equiv ci-early
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-coverage ci-coverage-slice ci-coverage-top \
+        ci-place ci-logs ci-equiv ci-early
 
 # The parts are independent, so make -j runs them side by side.
-ci: ci-function ci-place ci-equiv ci-early
+ci: ci-function ci-place ci-equiv ci-early ci-coverage
 
 # bench, design description and mutants at both levels
 SIGNOFF_CORES ?= 5
@@ -48,6 +49,17 @@ ci-function-slice:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/quincy_hiz.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-quincy_hiz
+
+# line and branch coverage of the RTL over every bench run
+COVERAGE_CORES ?= 2
+
+ci-coverage: ci-coverage-slice ci-coverage-top
+
+ci-coverage-slice:
+	$(SIGNOFF) run signoff/hiz_slice.toml  --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-hiz_slice
+
+ci-coverage-top:
+	$(SIGNOFF) run signoff/quincy_hiz.toml --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-quincy_hiz
 
 # slice flow through placement, held to its floorplan and scan targets
 ci-place: hiz_slice-place ci-logs hiz_slice-check-floorplan
