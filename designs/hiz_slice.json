@@ -57,6 +57,7 @@
       "+test=alloc",
       "+test=ring",
       "+test=bucket",
+      "+test=review",
       "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+13",

@@ -272,3 +272,52 @@ after it and in the query's Q3, a newer update cancelling the older one,
 evictions in Q1, Q2 and Q3, the reuse of a frame, the tags, the credit
 arithmetic, the placing of ring commands, the idle top ports in reset, the
 query arithmetic and the round robin of three lanes.
+
+
+4 Second review of the plan
+===========================
+
+A second review read the plan and the requirements again and ran nothing. Its
+five cases all hold for the plan as written, and none fails on the design as
+built, because the changes of section 3.1 had already removed the structures
+that they need. Each case was given a directed sequence in the slice run
+``test=review`` and run on the design. The run checks only the slice's ports.
+The probe build of that run (the simulator's ``xsim-probe`` target) adds reads
+inside the slice, which show that each sequence reached its condition and
+that a query takes its block-valid bit in its grant cycle. Each check was seen
+to fail on a copy of the RTL with the fix removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-18
+     - A set is full and its victim V holds tight bounds. An update to non-resident page P misses and starts an allocation of V's frame. A query to P accepted a cycle later hits the allocation register, reads V's word and culls P's plane against V's bounds, although a non-resident page must pass.
+     - serious
+     - No allocation register. U2 decides each update with its residency bit in one cycle, and the Q1 lookup takes that decision, so a dropped page misses and V keeps its tag and word. An allocation clears the frame's block-valid bits on the edge that commits it.
+     - slice ``test=review``, case 1, for a drop and for an allocation over a victim. Pipeline model counterexample A.
+   * - DR-19
+     - With the write buffer empty and the banks idle, an update to non-resident P misses in a full set. It reaches the buffer head and writes P's bounds into the victim's frame before its residency bit returns, and the allocation is then abandoned.
+     - serious
+     - A slot becomes live, and may request its bank, only on the edge that ends its U2 cycle, when the decision is known. A dropped update never requests a bank.
+     - slice ``test=review``, case 2, with three drops in a full set and no bank write
+   * - DR-20
+     - Updates A to D miss on four pages in consecutive cycles, and each allocation holds the next miss in U1. Hit E, accepted after them, is not yet in the write buffer when a later query to its block matches, so the query uses the old bounds, and the update rate falls below one a cycle.
+     - serious
+     - No update waits in U1. Every update is decided in its own U2 cycle against the tags left by the one before it.
+     - slice ``test=review``, case 3, in four variants of sets and residency, and 29 updates in 29 cycles with ``update_ready`` high throughout
+   * - DR-21
+     - Queries hold bank 0, and updates to bank 0 fill the write buffer. The credit counts an input queue that forwarding does not search, so update X to bank 5 waits there, and a later query to X's block reads the old word.
+     - serious
+     - No input queue. An update takes its write-buffer slot when it is accepted, the credit counts slots only, and each slot is live two cycles after acceptance, before the Q3 of any later query.
+     - slice ``test=review``, case 4, with bank 0 held by two lanes for 40 cycles and queries to X from 1 to 20 cycles after it. At the top the port registers add one cycle to queries and updates alike, so the slice run covers the mechanism.
+   * - DR-22
+     - In the second revision, a query takes its block-valid bit at its tag lookup and then waits in Q2. The aged update wins the bank, writes and leaves the buffer before the query's match, so the query uses full range and misses the update.
+     - moderate
+     - A query takes its block-valid bit and its bank word in the cycle in which its read is granted, in both revisions. The base design already does so.
+     - slice ``test=review``, case 5, with writes at the edge that ends the lookup, and its stalled form, which the base grant rule never reaches. The pipeline model's second-revision run, and counterexample G for the bit taken at the first request. The second revision is not yet built.

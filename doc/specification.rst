@@ -240,8 +240,9 @@ the bound of 7 cycles. The stages are listed below.
    * - Q2
      - ``t+2``
      - Bank grant, and address and enables to the bank. The block-valid bits
-       of this block in all 32 frames are taken. The query is cancelled if
-       its frame is evicted or invalidated. The four tile corner sums.
+       of this block in all 32 frames are taken in the cycle of the grant.
+       The query is cancelled if its frame is evicted or invalidated. The
+       four tile corner sums.
    * - Q3
      - ``t+3``
      - SRAM read and 8:1 select of the stored maximum (less test) or minimum
@@ -260,6 +261,12 @@ Only the bound that the test uses is computed. Clamping on buckets gives the
 same result as section 2.3, because the shift by 8 keeps the order of depths.
 A lane stalls only in Q2, when it loses its bank, and its queue holds what
 arrives meanwhile. Results leave a lane in request order.
+
+A query takes the block-valid bit of its block, and reads its bank word, in
+the cycle in which its read is granted and in no earlier cycle. A write that
+lands before the grant is seen in both, and one that lands later is still in
+the write buffer at Q3. This holds for any grant function, so the second
+revision keeps it (section 13).
 
 3.3 Update pipe
 ---------------
@@ -303,14 +310,17 @@ the read. Every other update (a miss, or a hit on a frame that is being evicted
 or invalidated) reads its residency word in U1. The U2 decision is the same in
 both cases.
 
-A dropped or cancelled update leaves a slot that is not live and writes
-nothing. A newer update to the same word cancels the older
+A slot becomes live, and may request its bank or forward, only on the edge
+that ends its U2 cycle, when the decision is known. A dropped or cancelled
+update leaves a slot that is not live and writes nothing. A newer update to the same word cancels the older
 buffered one, so at most one live slot matches any word.
 
 3.4 Write buffer
 ----------------
 
-The write buffer has 6 slots. The credit rule of the interface specification
+The write buffer has 6 slots, and there is no input queue in front of it. An
+update takes its slot when it is accepted, so the credit counts slots only and
+no accepted update waits where forwarding does not search. The credit rule of the interface specification
 lets a sender present a transfer up to two cycles after it last saw ready, so
 ``update_ready`` is high only while at most 6 - 3 = 3 slots are in use after
 the cycle. In a steady flow of one update per cycle, each update holds its slot
@@ -393,7 +403,8 @@ query would evict a page with real bounds to hold full range.
 
 Every allocation is decided and committed in its one U2 cycle, so no
 allocation register is needed. If the page is not resident, the update is
-dropped and nothing changes. If it is resident, the victim is the set's
+dropped and nothing changes: a later lookup of the page misses, and the
+victim keeps its tag and its bounds. If it is resident, the victim is the set's
 lowest-numbered invalid way, or, when every way is valid, the way named by the
 set's round-robin pointer. The pointer is 2 bits for each set, resets to 0 and
 advances by one after each eviction that it chose. A victim is taken only when
@@ -403,9 +414,11 @@ make ways invalid and leave the pointers as they are.
 
 The U2 decision is committed at the end of its cycle. A query accepted in the
 cycle after the update has its Q1 lookup in that U2 cycle, so Q1 takes the
-decision directly: the page that U2 allocates hits, and the victim page misses.
-A ring command being applied is taken in the same way. Later queries see the
-committed tags.
+decision directly: the page that U2 allocates hits, the victim page misses,
+and a page that U2 drops misses. A ring command being applied is taken in the
+same way. Later queries see the committed tags. Misses in consecutive cycles
+are decided one a cycle in U2, each against the tags left by the one before,
+so no update waits in U1.
 
 A write of the buffer head and an allocation of the same frame can fall on one
 edge. The row clear then wins, and the block reads full range. The write
@@ -1122,6 +1135,13 @@ credit rule at the ports with an assertion.
    * - ``test=bucket``
      - slice
      - the cull rule at equal buckets and at 0 and 0xFFFFFF
+   * - ``test=review``
+     - slice
+     - the directed cases of the design review's second review of the plan
+       (DR-18 to DR-22): lookups in the cycle of an allocation or a drop in a
+       full set, dropped updates on idle banks, a burst of misses before a
+       hit, an update behind a starved buffer head, and writes between a
+       query's lookup and its grant
    * - ``test=reset,kind=core``, ``test=reset,kind=ring``,
        ``test=reset,kind=both``
      - both
@@ -1175,6 +1195,11 @@ existing clock leaves and scan chains. It is proved equivalent to the changed
 RTL and signed off at both levels under its own configurations with the same
 limits. Both revisions use the same port names.
 
+The second revision runs every slice and top run, with a lost grant to an
+update counted as a bank conflict. It also runs the stalled form of
+``test=review`` (``+review_only=6``), in which a query to the block of a
+waiting update loses its bank to that update and must see it.
+
 
 14 Protocol models
 ==================
@@ -1185,8 +1210,12 @@ limits. Both revisions use the same port names.
 The ordering rules of sections 3.6 to 4.3 and the resets of section 6 are
 model-checked in two small Murphi models at the smallest size at which requests
 collide. The pipeline model follows the slice as built (commit 5161612), and
-``make model`` runs it twice, at its own size and in a credit run cut to 3
-slots, 4 updates and 2 queries, the smallest size at which the buffer can fill.
+``make model`` runs it three times, at its own size, in a credit run cut to 3
+slots, 4 updates and 2 queries, the smallest size at which the buffer can fill,
+and with the second revision's grant (``REVISION2``), in which a head that has
+requested its bank for 2 cycles wins it over the lane. The model's age is 2,
+because its three queries a run can hold a bank for three cycles at most, so
+an age of 4 would never be reached.
 The runs take place outside CI, on rumur 2025.02.02, each limited to five
 minutes. Both models check ownership, data and order. The messages model also
 checks deadlock, and the pipeline model, whose bounded runs end idle by design,
@@ -1224,8 +1253,8 @@ checks instead that the write buffer drains. The models are listed below.
        tags and words that follow the reference, query results within the
        in-order outcomes and a write buffer that drains.
      - A second lane, ring commands in traffic and the command's kill of
-       tags, surface enables, the mask arithmetic, the latency bound and the
-       second revision.
+       tags, surface enables, the mask arithmetic, the latency bound, and in
+       the second-revision run a wait of 4 cycles.
 
 The results are listed below.
 
@@ -1235,6 +1264,7 @@ Run                      States     Rules fired  Time  Verdict
 ``hiz_messages``         66,640     1,556,296    2 s   pass
 ``hiz_pipeline``         665,996    2,214,379    54 s  pass
 ``hiz_pipeline_credit``  1,165,779  2,980,106    72 s  pass
+``hiz_pipeline_rev2``    711,642    2,301,852    51 s  pass
 =======================  =========  ===========  ====  =======
 
 The pipeline model passes the data check, DR-1 included, without retired-write
@@ -1300,6 +1330,15 @@ covers each is named, or the case is covered by the model only.
        three transfers of the credit window (section 3.4, and the interface
        specification, section Credit rule at the slice).
      - ``test=workload``, and the credit assertion of every slice run
+   * - G
+     - Block-valid bit taken in the grant cycle (variant
+       ``VALID_AT_REQUEST``, second-revision run)
+     - An update is followed by three queries to its block. The third waits
+       in Q2 while the aged update writes and leaves the buffer, and it uses
+       the bit taken at its first request, which is clear (DR-22).
+     - The block-valid bit is taken in the grant cycle, in both revisions
+       (section 3.2).
+     - ``test=review``, case 5
 
 The messages model decided the minimum reset lengths (section 6.5). With a
 reset shorter than the handshake needs, it applies a stale packet. The reset

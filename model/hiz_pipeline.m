@@ -22,6 +22,14 @@
 -- READ_REGISTER stays false. It moves the forwarding match to Q4, where the
 -- read data would arrive behind a register at the bank outputs.
 
+-- REVISION2 adds the second revision's grant. A head that has requested its
+-- bank in AGE cycles without a grant wins it over the lane, which then waits
+-- in Q2 and holds Q1, and no query is presented while Q1 is held. AGE is 2,
+-- because three queries a run hold the bank for three cycles at most, so 4
+-- is never reached. VALID_AT_LOOKUP and VALID_AT_REQUEST stay false. They
+-- take the block-valid bit at the lookup or in the first request cycle
+-- instead of in the grant cycle.
+
 -- sizes
 const
   WAYS          : 2;
@@ -36,6 +44,10 @@ const
   CANCEL        : true;
   SUPERSEDE     : true;
   READ_REGISTER : false;
+  REVISION2     : false;
+  AGE           : 2;
+  VALID_AT_LOOKUP : false;
+  VALID_AT_REQUEST : false;
 
 type
   way_t     : 0..WAYS-1;
@@ -59,8 +71,12 @@ type
   q2_t : record
     page    : page_t;
     request : boolean;
+    cancel  : boolean;
     frame   : way_t;
     block   : block_t;
+    valid   : boolean;
+    taken   : boolean;
+    first   : boolean;
     allowed : value_set;
   end;
 
@@ -120,6 +136,7 @@ var
   slot        : array [slot_i] of slot_t;
   ready       : boolean;
   ready_last  : array [1..2] of boolean;
+  wait        : 0..AGE;
 
   -- request budget
   updates_left : 0..UPDATES;
@@ -199,6 +216,12 @@ begin
   slot[i].live := false;
 end;
 
+-- the lane loses its bank to an aged head in the second revision
+function stalls() : boolean;
+begin
+  return REVISION2 & q2_valid & q2.request & count > 0 & slot[0].live & wait = AGE;
+end;
+
 -- every page resident, or the last one not
 ruleset last : boolean do
 startstate "reset"
@@ -241,6 +264,7 @@ begin
   ready         := true;
   ready_last[1] := false;
   ready_last[2] := false;
+  wait          := 0;
 end;
 end;
 
@@ -252,10 +276,12 @@ rule "edge"
   & (uv | up = 0 & ub = 0 & ud = 1)
   & (ud = 1 -> up = 0 & ub = 0)
   & (qv -> queries_left > 0)
+  & (qv -> !(q1_valid & stalls()))
   & (uv -> updates_left > 0 & (ready | ready_last[1] | ready_last[2]))
 ==>
 var
   q_request  : boolean;
+  q_stall    : boolean;
   u_request  : boolean;
   grant      : boolean;
   pop        : boolean;
@@ -294,7 +320,11 @@ begin
     u_request := head.live;
     pop       := (count > (u1_valid ? 1 : 0) + (u2_valid ? 1 : 0)) & (!head.live | !q_request);
   endif;
-  grant := u_request & !q_request;
+  grant   := u_request & (!q_request | (REVISION2 & wait = AGE));
+  q_stall := q_request & grant;
+  if REVISION2 & count > 0 then
+    pop := (count > (u1_valid ? 1 : 0) + (u2_valid ? 1 : 0)) & (!head.live | grant);
+  endif;
 
   -- U2 decision against committed tags
   hit      := false;
@@ -410,16 +440,32 @@ begin
   endif;
 
   -- Q2 to Q3, grant, bank read and block-valid capture
-  if q2_valid then
+  if q_stall then
+    if q2_kill then
+      q2.cancel := true;
+    endif;
+    if !q2.taken then
+      q2.first := block_valid[q2.frame][q2.block];
+      q2.taken := true;
+    endif;
+    q3_valid := false;
+    undefine q3;
+  elsif q2_valid then
     next2 := q2;
     undefine next3;
     next3.page    := next2.page;
     next3.allowed := next2.allowed;
-    next3.live    := next2.request & !q2_kill;
+    next3.live    := next2.request & !q2_kill & !next2.cancel;
     if next3.live then
       next3.frame := next2.frame;
       next3.block := next2.block;
-      next3.valid := block_valid[next2.frame][next2.block];
+      if VALID_AT_LOOKUP then
+        next3.valid := next2.valid;
+      elsif VALID_AT_REQUEST & next2.taken then
+        next3.valid := next2.first;
+      else
+        next3.valid := block_valid[next2.frame][next2.block];
+      endif;
       if !isundefined(word[next2.frame][next2.block]) then
         next3.read := word[next2.frame][next2.block];
       endif;
@@ -431,15 +477,23 @@ begin
     undefine q3;
   endif;
 
-  -- Q1 to Q2
-  if q1_valid then
+  -- Q1 to Q2, held while Q2 waits for its bank
+  if q_stall then
+  elsif q1_valid then
     undefine next2;
     next2.page    := q1_page;
     next2.allowed := q1_allowed;
     next2.request := look_hit;
+    next2.cancel  := false;
+    if REVISION2 then
+      next2.taken := false;
+    endif;
     if look_hit then
       next2.frame := look_frame;
       next2.block := 0;
+      if VALID_AT_LOOKUP then
+        next2.valid := block_valid[look_frame][0];
+      endif;
     endif;
     q2 := next2;
     q2_valid := true;
@@ -503,6 +557,15 @@ begin
     count := count - 1;
   endif;
 
+  -- wait of the head for its bank
+  if REVISION2 then
+    if pop | !u_request then
+      wait := 0;
+    elsif wait < AGE then
+      wait := wait + 1;
+    endif;
+  endif;
+
   -- acceptance takes the next slot
   if uv then
     assert count + (pop ? 1 : 0) < SLOTS "update accepted without a free slot";
@@ -521,7 +584,9 @@ begin
   ready_last[1] := ready;
   ready         := count <= SLOTS - CREDIT;
 
-  -- query acceptance
+  -- query acceptance, Q1 held while Q2 waits
+  if q_stall & q1_valid then
+  else
   q1_valid := qv;
   if qv then
     q1_page := qp;
@@ -532,6 +597,7 @@ begin
   else
     undefine q1_page;
     undefine q1_allowed;
+  endif;
   endif;
 
   -- reference, with the order free from the acceptance cycle on
@@ -576,7 +642,7 @@ invariant "one live slot per word"
   end end;
 
 invariant "requesting query belongs to its frame's page"
-  (q2_valid & q2.request) -> (tag[q2.frame].valid & tag[q2.frame].page = q2.page);
+  (q2_valid & q2.request & !q2.cancel) -> (tag[q2.frame].valid & tag[q2.frame].page = q2.page);
 
 -- tags and data against the reference once updates drain
 invariant "tags follow the in-order reference"

@@ -9,13 +9,14 @@ MODEL_BUILD   := build/model
 MODEL_THREADS ?= 2
 MODEL_LIMIT   := 300
 MODEL_CFLAGS  := -O2 -mcx16
-MODELS        := hiz_messages hiz_pipeline hiz_pipeline_credit
+MODELS        := hiz_messages hiz_pipeline hiz_pipeline_credit hiz_pipeline_rev2
 
 # The pipeline model runs a bounded budget of requests, so its last state
 # idles by design. Progress there is checked by its liveness properties.
 MODEL_FLAGS_hiz_messages :=
 MODEL_FLAGS_hiz_pipeline := --deadlock-detection off
 MODEL_FLAGS_hiz_pipeline_credit := --deadlock-detection off
+MODEL_FLAGS_hiz_pipeline_rev2 := --deadlock-detection off
 
 .PHONY: model model-tools
 
@@ -35,6 +36,13 @@ $(MODEL_BUILD)/hiz_pipeline_credit.m: $(MODEL_DIR)/hiz_pipeline.m
 	    -e 's/^\(  UPDATES  *: \)3;/\14;/' \
 	    -e 's/^\(  QUERIES  *: \)3;/\12;/' $< > $@
 	@test $$(grep -cE '^  (SLOTS +: 3|UPDATES +: 4|QUERIES +: 2);' $@) -eq 3
+
+# The second-revision run is the pipeline model with the aged update's
+# grant over the lane.
+$(MODEL_BUILD)/hiz_pipeline_rev2.m: $(MODEL_DIR)/hiz_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^\(  REVISION2  *: \)false;/\1true;/' $< > $@
+	@test $$(grep -cE '^  REVISION2 +: true;' $@) -eq 1
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | model-tools
 	$(RUMUR) --threads $(MODEL_THREADS) $(MODEL_FLAGS_$*) $< --output $@

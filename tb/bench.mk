@@ -20,7 +20,7 @@ BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_mo
 # runs, each its plusargs joined by commas; seed 1 unless given. The slice's
 # reset runs start the design from random values (Verilator's own plusargs).
 RANDOM_START := verilator+rand+reset+2
-SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket \
+SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \

@@ -188,6 +188,7 @@ module hiz_slice_tb;
     typedef struct {
         int     at;
         bit     exact;
+        int     tag;
         query_t q;
     } query_item_t;
 
@@ -217,6 +218,9 @@ module hiz_slice_tb;
     // A fixed-size array of queues has its entries mixed up in Verilator 5.046,
     // so the lane queues are a dynamic array sized at the start.
     query_item_t  query_items[][$];
+    query_rec     directed[int];
+    int           update_outcome[int];
+    int           ready_low_cycles = 0;
     update_item_t update_items[$];
     ring_item_t   ring_items[$];
 
@@ -400,6 +404,8 @@ module hiz_slice_tb;
         for (int l = 0; l < LANES; l++)
             query_credit[l] = {query_credit[l][1:0], rst_n === 1'b1 && query_ready[l] === 1'b1};
         update_credit = {update_credit[1:0], rst_n === 1'b1 && update_ready === 1'b1};
+        if (rst_n === 1'b1 && now > fill_end + 2 && update_ready !== 1'b1)
+            ready_low_cycles++;
         if (first_credit == 0 && rst_n === 1'b1 && (query_ready !== '0 || update_ready !== 1'b0))
             first_credit = now;
 
@@ -410,12 +416,14 @@ module hiz_slice_tb;
                 query_item_t item;
                 item.at    = 0;
                 item.exact = 1'b0;
+                item.tag   = 0;
                 item.q     = stim.gen_query(l);
                 query_items[l].push_back(item);
             end
             if (rst_n === 1'b1 && query_items[l].size() > 0 && query_items[l][0].at <= now) begin
                 if (guaranteed(query_credit[l])) begin
                     query_item_t item;
+                    query_rec    rec;
                     item = query_items[l].pop_front();
                     query_valid[l]           = 1'b1;
                     query_surface[2*l +: 2]  = item.q.surface;
@@ -427,7 +435,9 @@ module hiz_slice_tb;
                     query_dzdy[24*l +: 24]   = item.q.dzdy;
                     query_zmin[24*l +: 24]   = item.q.zmin;
                     query_zmax[24*l +: 24]   = item.q.zmax;
-                    void'(chk.accept_query(l, now, item.q));
+                    rec = chk.accept_query(l, now, item.q);
+                    if (item.tag > 0)
+                        directed[item.tag] = rec;
                     if (trace)
                         $display("trace %0d query lane %0d %s", now, l, query_text(item.q));
                     if (first_access == 0)
@@ -467,7 +477,7 @@ module hiz_slice_tb;
                 chk.accept_update(now, item.u);
                 if (trace)
                     $display("trace %0d update %s", now, update_text(item.u));
-                void'(stim.front.apply_update(item.u));
+                update_outcome[now] = stim.front.apply_update(item.u);
                 if (first_access == 0)
                     first_access = now;
             end else if (update_items[0].exact) begin
@@ -730,6 +740,17 @@ module hiz_slice_tb;
         query_item_t item;
         item.at    = at;
         item.exact = exact;
+        item.tag   = 0;
+        item.q     = q;
+        query_items[lane].push_back(item);
+    endfunction
+
+    // a query whose result a directed case checks by its tag
+    function void send_tagged(int lane, int at, bit exact, int tag, query_t q);
+        query_item_t item;
+        item.at    = at;
+        item.exact = exact;
+        item.tag   = tag;
         item.q     = q;
         query_items[lane].push_back(item);
     endfunction
@@ -1513,6 +1534,467 @@ module hiz_slice_tb;
     endtask
 
     // ==================================================================
+    // Review cases
+    // ==================================================================
+
+    // Directed cases of the later reading of the plan in the design review
+    // record, one task a case. Each drives the slice ports at planned
+    // cycles and checks the results it names against
+    // expected masks as well as through the reference model. It shows at
+    // the ports that its condition was met: every transfer in its planned
+    // cycle, the reference outcome of each update, ready and result rates.
+    // +review_wrong=N inverts the expected masks of case N, to show that
+    // those checks fail. review_case names the case that is running, 12
+    // the cycles of case 2 from its first dropped update and 14 the window
+    // of case 4.
+    int review_wrong = 0;
+    int review_case  = 0;
+
+    function bit [10:0] page_of(int k, int set);
+        return 11'(8 * k + set);
+    endfunction
+
+    // A less test at 0x800000 culls a tile of these bounds
+    function update_t low_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        return flat_update(surface, page, block, 24'h100000, 24'h100100);
+    endfunction
+
+    // and culls no tile of these
+    function update_t high_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        return flat_update(surface, page, block, 24'hF00000, 24'hF00100);
+    endfunction
+
+    // tiles 0 and 3 low, tiles 1 and 2 high, culled as mask 9
+    function update_t split_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        update_t u;
+        u = low_update(surface, page, block);
+        u.min[24 +: 48] = {2{24'hF00000}};
+        u.max[24 +: 48] = {2{24'hF00100}};
+        return u;
+    endfunction
+
+    // less test of a flat plane at 0x800000
+    function query_t mid_query(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        return flat_query(surface, page, block, 1'b0, 24'h800000);
+    endfunction
+
+    function void expect_tag(int number, int tag, bit [3:0] mask, int at, string what);
+        bit [3:0] wanted;
+        wanted = (review_wrong == number) ? ~mask : mask;
+        if (!directed.exists(tag) || !directed[tag].has_result) begin
+            fail($sformatf("case %0d, %s: query %0d has no result", number, what, tag));
+            return;
+        end
+        if (at > 0 && directed[tag].accepted != at)
+            fail($sformatf("case %0d, %s: query %0d accepted in cycle %0d, planned for %0d",
+                           number, what, tag, directed[tag].accepted, at));
+        if (directed[tag].mask !== wanted)
+            fail($sformatf("case %0d, %s: query %0d accepted in cycle %0d returned %h in cycle %0d, expected %h",
+                           number, what, tag, directed[tag].accepted, directed[tag].mask, directed[tag].result_cycle, wanted));
+    endfunction
+
+    // reference outcomes of the updates accepted from cycle first to last
+    function string outcomes(int number, int first, int last, string planned);
+        string text;
+        text = "";
+        for (int c = first; c <= last; c++)
+            text = {text, !update_outcome.exists(c) ? "-" : update_outcome[c] == 0 ? "h" : update_outcome[c] == 1 ? "a" : "d"};
+        $display("review case %0d: updates of cycles %0d to %0d, hit allocate drop: %s", number, first, last, text);
+        if (planned != "" && text != planned)
+            fail($sformatf("case %0d did not reach its condition: updates %s, planned %s", number, text, planned));
+        return text;
+    endfunction
+
+    function void expect_exact(int number, int start);
+        if (shifted != start)
+            fail($sformatf("case %0d: %0d directed transfers missed their cycle for lack of credit", number, shifted - start));
+    endfunction
+
+    task automatic wait_until(int cycle);
+        while (now_cycle() < cycle)
+            @(negedge clk);
+    endtask
+
+    // Case 1. A query to a page whose allocation U2 decides in the cycle of
+    // its lookup, in a full set whose victim holds valid low bounds.
+    task automatic review_victim_bounds();
+        bit [10:0] victim;
+        int        set;
+        int        n;
+        int        shift_before;
+        review_case = 1;
+        set         = 3;
+        for (int k = 0; k < 4; k++) begin
+            send_update(0, 1'b0, low_update(2'd1, page_of(k, set), 6'd5));
+            send_update(0, 1'b0, low_update(2'd1, page_of(k, set), 6'd6));
+        end
+        wait_traffic_idle();
+        if (!stim.front.set_full(set))
+            fail("case 1: the set is not full");
+        victim       = stim.front.tag_page[set][stim.front.next_victim(set)];
+        shift_before = shifted;
+
+        // non-resident page, dropped in cycle n+2
+        wait_ports_ready();
+        n = now_cycle() + 3;
+        send_update(n, 1'b1, low_update(2'd1, page_of(4, set), 6'd5));
+        send_tagged(0, n + 1, 1'b1, 101, mid_query(2'd1, page_of(4, set), 6'd5));
+        send_tagged(1, n + 2, 1'b1, 102, mid_query(2'd1, page_of(4, set), 6'd5));
+        send_tagged(2, n + 1, 1'b1, 103, mid_query(2'd1, victim, 6'd5));
+        send_tagged(0, n + 4, 1'b1, 104, mid_query(2'd1, victim, 6'd5));
+        wait_traffic_idle();
+        expect_tag(1, 101, 4'h0, n + 1, "non-resident page looked up in the cycle of its drop");
+        expect_tag(1, 102, 4'h0, n + 2, "non-resident page after its drop");
+        expect_tag(1, 103, 4'hF, n + 1, "victim kept");
+        expect_tag(1, 104, 4'hF, n + 4, "victim kept");
+        void'(outcomes(1, n, n, "d"));
+
+        // resident page takes the victim's frame with a write to block 6
+        wait_ports_ready();
+        n = now_cycle() + 3;
+        send_update(n, 1'b1, split_update(2'd1, page_of(5, set), 6'd6));
+        send_tagged(0, n + 1, 1'b1, 111, mid_query(2'd1, page_of(5, set), 6'd5));
+        send_tagged(1, n + 1, 1'b1, 112, mid_query(2'd1, page_of(5, set), 6'd6));
+        send_tagged(2, n + 2, 1'b1, 113, mid_query(2'd1, victim, 6'd5));
+        send_tagged(0, n + 2, 1'b1, 114, mid_query(2'd1, page_of(5, set), 6'd5));
+        send_tagged(1, n + 3, 1'b1, 115, mid_query(2'd1, page_of(5, set), 6'd6));
+        wait_traffic_idle();
+        expect_tag(1, 111, 4'h0, n + 1, "new page, block the victim held");
+        expect_tag(1, 112, 4'h9, n + 1, "new page, block of the allocating update");
+        expect_tag(1, 113, 4'h0, n + 2, "victim after its eviction");
+        expect_tag(1, 114, 4'h0, n + 2, "new page, block the victim held");
+        expect_tag(1, 115, 4'h9, n + 3, "new page, block of the allocating update");
+        void'(outcomes(1, n, n, "a"));
+        if (stim.front.lookup(2'd1, victim) >= 0)
+            fail("case 1: the allocation took no victim");
+
+        // resident page allocated by a write to the block the victim held
+        wait_ports_ready();
+        n = now_cycle() + 3;
+        send_update(n, 1'b1, split_update(2'd1, page_of(6, set), 6'd5));
+        send_tagged(0, n + 1, 1'b1, 121, mid_query(2'd1, page_of(6, set), 6'd5));
+        send_tagged(1, n + 2, 1'b1, 122, mid_query(2'd1, page_of(6, set), 6'd5));
+        send_tagged(2, n + 3, 1'b1, 123, mid_query(2'd1, page_of(6, set), 6'd5));
+        send_tagged(0, n + 3, 1'b1, 124, mid_query(2'd1, page_of(6, set), 6'd6));
+        wait_traffic_idle();
+        expect_tag(1, 121, 4'h9, n + 1, "new page forwarded over the victim's word");
+        expect_tag(1, 122, 4'h9, n + 2, "new page forwarded over the victim's word");
+        expect_tag(1, 123, 4'h9, n + 3, "new page, written block");
+        expect_tag(1, 124, 4'h0, n + 3, "new page, block the victim held");
+        void'(outcomes(1, n, n, "a"));
+        expect_exact(1, shift_before);
+    endtask
+
+    // Case 2. Updates to a non-resident page with the buffer empty and every
+    // bank idle, in a full set whose victim holds valid low bounds.
+    task automatic review_early_write();
+        bit [10:0] victim;
+        int        set;
+        int        n;
+        int        shift_before;
+        review_case = 2;
+        set         = 4;
+        for (int k = 0; k < 4; k++) begin
+            send_update(0, 1'b0, low_update(2'd1, page_of(k, set), 6'd5));
+            send_update(0, 1'b0, low_update(2'd1, page_of(k, set), 6'd13));
+        end
+        // the buffer drains, since no query holds a bank
+        wait_traffic_idle();
+        victim       = stim.front.tag_page[set][stim.front.next_victim(set)];
+        shift_before = shifted;
+
+        wait_ports_ready();
+        n           = now_cycle() + 3;
+        review_case = 12;
+        send_update(n,     1'b1, high_update(2'd1, page_of(4, set), 6'd5));
+        send_update(n + 1, 1'b1, high_update(2'd1, page_of(4, set), 6'd13));
+        send_update(n + 2, 1'b1, high_update(2'd1, page_of(5, set), 6'd5));
+        send_tagged(1, n + 6, 1'b1, 210, mid_query(2'd1, victim, 6'd13));
+        for (int k = 0; k < 4; k++)
+            send_tagged(k % LANES, n + 6 + k, 1'b1, 200 + k, mid_query(2'd1, page_of(k, set), 6'd5));
+        wait_traffic_idle();
+        review_case = 2;
+        for (int k = 0; k < 4; k++)
+            expect_tag(2, 200 + k, 4'hF, n + 6 + k, "resident page of the full set keeps its bounds");
+        expect_tag(2, 210, 4'hF, n + 6, "victim keeps its bounds");
+
+        expect_exact(2, shift_before);
+        void'(outcomes(2, n, n + 2, "ddd"));
+        if (!stim.front.set_full(set))
+            fail("case 2: the set is not full");
+    endtask
+
+    // Case 3. Four tag misses in cycles n to n+3, then a hit E to block X in
+    // n+4 and a query to X in n+5. Variant 4 keeps updates coming instead.
+    task automatic review_miss_burst();
+        bit [5:0] x;
+        review_case = 3;
+        x           = 6'd21;
+        for (int k = 0; k < 4; k++) begin
+            send_update(0, 1'b0, high_update(2'd2, page_of(k, 6), 6'd0));
+            send_update(0, 1'b0, high_update(2'd2, page_of(k, 1), 6'd0));
+        end
+        wait_traffic_idle();
+
+        for (int variant = 0; variant < 5; variant++) begin
+            update_t      burst[4];
+            bit [10:0]    e_page;
+            bit           found;
+            int           n;
+            int           tag;
+            int           low_before;
+            int           shift_before;
+            hiz_ref_model after;
+            string        kinds;
+
+            for (int i = 0; i < 4; i++) begin
+                bit [10:0] page;
+                case (variant)
+                    0:       page = page_of(0, (i == 3) ? 5 : (i == 0) ? 0 : i + 1);
+                    1:       page = page_of(4 + i, 1);
+                    2:       page = page_of(6 + i, 6);
+                    3:       page = page_of((i % 2 == 0) ? 4 + i / 2 : 6 + i / 2, 6);
+                    default: page = page_of(i, 1);
+                endcase
+                burst[i] = high_update(2'd2, page, stim.block_in(1 << i));
+            end
+
+            // E goes to a page of set 6 that the burst leaves in the tags
+            after = new();
+            after.copy_from(stim.front);
+            foreach (burst[i])
+                void'(after.apply_update(burst[i]));
+            found = 1'b0;
+            for (int w = 0; w < 4; w++)
+                if (!found && stim.front.tag_valid[6][w] && stim.front.tag_surface[6][w] == 2'd2 &&
+                    after.lookup(2'd2, stim.front.tag_page[6][w]) >= 0) begin
+                    e_page = stim.front.tag_page[6][w];
+                    found  = 1'b1;
+                end
+            if (!found) begin
+                fail($sformatf("case 3 variant %0d: no page of set 6 survives the burst", variant));
+                continue;
+            end
+            send_update(0, 1'b0, high_update(2'd2, e_page, x));
+            wait_traffic_idle();
+
+            tag          = 300 + 10 * variant;
+            low_before   = ready_low_cycles;
+            shift_before = shifted;
+            wait_ports_ready();
+            n = now_cycle() + 3;
+            foreach (burst[i])
+                send_update(n + i, 1'b1, burst[i]);
+            send_update(n + 4, 1'b1, low_update(2'd2, e_page, x));
+            if (variant < 4) begin
+                send_tagged(0, n + 5, 1'b1, tag, mid_query(2'd2, e_page, x));
+                send_query(1, n + 5, 1'b1, mid_query(2'd2, burst[0].page, burst[0].block));
+                send_query(2, n + 6, 1'b1, mid_query(2'd2, burst[3].page, burst[3].block));
+            end else begin
+                for (int i = 0; i < 24; i++)
+                    send_update(n + 5 + i, 1'b1, low_update(2'd2, e_page, stim.block_in(1 << (i % 8))));
+            end
+            wait_traffic_idle();
+
+            // four misses, then the hit E
+            kinds = outcomes(3, n, n + 4, "");
+            for (int i = 0; i < 4; i++)
+                if (kinds[i] == "h")
+                    fail($sformatf("case 3 variant %0d: the update of cycle %0d hit", variant, n + i));
+            if (kinds[4] != "h")
+                fail($sformatf("case 3 variant %0d: E missed", variant));
+            expect_exact(3, shift_before);
+            if (variant < 4) begin
+                expect_tag(3, tag, 4'hF, n + 5, "query to X after E");
+                if (directed.exists(tag) && directed[tag].result_cycle - directed[tag].accepted != 5)
+                    fail($sformatf("case 3 variant %0d: latency %0d, planned 5", variant, directed[tag].result_cycle - directed[tag].accepted));
+                else
+                    $display("review case 3 variant %0d: the query to X returned after 5 cycles", variant);
+            end else begin
+                $display("review case 3 variant 4: 29 updates accepted in cycles %0d to %0d, update_ready low in %0d cycles",
+                         n, n + 28, ready_low_cycles - low_before);
+                if (ready_low_cycles != low_before)
+                    fail("case 3: update_ready fell under one update a cycle without bank conflicts");
+            end
+        end
+    endtask
+
+    // Case 4. Lanes 1 and 2 hold bank 0, updates to bank 0 fill the write
+    // buffer, and update X to bank 5 waits behind them.
+    task automatic review_buffer_behind();
+        bit [10:0] page;
+        bit [5:0]  x;
+        bit [5:0]  bank0_block[8];
+        int        gaps[7];
+        int        m;
+        int        low_before;
+        int        shift_before;
+        int        bank0_reads;
+        int        held_back;
+        review_case = 4;
+        page        = 11'd8;
+        x           = 6'd5;
+        gaps        = '{1, 2, 3, 5, 8, 12, 20};
+        for (int by = 0; by < 8; by++)
+            bank0_block[by] = {3'(by), 3'(by)};
+        send_update(0, 1'b0, high_update(2'd3, page, x));
+        for (int by = 0; by < 8; by++)
+            send_update(0, 1'b0, high_update(2'd3, page, bank0_block[by]));
+        wait_traffic_idle();
+
+        for (int l = 1; l < LANES; l++)
+            for (int i = 0; i < 90; i++)
+                send_query(l, 0, 1'b0, mid_query(2'd3, page, bank0_block[(i + l) % 8]));
+        wait_cycles(10);
+        m              = now_cycle() + 2;
+        shift_before   = shifted;
+        window_results = 0;
+        foreach (lane_results[l])
+            lane_results[l] = 0;
+        window_start   = m;
+        window_end     = m + 40;
+        review_case    = 14;
+        for (int i = 0; i < 4; i++)
+            send_update(m + i, 1'b1, low_update(2'd3, page, bank0_block[i]));
+        send_update(m + 4, 1'b1, low_update(2'd3, page, x));
+        send_update(m + 5, 1'b0, low_update(2'd3, page, bank0_block[4]));
+        send_update(m + 5, 1'b0, low_update(2'd3, page, bank0_block[5]));
+        foreach (gaps[i])
+            send_tagged(0, m + 4 + gaps[i], 1'b1, 400 + i, mid_query(2'd3, page, x));
+        send_tagged(0, m + 45, 1'b1, 410, mid_query(2'd3, page, bank0_block[0]));
+        wait_until(m + 5);
+        low_before = ready_low_cycles;
+        wait_until(m + 40);
+        held_back   = update_items.size();
+        bank0_reads = 0;
+        for (int l = 1; l < LANES; l++)
+            bank0_reads += lane_results[l];
+        low_before   = ready_low_cycles - low_before;
+        review_case  = 4;
+        window_start = 32'h7FFF_FFFF;
+        window_end   = 32'h7FFF_FFFF;
+        wait_traffic_idle();
+
+        foreach (gaps[i])
+            expect_tag(4, 400 + i, 4'hF, m + 4 + gaps[i], "query to X while X waits behind the head");
+        expect_tag(4, 410, 4'hF, m + 45, "query to the head's block while it waits");
+        expect_exact(4, shift_before);
+        void'(outcomes(4, m, m + 5, "hhhhhh"));
+
+        // Ready low means more than 3 slots in use, so with 6 accepted and
+        // the seventh held back the buffer is full. One result a cycle on
+        // lanes 1 and 2 means a bank 0 read in every cycle.
+        $display("review case 4: X accepted in cycle %0d behind 4 updates to bank 0, update_ready low in %0d of cycles %0d to %0d, %0d update held back, %0d bank 0 results of lanes 1 and 2 in 40 cycles",
+                 m + 4, low_before, m + 5, m + 39, held_back, bank0_reads);
+        if (low_before != 35 || held_back != 1 || bank0_reads != 40)
+            fail("case 4 did not reach its condition: the lanes did not hold bank 0, or the write buffer did not fill");
+    endtask
+
+    // Case 5. A write to a block whose block-valid bit is clear lands between
+    // a query's lookup and its grant.
+    task automatic review_valid_at_grant();
+        bit [10:0] page;
+        bit [5:0]  x;
+        int        bank;
+        int        n;
+        int        shift_before;
+        review_case  = 5;
+        shift_before = shifted;
+
+        // the write lands at the edge that ends the query's lookup cycle
+        for (int r = 0; r < 6; r++) begin
+            page = page_of(r, 2);
+            bank = 1 + r % 7;
+            x    = {3'(r), 3'(r) ^ 3'(bank)};
+            send_update(0, 1'b0, high_update(2'd3, page, 6'd0));
+            wait_traffic_idle();
+            wait_ports_ready();
+            n = now_cycle() + 3;
+            send_update(n, 1'b1, low_update(2'd3, page, x));
+            if (r % 2 == 0) begin
+                send_tagged(r % LANES, n + 2, 1'b1, 500 + 10 * r, mid_query(2'd3, page, x));
+            end else begin
+                send_tagged(r % LANES, n + 1, 1'b1, 500 + 10 * r, mid_query(2'd3, page, x));
+                send_tagged((r + 1) % LANES, n + 3, 1'b1, 501 + 10 * r, mid_query(2'd3, page, x));
+            end
+            wait_traffic_idle();
+            expect_tag(5, 500 + 10 * r, 4'hF, (r % 2 == 0) ? n + 2 : n + 1, "query to a block written after its acceptance");
+            if (r % 2 == 1)
+                expect_tag(5, 501 + 10 * r, 4'hF, n + 3, "query to a block written in its lookup cycle");
+        end
+        expect_exact(5, shift_before);
+    endtask
+
+    // Case 5, stalled form. Lanes 1 and 2 hold the bank while lane 0 asks
+    // for block X after its update. Under the second revision's grant rule
+    // the update wins while queries to X wait in Q2. The base rule keeps it
+    // off the bank until the lanes let go.
+    task automatic review_valid_stalled();
+        bit [10:0] page;
+        bit [5:0]  x;
+        int        bank;
+        int        m;
+        review_case = 6;
+        page        = page_of(6, 2);
+        bank        = 4;
+        x           = {3'd2, 3'd2 ^ 3'(bank)};
+        send_update(0, 1'b0, high_update(2'd3, page, 6'd0));
+        wait_traffic_idle();
+        for (int l = 1; l < LANES; l++)
+            for (int i = 0; i < 40; i++) begin
+                bit [2:0] by;
+                by = 3'((i + 3 * l) % 7 + 3);
+                send_query(l, 0, 1'b0, mid_query(2'd3, page, {by, by ^ 3'(bank)}));
+            end
+        wait_cycles(8);
+        m = now_cycle() + 2;
+        send_update(m, 1'b1, low_update(2'd3, page, x));
+        for (int i = 0; i < 12; i++)
+            send_tagged(0, m + 1 + i, 1'b0, 560 + i, mid_query(2'd3, page, x));
+        wait_traffic_idle();
+        for (int i = 0; i < 12; i++)
+            expect_tag(5, 560 + i, 4'hF, 0, "query to a block written while queries wait on its bank");
+    endtask
+
+    // +review_only=N runs case N alone, and 6 the stalled form of case 5
+    task automatic run_review();
+        int only;
+        if (!$value$plusargs("review_wrong=%d", review_wrong))
+            review_wrong = 0;
+        if (!$value$plusargs("review_only=%d", only))
+            only = 0;
+        stim.pool_clear();
+        for (int k = 0; k < 8; k++) begin
+            stim.pool_add(2'd1, page_of(k, 3), k != 4);
+            stim.pool_add(2'd1, page_of(k, 4), k < 4);
+            stim.pool_add(2'd2, page_of(k, 1), 1'b1);
+            stim.pool_add(2'd3, page_of(k, 2), 1'b1);
+        end
+        for (int k = 0; k < 10; k++)
+            stim.pool_add(2'd2, page_of(k, 6), k < 6);
+        stim.pool_add(2'd2, page_of(0, 0), 1'b1);
+        stim.pool_add(2'd2, page_of(0, 2), 1'b1);
+        stim.pool_add(2'd2, page_of(0, 3), 1'b1);
+        stim.pool_add(2'd2, page_of(0, 5), 1'b1);
+        stim.pool_add(2'd3, 11'd8, 1'b1);
+        load_state(4'hF);
+
+        if (only == 0 || only == 1)
+            review_victim_bounds();
+        if (only == 0 || only == 2)
+            review_early_write();
+        if (only == 0 || only == 3)
+            review_miss_burst();
+        if (only == 0 || only == 4)
+            review_buffer_behind();
+        if (only == 0 || only == 5)
+            review_valid_at_grant();
+        if (only == 0 || only == 6)
+            review_valid_stalled();
+        review_case = 0;
+    endtask
+
+    // ==================================================================
     // Main
     // ==================================================================
 
@@ -1545,6 +2027,7 @@ module hiz_slice_tb;
             "bucket":     run_bucket();
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             "mixed":      run_mixed();
+            "review":     run_review();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
