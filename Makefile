@@ -9,6 +9,8 @@ include flow/flow.mk
 include flow/top.mk
 include tb/bench.mk
 include tools/bench.mk
+include scripts/checks.mk
+include tools/xreset.mk
 include tools/equiv.mk
 include model/model.mk
 
