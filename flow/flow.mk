@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk  slice synthesis and placement, one target a stage
+# flow.mk  slice synthesis to GDS, one target a stage
 # ------------------------------------------------------------------
 # Each stage reads the last stage's database and writes its own under
 # build/hiz_slice. A stage runs again only when the content of one of
@@ -73,6 +73,32 @@ export PLACE_SEED        = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLOCK_LAYER   = M4
 export MAX_ROUTING_LAYER = M6
+
+# clock tree and timing repair, in ps
+export CLOCK_PORT           = clk
+export CTS_MAX_SKEW         = 30
+export SETUP_MARGIN         = 5
+export HOLD_MARGIN          = 6
+export REGISTER_HOLD_MARGIN = 10
+
+# global routing: share of each layer's capacity kept back
+export GRT_ADJUSTMENTS   = M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15
+
+# fill, in each threshold, since a row takes the implant of its cells
+export FILL_CELLS        = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge: the kit's technology file and layouts; the SRAMs have none
+GDS_TECH                 = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS                 = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                           $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                           $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS                = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY                = ^fakeram
+MERGE_GDS                = klayout -zz -r scripts/merge_gds.py
+
+# The stages from the clock tree on run on eight threads. The earlier
+# ones keep the count that their databases were built with.
+ROUTE_THREADS            = 8
 
 # ==================================================================
 # Stages
@@ -164,6 +190,55 @@ $(SLICE)/9_detailed_place.odb: $(SLICE)/9_detailed_place.sum
 	$(call run_stage,detailed_place,$(SLICE)/8_global_place.odb,$@,PLACED_DEF=$(SLICE)/placed.def)
 $(SLICE)/placed.def: $(SLICE)/9_detailed_place.odb
 
+# settings of every stage from the clock tree on
+LOAD_CORNERS = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_reports.tcl $(SDC_FILE)
+ROUTESETS    = $(LIBSETS) $(ROUTE_THREADS) $(CLOCK_PORT) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTED       = $(SLICE)/10_cts.odb $(SLICE)/11_shift_hold.odb $(SLICE)/12_global_route.odb \
+               $(SLICE)/13_detailed_route.odb $(SLICE)/final.odb
+$(ROUTED): private THREADS = $(ROUTE_THREADS)
+
+# clock trees and timing repair
+$(SLICE)/10_cts.sum: $(SLICE)/9_detailed_place.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/cts.tcl,$(ROUTESETS) $(CTS_MAX_SKEW))
+$(SLICE)/10_cts.odb: $(SLICE)/10_cts.sum
+	$(call run_stage,cts,$(SLICE)/9_detailed_place.odb,$@)
+
+# hold in scan shift mode
+$(SLICE)/11_shift_hold.sum: $(SLICE)/10_cts.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/shift_hold.tcl,$(ROUTESETS) shift)
+$(SLICE)/11_shift_hold.odb: $(SLICE)/11_shift_hold.sum
+	$(call run_stage,shift_hold,$(SLICE)/10_cts.odb,$@,SIGNOFF_MODE=shift)
+
+# global routes, repair and antennas
+$(SLICE)/12_global_route.sum: $(SLICE)/11_shift_hold.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/global_route.tcl,$(ROUTESETS) $(GRT_ADJUSTMENTS) $(REGISTER_HOLD_MARGIN))
+$(SLICE)/12_global_route.odb: $(SLICE)/12_global_route.sum
+	$(call run_stage,global_route,$(SLICE)/11_shift_hold.odb,$@)
+
+# detailed routes and fill
+$(SLICE)/13_detailed_route.sum: $(SLICE)/12_global_route.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/detailed_route.tcl,$(ROUTESETS) $(FILL_CELLS))
+$(SLICE)/13_detailed_route.odb: $(SLICE)/13_detailed_route.sum
+	$(call run_stage,detailed_route,$(SLICE)/12_global_route.odb,$@)
+
+# final database, DEF, netlists and parasitics
+FINAL_OUTPUTS = $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final_physical.v $(SLICE)/final.spef
+$(SLICE)/final.sum: $(SLICE)/13_detailed_route.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/final.tcl,$(ROUTESETS))
+$(SLICE)/final.odb: $(SLICE)/final.sum
+	$(call run_stage,final,$(SLICE)/13_detailed_route.odb,$@,FINAL_DEF=$(SLICE)/final.def \
+	    FINAL_NETLIST=$(SLICE)/final.v FINAL_PHYSICAL_NETLIST=$(SLICE)/final_physical.v \
+	    FINAL_SPEF=$(SLICE)/final.spef)
+$(FINAL_OUTPUTS): $(SLICE)/final.odb
+
+# GDS, merged from the DEF and the kit's cell layouts
+$(SLICE)/final_gds.sum: $(SLICE)/final.def FORCE
+	$(call sum_inputs,$< scripts/merge_gds.py,$(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
+$(SLICE)/final.gds: $(SLICE)/final_gds.sum
+	GDS_TECH=$(GDS_TECH) GDS_DEF=$(SLICE)/final.def GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_EMPTY='$(GDS_EMPTY)' GDS_TOP=$(DESIGN) GDS_OUT=$@ \
+	    $(MERGE_GDS) > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
+
 # ==================================================================
 # Floorplan and scan check
 # ==================================================================
@@ -188,6 +263,21 @@ hiz_slice-check-floorplan: $(CHECK_DEF)
 hiz_slice-synth:     $(SLICE)/synth.v
 hiz_slice-floorplan: $(SLICE)/1_floorplan.odb
 hiz_slice-place:     $(SLICE)/9_detailed_place.odb
+hiz_slice-cts:       $(SLICE)/11_shift_hold.odb
+hiz_slice-route:     $(SLICE)/13_detailed_route.odb
+hiz_slice-final:     $(SLICE)/final.odb $(SLICE)/final.gds
 
-.PHONY: FORCE hiz_slice-synth hiz_slice-floorplan hiz_slice-place hiz_slice-check-floorplan
+# hand-off views, one target each
+hiz_slice-gds:       $(SLICE)/final.gds
+hiz_slice-netlist:   $(SLICE)/final.v $(SLICE)/final_physical.v
+hiz_slice-spef:      $(SLICE)/final.spef
+hiz_slice-sdc:       $(SDC_FILE)
+
+# abstract and timing views, which the top's flow writes from the
+# routed slice
+hiz_slice-lef hiz_slice-lib: top-slice-views
+
+.PHONY: FORCE hiz_slice-synth hiz_slice-floorplan hiz_slice-place hiz_slice-check-floorplan \
+        hiz_slice-cts hiz_slice-route hiz_slice-final hiz_slice-gds hiz_slice-netlist \
+        hiz_slice-spef hiz_slice-sdc hiz_slice-lef hiz_slice-lib
 FORCE:
