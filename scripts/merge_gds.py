@@ -2,9 +2,10 @@
 # merge_gds.py  routed DEF and cell layouts merged into one GDS
 # ------------------------------------------------------------------
 # Runs in klayout -zz. GDS_TECH names the kit's technology file,
-# GDS_DEF the routed DEF, GDS_LEFS the technology and cell LEFs,
-# GDS_CELLS the cell layouts, GDS_EMPTY a pattern of macros that have
-# no layout, GDS_TOP the top cell and GDS_OUT the merged file.
+# GDS_DEF the routed DEF, GDS_LEFS the technology, cell and macro LEFs,
+# GDS_CELLS the layouts (the kit's cells first, then any hardened
+# block's), GDS_EMPTY a pattern of macros that have no layout, GDS_TOP
+# the top cell and GDS_OUT the merged file.
 
 import os
 import re
@@ -22,12 +23,15 @@ out_file = os.environ["GDS_OUT"]
 
 # The technology file names its LEFs relative to the DEF's folder, so
 # the LEFs are given here by absolute path, and no LEF beside the DEF
-# is read.
+# is read. Every macro is taken from its layout, not drawn from its LEF.
 tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
-options.lefdef_config.lef_files = [os.path.abspath(name) for name in lef_files]
-options.lefdef_config.read_lef_with_def = False
+config = options.lefdef_config
+config.lef_files = [os.path.abspath(name) for name in lef_files]
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+options.lefdef_config = config
 
 layout = pya.Layout()
 layout.read(def_file, options)
@@ -35,30 +39,27 @@ top = layout.cell(top_name)
 if top is None:
     sys.exit(f"merge_gds: {def_file} has no cell {top_name}")
 
-# Cells drawn from their LEF views are emptied and filled again from
-# the layouts. Vias stay as the DEF reader made them.
-for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
-        cell.clear()
+# A hardened block's layout holds kit cells too. The first layout of a
+# name wins, so the kit's files come first and later copies are skipped.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for name in cell_files:
-    layout.read(name)
+    layout.read(name, merge)
 
-# Only the design's own hierarchy goes into the output.
-merged = pya.Layout()
-merged.dbu = layout.dbu
-merged_top = merged.create_cell(top_name)
-merged_top.copy_tree(top)
-
+# Every cell of the design's tree needs a layout, unless GDS_EMPTY
+# names it.
 errors = 0
-for cell in merged.each_cell():
-    if cell.is_empty() and not empty_allowed.match(cell.name):
-        print(f"merge_gds: cell {cell.name} has no layout")
-        errors += 1
-    if cell.cell_index() != merged_top.cell_index() and cell.parent_cells() == 0:
-        print(f"merge_gds: cell {cell.name} is placed nowhere")
-        errors += 1
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() or (cell.child_cells() == 0 and cell.bbox().empty()):
+        if not empty_allowed.search(cell.name):
+            print(f"merge_gds: cell {cell.name} has no layout")
+            errors += 1
 if errors:
-    sys.exit(f"merge_gds: {errors} faults, no GDS written")
+    sys.exit(f"merge_gds: {errors} cells without layout, no GDS written")
 
-merged.write(out_file)
-print(f"merge_gds: wrote {out_file} with {merged.cells()} cells")
+# Only the design's own tree goes into the output.
+save = pya.SaveLayoutOptions()
+save.select_cell(top.cell_index())
+layout.write(out_file, save)
+print(f"merge_gds: wrote {out_file} with {len(top.called_cells()) + 1} cells")
