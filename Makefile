@@ -11,6 +11,7 @@ include tb/bench.mk
 include tools/bench.mk
 include scripts/checks.mk
 include tools/xreset.mk
+include scripts/targets.mk
 include tools/equiv.mk
 include model/model.mk
 

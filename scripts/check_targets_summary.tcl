@@ -1,0 +1,137 @@
+# ------------------------------------------------------------------
+# check_targets_summary.tcl  table and verdict of the target checks
+# ------------------------------------------------------------------
+# Runs in tclsh. TARGET_SLICE and TARGET_TOP name the results of
+# check_targets.tcl, TARGET_CLOCKS those of check_targets_clock.tcl
+# (both levels, every corner), TARGET_CORNERS the corners and
+# TARGET_SUMMARY the table to write. Any FAIL, any figure that could not
+# be measured and any missing or unfinished file fail the check. A
+# target that the specification gives no figure for is listed as
+# NO-LIMIT and judged by nobody.
+
+set failures 0
+set items    {}
+set counts   {}
+set means    {}
+set notes    {}
+
+# Reads one results file, checks its end marker and the items it must
+# hold, and keeps its lines.
+proc take {file marker wanted} {
+    if {![file readable $file]} {
+        lappend ::items [list $file - - FAIL "results missing"]
+        return
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^$marker: finished\$" $text]} {
+        lappend ::items [list $file - - FAIL "run did not finish"]
+        return
+    }
+    set found {}
+    foreach line [split $text \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "RESULT" && [llength $fields] == 6} {
+            lassign $fields -> item figure limit status note
+            if {$status ni {PASS FAIL UNMEASURED NO-LIMIT}} {
+                set note   "status '$status' not understood"
+                set status FAIL
+            }
+            lappend ::items [list $item $figure $limit $status $note]
+            lappend found $item
+        } elseif {[regexp {^COUNT (\S+) (\d+)$} $line -> name value]} {
+            dict set ::counts [file rootname [file tail $file]] $name $value
+        } elseif {[regexp {^MEAN (\S+) (\S+)$} $line -> name value]} {
+            dict set ::means [file rootname [file tail $file]] $name $value
+        } elseif {[regexp {^NOTE (.*)$} $line -> note]} {
+            lappend ::notes "[file tail $file]: $note"
+        }
+    }
+    foreach item $wanted {
+        if {$item ni $found} {
+            lappend ::items [list $item - - FAIL "not reported in [file tail $file]"]
+        }
+    }
+}
+
+take $::env(TARGET_SLICE) check_targets {
+    slice_slvt_share start_utilization final_utilization m6_band_height m6_band_share
+    m6_band_signal_wires m6_band_abstract
+}
+take $::env(TARGET_TOP) check_targets {top_slvt_share channel_width}
+foreach file $::env(TARGET_CLOCKS) {
+    lassign [lrange [split [file rootname [file tail $file]] _] end-1 end] level corner
+    set wanted {}
+    foreach clock {clk ring_clk} {
+        lappend wanted ${level}_${clock}_insertion_$corner ${level}_${clock}_skew_$corner
+    }
+    take $file check_targets_clock $wanted
+}
+
+# ==================================================================
+# Figures across both levels
+# ==================================================================
+
+# SLVT share of the whole unit: eight slices and the top's own cells.
+if {[dict exists $counts slice cells] && [dict exists $counts top cells]} {
+    set cells [expr {8 * [dict get $counts slice cells] + [dict get $counts top cells]}]
+    set slvt  [expr {8 * [dict get $counts slice slvt] + [dict get $counts top slvt]}]
+    set share [expr {100.0 * $slvt / $cells}]
+    lappend items [list unit_slvt_share [format %.1f%% $share] "<= 28%" \
+                       [expr {$share <= 28.0 ? "PASS" : "FAIL"}] "$slvt of $cells cells, eight slices and the top"]
+} else {
+    lappend items [list unit_slvt_share - "<= 28%" UNMEASURED "a level's cell count is missing"]
+}
+
+# The top's tree is balanced to the slices' insertion delay: the mean
+# arrival at the slices' registers, the slice pin plus the slice's own
+# insertion, against the mean at the top's registers. The specification
+# gives no figure for the difference.
+foreach corner $::env(TARGET_CORNERS) {
+    set slice_file clock_slice_$corner
+    set top_file   clock_top_$corner
+    if {[dict exists $means $slice_file clk_registers_$corner] &&
+        [dict exists $means $top_file clk_slice_pins_$corner] &&
+        [dict exists $means $top_file clk_registers_$corner]} {
+        set inside [expr {[dict get $means $top_file clk_slice_pins_$corner] + [dict get $means $slice_file clk_registers_$corner]}]
+        set top    [dict get $means $top_file clk_registers_$corner]
+        lappend items [list clk_balance_$corner [format "%.1f ps" [expr {$inside - $top}]] "none stated" NO-LIMIT \
+                           [format "slice registers %.1f ps, top registers %.1f ps" $inside $top]]
+    } else {
+        lappend items [list clk_balance_$corner - "none stated" UNMEASURED "a level's clock latency is missing"]
+    }
+}
+
+# ==================================================================
+# Table
+# ==================================================================
+
+set out [open $::env(TARGET_SUMMARY) w]
+proc line {text} {
+    puts $::out $text
+    puts $text
+}
+set format "%-28s %-16s %-14s %-10s %s"
+line [format $format Item Figure Limit Status Note]
+set open 0
+foreach item $items {
+    lassign $item name figure limit status note
+    line [format $format $name $figure $limit $status $note]
+    if {$status in {FAIL UNMEASURED}} {
+        incr failures
+    }
+    if {$status eq "NO-LIMIT"} {
+        incr open
+    }
+}
+foreach note $notes {
+    line "note: $note"
+}
+if {$failures > 0} {
+    line "check_targets: FAIL, $failures items failed or could not be measured, $open without a stated limit"
+    close $out
+    exit 1
+}
+line "check_targets: PASS, $open items without a stated limit"
+close $out

@@ -1,0 +1,337 @@
+# ------------------------------------------------------------------
+# flat_timing.tcl  top and slices timed flat, one mode and corner
+# ------------------------------------------------------------------
+# Runs in sta. Inputs come from the environment: FLAT_TOP_NETLIST,
+# FLAT_SLICE_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_SPEF (one file, read
+# for every slice instance), FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_CLOCKS
+# (propagated or ideal), FLAT_SLICES (instances expected) and
+# FLAT_REPORT. The figures go to FLAT_REPORT as FIGURE lines, which
+# flat_timing_summary.tcl reads. An input that is missing, unread or
+# unmatched stops the run with exit 1.
+
+sta::suppress_msg 1212
+
+set platform $::env(PLATFORM_DIR)
+set libdir   $platform/lib/NLDM
+set corner   $::env(FLAT_CORNER)
+set mode     $::env(FLAT_MODE)
+set paths    5
+
+proc halt {text} {
+    puts "flat_timing: ERROR $text"
+    exit 1
+}
+
+# Runs a command and stops on any warning or error it prints, since the
+# readers only warn about a net, pin or instance that they cannot match.
+proc capture {command} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel #0 $command} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        halt "$command: $message"
+    }
+    return $text
+}
+proc strict {label command} {
+    set text [capture $command]
+    puts -nonewline $text
+    set warnings [regexp -all -line {^(Warning|Error)} $text]
+    if {$warnings > 0} {
+        halt "$label: $warnings warnings"
+    }
+}
+
+foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC} {
+    if {![file readable $::env($name)]} {
+        halt "$name $::env($name) cannot be read"
+    }
+}
+
+# ==================================================================
+# Libraries and netlists
+# ==================================================================
+
+foreach vt {LVT RVT SLVT} {
+    read_liberty $libdir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $libdir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $libdir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $libdir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# The SRAMs have a typical view only, used at every corner.
+read_liberty $libdir/fakeram_256x128.lib
+read_liberty $libdir/fakeram7_256x32.lib
+
+# A slice that no netlist defines must not become a black box.
+strict "slice netlist" [list read_verilog $::env(FLAT_SLICE_NETLIST)]
+strict "top netlist"   [list read_verilog $::env(FLAT_TOP_NETLIST)]
+strict "link"          {link_design -no_black_boxes quincy_hiz}
+
+set slices {}
+foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq "hiz_slice"} {
+        lappend slices $inst
+    }
+}
+if {[llength $slices] != $::env(FLAT_SLICES)} {
+    halt "found [llength $slices] hiz_slice instances, want $::env(FLAT_SLICES)"
+}
+# instance name as a literal pattern
+proc literal {name} {
+    string map {[ \\[ ] \\]} $name
+}
+foreach inst $slices {
+    set leaves [llength [get_cells [literal [get_full_name $inst]]/*]]
+    if {![get_property $inst is_hierarchical] || $leaves == 0} {
+        halt "[get_full_name $inst] holds no cells"
+    }
+}
+set all_cells [llength [get_cells -hierarchical *]]
+puts "flat_timing: [llength $slices] slices linked, $all_cells instances"
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+
+# Every copy of the slice takes the slice's own extraction, and the top
+# its own. A net that either file leaves out stops the run.
+foreach inst $slices {
+    strict "slice SPEF for [get_full_name $inst]" \
+        [list read_spef -path [get_full_name $inst] $::env(FLAT_SLICE_SPEF)]
+}
+strict "top SPEF" [list read_spef $::env(FLAT_TOP_SPEF)]
+
+# The report names each driver whose net lacks parasitics, and each
+# whose network misses some loads. Nets that cross a slice's edge are
+# listed there although the timer joins the two files at the slice pin,
+# and a driver with no load has no wire to extract. Any other entry is
+# a net that neither file covers.
+proc owner {pin} {
+    foreach name $::inside {
+        if {[string first "$name/" [get_full_name $pin]] == 0} {
+            return $name
+        }
+    }
+    return top
+}
+set inside [lmap inst $slices {get_full_name $inst}]
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_drivers]} {
+    halt "parasitic annotation report not understood"
+}
+set unannotated 0
+set joined      0
+set section     ""
+set driver      ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            halt "annotation report names $name, which is not found"
+        }
+        if {$section eq "none"} {
+            set net [get_nets -of_objects $driver]
+            if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+                incr unannotated
+                puts "flat_timing: no parasitics on the net of $name"
+            }
+        } else {
+            incr joined
+        }
+    } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+        set load [get_pins -quiet $name]
+        if {$load eq ""} {
+            halt "annotation report names $name, which is not found"
+        }
+        if {[owner $load] eq [owner $driver]} {
+            incr unannotated
+            puts "flat_timing: the net of [get_full_name $driver] has no parasitics to $name"
+        }
+    }
+}
+puts "flat_timing: $unannotated_drivers drivers without parasitics, $partial_drivers partly, $joined across a slice edge"
+if {$unannotated > 0} {
+    halt "$unannotated nets or loads have no parasitics"
+}
+
+# ==================================================================
+# Constraints
+# ==================================================================
+
+# The top's own constraints, which reach into each slice. With
+# propagated clocks their port budgets count from the mean arrival at
+# every register of the flat design, the slices' included.
+set ::env(SIGNOFF_MODE)   $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+strict "top constraints" [list read_sdc $::env(FLAT_SDC)]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# The slice's constraints hold two rules that the top's do not repeat,
+# since the top times each slice by its timing view. The SRAMs inside
+# the slices have a typical view only and take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Every path between clk and ring_clk inside a slice runs through its
+# ring node's handshake and is bounded to one core period with no hold
+# check, as in the slice's constraints. The rule is held to the slices'
+# registers, so that the top's own paths stay timed as the top's
+# constraints time them.
+set core_period [get_property [get_clocks clk] period]
+foreach {from to} {ring_clk clk clk ring_clk} {
+    set ends {}
+    foreach pin [all_registers -clock $to -data_pins] {
+        if {[owner $pin] ne "top"} {
+            lappend ends $pin
+        }
+    }
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from] -to $ends
+    set_false_path -hold -from [get_clocks $from] -to $ends
+}
+
+# Every register clocked and every endpoint constrained. An endpoint
+# that only a maximum delay bounds, such as a reset synchronizer's first
+# stage, counts as constrained.
+set setup_text [capture {check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks}]
+puts $setup_text
+set unclocked     0
+set unconstrained 0
+set loops         0
+set others        0
+set kind          ""
+foreach line [split $setup_text \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (.*)\.$} $line -> count text]} {
+        switch -glob $text {
+            *unclocked*     { set kind unclocked;     incr unclocked $count }
+            *unconstrained* { set kind unconstrained }
+            *loop*          { set kind loop;          incr loops $count }
+            default         { set kind other;         incr others $count }
+        }
+    } elseif {$kind eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+        set bounded [find_timing_paths -to [get_pins $name] -path_delay max]
+        if {[llength $bounded] == 0 || [get_property [lindex $bounded 0] slack] eq "INF"} {
+            incr unconstrained
+        }
+    }
+}
+
+# ==================================================================
+# Slack
+# ==================================================================
+
+proc ps {seconds} {
+    format %.1f [sta::time_sta_ui $seconds]
+}
+
+set report [open $::env(FLAT_REPORT) w]
+proc figure {name value} {
+    puts $::report "FIGURE $name $value"
+    puts "FIGURE $name $value"
+}
+figure mode           $mode
+figure corner         $corner
+figure clocks         $::env(FLAT_CLOCKS)
+figure slices         [llength $slices]
+figure instances      $all_cells
+figure unannotated    $unannotated
+figure unclocked      $unclocked
+figure unconstrained  $unconstrained
+figure loops          $loops
+figure setup_warnings $others
+
+# Paths between registers are judged here. Paths from or to a port are
+# only reported: a port's budget counts from the mean clock arrival at
+# the registers, which flat takes over the slices' registers too, while
+# the top's own sign-off takes the top's registers and judges them.
+proc at_port {end} {
+    expr {[[get_property $end startpoint] is_top_level_port] || [[get_property $end endpoint] is_top_level_port]}
+}
+foreach {side label} {max setup min hold} {
+    set total 0.0
+    foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+        if {![at_port $end]} {
+            set total [expr {$total + [get_property $end slack]}]
+        }
+    }
+    set internal none
+    set port     none
+    foreach end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {[at_port $end]} {
+            if {$port eq "none" || $slack < $port} {
+                set port $slack
+            }
+        } elseif {$internal eq "none" || $slack < $internal} {
+            set internal $slack
+        }
+    }
+    figure ${label}_all_wns_ps  [ps [sta::worst_slack_cmd $side]]
+    figure ${label}_wns_ps      [expr {$internal eq "none" ? "none" : [format %.1f $internal]}]
+    figure ${label}_tns_ps      [format %.1f $total]
+    figure ${label}_port_wns_ps [expr {$port eq "none" ? "none" : [format %.1f $port]}]
+}
+
+# Paths that cross a slice's edge: top to slice, slice to top and
+# slice to slice (the ring). The worst of each kind in figures and in
+# full, and the worst few of the whole design in full.
+set edge_pins [get_pins -of_objects $slices]
+set fields {-fields {slew capacitance fanout} -digits 1}
+foreach {side label} {max setup min hold} {
+    set worst   {}
+    set failing {}
+    set ends [find_timing_paths -through $edge_pins -path_delay $side \
+                  -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+    # Path ends die with the next search, so each one's pins are kept.
+    foreach end $ends {
+        set start [get_property $end startpoint]
+        set finish [get_property $end endpoint]
+        set kind  [expr {[owner $start] eq "top" ? "top" : "slice"}]_to_[expr {[owner $finish] eq "top" ? "top" : "slice"}]
+        set slack [get_property $end slack]
+        if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $slack $start $finish]
+        }
+        if {$slack < 0} {
+            dict incr failing $kind
+        }
+    }
+    figure ${label}_crossing_endpoints [llength $ends]
+    foreach kind {top_to_slice slice_to_top slice_to_slice} {
+        if {[dict exists $worst $kind]} {
+            lassign [dict get $worst $kind] slack start finish
+            figure ${label}_${kind}_wns_ps [format %.1f $slack]
+            figure ${label}_${kind}_failing [expr {[dict exists $failing $kind] ? [dict get $failing $kind] : 0}]
+        } else {
+            figure ${label}_${kind}_wns_ps none
+            figure ${label}_${kind}_failing 0
+        }
+    }
+    foreach kind {top_to_slice slice_to_top slice_to_slice} {
+        if {[dict exists $worst $kind]} {
+            lassign [dict get $worst $kind] slack start finish
+            puts $report "PATHS $label $kind"
+            puts $report [capture [list report_checks -from $start -through $edge_pins -to $finish \
+                                       -path_delay $side {*}$fields]]
+        }
+    }
+    puts $report "PATHS $label worst"
+    puts $report [capture [list report_checks -path_delay $side -group_path_count $paths \
+                               -endpoint_path_count 1 -sort_by_slack {*}$fields]]
+}
+
+puts $report "flat_timing: finished"
+close $report
+puts "flat_timing: finished $mode $corner"

@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------
+# flat_timing_summary.tcl  verdict over every flat timing report
+# ------------------------------------------------------------------
+# Runs in tclsh. FLAT_REPORTS lists one report of flat_timing.tcl for
+# each mode and corner, FLAT_SUMMARY names the table to write. A report
+# that is missing, unfinished or lacks a figure fails the check, as does
+# any negative slack between registers or any register, endpoint or net
+# left untimed.
+
+set wanted {
+    mode corner clocks slices instances unannotated unclocked unconstrained loops setup_warnings
+    setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
+    setup_all_wns_ps hold_all_wns_ps setup_port_wns_ps hold_port_wns_ps
+    setup_crossing_endpoints hold_crossing_endpoints
+    setup_top_to_slice_wns_ps setup_slice_to_top_wns_ps setup_slice_to_slice_wns_ps
+    hold_top_to_slice_wns_ps hold_slice_to_top_wns_ps hold_slice_to_slice_wns_ps
+    setup_top_to_slice_failing setup_slice_to_top_failing setup_slice_to_slice_failing
+    hold_top_to_slice_failing hold_slice_to_top_failing hold_slice_to_slice_failing
+}
+
+set failures 0
+proc fail {text} {
+    incr ::failures
+    puts "FAIL  $text"
+}
+
+set rows {}
+foreach report $::env(FLAT_REPORTS) {
+    if {![file readable $report]} {
+        fail "$report is missing"
+        continue
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^flat_timing: finished$} $text]} {
+        fail "$report did not finish"
+        continue
+    }
+    set figures {}
+    foreach {-> name value} [regexp -all -inline -line {^FIGURE (\S+) (\S+)$} $text] {
+        dict set figures $name $value
+    }
+    set missing {}
+    foreach name $wanted {
+        if {![dict exists $figures $name]} {
+            lappend missing $name
+        }
+    }
+    if {[llength $missing] > 0} {
+        fail "$report lacks [join $missing {, }]"
+        continue
+    }
+    set label "[dict get $figures mode] [dict get $figures corner]"
+
+    # a report named MODE_CORNER must hold that mode and corner
+    if {[regexp {^([a-z]+)_([A-Z]+)\.rpt$} [file tail $report] -> mode corner] &&
+        ($mode ne [dict get $figures mode] || $corner ne [dict get $figures corner])} {
+        fail "$report holds $label"
+    }
+
+    # numbers where numbers belong
+    foreach name [lrange $wanted 3 end] {
+        set value [dict get $figures $name]
+        if {![regexp {^-?[0-9]+(\.[0-9]+)?$} $value] && !($value eq "none" && [string match *wns_ps $name])} {
+            fail "$label: $name reads '$value'"
+        }
+    }
+    foreach name {unannotated unclocked unconstrained loops setup_warnings} {
+        if {[dict get $figures $name] > 0} {
+            fail "$label: $name [dict get $figures $name]"
+        }
+    }
+    foreach name {setup_wns_ps hold_wns_ps} {
+        if {[dict get $figures $name] eq "none"} {
+            fail "$label: $name has no path between registers"
+        } elseif {[dict get $figures $name] < 0} {
+            fail "$label: $name [dict get $figures $name]"
+        }
+    }
+    foreach name {setup_port_wns_ps hold_port_wns_ps} {
+        if {[dict get $figures $name] ne "none" && [dict get $figures $name] < 0} {
+            puts "note  $label: $name [dict get $figures $name], judged by the top's sign-off"
+        }
+    }
+    if {[dict get $figures clocks] ne "propagated"} {
+        puts "note  $label: clocks ideal, figures are estimates"
+    }
+    lappend rows $figures
+}
+
+# ==================================================================
+# Table
+# ==================================================================
+
+set out [open $::env(FLAT_SUMMARY) w]
+proc line {text} {
+    puts $::out $text
+    puts $text
+}
+set format "%-6s %-3s %-10s %9s %10s %9s %10s %9s %9s %9s %9s %9s %9s %9s %9s"
+line [format $format Mode Cnr Clocks "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "S port" "H port" \
+          "S top>sl" "S sl>top" "S sl>sl" "H top>sl" "H sl>top" "H sl>sl"]
+foreach figures $rows {
+    line [format $format [dict get $figures mode] [dict get $figures corner] [dict get $figures clocks] \
+              [dict get $figures setup_wns_ps] [dict get $figures setup_tns_ps] \
+              [dict get $figures hold_wns_ps] [dict get $figures hold_tns_ps] \
+              [dict get $figures setup_port_wns_ps] [dict get $figures hold_port_wns_ps] \
+              [dict get $figures setup_top_to_slice_wns_ps] [dict get $figures setup_slice_to_top_wns_ps] \
+              [dict get $figures setup_slice_to_slice_wns_ps] [dict get $figures hold_top_to_slice_wns_ps] \
+              [dict get $figures hold_slice_to_top_wns_ps] [dict get $figures hold_slice_to_slice_wns_ps]]
+}
+line "Slack in ps. WNS and TNS count paths between registers. S port and H port give the worst setup and hold"
+line "slack of paths from or to a port, which the top's sign-off judges. The last six columns give the worst"
+line "slack of paths that cross a slice edge."
+
+if {$failures > 0} {
+    line "flat_timing: FAIL, $failures findings"
+    close $out
+    exit 1
+}
+line "flat_timing: PASS, [llength $rows] modes and corners"
+close $out

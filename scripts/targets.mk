@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------
+# targets.mk  flat timing and the targets sign-off does not measure
+# ------------------------------------------------------------------
+# Included from the project's root. Every input is a variable, so the
+# checks run on the final files by default and on the placed layouts
+# through the *-placed targets. Sessions take one thread each, so
+# make -j 2 runs two side by side.
+
+FLOW_HOME      ?= /opt/orfs/flow
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_OPENROAD ?= openroad -no_splash -threads 1 -exit
+CHECK_STA      ?= sta -no_splash -exit
+CHECK_TCLSH    ?= tclsh
+CHECK_MACROS   ?= fakeram_256x128 fakeram7_256x32
+CHECK_OUT      ?= build/checks
+
+# Sign-off writes the netlist of each level to layout/final.v and its
+# extraction to parasitics/CORNER.spef under its output folder. The word
+# CORNER in a path below is replaced by SS, TT or FF.
+SIGNOFF_SLICE_OUT ?= build/signoff/hiz_slice
+SIGNOFF_TOP_OUT   ?= build/signoff/quincy_hiz
+
+# kit macros of the slice
+CHECK_MACRO_LEFS  = $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lef/$(macro).lef)
+CHECK_MACRO_LIBS  = $(foreach macro,$(CHECK_MACROS),$(CHECK_PLATFORM)/lib/NLDM/$(macro).lib)
+
+# lower-case corner of the slice's timing views
+check_view_corner = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+FLAT_TOP_NETLIST   ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_SLICE_OUT)/layout/final.v
+FLAT_TOP_SPEF      ?= $(SIGNOFF_TOP_OUT)/parasitics/CORNER.spef
+FLAT_SLICE_SPEF    ?= $(SIGNOFF_SLICE_OUT)/parasitics/CORNER.spef
+FLAT_SDC           ?= constraints/quincy_hiz.sdc
+FLAT_CLOCKS        ?= propagated
+FLAT_SLICES        ?= 8
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= SS TT FF
+FLAT_OUT           ?= $(CHECK_OUT)/flat
+
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).rpt))
+
+# One session a mode and corner. An old report is removed first, so that
+# a session that stops leaves nothing to pass.
+define flat_session
+flat-timing-$(1)-$(2):
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/$(1)_$(2).rpt
+	PLATFORM_DIR=$(CHECK_PLATFORM) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst CORNER,$(2),$(FLAT_SLICE_SPEF)) \
+	FLAT_SDC=$(FLAT_SDC) FLAT_SLICES=$(FLAT_SLICES) FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt \
+	    $(CHECK_STA) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1 \
+	    || { grep -v '^Warning' $(FLAT_OUT)/$(1)_$(2).log | tail -5; exit 1; }
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+	FLAT_REPORTS="$(FLAT_REPORTS)" FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
+	    $(CHECK_TCLSH) scripts/flat_timing_summary.tcl
+
+# Until the layouts are routed: netlists written from the placed DEFs,
+# parasitics estimated from the placement, ideal clocks.
+FLAT_PLACED         ?= $(CHECK_OUT)/flat-placed
+FLAT_PLACED_SLICE   ?= build/hiz_slice/placed.def
+FLAT_PLACED_TOP     ?= build/quincy_hiz/placed.def
+FLAT_PLACED_VIEWS   ?= build/quincy_hiz/slice
+
+flat-timing-placed-inputs:
+	@mkdir -p $(FLAT_PLACED)/inputs
+	PLATFORM_DIR=$(CHECK_PLATFORM) INPUT_DEF=$(FLAT_PLACED_SLICE) \
+	INPUT_LEFS="$(CHECK_MACRO_LEFS)" INPUT_LIBS="$(CHECK_MACRO_LIBS)" \
+	INPUT_NETLIST=$(FLAT_PLACED)/inputs/hiz_slice.v INPUT_SPEF=$(FLAT_PLACED)/inputs/hiz_slice.spef \
+	    $(CHECK_OPENROAD) scripts/flat_timing_inputs.tcl > $(FLAT_PLACED)/inputs/hiz_slice.log 2>&1 \
+	    || { tail -5 $(FLAT_PLACED)/inputs/hiz_slice.log; exit 1; }
+	PLATFORM_DIR=$(CHECK_PLATFORM) INPUT_DEF=$(FLAT_PLACED_TOP) \
+	INPUT_LEFS=$(FLAT_PLACED_VIEWS)/hiz_slice.lef INPUT_LIBS=$(FLAT_PLACED_VIEWS)/hiz_slice_ss.lib \
+	INPUT_NETLIST=$(FLAT_PLACED)/inputs/quincy_hiz.v INPUT_SPEF=$(FLAT_PLACED)/inputs/quincy_hiz.spef \
+	    $(CHECK_OPENROAD) scripts/flat_timing_inputs.tcl > $(FLAT_PLACED)/inputs/quincy_hiz.log 2>&1 \
+	    || { tail -5 $(FLAT_PLACED)/inputs/quincy_hiz.log; exit 1; }
+
+flat-timing-placed: flat-timing-placed-inputs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_OUT=$(FLAT_PLACED) FLAT_CLOCKS=ideal \
+	    FLAT_TOP_NETLIST=$(FLAT_PLACED)/inputs/quincy_hiz.v FLAT_SLICE_NETLIST=$(FLAT_PLACED)/inputs/hiz_slice.v \
+	    FLAT_TOP_SPEF=$(FLAT_PLACED)/inputs/quincy_hiz.spef FLAT_SLICE_SPEF=$(FLAT_PLACED)/inputs/hiz_slice.spef
+
+# ==================================================================
+# Target checks
+# ==================================================================
+
+TARGET_SLICE_DEF     ?= build/hiz_slice/final.def
+TARGET_TOP_DEF       ?= build/quincy_hiz/final.def
+TARGET_SLICE_NETLIST ?= build/hiz_slice/synth.v
+TARGET_VIEWS         ?= build/quincy_hiz/slice
+TARGET_ABSTRACT      ?= $(TARGET_VIEWS)/hiz_slice.lef
+TARGET_SLICE_SPEF    ?= $(FLAT_SLICE_SPEF)
+TARGET_TOP_SPEF      ?= $(FLAT_TOP_SPEF)
+TARGET_CORNERS       ?= SS TT FF
+TARGET_OUT           ?= $(CHECK_OUT)/targets
+
+TARGET_CLOCKS = $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),$(TARGET_OUT)/clock_$(level)_$(corner).txt))
+
+# utilization, SLVT share and the reserved M6 bands of the slice
+check-targets-slice:
+	@mkdir -p $(TARGET_OUT)
+	@rm -f $(TARGET_OUT)/slice.txt
+	PLATFORM_DIR=$(CHECK_PLATFORM) TARGET_LEVEL=slice TARGET_DEF=$(TARGET_SLICE_DEF) \
+	TARGET_LEFS="$(CHECK_MACRO_LEFS)" TARGET_NETLIST=$(TARGET_SLICE_NETLIST) \
+	TARGET_ABSTRACT=$(TARGET_ABSTRACT) TARGET_RESULTS=$(TARGET_OUT)/slice.txt \
+	    $(CHECK_OPENROAD) scripts/check_targets.tcl > $(TARGET_OUT)/slice.log 2>&1 \
+	    || { tail -5 $(TARGET_OUT)/slice.log; exit 1; }
+
+# SLVT share of the top and the channels between slices
+check-targets-top:
+	@mkdir -p $(TARGET_OUT)
+	@rm -f $(TARGET_OUT)/top.txt
+	PLATFORM_DIR=$(CHECK_PLATFORM) TARGET_LEVEL=top TARGET_DEF=$(TARGET_TOP_DEF) \
+	TARGET_LEFS=$(TARGET_ABSTRACT) TARGET_NETLIST= TARGET_ABSTRACT= TARGET_RESULTS=$(TARGET_OUT)/top.txt \
+	    $(CHECK_OPENROAD) scripts/check_targets.tcl > $(TARGET_OUT)/top.log 2>&1 \
+	    || { tail -5 $(TARGET_OUT)/top.log; exit 1; }
+
+# clock insertion delay and skew, one level and corner a session
+define clock_session
+check-targets-clock-$(1)-$(2):
+	@mkdir -p $(TARGET_OUT)
+	@rm -f $(TARGET_OUT)/clock_$(1)_$(2).txt
+	PLATFORM_DIR=$(CHECK_PLATFORM) TARGET_LEVEL=$(1) TARGET_CORNER=$(2) \
+	TARGET_RESULTS=$(TARGET_OUT)/clock_$(1)_$(2).txt $(3) \
+	    $(CHECK_OPENROAD) scripts/check_targets_clock.tcl > $(TARGET_OUT)/clock_$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(TARGET_OUT)/clock_$(1)_$(2).log; exit 1; }
+endef
+$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_session,slice,$(corner),\
+    TARGET_DEF=$(TARGET_SLICE_DEF) TARGET_LEFS="$(CHECK_MACRO_LEFS)" TARGET_LIBS="$(CHECK_MACRO_LIBS)" \
+    TARGET_SDC=constraints/hiz_slice.sdc TARGET_SPEF=$(subst CORNER,$(corner),$(TARGET_SLICE_SPEF)))))
+$(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_session,top,$(corner),\
+    TARGET_DEF=$(TARGET_TOP_DEF) TARGET_LEFS=$(TARGET_ABSTRACT) \
+    TARGET_LIBS=$(TARGET_VIEWS)/hiz_slice_$(call check_view_corner,$(corner)).lib \
+    TARGET_SDC=constraints/quincy_hiz.sdc TARGET_SPEF=$(subst CORNER,$(corner),$(TARGET_TOP_SPEF)))))
+
+check-targets: check-targets-slice check-targets-top \
+               $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),check-targets-clock-$(level)-$(corner)))
+	TARGET_SLICE=$(TARGET_OUT)/slice.txt TARGET_TOP=$(TARGET_OUT)/top.txt \
+	TARGET_CLOCKS="$(TARGET_CLOCKS)" TARGET_CORNERS="$(TARGET_CORNERS)" TARGET_SUMMARY=$(TARGET_OUT)/summary.txt \
+	    $(CHECK_TCLSH) scripts/check_targets_summary.tcl
+
+# Until the layouts are routed: the placed DEFs, parasitics estimated
+# from the placement.
+check-targets-placed:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets TARGET_OUT=$(CHECK_OUT)/targets-placed \
+	    TARGET_SLICE_DEF=build/hiz_slice/placed.def TARGET_TOP_DEF=build/quincy_hiz/placed.def \
+	    TARGET_SLICE_SPEF=estimate TARGET_TOP_SPEF=estimate
+
+.PHONY: flat-timing flat-timing-placed flat-timing-placed-inputs check-targets check-targets-placed \
+        check-targets-slice check-targets-top \
+        $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner))) \
+        $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),check-targets-clock-$(level)-$(corner)))
