@@ -57,9 +57,12 @@
       "+test=order",
       "+test=mapping",
       "+test=mixed +seed=1",
-      "+test=reset +kind=core",
-      "+test=reset +kind=ring",
-      "+test=reset +kind=both"
+      "+test=ring",
+      "+test=sets",
+      "+test=edges",
+      "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+21",
+      "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+23"
     ]
   },
   "spec": "doc/specification.rst",

@@ -258,7 +258,7 @@ below in the form of section 2, each with the change that it concerns.
      - After a reset fell, ready stayed high at the top's query, update and ring ports for the first cycles, while the registers behind them were already in reset.
      - minor
      - The ready and valid registers at the top's ports take each reset from its synchronizer, so they fall after 3 edges, one before the logic behind them (commit 7b18faf). The slices' ring reset gained one stage.
-     - top ``test=reset`` with ``kind=core``, ``kind=ring`` and ``kind=both``. The ring ports are checked from the 3rd edge. The core ports are checked only from the 8th edge, so their entry at the 3rd edge is not yet covered.
+     - top ``test=reset`` with ``kind=core``, ``kind=ring`` and ``kind=both``, from random start states, with the ring and core ports checked from the 3rd edge
    * - R-8
      - \-
      - In places the documents still described the plan instead of the design as built.

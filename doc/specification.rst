@@ -1103,6 +1103,9 @@ path (about 600 ps), the grant path from arbitration to the bank pins (about
 12 Verification
 ===============
 
+12.1 Benches
+------------
+
 A transaction-level reference model in SystemVerilog is written from this
 specification. Each level has a self-checking testbench that compares every
 result with the model: ``hiz_slice_tb`` for the slice and ``quincy_hiz_tb`` for
@@ -1147,7 +1150,9 @@ credit rule at the ports with an assertion.
      - both
      - each reset alone and both together, in mid-traffic and in each cycle
        of a transfer between the clocks, at the minimum length, from a random
-       start state, with an access in the first cycle after each reset ends
+       start state, with an access in the first cycle after each reset ends.
+       At the top, ready and valid must be low from the third edge after a
+       reset falls, and two core resets fall inside the zero fill
    * - ``test=mixed,seed=1``, ``test=mixed,seed=2``
      - both
      - every kind of request at random (seed 2 on the slice bench only)
@@ -1157,6 +1162,24 @@ credit rule at the ports with an assertion.
    * - ``test=mapping``
      - top
      - lane and group to slice mapping
+   * - ``test=ring``
+     - top
+     - ring packets streaming, up to 16 in flight, with ``ring_out`` held
+       back, every operation for every slice and for all slices, checked in
+       order at ``ring_out``, by one fall of ``update_ready`` for each command
+       a slice applies, and by queries afterwards
+   * - ``test=sets``
+     - top
+     - sets of eight resident pages: allocation into free ways and to
+       round-robin victims with queries in flight on the set, the new page on
+       every lane from the cycle after its update, the victim page in the
+       cycle after its eviction
+   * - ``test=edges``
+     - top
+     - bounds at the bucket edges and the ends of the depth code in every
+       block of every frame, every lane of a slice on one bank in turn with
+       full queues, ranges and planes ending on a stored bucket or the next,
+       each lane's share of a saturated bank, and a query of every block
 
 The workload run prints the lines below.
 
@@ -1172,6 +1195,60 @@ The slice bench must show at least 256 pixels per cycle for each lane, 768 at
 three lanes, and a latency of at most 7 cycles. The top bench must show at
 least 2,048 pixels per cycle for each lane of a slice, counted over the eight
 slices, 6,144 at three lanes.
+
+12.2 Scan shift simulation
+--------------------------
+
+The scan shift simulation flushes every chain of a level's netlist. A trace of
+the netlist follows each chain from ``scan_in[c]`` through repeaters to each
+flop's scan input and on to ``scan_out[c]``, and gives the chain's length, its
+polarity and its clock. The ASAP7 scan flop has only an inverted output, so
+the expected polarity comes from the number of flops and inverters on the
+chain. The simulation runs with cells built from the kit's typical Liberty and
+the benches' models of the clock gate and the SRAMs. It holds ``scan_en``
+high, runs ``clk`` at 10 ns and ``ring_clk`` at 13 ns, and shifts into each
+chain, on its own clock, alternating bits, a single one among zeros and
+pseudo-random bits that differ from chain to chain, each part 16 bits longer
+than the longest chain. Every bit must come back at ``scan_out[c]`` exactly the
+traced number of edges later, with the traced polarity. A chain that mixes the
+clocks fails, and so does one that the trace cannot follow. The check is
+``make scan-shift``, with the netlists given by ``SCAN_SLICE_NETLIST`` and
+``SCAN_TOP_NETLIST``.
+
+The check was seen to fail on three faulty copies of the slice netlist: a cut
+scan input, a scan enable tied low on one flop (958 of 1,950 bits wrong,
+although the trace found the chain whole) and two flops exchanged between a
+``clk`` chain and the ``ring_clk`` chain.
+
+12.3 Four-state reset run
+-------------------------
+
+A short bench (``hiz_xreset_tb``) runs each level in the four-state simulator
+from an unknown state, without random values. Both resets are held for their
+minimum lengths, ``rst_n`` for 32 ``clk`` cycles and ``ring_rst_n`` for 6
+``ring_clk`` cycles. In one run both fall at time 0, and in the other
+``ring_rst_n`` falls in the cycle in which ``rst_n`` rises, the latest that the
+power-up rule allows. From the edge at which each reset has taken effect (one
+edge at the slice, three at the top), ``query_ready``, ``update_ready``,
+``result_valid``, ``ring_in_ready`` and ``ring_out_valid`` must be known in
+every cycle, and ``result_mask`` and the ``ring_out`` packet whenever their
+valid is high. After the resets a ring packet enables every surface, a second
+makes page 0 of surface 0 resident, and a configuration read must return
+``f``. One update to block 0 of that page then goes to each slice, and one
+query to that block on each lane must return mask ``f``. The runs are
+``make xreset`` on the RTL and ``make xreset-slice-netlist`` and
+``make xreset-top-netlist`` on the netlists, with cells from Liberty and no
+delays. A copy of the RTL with one lane's ``query_ready`` register left
+without reset fails the run.
+
+12.4 RTL freeze
+---------------
+
+The RTL is frozen at commit d4d4f40, the last change to ``rtl/``. From then
+on, line and branch coverage of the RTL is part of the landing test, and a
+change to the RTL needs a reason from a report, a review or a failing test.
+The second revision is applied as a change of its own to a copy of the
+frozen RTL and as a script on the routed slice (section 13).
 
 
 13 Second revision

@@ -17,16 +17,19 @@ BENCH_HEADERS  := $(wildcard rtl/*.vh)
 BENCH_SLICE_FILES := $(BENCH_MODELS) $(BENCH_RTL) tb/hiz_ref_model.sv tb/hiz_slice_tb.sv
 BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_model.sv tb/quincy_hiz_tb.sv
 
-# runs, each its plusargs joined by commas; seed 1 unless given. The slice's
-# reset runs start the design from random values (Verilator's own plusargs).
+# runs, each its plusargs joined by commas; seed 1 unless given. The reset
+# runs of both benches start the design from random values (Verilator's own
+# plusargs).
 RANDOM_START := verilator+rand+reset+2
 SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \
               test=mixed,seed=1 test=mixed,seed=2
-TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 \
-              test=reset,kind=core test=reset,kind=ring test=reset,kind=both
+TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 test=ring test=sets test=edges \
+              test=reset,kind=core,$(RANDOM_START),verilator+seed+21 \
+              test=reset,kind=ring,$(RANDOM_START),verilator+seed+22 \
+              test=reset,kind=both,$(RANDOM_START),verilator+seed+23
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
                    -Irtl -j $(BENCH_THREADS)

@@ -23,8 +23,9 @@ module quincy_hiz_tb;
     localparam int POWER_UP_CORE_LOW = 8;
 
     // Cycles from a reset input falling to the ports refusing transfers:
-    // the synchronizer, the reset pipeline to the slices and the ready register.
-    localparam int CORE_RESET_ENTRY  = 8;
+    // the synchronizer and the ready register. A reset that falls in cycle P
+    // holds the port outputs low from cycle P+3.
+    localparam int CORE_RESET_ENTRY  = 3;
     localparam int RING_RESET_ENTRY  = 3;
 
     localparam int FILL_CYCLES       = 256;
@@ -32,6 +33,7 @@ module quincy_hiz_tb;
     localparam int RING_WATCHDOG     = 8000;
     localparam int MAX_ERRORS        = 20;
     localparam int RING_PHASE_PS     = 3137;
+    localparam real WATCHDOG_NS      = 150_000.0;
 
     // ==================================================================
     // Clocks
@@ -197,6 +199,17 @@ module quincy_hiz_tb;
         ring_rec rec;
     } slice_ring_t;
 
+    // a packet between ring_in and ring_out
+    class ring_flight;
+        ring_t       sent;
+        ring_t       expected;
+        int          accepted;
+        bit          free_data;
+        bit          interrupted;
+        bit          is_resend;
+        slice_ring_t windows[$];
+    endclass
+
     hiz_slice_check chk  [SLICES];
     hiz_stimulus    stim [SLICES];
 
@@ -224,6 +237,8 @@ module quincy_hiz_tb;
     int query_refused  = 0;
     int update_refused = 0;
     int probe_valid    = 0;
+    int query_style    = 0;
+    int lane_results [SLICES*LANES];
 
     // core reset, asynchronous at the top
     int core_reset_at    = 0;
@@ -246,14 +261,12 @@ module quincy_hiz_tb;
     bit          out_seen          = 1'b0;
     ring_t       out_first;
     int          out_last          = 0;
-    bit          ring_busy         = 1'b0;
-    int          ring_busy_since   = 0;
-    ring_t       ring_sent;
-    ring_t       ring_expect;
-    bit          ring_free_data    = 1'b0;
-    bit          ring_interrupted  = 1'b0;
-    bit          ring_is_resend   = 1'b0;
-    slice_ring_t ring_windows[$];
+    ring_flight  flight[$];
+    int          ring_depth        = 1;
+    int          commands [SLICES];
+    int          dips     [SLICES];
+    bit          dip_count         = 1'b0;
+    bit          ready_before [SLICES];
     slice_ring_t uncertain[$];
     int          ring_accept_cyc   = 0;
     int          ring_done         = 0;
@@ -261,7 +274,7 @@ module quincy_hiz_tb;
     int          ring_reset_at     = 0;
     bit          ring_in_reset     = 1'b1;
     bit          ring_in_probe     = 1'b0;
-    int          ring_reset_edges  = 0;
+    int          ring_reset_edges  = -1;
     int          ring_resets       = 0;
     int          ring_lost         = 0;
     int          ring_last_transit = 0;
@@ -281,6 +294,27 @@ module quincy_hiz_tb;
 
     function bit ring_applies(ring_t r, int slice);
         return r.slice[3] || r.slice[2:0] == 3'(slice);
+    endfunction
+
+    // Packets stream up to ring_depth at a time. A slice's checker follows
+    // at most three commands that change its state at once.
+    function bit ring_may_launch(ring_t r);
+        if (flight.size() >= ring_depth)
+            return 1'b0;
+        if (!ring_changes_state(r))
+            return 1'b1;
+        for (int k = 0; k < SLICES; k++)
+            if (ring_applies(r, k)) begin
+                int open_windows;
+                open_windows = 0;
+                foreach (flight[i])
+                    foreach (flight[i].windows[j])
+                        if (flight[i].windows[j].slice == k)
+                            open_windows++;
+                if (open_windows >= 3)
+                    return 1'b0;
+            end
+        return 1'b1;
     endfunction
 
     function bit update_allowed(int slice, update_t u);
@@ -372,6 +406,7 @@ module quincy_hiz_tb;
                     $display("trace %0d result lane %0d mask %h", now, n, result_mask[4*n +: 4]);
                 if (now >= window_start && now < window_end)
                     window_results++;
+                lane_results[n]++;
             end else if (result_valid[n] !== 1'b0 && !core_in_reset && now > fill_end) begin
                 fail($sformatf("lane %0d result_valid unknown", n));
             end
@@ -391,9 +426,9 @@ module quincy_hiz_tb;
                 chk[k].core_reset(now, 1'b1);
                 stim[k].front.reset();
             end
-            if (ring_busy) begin
-                ring_interrupted = 1'b1;
-                ring_free_data   = 1'b1;
+            foreach (flight[i]) begin
+                flight[i].interrupted = 1'b1;
+                flight[i].free_data   = 1'b1;
             end
         end else if (rst_n === 1'b1 && core_in_reset) begin
             core_in_reset  = 1'b0;
@@ -404,7 +439,17 @@ module quincy_hiz_tb;
         end
         grace = core_in_reset ? (now < core_reset_start + CORE_RESET_ENTRY) : 1'b0;
 
+        // With no update traffic, update_ready falls only while a ring
+        // command waits, once for each command that the slice applies.
+        for (int k = 0; k < SLICES; k++) begin
+            if (dip_count && ready_before[k] && update_ready[k] === 1'b0)
+                dips[k]++;
+            ready_before[k] = update_ready[k] === 1'b1;
+        end
+
         // no credit during the reset and the zero fill
+        if (core_in_reset && now >= core_reset_start + CORE_RESET_ENTRY && result_valid !== '0)
+            fail($sformatf("result_valid %h during reset (reset from cycle %0d)", result_valid, core_reset_start));
         if (now >= core_reset_start + CORE_RESET_ENTRY && now <= fill_end) begin
             if (query_ready !== '0)
                 fail($sformatf("query_ready %h during reset or zero fill (reset from cycle %0d, released in %0d)",
@@ -425,7 +470,7 @@ module quincy_hiz_tb;
                 query_item_t item;
                 item.at    = 0;
                 item.exact = 1'b0;
-                item.q     = stim[k].gen_query(l);
+                item.q     = next_query(k, l);
                 query_items[n].push_back(item);
             end
             if (query_items[n].size() > 0 && query_items[n][0].at <= now) begin
@@ -516,8 +561,10 @@ module quincy_hiz_tb;
             if (chk[k].oldest_age(now) > QUERY_WATCHDOG && !core_in_reset)
                 fail($sformatf("slice %0d: a query has waited %0d cycles for its result", k, chk[k].oldest_age(now)));
         end
-        if (ring_busy && now - ring_busy_since > RING_WATCHDOG)
-            fail($sformatf("ring packet %s accepted in cycle %0d never came out", ring_text(ring_sent), ring_busy_since));
+        if (flight.size() > 0 && now - flight[0].accepted > RING_WATCHDOG) begin
+            fail($sformatf("ring packet %s accepted in cycle %0d never came out", ring_text(flight[0].sent), flight[0].accepted));
+            abort = 1'b1;
+        end
         if (total_errors() >= MAX_ERRORS)
             abort = 1'b1;
     endtask
@@ -533,35 +580,38 @@ module quincy_hiz_tb;
     function void ring_in_taken(int first);
         ring_item_t item;
         ring_t      r;
+        ring_flight f;
         bit [31:0]  data;
-        item             = ring_items.pop_front();
-        r                = item.r;
-        ring_busy        = 1'b1;
-        ring_busy_since  = first;
-        ring_sent        = r;
-        ring_accept_cyc  = first;
-        ring_interrupted = core_in_reset && cyc + 1 < core_reset_start + CORE_RESET_ENTRY;
-        ring_free_data   = ring_interrupted;
-        ring_is_resend   = item.resend;
-        data             = r.data;
-        ring_windows.delete();
+        item            = ring_items.pop_front();
+        r               = item.r;
+        f               = new();
+        f.sent          = r;
+        f.accepted      = first;
+        f.interrupted   = core_in_reset && cyc + 1 < core_reset_start + CORE_RESET_ENTRY;
+        f.free_data     = f.interrupted;
+        f.is_resend     = item.resend;
+        ring_accept_cyc = first;
+        data            = r.data;
         for (int k = 0; k < SLICES; k++)
             if (ring_applies(r, k)) begin
                 slice_ring_t entry;
-                if (r.op >= OP_CFG_WRITE && r.op <= OP_CLEAR)
+                if (r.op >= OP_CFG_WRITE && r.op <= OP_CLEAR) begin
                     data = stim[k].front.apply_ring(r);
+                    commands[k]++;
+                end
                 if (ring_changes_state(r)) begin
                     entry.slice = k;
                     entry.rec   = chk[k].ring_accept(first, r);
-                    ring_windows.push_back(entry);
+                    f.windows.push_back(entry);
                 end
             end
         if (trace)
             $display("trace %0d ring in %s", first, ring_text(r));
-        ring_expect.op    = r.op;
-        ring_expect.slice = r.slice;
-        ring_expect.addr  = r.addr;
-        ring_expect.data  = (r.op == OP_CFG_READ || r.op == OP_RES_READ) ? data : r.data;
+        f.expected.op    = r.op;
+        f.expected.slice = r.slice;
+        f.expected.addr  = r.addr;
+        f.expected.data  = (r.op == OP_CFG_READ || r.op == OP_RES_READ) ? data : r.data;
+        flight.push_back(f);
     endfunction
 
     function void resend(ring_t r);
@@ -572,37 +622,37 @@ module quincy_hiz_tb;
     endfunction
 
     function void ring_out_taken(ring_t r);
-        if (!ring_busy) begin
+        ring_flight f;
+        if (flight.size() == 0) begin
             fail($sformatf("ring_out %s with no packet in flight", ring_text(r)));
             return;
         end
+        f = flight.pop_front();
         if (trace)
             $display("trace %0d ring out %s", out_last, ring_text(r));
-        if (r.op !== ring_expect.op || r.slice !== ring_expect.slice || r.addr !== ring_expect.addr ||
-            (!ring_free_data && r.data !== ring_expect.data))
-            fail($sformatf("ring_out %s for packet %s accepted in cycle %0d, expected %s%s", ring_text(r),
-                           ring_text(ring_sent), ring_accept_cyc, ring_text(ring_expect),
-                           ring_free_data ? " (data free)" : ""));
-        ring_busy         = 1'b0;
+        if (r.op !== f.expected.op || r.slice !== f.expected.slice || r.addr !== f.expected.addr ||
+            (!f.free_data && r.data !== f.expected.data))
+            fail($sformatf("ring_out %s for packet %s accepted in cycle %0d, expected %s%s (%0d more in flight)", ring_text(r),
+                           ring_text(f.sent), f.accepted, ring_text(f.expected),
+                           f.free_data ? " (data free)" : "", flight.size()));
         ring_done++;
-        ring_last_transit = out_last - ring_accept_cyc;
-        if (ring_interrupted) begin
-            if (ring_windows.size() > 0) begin
-                foreach (ring_windows[i])
-                    uncertain.push_back(ring_windows[i]);
-                resend(ring_sent);
+        ring_last_transit = out_last - f.accepted;
+        if (f.interrupted) begin
+            if (f.windows.size() > 0) begin
+                foreach (f.windows[i])
+                    uncertain.push_back(f.windows[i]);
+                resend(f.sent);
             end
         end else begin
-            foreach (ring_windows[i])
-                chk[ring_windows[i].slice].ring_close(ring_windows[i].rec, out_last);
-            if (ring_is_resend)
+            foreach (f.windows[i])
+                chk[f.windows[i].slice].ring_close(f.windows[i].rec, out_last);
+            if (f.is_resend)
                 for (int i = uncertain.size() - 1; i >= 0; i--)
-                    if (uncertain[i].rec.r == ring_sent) begin
+                    if (uncertain[i].rec.r == f.sent) begin
                         chk[uncertain[i].slice].ring_close(uncertain[i].rec, out_last);
                         uncertain.delete(i);
                     end
         end
-        ring_windows.delete();
     endfunction
 
     task automatic ring_step();
@@ -623,24 +673,25 @@ module quincy_hiz_tb;
             out_seen = 1'b0;
         end
 
-        // ring reset, counted in ring cycles from the first that sees it
+        // ring reset, counted in ring cycles from the first that sees it;
+        // ring_reset_edges + 1 rising edges have seen it low
         if (ring_rst_n !== 1'b1) begin
             if (!ring_in_reset) begin
                 ring_in_reset    = 1'b1;
                 ring_reset_edges = 0;
                 ring_resets++;
                 if (trace)
-                    $display("trace %0d ring reset seen%s", cyc + 1, ring_busy ? ", packet in flight lost" : "");
-                if (ring_busy) begin
-                    ring_busy = 1'b0;
+                    $display("trace %0d ring reset seen, %0d packets in flight lost", cyc + 1, flight.size());
+                // lost packets that change state are sent again, in their order
+                for (int i = flight.size() - 1; i >= 0; i--) begin
                     ring_lost++;
-                    if (ring_windows.size() > 0) begin
-                        foreach (ring_windows[i])
-                            uncertain.push_back(ring_windows[i]);
-                        resend(ring_sent);
+                    if (flight[i].windows.size() > 0) begin
+                        foreach (flight[i].windows[j])
+                            uncertain.push_back(flight[i].windows[j]);
+                        resend(flight[i].sent);
                     end
-                    ring_windows.delete();
                 end
+                flight.delete();
             end else begin
                 ring_reset_edges++;
             end
@@ -657,7 +708,7 @@ module quincy_hiz_tb;
         sample.addr  = ring_out_addr;
         sample.data  = ring_out_data;
         s_out        = sample;
-        if (ring_in_reset && ring_reset_edges >= RING_RESET_ENTRY && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
+        if (ring_in_reset && ring_reset_edges + 1 >= RING_RESET_ENTRY && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0))
             fail($sformatf("ring_in_ready %b ring_out_valid %b during the ring reset", ring_in_ready, ring_out_valid));
         if (!ring_in_reset && ring_resets > 0 && $isunknown({ring_in_ready, ring_out_valid}))
             fail("ring handshake unknown");
@@ -677,7 +728,7 @@ module quincy_hiz_tb;
             ring_in_slice = 4'd0;
             ring_in_addr  = 8'd0;
             ring_in_data  = 32'hDEAD_0000;
-        end else if (!ring_in_reset && !ring_busy && ring_items.size() > 0) begin
+        end else if (!ring_in_reset && ring_items.size() > 0 && ring_may_launch(ring_items[0].r)) begin
             ring_in_valid = 1'b1;
             ring_in_op    = ring_items[0].r.op;
             ring_in_slice = ring_items[0].r.slice;
@@ -725,7 +776,7 @@ module quincy_hiz_tb;
     endtask
 
     task automatic wait_ring_idle();
-        while (ring_busy || ring_items.size() > 0 || ring_in_reset)
+        while (flight.size() > 0 || ring_items.size() > 0 || ring_in_reset)
             @(negedge clk);
     endtask
 
@@ -834,6 +885,75 @@ module quincy_hiz_tb;
         u.min     = {4{low}};
         u.max     = {4{high}};
         return u;
+    endfunction
+
+    // a flat plane just past one tile's stored bound, or on its bucket
+    function query_t aim_query(query_t q, bit [127:0] word, bit sure = 1'b0);
+        int        t;
+        int        step;
+        bit [15:0] minb;
+        bit [15:0] maxb;
+        t = $urandom_range(3, 0);
+        for (int i = 0; i < 4; i++)
+            if (word[32*t+16 +: 16] >= 16'hFFFE && word[32*t +: 16] < 16'd2)
+                t = (t + 1) % 4;
+        step = ($urandom_range(3, 0) == 0 && !sure) ? 0 : $urandom_range(2, 1);
+        minb = word[32*t +: 16];
+        maxb = word[32*t+16 +: 16];
+        q.dzdx = 24'd0;
+        q.dzdy = 24'd0;
+        q.zmin = 24'h000000;
+        q.zmax = 24'hFFFFFF;
+        if (maxb < 16'hFFFE && (minb < 16'd2 || $urandom_range(1, 0) == 0)) begin
+            q.func = 1'b0;
+            q.z0   = {maxb + 16'(step), 8'($urandom)};
+        end else if (minb >= 16'd2) begin
+            q.func = 1'b1;
+            q.z0   = {minb - 16'(step), 8'($urandom)};
+        end
+        return q;
+    endfunction
+
+    // The range bound alone decides: the plane lies beyond the stored
+    // bounds and the range ends on the tile's bucket or the next one.
+    function query_t edge_query(query_t q, bit [127:0] word);
+        int        t;
+        int        step;
+        bit [15:0] minb;
+        bit [15:0] maxb;
+        t    = $urandom_range(3, 0);
+        step = $urandom_range(1, 0);
+        minb = word[32*t +: 16];
+        maxb = word[32*t+16 +: 16];
+        q.dzdx = 24'(signed_range(24'h40));
+        q.dzdy = 24'(signed_range(24'h40));
+        if ($urandom_range(1, 0) == 0 && maxb != 16'hFFFF) begin
+            q.func = 1'b0;
+            q.z0   = 24'($urandom_range(24'h400, 0));
+            q.zmin = {maxb + 16'(step), 8'($urandom)};
+            q.zmax = 24'hFFFFFF;
+        end else if (minb != 16'h0000) begin
+            q.func = 1'b1;
+            q.z0   = 24'hFFFFFF - 24'($urandom_range(24'h400, 0));
+            q.zmin = 24'h000000;
+            q.zmax = {minb - 16'(step), 8'($urandom)};
+        end
+        return q;
+    endfunction
+
+    // random traffic: the pools' queries, aimed at the stored bounds by style
+    function query_t next_query(int k, int l);
+        query_t     q;
+        bit [127:0] word;
+        int         style;
+        q     = stim[k].gen_query(l);
+        style = (query_style == 3) ? $urandom_range(2, 0) : query_style;
+        if (style == 0)
+            return q;
+        word = stim[k].front.stored_word(q.surface, q.page, q.block);
+        if (word == FULL_RANGE)
+            return q;
+        return (style == 1) ? aim_query(q, word) : edge_query(q, word);
     endfunction
 
     function bit [5:0] other_block_in_bank(bit [5:0] block);
@@ -1072,6 +1192,339 @@ module quincy_hiz_tb;
         wait_traffic_idle();
     endtask
 
+    // any operation, on the pool's residency words (pages below 32 of
+    // surfaces 0 and 1) or elsewhere
+    function void random_packet(bit [3:0] slice);
+        bit [7:0]  word;
+        bit [31:0] value;
+        word  = 8'({2'($urandom_range(1, 0)), 6'd0});
+        value = stim[0].resid_words.exists(int'(word)) ? stim[0].resid_words[int'(word)] : 32'd0;
+        case ($urandom_range(11, 0))
+            0:  ring_send(OP_CFG_WRITE, slice, 8'd0, {28'($urandom), 4'($urandom_range(15, 0) | (($urandom_range(3, 0) != 0) ? 4'h3 : 4'h0))});
+            1:  ring_send(OP_CFG_READ,  slice, 8'd0, $urandom);
+            2:  ring_send(OP_CFG_WRITE, slice, 8'($urandom_range(255, 1)), $urandom);
+            3:  ring_send(OP_CFG_READ,  slice, 8'($urandom_range(255, 1)), $urandom);
+            4:  ring_send(OP_RES_WRITE, slice, word, value ^ ((1 << $urandom_range(31, 0)) & {32{$urandom_range(1, 0) == 0}}));
+            5:  ring_send(OP_RES_WRITE, slice, 8'($urandom_range(255, 0)), $urandom);
+            6:  ring_send(OP_RES_READ,  slice, word, $urandom);
+            7:  ring_send(OP_RES_READ,  slice, 8'($urandom_range(255, 0)), $urandom);
+            8:  ring_send(OP_CLEAR,     slice, {($urandom_range(3, 0) == 0) ? 6'($urandom) : 6'd0, 2'($urandom_range(3, 0))}, $urandom);
+            9:  ring_send(OP_NONE,      slice, 8'($urandom), $urandom);
+            10: ring_send(3'($urandom_range(7, 6)), slice, 8'($urandom), $urandom);
+            default: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'h3);
+        endcase
+    endfunction
+
+    function bit [3:0] random_slice_field();
+        return ($urandom_range(4, 0) == 0) ? {1'b1, 3'($urandom)} : {1'b0, 3'($urandom_range(7, 0))};
+    endfunction
+
+    // Packets stream through the ring, many in flight, while the receiver
+    // holds ring_out back. Each burst is checked at ring_out, by the number
+    // of commands each slice applies, and by queries afterwards.
+    task automatic run_ring();
+        pool_all(4, 100);
+        load_state(4'hF);
+        allocate_pool();
+        query_style = 1;
+        ring_depth  = 16;
+        for (int burst = 0; burst < 8; burst++) begin
+            int earlier [SLICES];
+            int percent;
+            wait_traffic_idle();
+            for (int k = 0; k < SLICES; k++) begin
+                dips[k]         = 0;
+                earlier[k]      = commands[k];
+                ready_before[k] = update_ready[k] === 1'b1;
+            end
+            dip_count = 1'b1;
+
+            // every slice first gets one of each state change, then random packets
+            if (burst == 0)
+                for (int k = 0; k < SLICES; k++) begin
+                    ring_send(OP_CFG_WRITE, 4'(k), 8'd0, 32'(4'hF ^ (4'h4 << (k % 2))));
+                    ring_send(OP_CLEAR, 4'(k), 8'(k % 2), {$urandom, 4'h5});
+                    ring_send(OP_CFG_READ, 4'(k), 8'd0, 32'd0);
+                    ring_send(OP_RES_WRITE, 4'(k), 8'((k % 2) << 6), stim[0].resid_words[(k % 2) << 6]);
+                    ring_send(OP_RES_READ, 4'(k), 8'((k % 2) << 6), 32'd0);
+                end
+            for (int i = 0; i < 24; i++)
+                random_packet(random_slice_field());
+
+            // the receiver stalls, so that packets queue up in the nodes
+            case (burst % 4)
+                0: percent = 100;
+                1: percent = 40;
+                2: percent = 0;
+                default: percent = 10;
+            endcase
+            ring_out_percent = percent;
+            if (percent == 0) begin
+                wait_cycles(700);
+                ring_out_percent = 100;
+            end
+            wait_ring_idle();
+            ring_out_percent = 100;
+            wait_cycles(40);
+            dip_count = 1'b0;
+            for (int k = 0; k < SLICES; k++)
+                if (dips[k] != commands[k] - earlier[k])
+                    fail($sformatf("slice %0d: update_ready fell %0d times for %0d ring commands in burst %0d", k, dips[k], commands[k] - earlier[k], burst));
+
+            // queries after the burst see its enables, clears and residency writes
+            traffic(1'b1, 1'b0, 100, 0);
+            wait_cycles(120);
+            traffic(1'b0, 1'b0, 0, 0);
+            wait_traffic_idle();
+            ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+            wait_ring_idle();
+            allocate_pool();
+        end
+
+        // streams in query and update traffic
+        traffic(1'b1, 1'b1, 70, 70);
+        for (int i = 0; i < 48; i++)
+            random_packet(random_slice_field());
+        ring_out_percent = 30;
+        wait_ring_idle();
+        ring_out_percent = 100;
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+        ring_depth  = 1;
+        query_style = 0;
+    endtask
+
+    // the block that the set runs keep writing in one page
+    function bit [5:0] home_block(int k, bit [1:0] surface, bit [10:0] page);
+        return 6'(int'(page) * 5 + int'(surface) * 17 + k * 3);
+    endfunction
+
+    function update_t near_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        update_t u;
+        int      depth;
+        depth     = $urandom_range(24'hF00000, 24'h100000);
+        u.surface = surface;
+        u.page    = page;
+        u.block   = block;
+        for (int t = 0; t < 4; t++) begin
+            u.min[24*t +: 24] = 24'(depth - $urandom_range(24'h800, 0));
+            u.max[24*t +: 24] = 24'(depth + $urandom_range(24'h800, 0));
+        end
+        return u;
+    endfunction
+
+    // Sets of eight resident pages: each step allocates a page in one set
+    // of every slice, into a free way or the round-robin victim, while the
+    // lanes query the set's other pages and then the new page itself, from
+    // the cycle after the update on.
+    task automatic run_sets();
+        pool_all(8, 100);
+        load_state(4'hF);
+        for (int step = 0; step < 96; step++) begin
+            int base;
+            int delta;
+            base  = now_cycle() + 3;
+            delta = (step % 5 == 4) ? 0 : (step % 3) + 1;
+            for (int k = 0; k < SLICES; k++) begin
+                int        set;
+                int        choice[$];
+                int        held[$];
+                int        pointer_page;
+                bit        comes_back;
+                update_t   back;
+                update_t   u;
+                bit [1:0]  surface;
+                bit [10:0] page;
+                set = (step + k) % 8;
+                pointer_page = -1;
+                foreach (stim[k].pool_page[i])
+                    if (int'(stim[k].pool_page[i][2:0]) == set) begin
+                        if (stim[k].front.lookup(stim[k].pool_surface[i], stim[k].pool_page[i]) < 0)
+                            choice.push_back(i);
+                        else
+                            held.push_back(i);
+                        if (stim[k].front.lookup(stim[k].pool_surface[i], stim[k].pool_page[i]) == int'(stim[k].front.victim[set]))
+                            pointer_page = i;
+                    end
+                if (choice.size() == 0)
+                    continue;
+                choice.shuffle();
+                surface = stim[k].pool_surface[choice[0]];
+                page    = stim[k].pool_page[choice[0]];
+                u       = near_update(surface, page, home_block(k, surface, page));
+                send_update(k, base, 1'b1, u);
+
+                // in a full set, the victim page comes back in the next
+                // cycle, while the eviction is being decided
+                comes_back = stim[k].front.set_full(set) && pointer_page >= 0 && step % 2 == 1;
+                if (comes_back) begin
+                    back = near_update(stim[k].pool_surface[pointer_page], stim[k].pool_page[pointer_page],
+                                       home_block(k, stim[k].pool_surface[pointer_page], stim[k].pool_page[pointer_page]));
+                    send_update(k, base + 1, 1'b1, back);
+                end
+
+                // the set's pages in the tags, in flight over the allocation
+                for (int l = 0; l < LANES; l++)
+                    for (int d = -1; d <= 0; d++) begin
+                        int i;
+                        if (held.size() == 0)
+                            break;
+                        i = (l == step % LANES && pointer_page >= 0) ? pointer_page : held[$urandom_range(held.size() - 1, 0)];
+                        send_query(k * LANES + l, base + d, 1'b1,
+                                   aim_query(flat_query(stim[k].pool_surface[i], stim[k].pool_page[i], home_block(k, stim[k].pool_surface[i], stim[k].pool_page[i]), 1'b0, 24'd0),
+                                             stim[k].front.stored_word(stim[k].pool_surface[i], stim[k].pool_page[i], home_block(k, stim[k].pool_surface[i], stim[k].pool_page[i]))));
+                    end
+
+                // the victim page, on every lane, in the cycle after the
+                // update that evicts it, at the block that update writes
+                if (stim[k].front.set_full(set) && pointer_page >= 0 && delta >= 2)
+                    for (int l = 0; l < LANES; l++)
+                        send_query(k * LANES + l, base + 1, 1'b1,
+                                   aim_query(flat_query(stim[k].pool_surface[pointer_page], stim[k].pool_page[pointer_page], u.block, 1'b0, 24'd0),
+                                             update_word(u), 1'b1));
+
+                // the new page on every lane, in one cycle or staggered
+                for (int l = 0; l < LANES; l++)
+                    send_query(k * LANES + l, base + delta + ((step % 2 == 0) ? 0 : l), 1'b1,
+                               aim_query(flat_query(surface, page, u.block, 1'b0, 24'd0), update_word(u)));
+                if (comes_back)
+                    for (int l = 0; l < LANES; l++)
+                        send_query(k * LANES + l, base + 12 + l, 1'b1,
+                                   aim_query(flat_query(back.surface, back.page, back.block, 1'b0, 24'd0), update_word(back), 1'b1));
+            end
+            wait_traffic_idle();
+
+            // surface 1 leaves the tags, so that later pages take free ways
+            if (step == 60) begin
+                ring_send(OP_RES_WRITE, 4'b1000, 8'h40, stim[0].resid_words[8'h40]);
+                wait_ring_idle();
+            end
+        end
+
+        // which pages each set holds
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim[k].pool_page[i])
+                send_query(k * LANES + i % LANES, 0, 1'b0,
+                           aim_query(flat_query(stim[k].pool_surface[i], stim[k].pool_page[i], home_block(k, stim[k].pool_surface[i], stim[k].pool_page[i]), 1'b0, 24'd0),
+                                     stim[k].front.stored_word(stim[k].pool_surface[i], stim[k].pool_page[i], home_block(k, stim[k].pool_surface[i], stim[k].pool_page[i]))));
+        wait_traffic_idle();
+    endtask
+
+    // bounds at the bucket edges and at both ends of the code range
+    function bit [23:0] edge_depth();
+        case ($urandom_range(9, 0))
+            0: return 24'h000000;
+            1: return 24'h0000FF;
+            2: return 24'h000100;
+            3: return 24'hFFFFFF;
+            4: return 24'hFFFF00;
+            5: return 24'hFFFEFF;
+            default: return {16'($urandom), 8'($urandom_range(1, 0) ? 8'hFF : 8'h00)};
+        endcase
+    endfunction
+
+    function update_t edge_update(bit [1:0] surface, bit [10:0] page, bit [5:0] block);
+        update_t u;
+        u.surface = surface;
+        u.page    = page;
+        u.block   = block;
+        for (int t = 0; t < 4; t++) begin
+            bit [23:0] low;
+            bit [23:0] high;
+            low  = edge_depth();
+            high = ($urandom_range(2, 0) == 0) ? {low[23:8], 8'($urandom)} : edge_depth();
+            if (high < low && $urandom_range(3, 0) != 0) begin
+                bit [23:0] swap;
+                swap = low;
+                low  = high;
+                high = swap;
+            end
+            u.min[24*t +: 24] = low;
+            u.max[24*t +: 24] = high;
+        end
+        return u;
+    endfunction
+
+    // Bounds at the bucket edges, then every lane of a slice on one bank,
+    // so that the lane queues stay full with queries of their own, whose
+    // range or plane ends on a stored bucket or the next.
+    task automatic run_edges();
+        pool_all(4, 100);
+        load_state(4'hF);
+        allocate_pool();
+
+        // every block of every frame, in a random order, some twice
+        for (int k = 0; k < SLICES; k++) begin
+            int order[$];
+            for (int i = 0; i < stim[k].pool_page.size() * 64; i++)
+                order.push_back(i);
+            for (int i = 0; i < 256; i++)
+                order.push_back($urandom_range(stim[k].pool_page.size() * 64 - 1, 0));
+            order.shuffle();
+            foreach (order[j])
+                send_update(k, 0, 1'b0, edge_update(stim[k].pool_surface[order[j] / 64], stim[k].pool_page[order[j] / 64], 6'(order[j] % 64)));
+        end
+        wait_traffic_idle();
+
+        // each bank in turn takes every lane of a slice
+        for (int phase = 0; phase < 9; phase++) begin
+            for (int k = 0; k < SLICES; k++) begin
+                int bank;
+                bank = (phase + k) % 8;
+                for (int l = 0; l < LANES; l++)
+                    stim[k].lane_banks[l] = (phase == 8) ? 8'hFF : (1 << bank);
+                stim[k].update_banks       = (phase == 8) ? 8'hFF : 8'hFF & ~(1 << bank);
+                stim[k].hit_percent        = 100;
+                stim[k].update_hit_percent = 100;
+            end
+            query_style = (phase < 8) ? 2 : 3;
+            traffic(1'b1, 1'b1, 100, (phase == 8) ? 60 : 10);
+            wait_cycles(50);
+
+            // The lanes take turns on the bank, so under saturation each
+            // lane returns about a third of its slice's results.
+            if (phase < 8) begin
+                int start [SLICES*LANES];
+                foreach (lane_results[n])
+                    start[n] = lane_results[n];
+                wait_cycles(250);
+                for (int k = 0; k < SLICES; k++) begin
+                    int total;
+                    total = 0;
+                    for (int l = 0; l < LANES; l++)
+                        total += lane_results[k*LANES + l] - start[k*LANES + l];
+                    for (int l = 0; l < LANES; l++) begin
+                        if (trace)
+                            $display("trace %0d slice %0d lane %0d returned %0d of %0d results on bank %0d", now_cycle(), k, l,
+                                     lane_results[k*LANES + l] - start[k*LANES + l], total, (phase + k) % 8);
+                        if (4 * (lane_results[k*LANES + l] - start[k*LANES + l]) < total)
+                            fail($sformatf("slice %0d lane %0d returned %0d of %0d results with every lane on bank %0d",
+                                           k, l, lane_results[k*LANES + l] - start[k*LANES + l], total, (phase + k) % 8));
+                    end
+                end
+            end else begin
+                wait_cycles(250);
+            end
+        end
+        traffic(1'b0, 1'b0, 0, 0);
+        wait_traffic_idle();
+
+        // every block of every frame once more, on every lane in turn
+        for (int k = 0; k < SLICES; k++)
+            foreach (stim[k].pool_page[i])
+                for (int b = 0; b < 64; b++)
+                    send_query(k * LANES + (i + b) % LANES, 0, 1'b0,
+                               aim_query(flat_query(stim[k].pool_surface[i], stim[k].pool_page[i], 6'(b), 1'b0, 24'd0),
+                                         stim[k].front.stored_word(stim[k].pool_surface[i], stim[k].pool_page[i], 6'(b)), 1'b1));
+        wait_traffic_idle();
+        for (int k = 0; k < SLICES; k++) begin
+            for (int l = 0; l < LANES; l++)
+                stim[k].lane_banks[l] = 8'hFF;
+            stim[k].update_banks = 8'hFF;
+        end
+        query_style = 0;
+    endtask
+
     function void sweep_packet(int index, bit [3:0] slice);
         case (index % 5)
             0: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'($urandom_range(15, 0)));
@@ -1134,7 +1587,7 @@ module quincy_hiz_tb;
             traffic(1'b1, 1'b1, 40, 40);
             wait_cycles($urandom_range(40, 5));
             sweep_packet(i, 4'd0);
-            while (!ring_busy)
+            while (flight.size() == 0)
                 @(negedge clk);
             first = ring_accept_cyc;
             while (now_cycle() < first + i * step + $urandom_range(step - 1, 0) - 1)
@@ -1171,6 +1624,29 @@ module quincy_hiz_tb;
             end
             after_reset_checks(kind != 2);
         end
+
+        // a core reset inside the zero fill of the one before, so that the
+        // fill starts again from its first word and lasts its full length
+        if (kind != 2)
+            for (int i = 0; i < 2; i++) begin
+                int count;
+                traffic(1'b1, 1'b1, 40, 40);
+                wait_cycles($urandom_range(40, 5));
+                count = core_resets;
+                core_reset_at = now_cycle() + 1;
+                while (core_resets == count || core_in_reset)
+                    @(negedge clk);
+                traffic(1'b0, 1'b0, 0, 0);
+                wait_cycles($urandom_range(240, 8));
+                count = core_resets;
+                core_reset_at = now_cycle() + 1;
+                if (kind == 3)
+                    ring_reset_at = now_cycle() + $urandom_range(3, 0);
+                while (core_resets == count || core_in_reset)
+                    @(negedge clk);
+                wait_ports_ready();
+                after_reset_checks(1'b1);
+            end
         traffic(1'b0, 1'b0, 0, 0);
         wait_traffic_idle();
     endtask
@@ -1224,6 +1700,9 @@ module quincy_hiz_tb;
             "order":      run_order();
             "mapping":    run_mapping();
             "mixed":      run_mixed();
+            "ring":       run_ring();
+            "sets":       run_sets();
+            "edges":      run_edges();
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
@@ -1236,8 +1715,8 @@ module quincy_hiz_tb;
     end
 
     initial begin
-        #(4_000_000.0);
-        fail("watchdog: the run did not finish in 4 ms of simulated time");
+        #(WATCHDOG_NS);
+        fail($sformatf("watchdog: the run did not finish in %0d us of simulated time", int'(WATCHDOG_NS / 1000.0)));
         $display("BENCH FAIL watchdog");
         $error("bench watchdog");
         $finish;
