@@ -1,0 +1,18 @@
+name,figure,value
+hiz_slice,bench_cull_pixels_per_cycle,768
+hiz_slice,bench_latency_cycles,5
+hiz_slice,bench_query_lanes,3
+hiz_slice,cell_area_um2,5053.72
+hiz_slice,core_area_um2,30216.2
+hiz_slice,cull_rate_per_lane,256
+hiz_slice,die_area_um2,30987.2
+hiz_slice,excepted_endpoints,13178
+hiz_slice,exceptions,5
+hiz_slice,hold_slack_ns,0.002558
+hiz_slice,max_delays_ns,10.909
+hiz_slice,period_ns,0.909
+hiz_slice,power_mw,68.3912
+hiz_slice,setup_slack_ns,0.025305
+hiz_slice,synth_cells,25652
+hiz_slice,timed_endpoints,34505
+hiz_slice,wire_length_um,372995
