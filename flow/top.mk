@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# top.mk  top synthesis, slice views and placement
+# top.mk  top synthesis, slice views, placement and routing
 # ------------------------------------------------------------------
 # Each stage reads the last stage's database and writes its own under
 # build/quincy_hiz. Settings reach the scripts on each command line,
@@ -28,8 +28,9 @@ TOP_INCLUDE       ?= rtl
 TOP_PLATFORM      ?= $(FLOW_HOME)/platforms/asap7
 TOP_DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
-# slice views: abstract and timing from the slice's placed database
-SLICE_DB          ?= build/hiz_slice/9_detailed_place.odb
+# slice views: abstract and timing from the slice's routed database
+SLICE_DB          ?= build/hiz_slice/final.odb
+SLICE_SPEF        ?= build/hiz_slice/final.spef
 SLICE_SDC         ?= constraints/hiz_slice.sdc
 SLICE_VIEWS       ?= $(TOP)/slice
 SLICE_LEF         ?= $(SLICE_VIEWS)/hiz_slice.lef
@@ -53,8 +54,39 @@ TOP_SEED          ?= 1
 
 # routing layers
 TOP_MIN_LAYER     ?= M2
-TOP_CLOCK_LAYER   ?= M4
+TOP_CLOCK_LAYER   ?= M5
 TOP_MAX_LAYER     ?= M7
+
+# clock tree: LVT buffers, skew bound in ps
+TOP_CTS_BUFFERS   ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+TOP_CTS_ROOT      ?= BUFx16f_ASAP7_75t_L
+TOP_CTS_SKEW      ?= 30
+
+# buffer at ports that meet logic directly
+TOP_PORT_BUFFER   ?= BUFx2_ASAP7_75t_L
+
+# repair behind the tree, corners and margins in ps
+TOP_CORNERS       ?= ss ff
+TOP_SETUP_MARGIN  ?= 0
+TOP_HOLD_MARGIN   ?= 10
+TOP_HOLD_CELLS    ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+TOP_HOLD_BUFFERS  ?= 60
+
+# final views: the widest gap between cells that is filled, in sites,
+# and the cells that the netlist leaves out
+TOP_FILL_GAP      ?= 8
+TOP_PHYSICAL      ?= TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# GDS: the kit's cell layouts first, then the routed slice's
+SLICE_GDS         ?= build/hiz_slice/final.gds
+TOP_CELL_GDS      ?= $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_CELL_LEFS     ?= $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                     $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TOP_GDS_EMPTY     ?= ^fakeram
+
+# global route: capacity given up per layer, slew margin in percent
+TOP_LAYER_ADJUST  ?= M2 0.50 M3 0.30 M4 0.10 M5 0.10 M6 0.10 M7 0.10
+TOP_SLEW_MARGIN   ?= 15
 
 TOP_ENV = DESIGN=quincy_hiz FLOW_DIR=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
           SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=func \
@@ -94,13 +126,17 @@ TOP_LOAD = $(TOP_FLOW)/load.tcl $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB)
 
 # slice abstract, from the slice database
 $(SLICE_VIEWS)/views.sum: $(SLICE_DB) FORCE
-	$(call top_sum,$< $(SLICE_SDC) $(TOP_FLOW)/slice_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
+	$(call top_sum,$< $(SLICE_SPEF) $(SLICE_SDC) $(TOP_FLOW)/slice_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
 $(SLICE_VIEWS)/hiz_slice.lef: $(SLICE_VIEWS)/views.sum
-	$(call top_stage,$(TOP_FLOW)/slice_views.tcl,$(SLICE_DB),$@,VIEW=lef SLICE_SDC=$(SLICE_SDC))
+	$(call top_stage,$(TOP_FLOW)/slice_views.tcl,$(SLICE_DB),$@,VIEW=lef SLICE_SDC=$(SLICE_SDC) SLICE_SPEF=$(SLICE_SPEF))
 
 # slice timing views, one session a corner
 $(SLICE_VIEWS)/hiz_slice_%.lib: $(SLICE_VIEWS)/views.sum
-	$(call top_stage,$(TOP_FLOW)/slice_views.tcl,$(SLICE_DB),$@,VIEW=$* SLICE_SDC=$(SLICE_SDC))
+	$(call top_stage,$(TOP_FLOW)/slice_views.tcl,$(SLICE_DB),$@,VIEW=$* SLICE_SDC=$(SLICE_SDC) SLICE_SPEF=$(SLICE_SPEF))
+
+# The views run on the slice's routing thread count.
+$(SLICE_VIEWS)/hiz_slice.lef:   private THREADS = $(ROUTE_THREADS)
+$(SLICE_VIEWS)/hiz_slice_%.lib: private THREADS = $(ROUTE_THREADS)
 
 top-slice-views: $(SLICE_VIEWS)/hiz_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/hiz_slice_$(corner).lib)
 
@@ -157,6 +193,58 @@ $(TOP)/7_detailed_place.odb: $(TOP)/7_detailed_place.sum
 	$(call top_stage,$(TOP_FLOW)/detailed_place.tcl,$(TOP)/6_global_place.odb,$@,PLACED_DEF=$(TOP)/placed.def)
 $(TOP)/placed.def: $(TOP)/7_detailed_place.odb
 
+# Every stage from the tree on times the slow and the fast corner, with
+# the slice views of both, and prices clock wires as M5.
+TOP_TIMED = CORNERS="$(TOP_CORNERS)" SLICE_VIEWS=$(SLICE_VIEWS) CLOCK_RC_LAYER=$(TOP_CLOCK_LAYER)
+TOP_VIEWS = $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/hiz_slice_$(corner).lib)
+
+# clock trees, then setup and hold repair
+$(TOP)/8_cts.sum: $(TOP)/7_detailed_place.odb $(TOP_VIEWS) FORCE
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/cts.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_CTS_BUFFERS) $(TOP_CTS_ROOT) $(TOP_CTS_SKEW) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) \
+	    $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS) $(TOP_PORT_BUFFER))
+$(TOP)/8_cts.odb: $(TOP)/8_cts.sum
+	$(call top_stage,$(TOP_FLOW)/cts.tcl,$(TOP)/7_detailed_place.odb,$@,$(TOP_TIMED) \
+	    CTS_BUFFERS="$(TOP_CTS_BUFFERS)" CTS_ROOT_BUFFER=$(TOP_CTS_ROOT) CTS_MAX_SKEW=$(TOP_CTS_SKEW) \
+	    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS) PORT_BUFFER=$(TOP_PORT_BUFFER))
+
+# global route, repair on its wires, antennas
+$(TOP)/9_global_route.sum: $(TOP)/8_cts.odb FORCE
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_LAYER_ADJUST) $(TOP_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+$(TOP)/9_global_route.odb: $(TOP)/9_global_route.sum
+	$(call top_stage,$(TOP_FLOW)/global_route.tcl,$(TOP)/8_cts.odb,$@,$(TOP_TIMED) \
+	    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUST)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
+
+# detailed route
+$(TOP)/10_detailed_route.sum: $(TOP)/9_global_route.odb FORCE
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/detailed_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS))
+$(TOP)/10_detailed_route.odb: $(TOP)/10_detailed_route.sum
+	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED))
+
+# fillers, supplies, final database, DEF and netlist
+$(TOP)/final.sum: $(TOP)/10_detailed_route.odb FORCE
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_FILL_GAP) $(TOP_PHYSICAL))
+$(TOP)/final.odb: $(TOP)/final.sum
+	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) \
+	    FILL_GAP=$(TOP_FILL_GAP) TAP_CELL=TAPCELL_ASAP7_75t_L PHYSICAL_CELLS="$(TOP_PHYSICAL)" \
+	    FINAL_DEF=$(TOP)/final.def FINAL_NETLIST=$(TOP)/final.v)
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+# GDS, the DEF merged with the cells' and the slice's layouts
+$(TOP)/final_gds.sum: $(TOP)/final.def FORCE
+	$(call top_sum,$< $(SLICE_LEF) $(SLICE_GDS) scripts/merge_gds.py,$(TOP_PLATFORM) $(TOP_GDS_EMPTY))
+$(TOP)/final.gds: $(TOP)/final_gds.sum
+	GDS_TECH=$(TOP_PLATFORM)/KLayout/asap7.lyt GDS_DEF=$(TOP)/final.def \
+	GDS_LEFS="$(TOP_CELL_LEFS) $(SLICE_LEF)" GDS_CELLS="$(TOP_CELL_GDS) $(SLICE_GDS)" \
+	GDS_EMPTY='$(TOP_GDS_EMPTY)' GDS_TOP=quincy_hiz GDS_OUT=$@ \
+	    klayout -zz -r scripts/merge_gds.py > $(TOP)/logs/final_gds.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
+
 # ==================================================================
 # Layout pictures
 # ==================================================================
@@ -189,6 +277,11 @@ pictures: $(PICTURES)/hiz_slice_placed.png $(PICTURES)/quincy_hiz_placed.png
 quincy_hiz-synth:     $(TOP)/synth.v top-slice-views
 quincy_hiz-floorplan: $(TOP)/1_floorplan.odb top-slice-views
 quincy_hiz-place:     $(TOP)/7_detailed_place.odb top-slice-views
+quincy_hiz-cts:       $(TOP)/8_cts.odb top-slice-views
+quincy_hiz-route:     $(TOP)/10_detailed_route.odb top-slice-views
+quincy_hiz-gds:       $(TOP)/final.gds top-slice-views
+quincy_hiz-final:     $(TOP)/final.odb $(TOP)/final.gds top-slice-views
 
-.PHONY: FORCE pictures top-slice-views quincy_hiz-synth quincy_hiz-floorplan quincy_hiz-place
+.PHONY: FORCE pictures top-slice-views quincy_hiz-synth quincy_hiz-floorplan quincy_hiz-place \
+        quincy_hiz-cts quincy_hiz-route quincy_hiz-gds quincy_hiz-final
 FORCE:

@@ -25,6 +25,25 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta_q"]
+reason = "the core reset port is asynchronous and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.meta_q"]
+reason = "the ring reset port is asynchronous and enters only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_slice[*].u_slice.scan_in"]
+reason = "scan data reaches the slices' scan flops, which take it only in shift mode; in func scan_en holds every scan mux on its functional input"
+
 # modes
 [[mode]]
 name = "func"

@@ -6,14 +6,33 @@ set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
 
 # slow corner, three thresholds, LVT flops, the slice's own view
-foreach vt {LVT RVT SLVT} {
-    read_liberty $libdir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libdir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $libdir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+if {![info exists ::env(CORNERS)]} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $libdir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $libdir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $libdir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $libdir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+    read_liberty $::env(SLICE_LIB)
 }
-read_liberty $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-read_liberty $::env(SLICE_LIB)
+
+# From the clock tree on, setup and hold are repaired at the slow and
+# the fast corner together, each with the slice view of its corner.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set kit [string toupper $corner]
+        foreach vt {LVT RVT SLVT} {
+            read_liberty -corner $corner $libdir/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+            read_liberty -corner $corner $libdir/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $libdir/asap7sc7p5t_SEQ_LVT_${kit}_nldm_220123.lib
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/hiz_slice_${corner}.lib
+    }
+}
 
 # design: the netlist at the first stage, the last database after it
 if {[info exists ::env(STAGE_NETLIST)]} {
@@ -28,7 +47,6 @@ if {[info exists ::env(STAGE_NETLIST)]} {
     read_db $::env(STAGE_IN)
 }
 
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # The top's long wires run along the spine on M4 to M7, where global
@@ -37,8 +55,21 @@ source $platform/setRC.tcl
 set_wire_rc -signal -layers {M4 M5 M6 M7}
 set_dont_use $::env(DONT_USE_CELLS)
 
+# clock wires on the clock layers
+if {[info exists ::env(CLOCK_RC_LAYER)]} {
+    set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+}
+
 # routing layers, once the floorplan has made tracks
 if {![info exists ::env(STAGE_NETLIST)]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
                        -clock  $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
+
+# Behind the tree, the port delays count from the register nearest the
+# mean clock arrival, which the constraints pick from the estimated
+# wires, so those come first.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)

@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------
 # slice_views.tcl  slice abstract and timing views for the top
 # ------------------------------------------------------------------
-# One session a view: VIEW is lef, or the corner (ss, tt, ff) of a
-# timing model. With several corners loaded, each model would take the
-# slow corner's clock-to-output, which hides hold misses at the top.
+# One session a view, from the routed slice: VIEW is lef, or the
+# corner (ss, tt, ff) of a timing model. With several corners loaded,
+# each model would take the slow corner's clock-to-output, which hides
+# hold misses at the top.
 
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
@@ -88,8 +89,12 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc [file rootname $::env(STAGE_OUT)].sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# The tree is built, so clocks propagate and the arcs hold the slice's
+# insertion delay; the wires are the routed slice's extracted ones, the
+# one set of the kit's rules serving every corner.
+set ::clock_tree_built 1
+read_sdc [file rootname $::env(STAGE_OUT)].sdc
+read_spef $::env(SLICE_SPEF)
+puts [format "slice_views: mean arrival of clk %.1f ps at %s" [mean_clock_arrival clk] $view]
 write_timing_model -library_name hiz_slice_$view -cell_name hiz_slice $::env(STAGE_OUT)

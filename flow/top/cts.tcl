@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# cts.tcl  top clock trees and timing repair at SS and FF
+# ------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+
+# ==================================================================
+# Port registers
+# ==================================================================
+
+# The port registers stand where the port regions put them, 100 um in
+# from each edge, which gives their inputs the wire that hold needs.
+# They are held there while the tree and the repairs place cells.
+set port_inputs  [get_ports -filter {direction == input}  {query_* update_*}]
+set port_outputs [get_ports -filter {direction == output} {query_* result_* update_*}]
+set port_registers {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only] \
+                    [get_fanin -to $port_outputs -startpoints_only]] {
+    if {[get_property $pin is_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    dict set port_registers [$inst getName] $inst
+}
+foreach inst [dict values $port_registers] {
+    $inst setPlacementStatus FIRM
+}
+puts "cts: [dict size $port_registers] port registers held in place"
+
+# ==================================================================
+# Clock trees
+# ==================================================================
+
+# Both trees are built of LVT buffers. The slices' clock pins are sinks
+# whose insertion delay comes from their timing views, so the top's
+# registers are clocked as late as the slices' own registers.
+clock_tree_synthesis \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW)
+
+# From here the clocks are propagated, and the constraints are read
+# again so that the port delays count from the mean arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+
+set reports $::env(REPORTS)
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency -include_internal_latency > $reports/top_cts_latency.txt
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# slew, load and fanout, the scan enable tree included
+repair_design -case_ports
+
+# Setup first, then hold at both corners with a margin for the wires to
+# come.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Every port input needs hold delay: its data counts from the register
+# nearest the mean clock arrival, early, and is caught at its own
+# register, late, so the derates on the whole tree stand between them.
+# The kit's hold buffers give that delay in a fraction of the cells
+# that plain buffers take, so they are allowed for this repair alone.
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+
+# Every port that switches meets a buffer first. Hold repair puts hold
+# cells behind most inputs, but leaves a port without one where its
+# path has no hold check, as at the core reset's synchronizer. Repeaters
+# of either sense count, and the clock ports drive the tree's root.
+set port_buffer $::env(PORT_BUFFER)
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+            -buffer_name port_buffer_$name -net_name port_net_$name
+        puts "cts: buffer at port [$bterm getName]"
+    }
+}
+
+detailed_placement
+check_placement -verbose
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 20 -format end > $reports/top_cts_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/top_cts_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_cts_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_cts_electrical.txt
+
+# scan enable tree: buffers, depth and loads
+proc buffer_tree {net depth} {
+    set tree [list 0 $depth 0]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        set output [[$iterm getInst] findITerm Y]
+        if {[string match {BUF*} [$master getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [buffer_tree [$output getNet] [expr {$depth + 1}]] buffers levels loads
+            set tree [list [expr {[lindex $tree 0] + $buffers + 1}] [expr {max([lindex $tree 1], $levels)}] \
+                [expr {[lindex $tree 2] + $loads}]]
+        } else {
+            lset tree 2 [expr {[lindex $tree 2] + 1}]
+        }
+    }
+    return $tree
+}
+lassign [buffer_tree [[$block findBTerm scan_en] getNet] 0] buffers levels loads
+puts "cts: scan_en tree of $buffers buffers in $levels levels, $loads loads"
+
+write_db $::env(STAGE_OUT)

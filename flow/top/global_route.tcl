@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# global_route.tcl  top global route, repair and antennas
+# ------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS)
+
+# ==================================================================
+# Capacity
+# ==================================================================
+
+# M2 carries most pin access in the spine's rows, and M3 the vertical
+# pin access beside it, so both give up more of their tracks. The spine buses run on M4 and M6, and the drops to the
+# slice pins on M5, where the router may use nearly all. Over the
+# slices only the reserved M6 bands and M7 are open, which the slice
+# abstract states by itself.
+foreach {layer share} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+global_route \
+    -congestion_iterations 100 \
+    -congestion_report_file $reports/top_congestion.rpt \
+    -verbose
+
+# ==================================================================
+# Repair on routed wires
+# ==================================================================
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+
+# The scan enable tree is held constant in functional mode, so only
+# -case_ports repairs it. A margin of slew is kept for the routed wires,
+# which took 33 of its flop pins 7% over the limit without one.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# hold cells as behind the tree
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+set_dont_use $::env(HOLD_CELLS)
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/top_congestion_repaired.rpt
+
+# ==================================================================
+# Antennas
+# ==================================================================
+
+# The kit's LEF states no antenna rules, so the check is expected to
+# find nothing. It runs all the same so that a rule set that has them
+# is repaired here, before detailed routing.
+set violations [check_antennas -report_file $reports/top_antenna.txt]
+if {$violations > 0} {
+    repair_antennas -ratio_margin 20
+    check_antennas -report_file $reports/top_antenna_repaired.txt
+}
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -global_routing
+
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_clock_skew -hold
+report_checks -path_delay max -group_path_count 20 -format end > $reports/top_groute_ends.txt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/top_groute_hold_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_groute_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_groute_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_groute_electrical.txt
+
+write_db $::env(STAGE_OUT)
