@@ -79,3 +79,35 @@ ci-equiv: hiz_slice-equiv
 ci-early: hiz_slice-place quincy_hiz-synth
 	$(SIGNOFF) run signoff/hiz_slice.toml  --early $(SLICE)/placed.def --out $(SIGNOFF_OUT)/early-hiz_slice
 	$(SIGNOFF) run signoff/quincy_hiz.toml --early $(TOP)/synth.v      --out $(SIGNOFF_OUT)/early-quincy_hiz
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+# Both levels from their sources to GDS, the whole sign-off of each, the
+# slice first, and the project's own checks on the final files. Every
+# part runs even when an earlier one fails, and the target fails unless
+# each level reads SIGNOFF PASS and every own check passes.
+SIGNOFF_JOBS ?= 8
+
+# The checks are called through a variable of their own, so that make -n
+# prints this recipe instead of running it.
+CHECK_MAKE    = make --no-print-directory
+
+# signoff_level CONFIG NAME: whole run into build/signoff/NAME
+define signoff_level
+$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) || status=1; \
+grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(2)/report.json || { echo "signoff: $(2) is not signed off"; status=1; };
+endef
+
+.PHONY: signoff
+
+signoff: hiz_slice-final quincy_hiz-final
+	@status=0; \
+	$(call signoff_level,signoff/hiz_slice.toml,hiz_slice) \
+	$(call signoff_level,signoff/quincy_hiz.toml,quincy_hiz) \
+	$(CHECK_MAKE) scan-shift xreset xreset-slice-netlist xreset-top-netlist \
+	    SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
+	    XRESET_NETLIST=$(SLICE)/final.v XRESET_TOP_NETLIST=$(TOP)/final.v || status=1; \
+	$(CHECK_MAKE) -j 2 flat-timing check-targets || status=1; \
+	exit $$status
