@@ -22,22 +22,25 @@ in the specification.
 2 Hand-off views
 ================
 
-The views below are handed over for both revisions. The flow currently ends
-at detailed placement at both levels, with ideal clocks. No clock tree,
-routing or extraction has been run, so no routed view exists yet, and the
-Makefile does not yet build the hand-off views. The state of each view is
-listed with it.
+The views below are handed over for both revisions. Each has a make target.
+The first revision's views come from run top-route-1 on the slice of run
+slice-route-1. The slice is signed off (run slice-signoff-1), and the top is
+not, because its DRC has not been run to its end.
 
-=========  ===================================================================  =================
-View       Contents                                                             State
-=========  ===================================================================  =================
-GDS        layout of the top with the slices merged in                          not yet delivered
-LEF        abstract of the top: outline, pins, M7 supply straps, blockages      not yet delivered
-Liberty    timing model of the top at SS, TT and FF                             not yet delivered
-Netlist    top and slice netlists after routing                                 not yet delivered
-SPEF       parasitics extracted from the routed layout at each corner           not yet delivered
-SDC        the top's constraints, one file for modes ``func`` and ``shift``     written
-=========  ===================================================================  =================
+=========  ===================================================================  ==========================================
+View       Contents                                                             Target and state
+=========  ===================================================================  ==========================================
+GDS        layout of the top with the slices merged in                          ``quincy_hiz-gds``, routed, DRC not judged
+LEF        abstract of the slice, with the reserved M6 bands open               ``hiz_slice-lef``, from the routed slice
+Liberty    timing model of the slice at SS, TT and FF, one corner a session     ``hiz_slice-lib``, from the routed slice
+Netlist    top and slice netlists after routing                                 ``hiz_slice-netlist``, ``quincy_hiz-final``
+SPEF       parasitics extracted from the routed slice                           ``hiz_slice-spef``
+SDC        the constraints of each level, modes ``func`` and ``shift``          ``hiz_slice-sdc``, ``constraints/``
+=========  ===================================================================  ==========================================
+
+The abstract and timing views of the top itself are not yet written. The
+chip's own flat timing can read the top and slice netlists with the
+extraction of each level, as the project's flat timing check does.
 
 3 Outline and pins
 ==================
@@ -176,8 +179,8 @@ specification, section Ring.
 9 Power
 =======
 
-The top's supply pins are its M7 straps, 0.544 um wide with one strap every
-5.4 um. The chip must feed them from its own M8 straps where those cross them,
+The top's supply pins are its M7 straps, 0.544 um wide, with one VDD and one
+VSS strap in every 5.4 um. The chip must feed them from its own M8 straps where those cross them,
 at a pitch of at most 21.6 um for each net. The top's drop analysis takes its
 sources at those crossings.
 
@@ -195,8 +198,11 @@ Total   3%      21 mV
 
 The unit draws about 0.55 A. Its 72 SRAM macros are taken at 3.5 mW for each
 ``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, 230.4 mW in all.
-The top's own estimate at two lanes, with M8 feeds every 21.6 um, is 1.50% on
-VDD and 1.26% on VSS. It is an estimate, not a sign-off figure.
+Sign-off read 0.54% in the slice (run slice-signoff-1) and 1.28% on VDD and
+1.33% on VSS in the top (run top-signoff-1). The top's figure takes its
+sources on every M7 strap, sign-off's default, and not only at the M8
+crossings above, so it is lower than the drop that the chip will see. A run
+with the crossings as sources has not been made.
 
 
 10 Not yet delivered
@@ -204,10 +210,7 @@ VDD and 1.26% on VSS. It is an estimate, not a sign-off figure.
 
 The items below are not yet delivered.
 
-- The flow ends at detailed placement at both levels. Clock tree, routing,
-  extraction and the routed views of section 2 do not exist yet.
-- The three-lane figures of section 3 come from placement only (run
-  top-place-3), with no routed run behind them yet.
+- The top's DRC has not been run to its end (about 3 to 4 hours on the
+  build machine), so the top is not signed off.
+- The top's own abstract and timing views are not written.
 - The second revision, which changes the bank grant, is not yet built.
-- No level has passed sign-off, and the drop figures of section 9 are not
-  yet measured.

@@ -249,7 +249,7 @@ $(TOP)/final.gds: $(TOP)/final_gds.sum
 # Layout pictures
 # ==================================================================
 
-# Small pictures of both placed levels, drawn from their DEFs by the
+# Small pictures of both levels, placed and routed, drawn from their DEFs by the
 # open viewer. The top hides its dense M5 straps and their vias, so
 # that its cells show between the M6 and M7 straps.
 PICTURES       ?= doc/images
@@ -266,7 +266,17 @@ $(PICTURES)/quincy_hiz_placed.png: $(TOP)/placed.def $(SLICE_LEF) scripts/layout
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="M5 V4 V5" PICTURE_LEFS=$(SLICE_LEF) \
 	    $(PICTURE_LAYOUT) > $(TOP)/logs/picture.log 2>&1 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
 
-pictures: $(PICTURES)/hiz_slice_placed.png $(PICTURES)/quincy_hiz_placed.png
+$(PICTURES)/hiz_slice_routed.png: $(SLICE)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="" \
+	PICTURE_LEFS="$(foreach macro,$(MACROS),$(TOP_PLATFORM)/lef/$(macro).lef)" \
+	    $(PICTURE_LAYOUT) > $(SLICE)/logs/picture_routed.log 2>&1 || { tail -20 $(SLICE)/logs/picture_routed.log; exit 1; }
+
+$(PICTURES)/quincy_hiz_routed.png: $(TOP)/final.def $(SLICE_LEF) scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="M5 V4 V5" PICTURE_LEFS=$(SLICE_LEF) \
+	    $(PICTURE_LAYOUT) > $(TOP)/logs/picture_routed.log 2>&1 || { tail -20 $(TOP)/logs/picture_routed.log; exit 1; }
+
+pictures: $(PICTURES)/hiz_slice_placed.png $(PICTURES)/quincy_hiz_placed.png \
+          $(PICTURES)/hiz_slice_routed.png $(PICTURES)/quincy_hiz_routed.png
 
 # ==================================================================
 # Targets
