@@ -8,9 +8,11 @@ Runs
 ====
 
 Every run that decided something is listed below, with the stage it
-reached. Timing is at the SS corner with ideal clocks and estimated
-wires, hold at the FF corner where judged. Overflow and DRC count need
-global and detailed routing, which no run has reached yet.
+reached. Timing is at the SS corner and hold at the FF corner where judged.
+Placement runs have ideal clocks and estimated wires. Routed runs give the
+sign-off figures, from extracted parasitics, and their DRC count is the
+sign-off's where it ran. The top's DRC has not been judged (n/a), though its
+router reported no violations.
 
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 Run                Commit    Lanes  Stage reached      WNS (ps)   TNS (ps)   Hold      Ovfl   DRC    Area (um2)
@@ -24,13 +26,23 @@ slice-place-3      7b18faf   3      detailed place     +2.9       0          no 
 top-place-3a       4ef2d79   3      detailed place     +51.9      0          +26 (SS)  n/a    n/a    253,000 (60%)
 top-place-3        7b18faf   3      detailed place     +2.2       0          +25 (SS)  n/a    n/a    252,897 (60%)
 ci-clean-1         e94a839   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.6      0      0      16,751 (55.4%)
+top-route-1        b25f39f   3      GDS, no DRC run    +35.8      0          +7.8      0      n/a    433,309 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
-No run has reached routing, so the DRC count is not yet measured for any
-of them. The records are lanes-count, slice-place-1 (with its rework,
-1b), top-place-1, slice-place-3 (with slice-place-2 and top-place-3) and
-ci-clean-1, the landing test on a clean checkout, which failed on the
-top's mutant check.
+The records are lanes-count, slice-place-1 (with its rework, 1b),
+top-place-1, slice-place-3 (with slice-place-2 and top-place-3), ci-clean-1,
+the landing test on a clean checkout, which failed on the top's mutant
+check, slice-route-1 (with its sign-off run slice-signoff-1) and
+top-route-1 (with its sign-off checks, run top-signoff-1, and its mutant
+check, run top-mutants-1).
+
+The own checks ran on the routed levels as below (record checks-1). Run
+scan-final-2 shifted every chain of the final netlists (11 in the slice, 97
+at the top) and run xreset-final-2 gave no unknown control output after
+reset on the RTL and the final netlists (layouts of commit b25f39f). Run flat-1 timed the top with the
+eight slices and their extraction, and run targets-1 measured the targets
+that sign-off does not (layouts of commit b25f39f).
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
