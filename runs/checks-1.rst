@@ -83,11 +83,21 @@ func    SS      +32.2 ps                    +22.1 ps                   +21.9 ps
 func    TT      +728.8 ps                   +12.2 ps                   +7.8 ps
 func    FF      +776.0 ps                   +5.9 ps                    -1.3 ps
 shift   SS      +9,111.1 ps                 +22.1 ps                   +21.9 ps
+shift   TT      +9,394.0 ps                 +12.2 ps                   +7.8 ps
+shift   FF      +9,545.6 ps                 +5.9 ps                    -1.3 ps
 ======  ======  ==========================  =========================  ===================
 
 Port paths are reported and not judged. Their delays are taken from the
 mean clock arrival at the registers, and flat that mean takes in the slices'
 registers too, so it differs from the reference that the top's own sign-off
-uses, which passes them. At FF one ring input path reads -1.3 ps of hold
-flat. The two shift sessions at TT and FF had not ended when this record was
-written.
+uses, which passes them. At FF one port path reads -1.3 ps of hold
+flat in both modes. Paths that cross a slice edge meet setup and hold in
+every session, the closest being +6.5 ps of hold from a slice to the top at
+FF. The check ends as below.
+
+.. code-block:: text
+
+   Mode   Cnr  Setup WNS  Hold WNS  S port  H port  H top>sl  H sl>top
+   func   SS        32.2      22.1    41.3    21.9     101.3      35.5
+   func   FF       776.0       5.9   225.4    -1.3      40.8       6.5
+   flat_timing: PASS, 6 modes and corners
