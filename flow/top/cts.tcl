@@ -109,17 +109,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay max -group_path_count 20 -format end > $reports/top_cts_ends.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/top_cts_hold_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_cts_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_cts_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_cts_electrical.txt
+stage_reports $reports cts
 
 # scan enable tree: buffers, depth and loads
 proc buffer_tree {net depth} {

@@ -123,15 +123,7 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(FINAL_NETLIST)
 detailed_route -check_only -output_drc $reports/top_final_drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay max -group_path_count 20 -format end > $reports/top_final_ends.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/top_final_hold_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_final_electrical.txt
+stage_reports $reports final
 
 # The top's own cells, without taps and fillers, and those in SLVT.
 set cells 0

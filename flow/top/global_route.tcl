@@ -69,16 +69,6 @@ if {$violations > 0} {
 
 estimate_parasitics -global_routing
 
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew
-report_clock_skew -hold
-report_checks -path_delay max -group_path_count 20 -format end > $reports/top_groute_ends.txt
-report_checks -path_delay min -group_path_count 20 -format end > $reports/top_groute_hold_ends.txt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_groute_paths.txt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_groute_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_groute_electrical.txt
+stage_reports $reports groute
 
 write_db $::env(STAGE_OUT)

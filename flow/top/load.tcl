@@ -73,3 +73,18 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     estimate_parasitics -placement
 }
 read_sdc $::env(SDC_FILE)
+
+# timing and electrical reports of a stage, under its name
+proc stage_reports {reports name} {
+    report_design_area
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_clock_skew
+    report_clock_skew -hold
+    report_checks -path_delay max -group_path_count 20 -format end > $reports/top_${name}_ends.txt
+    report_checks -path_delay min -group_path_count 20 -format end > $reports/top_${name}_hold_ends.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_${name}_paths.txt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_${name}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_${name}_electrical.txt
+}
