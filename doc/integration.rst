@@ -199,7 +199,7 @@ Total   3%      21 mV
 The unit draws about 0.55 A. Its 72 SRAM macros are taken at 3.5 mW for each
 ``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, 230.4 mW in all.
 Sign-off read 0.54% in the slice (run slice-signoff-1) and 1.28% on VDD and
-1.33% on VSS in the top (run top-signoff-1). The top's figure takes its
+1.33% on VSS in the top (run top-ir-1). The top's figure takes its
 sources on every M7 strap, sign-off's default, and not only at the M8
 crossings above, so it is lower than the drop that the chip will see. A run
 with the crossings as sources has not been made.

@@ -34,8 +34,8 @@ The records are lanes-count, slice-place-1 (with its rework, 1b),
 top-place-1, slice-place-3 (with slice-place-2 and top-place-3), ci-clean-1,
 the landing test on a clean checkout, which failed on the top's mutant
 check, slice-route-1 (with its sign-off run slice-signoff-1) and
-top-route-1 (with its sign-off checks, run top-signoff-1, and its mutant
-check, run top-mutants-1).
+top-route-1 (with its sign-off checks, runs top-signoff-1, top-signoff-2
+and top-ir-1, and its mutant check, run top-mutants-1).
 
 The own checks ran on the routed levels as below (record checks-1). Run
 scan-final-2 shifted every chain of the final netlists (11 in the slice, 97

@@ -59,9 +59,12 @@ final and GDS     65 s   \-            \-         55,577 own cells, 23.3% SLVT
 Run top-signoff-1 ran every sign-off check of the top on the last layout
 but DRC and mutants. It was stopped by the machine's memory limit after its
 timing checks, so power, drop, grid, routing, LVS, macros, clocks, the
-constraint checks and levels were run again in run top-signoff-2. The
-figures below are from those runs and, where named, from earlier runs on
-the same grid.
+constraint checks and levels were run again in run top-signoff-2. Of those,
+power, grid, LVS, macros and routing passed before this record was written,
+and drop, clocks, the constraint checks and levels had not ended. They last
+passed on the layout before the final repair round, on the same grid (run
+top-ir-1 for the drop: 1.28% on VDD and 1.33% on VSS, 636.7 mW), and were
+not judged again on the final layout.
 
 =============================  ==================================================
 Figure                         Value
@@ -70,7 +73,8 @@ Setup slack, func              +35.8 ps (SS), +154.6 ps (TT)
 Hold slack, func               +28.1 ps (SS), +7.8 ps (FF)
 Checks passed                  lock, design, bench, coverage, size, equiv, rtl,
                                structure, crossings, placement, antenna (no
-                               rules), parasitics, electrical, corners, slack
+                               rules), parasitics, electrical, corners, slack,
+                               power, grid, LVS, macros, routing
 Mutants                        29 of 30, 20 of 20 in control logic (top-mutants-1)
 =============================  ==================================================
 
