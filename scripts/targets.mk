@@ -154,7 +154,14 @@ check-targets-placed:
 	    TARGET_SLICE_DEF=build/hiz_slice/placed.def TARGET_TOP_DEF=build/quincy_hiz/placed.def \
 	    TARGET_SLICE_SPEF=estimate TARGET_TOP_SPEF=estimate
 
-.PHONY: flat-timing flat-timing-placed flat-timing-placed-inputs check-targets check-targets-placed \
+# Drop-analysis sources of the top at the chip's M8 crossings. The
+# file is committed, so rerun this after a change to the top's grid.
+IR_SOURCES_DEF ?= build/quincy_hiz/final.def
+
+top-ir-sources:
+	python3 scripts/ir_sources.py $(IR_SOURCES_DEF) signoff/quincy_hiz.sources.toml
+
+.PHONY: top-ir-sources flat-timing flat-timing-placed flat-timing-placed-inputs check-targets check-targets-placed \
         check-targets-slice check-targets-top \
         $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner))) \
         $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),check-targets-clock-$(level)-$(corner)))

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # quincy_hiz.toml  sign-off configuration of the top
 # ------------------------------------------------------------------
-include = "signoff/quincy_hiz.limits.toml"
+include = ["signoff/quincy_hiz.limits.toml", "signoff/quincy_hiz.sources.toml"]
 design  = "design.json"
 
 [files]
