@@ -114,12 +114,13 @@ define top_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Runs script $(1) from $(2) into $(3), with the further settings $(4).
+# Runs script $(1) from $(2) into $(3), with the further settings $(4),
+# logging to the output's stem or to $(5).
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) $(4) STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(TOP)/reports \
-	    $(PLACE_ROUTE) $(1) > $(TOP)/logs/$(notdir $(basename $(3))).log 2>&1 \
-	    || { tail -20 $(TOP)/logs/$(notdir $(basename $(3))).log; exit 1; }
+	    $(PLACE_ROUTE) $(1) > $(TOP)/logs/$(or $(5),$(notdir $(basename $(3)))).log 2>&1 \
+	    || { tail -20 $(TOP)/logs/$(or $(5),$(notdir $(basename $(3)))).log; exit 1; }
 endef
 
 TOP_LOAD = $(TOP_FLOW)/load.tcl $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB)
@@ -245,6 +246,21 @@ $(TOP)/final.gds: $(TOP)/final_gds.sum
 	    klayout -zz -r scripts/merge_gds.py > $(TOP)/logs/final_gds.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
 
+# Hand-off views of the top, one session each: abstract, extracted
+# wires, and a timing model a corner from those wires.
+TOP_HANDOFF = $(TOP)/views
+
+$(TOP_HANDOFF)/views.sum: $(TOP)/final.odb FORCE
+	$(call top_sum,$< $(TOP_SDC) $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/hiz_slice_$(corner).lib) \
+	    $(TOP_FLOW)/top_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
+$(TOP_HANDOFF)/quincy_hiz.lef: $(TOP_HANDOFF)/views.sum
+	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(SLICE_VIEWS),quincy_hiz_lef)
+$(TOP_HANDOFF)/quincy_hiz.spef: $(TOP_HANDOFF)/views.sum
+	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=spef SLICE_VIEWS=$(SLICE_VIEWS),quincy_hiz_spef)
+$(TOP_HANDOFF)/quincy_hiz_%.lib: $(TOP_HANDOFF)/views.sum $(TOP_HANDOFF)/quincy_hiz.spef
+	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(SLICE_VIEWS) \
+	    TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_HANDOFF)/quincy_hiz.spef)
+
 # ==================================================================
 # Layout pictures
 # ==================================================================
@@ -292,6 +308,14 @@ quincy_hiz-route:     $(TOP)/10_detailed_route.odb top-slice-views
 quincy_hiz-gds:       $(TOP)/final.gds top-slice-views
 quincy_hiz-final:     $(TOP)/final.odb $(TOP)/final.gds top-slice-views
 
+# hand-off views, one target each
+quincy_hiz-netlist:   $(TOP)/final.v
+quincy_hiz-spef:      $(TOP_HANDOFF)/quincy_hiz.spef
+quincy_hiz-sdc:       $(TOP_SDC)
+quincy_hiz-lef:       $(TOP_HANDOFF)/quincy_hiz.lef
+quincy_hiz-lib:       $(foreach corner,$(SLICE_CORNERS),$(TOP_HANDOFF)/quincy_hiz_$(corner).lib)
+
 .PHONY: FORCE pictures top-slice-views quincy_hiz-synth quincy_hiz-floorplan quincy_hiz-place \
-        quincy_hiz-cts quincy_hiz-route quincy_hiz-gds quincy_hiz-final
+        quincy_hiz-cts quincy_hiz-route quincy_hiz-gds quincy_hiz-final \
+        quincy_hiz-netlist quincy_hiz-spef quincy_hiz-sdc quincy_hiz-lef quincy_hiz-lib
 FORCE:
