@@ -60,6 +60,7 @@
       "+test=ring",
       "+test=sets",
       "+test=edges",
+      "+test=kill",
       "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+22",
       "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+23"

@@ -26,7 +26,7 @@ SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \
               test=mixed,seed=1 test=mixed,seed=2
-TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 test=ring test=sets test=edges \
+TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 test=ring test=sets test=edges test=kill \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+21 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+22 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+23

@@ -186,6 +186,7 @@ module quincy_hiz_tb;
         int      at;
         bit      exact;
         bit      directed;
+        bit      forced;
         update_t u;
     } update_item_t;
 
@@ -267,6 +268,7 @@ module quincy_hiz_tb;
     int          dips     [SLICES];
     bit          dip_count         = 1'b0;
     bit          ready_before [SLICES];
+    int          ready_fall   [SLICES];
     slice_ring_t uncertain[$];
     int          ring_accept_cyc   = 0;
     int          ring_done         = 0;
@@ -442,8 +444,11 @@ module quincy_hiz_tb;
         // With no update traffic, update_ready falls only while a ring
         // command waits, once for each command that the slice applies.
         for (int k = 0; k < SLICES; k++) begin
-            if (dip_count && ready_before[k] && update_ready[k] === 1'b0)
-                dips[k]++;
+            if (ready_before[k] && update_ready[k] === 1'b0) begin
+                if (dip_count)
+                    dips[k]++;
+                ready_fall[k] = now;
+            end
             ready_before[k] = update_ready[k] === 1'b1;
         end
 
@@ -516,11 +521,12 @@ module quincy_hiz_tb;
                 item.at       = 0;
                 item.exact    = 1'b0;
                 item.directed = 1'b0;
+                item.forced   = 1'b0;
                 item.u        = stim[k].gen_update();
                 update_items[k].push_back(item);
             end
             if (update_items[k].size() > 0 && update_items[k][0].at <= now) begin
-                if (!update_allowed(k, update_items[k][0].u)) begin
+                if (!update_items[k][0].forced && !update_allowed(k, update_items[k][0].u)) begin
                     if (!update_items[k][0].directed)
                         void'(update_items[k].pop_front());
                 end else begin
@@ -816,11 +822,14 @@ module quincy_hiz_tb;
         query_items[lane].push_back(item);
     endfunction
 
-    function void send_update(int slice, int at, bit exact, update_t u);
+    // a forced update is presented even inside the window of a ring
+    // command that it does not commute with
+    function void send_update(int slice, int at, bit exact, update_t u, bit forced = 1'b0);
         update_item_t item;
         item.at       = at;
         item.exact    = exact;
         item.directed = 1'b1;
+        item.forced   = forced;
         item.u        = u;
         update_items[slice].push_back(item);
     endfunction
@@ -1525,6 +1534,132 @@ module quincy_hiz_tb;
         query_style = 0;
     endtask
 
+    // ------------------------------------------------------------------
+    // Ring kill against lookups and an allocation
+    // ------------------------------------------------------------------
+
+    // window of offsets, from the fall of update_ready that a command
+    // causes to the acceptance of the lookups, that every command must meet
+    localparam int KILL_FIRST   = -8;
+    localparam int KILL_LAST    = 4;
+    localparam int KILL_OFFSETS = KILL_LAST - KILL_FIRST + 1;
+
+    // two pages of set 0 in one residency word of their surface
+    localparam bit [10:0] KILL_OLD_PAGE = 11'd8;
+    localparam bit [10:0] KILL_NEW_PAGE = 11'd16;
+
+    // a packet to slice 0, sent on an idle ring; first is the cycle in
+    // which the ring port took it
+    task automatic kill_send(bit clear, bit [1:0] surface, bit [31:0] bits, output int first);
+        wait_ring_idle();
+        if (clear)
+            ring_send(OP_CLEAR, 4'd0, 8'(surface), 32'd0);
+        else
+            ring_send(OP_RES_WRITE, 4'd0, {surface, 6'd0}, bits);
+        while (flight.size() == 0)
+            @(negedge clk);
+        first = ring_accept_cyc;
+    endtask
+
+    // cycle in which slice 0's update_ready fell for the command taken in
+    // cycle first
+    function int kill_fall(int first, string what);
+        if (ready_fall[0] <= first) begin
+            fail($sformatf("slice 0: update_ready did not fall for the %s taken in cycle %0d", what, first));
+            return first;
+        end
+        return ready_fall[0];
+    endfunction
+
+    // One round. Both pages leave the tags and the old page is allocated
+    // into way 0 with bounds in one block. The command then frees way 0
+    // again while every lane of slice 0 queries that block of the old page
+    // and an update to the same block of the new page is accepted in the
+    // same cycle, aimed at offset aim from the fall of update_ready. A
+    // residency write makes the new page resident, and a clear leaves it
+    // resident, so after the command the update allocates the freed way.
+    // The lookups may see the old page's bounds or a miss, and never the
+    // new page's. The new page's place in the tags then depends on the
+    // side of the command that the update fell on, so the next round's
+    // first command removes it again before anything else meets the set.
+    task automatic kill_round(bit clear, int aim, output int offset);
+        bit [1:0]  surface;
+        bit [31:0] bits;
+        bit [5:0]  block;
+        int        first;
+        int        delay;
+        int        at;
+        update_t   old_update;
+        update_t   new_update;
+
+        surface = clear ? 2'd1 : 2'd0;
+        bits    = (32'd1 << KILL_OLD_PAGE[4:0]) | (32'd1 << KILL_NEW_PAGE[4:0]);
+        block   = 6'($urandom_range(63, 0));
+
+        kill_send(clear, surface, 32'd1 << KILL_OLD_PAGE[4:0], first);
+        wait_ring_idle();
+        delay = kill_fall(first, "first command") - first;
+
+        // tiles 0 and 1 culled by the old page, every tile by the new one
+        old_update = flat_update(surface, KILL_OLD_PAGE, block, 24'h100000, 24'hF00000);
+        old_update.max[23:0]  = 24'h200000;
+        old_update.max[47:24] = 24'h200000;
+        new_update = flat_update(surface, KILL_NEW_PAGE, block, 24'h100000, 24'h300000);
+        send_update(0, 0, 1'b0, old_update);
+        wait_traffic_idle();
+
+        kill_send(clear, surface, bits, first);
+        at = first + delay + aim;
+        if (at <= now_cycle())
+            fail($sformatf("kill sweep: cycle %0d for offset %0d has passed", at, aim));
+        for (int l = 0; l < LANES; l++)
+            send_query(l, at, 1'b1, flat_query(surface, KILL_OLD_PAGE, block, 1'b0, 24'h800000));
+        send_update(0, at, 1'b1, new_update, 1'b1);
+        wait_traffic_idle();
+        wait_ring_idle();
+        offset = at - kill_fall(first, "second command");
+        if (trace)
+            $display("trace %0d kill round %s block %0d: command taken in %0d, lookups in %0d, offset %0d aimed at %0d",
+                     now_cycle(), clear ? string'("clear") : string'("residency write"), block, first, at, offset, aim);
+    endtask
+
+    // Each command in turn, until every offset of the window is met on
+    // every lane of slice 0.
+    task automatic run_kill();
+        ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
+        ring_send(OP_RES_WRITE, 4'd0, 8'h40, (32'd1 << KILL_OLD_PAGE[4:0]) | (32'd1 << KILL_NEW_PAGE[4:0]));
+        wait_ring_idle();
+        for (int clear = 0; clear < 2; clear++) begin
+            bit    met [KILL_OFFSETS];
+            int    rounds;
+            int    bias;
+            int    missing;
+            string what;
+            what   = clear ? "clear" : "residency write";
+            rounds = 0;
+            bias   = 0;
+            foreach (met[i])
+                met[i] = 1'b0;
+            for (int target = KILL_FIRST; target <= KILL_LAST; target++)
+                while (!met[target - KILL_FIRST] && rounds < 3 * KILL_OFFSETS) begin
+                    int offset;
+                    kill_round(1'(clear), target - bias, offset);
+                    rounds++;
+                    bias = offset - (target - bias);
+                    if (offset >= KILL_FIRST && offset <= KILL_LAST)
+                        met[offset - KILL_FIRST] = 1'b1;
+                end
+            missing = 0;
+            foreach (met[i])
+                if (!met[i])
+                    missing++;
+            $display("kill sweep, %s: %0d of %0d offsets from %0d to %0d met in %0d rounds",
+                     what, KILL_OFFSETS - missing, KILL_OFFSETS, KILL_FIRST, KILL_LAST, rounds);
+            if (missing > 0)
+                fail($sformatf("kill sweep, %s: %0d offsets of the window never met", what, missing));
+        end
+    endtask
+
     function void sweep_packet(int index, bit [3:0] slice);
         case (index % 5)
             0: ring_send(OP_CFG_WRITE, slice, 8'd0, 32'($urandom_range(15, 0)));
@@ -1703,6 +1838,7 @@ module quincy_hiz_tb;
             "ring":       run_ring();
             "sets":       run_sets();
             "edges":      run_edges();
+            "kill":       run_kill();
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
