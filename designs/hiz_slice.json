@@ -58,6 +58,7 @@
       "+test=ring",
       "+test=bucket",
       "+test=review",
+      "+test=covered",
       "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+13",

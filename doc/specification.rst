@@ -1145,6 +1145,13 @@ credit rule at the ports with an assertion.
        full set, dropped updates on idle banks, a burst of misses before a
        hit, an update behind a starved buffer head, and writes between a
        query's lookup and its grant
+   * - ``test=covered``
+     - slice
+     - a residency write or clear of the page of a sure hit in U1, the
+       update swept from 6 cycles before to 3 cycles after the fall of
+       ``update_ready`` that the command causes, with the lanes on the
+       update's bank and a page of another surface allocated in the next
+       cycle into the way that the command frees
    * - ``test=reset,kind=core``, ``test=reset,kind=ring``,
        ``test=reset,kind=both``
      - both

@@ -21,7 +21,7 @@ BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_mo
 # runs of both benches start the design from random values (Verilator's own
 # plusargs).
 RANDOM_START := verilator+rand+reset+2
-SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review \
+SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review test=covered \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \

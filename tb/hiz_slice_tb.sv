@@ -196,6 +196,7 @@ module hiz_slice_tb;
         int      at;
         bit      exact;
         bit      directed;
+        bit      forced;
         update_t u;
     } update_item_t;
 
@@ -221,6 +222,9 @@ module hiz_slice_tb;
     query_rec     directed[int];
     int           update_outcome[int];
     int           ready_low_cycles = 0;
+    int           ready_fall       = 0;
+    bit           ready_before     = 1'b0;
+    int           forced_accepted  = 0;
     update_item_t update_items[$];
     ring_item_t   ring_items[$];
 
@@ -406,6 +410,9 @@ module hiz_slice_tb;
         update_credit = {update_credit[1:0], rst_n === 1'b1 && update_ready === 1'b1};
         if (rst_n === 1'b1 && now > fill_end + 2 && update_ready !== 1'b1)
             ready_low_cycles++;
+        if (ready_before && update_ready === 1'b0)
+            ready_fall = now;
+        ready_before = rst_n === 1'b1 && update_ready === 1'b1;
         if (first_credit == 0 && rst_n === 1'b1 && (query_ready !== '0 || update_ready !== 1'b0))
             first_credit = now;
 
@@ -458,11 +465,12 @@ module hiz_slice_tb;
             item.at       = 0;
             item.exact    = 1'b0;
             item.directed = 1'b0;
+            item.forced   = 1'b0;
             item.u        = stim.gen_update();
             update_items.push_back(item);
         end
         if (rst_n === 1'b1 && update_items.size() > 0 && update_items[0].at <= now) begin
-            if (!update_allowed(update_items[0].u)) begin
+            if (!update_items[0].forced && !update_allowed(update_items[0].u)) begin
                 if (!update_items[0].directed)
                     void'(update_items.pop_front());
             end else if (guaranteed(update_credit)) begin
@@ -478,6 +486,8 @@ module hiz_slice_tb;
                 if (trace)
                     $display("trace %0d update %s", now, update_text(item.u));
                 update_outcome[now] = stim.front.apply_update(item.u);
+                if (item.forced)
+                    forced_accepted = now;
                 if (first_access == 0)
                     first_access = now;
             end else if (update_items[0].exact) begin
@@ -755,11 +765,14 @@ module hiz_slice_tb;
         query_items[lane].push_back(item);
     endfunction
 
-    function void send_update(int at, bit exact, update_t u);
+    // a forced update is presented even inside the window of a ring
+    // command that it does not commute with
+    function void send_update(int at, bit exact, update_t u, bit forced = 1'b0);
         update_item_t item;
         item.at       = at;
         item.exact    = exact;
         item.directed = 1'b1;
+        item.forced   = forced;
         item.u        = u;
         update_items.push_back(item);
     endfunction
@@ -1278,6 +1291,144 @@ module hiz_slice_tb;
             wait_ring_idle();
         end
         load_state(4'hF);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Ring command on the page of a sure hit in U1
+    // ------------------------------------------------------------------
+
+    // window of offsets, from the fall of update_ready that a command
+    // causes to the acceptance of the covered update, that every command
+    // must meet
+    localparam int COVER_FIRST   = -6;
+    localparam int COVER_LAST    = 3;
+    localparam int COVER_OFFSETS = COVER_LAST - COVER_FIRST + 1;
+
+    // page 8 of surface 0 (covered) and of surface 1 (new) share set 0,
+    // and page 1 of surface 2 holds the lanes on the bank of the block
+    localparam bit [10:0] COVER_PAGE  = 11'd8;
+    localparam bit [10:0] COVER_OTHER = 11'd1;
+
+    // A packet sent on an idle ring; first is the cycle in which it is
+    // first presented at ring_in. The slice lowers update_ready only a few
+    // cycles after it takes the packet, sooner than the bench learns of
+    // the transfer, so the sweep counts from the presentation.
+    task automatic cover_send(bit [2:0] op, bit [7:0] addr, bit [31:0] data, output int first);
+        wait_ring_idle();
+        ring_send(op, 4'd0, addr, data);
+        while (!ring_in_valid)
+            @(negedge clk);
+        first = now_cycle();
+    endtask
+
+    function int cover_fall(int first, string what);
+        if (ready_fall <= first) begin
+            fail($sformatf("update_ready did not fall for the %s presented in cycle %0d", what, first));
+            return first;
+        end
+        return ready_fall;
+    endfunction
+
+    // One round. The covered page is allocated with bounds in one block,
+    // and the command is sent to it: a clear of its surface, or a
+    // residency write that makes it non-resident. An update to that block
+    // of the page, a sure hit until the command is applied, is accepted at
+    // offset aim from the fall of update_ready, and the new page of the
+    // other surface is allocated in the next cycle with bounds in another
+    // block. The lanes meanwhile keep the block's bank busy and query the
+    // new page at the swept block, which must read full range whichever
+    // side of the command each update fell on. After the residency write
+    // the covered page has left the tags on either side, and so it must
+    // miss; after a clear it may come back. The next round starts by
+    // removing both pages.
+    task automatic cover_round(bit clear, int aim, output int offset);
+        bit [5:0]  block;
+        bit [5:0]  block2;
+        int        first;
+        int        delay;
+        int        at;
+
+        block  = 6'($urandom_range(63, 0));
+        block2 = 6'($urandom_range(63, 0));
+        while (bank_of(block2) == bank_of(block))
+            block2 = 6'($urandom_range(63, 0));
+
+        cover_send(OP_CLEAR, 8'd1, 32'd0, first);
+        cover_send(OP_RES_WRITE, 8'h00, 32'd1 << COVER_PAGE[4:0], first);
+        wait_ring_idle();
+        delay = cover_fall(first, "residency write") - first;
+        send_update(0, 1'b0, split_update(2'd0, COVER_PAGE, block));
+        send_update(0, 1'b0, high_update(2'd2, COVER_OTHER, block));
+        wait_traffic_idle();
+
+        if (clear)
+            cover_send(OP_CLEAR, 8'd0, 32'd0, first);
+        else
+            cover_send(OP_RES_WRITE, 8'h00, 32'd0, first);
+        at = first + delay + aim;
+        if (at <= now_cycle())
+            fail($sformatf("cover sweep: cycle %0d for offset %0d has passed", at, aim));
+        forced_accepted = 0;
+        send_update(at, 1'b1, low_update(2'd0, COVER_PAGE, block), 1'b1);
+        send_update(at + 1, 1'b1, split_update(2'd1, COVER_PAGE, block2), 1'b1);
+        for (int d = 1; d <= 3; d++)
+            for (int l = 1; l < LANES; l++)
+                send_query(l, at + d, 1'b1, mid_query(2'd2, COVER_OTHER, block));
+        for (int d = 2; d <= 4; d++)
+            send_query(0, at + d, 1'b1, mid_query(2'd1, COVER_PAGE, block));
+        send_query(0, at + 6, 1'b1, mid_query(2'd0, COVER_PAGE, block));
+        wait_traffic_idle();
+        wait_ring_idle();
+        offset = (forced_accepted > 0 ? forced_accepted : at) - cover_fall(first, clear ? "clear" : "residency write");
+        if (trace)
+            $display("trace %0d cover round %s block %0d: command presented in %0d, offset %0d aimed at %0d",
+                     now_cycle(), clear ? string'("clear") : string'("residency write"), block, first, offset, aim);
+
+        // what the command left in the set
+        send_query(0, 0, 1'b0, mid_query(2'd1, COVER_PAGE, block));
+        send_query(1, 0, 1'b0, mid_query(2'd1, COVER_PAGE, block2));
+        if (!clear)
+            send_query(2, 0, 1'b0, mid_query(2'd0, COVER_PAGE, block));
+        wait_traffic_idle();
+    endtask
+
+    // Each command in turn, until every offset of the window is met.
+    task automatic run_covered();
+        ring_send(OP_CFG_WRITE, 4'd0, 8'd0, 32'hF);
+        ring_send(OP_RES_WRITE, 4'd0, 8'h40, 32'd1 << COVER_PAGE[4:0]);
+        ring_send(OP_RES_WRITE, 4'd0, 8'h80, 32'd1 << COVER_OTHER[4:0]);
+        wait_ring_idle();
+        send_update(0, 1'b0, high_update(2'd2, COVER_OTHER, 6'd0));
+        wait_traffic_idle();
+        for (int clear = 0; clear < 2; clear++) begin
+            bit    met [COVER_OFFSETS];
+            int    rounds;
+            int    bias;
+            int    missing;
+            string what;
+            what   = clear ? "clear" : "residency write";
+            rounds = 0;
+            bias   = 0;
+            foreach (met[i])
+                met[i] = 1'b0;
+            for (int target = COVER_FIRST; target <= COVER_LAST; target++)
+                while (!met[target - COVER_FIRST] && rounds < 3 * COVER_OFFSETS) begin
+                    int offset;
+                    cover_round(1'(clear), target - bias, offset);
+                    rounds++;
+                    bias = offset - (target - bias);
+                    if (offset >= COVER_FIRST && offset <= COVER_LAST)
+                        met[offset - COVER_FIRST] = 1'b1;
+                end
+            missing = 0;
+            foreach (met[i])
+                if (!met[i])
+                    missing++;
+            $display("cover sweep, %s: %0d of %0d offsets from %0d to %0d met in %0d rounds",
+                     what, COVER_OFFSETS - missing, COVER_OFFSETS, COVER_FIRST, COVER_LAST, rounds);
+            if (missing > 0)
+                fail($sformatf("cover sweep, %s: %0d offsets of the window never met", what, missing));
+        end
     endtask
 
     // DR-11: buckets at 0, 0xFFFFFF and equal buckets, both tests
@@ -2028,6 +2179,7 @@ module hiz_slice_tb;
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             "mixed":      run_mixed();
             "review":     run_review();
+            "covered":    run_covered();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
