@@ -246,7 +246,7 @@ below in the form of section 2, each with the change that it concerns.
      - The residency RAM was read for every update, while the requirements have it read only on a tag miss.
      - moderate
      - U1 looks each update up against the committed tags and reads residency only when the update is not a sure hit (commit 7b18faf). The U2 decision is unchanged, and ring commands may also take a cycle whose U1 holds a sure hit.
-     - all slice and top runs pass on commit 7b18faf; no bench run yet meets a ring command that covers the page of a sure hit in U1, which is listed as a gap
+     - all slice and top runs pass on commit 7b18faf; slice ``test=covered`` meets a ring command that covers the page of a sure hit in U1, and top ``test=kill`` a command that frees a page's way in the cycle of its lookups
    * - R-6
      - C-3
      - The pipeline model still modelled the plan, so its passes did not speak for the slice as built.
