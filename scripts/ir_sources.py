@@ -4,15 +4,15 @@
 # Usage: python3 ir_sources.py ROUTED.def OUT.toml
 #
 # The chip feeds the top's M7 straps from its own horizontal M8 straps,
-# one VDD and one VSS strap every 21.6 um, VDD rows at 5.4 um and VSS
-# rows at 16.2 um above each multiple of 21.6 um. Each crossing of an
+# one VDD and one VSS strap every 10.8 um, VDD rows at 5.4 um and VSS
+# rows at 10.8 um above each multiple of 10.8 um. Each crossing of an
 # M8 row with an M7 strap of its net becomes one source point.
 
 import re
 import sys
 
-M8_PITCH = 21.6
-M8_FIRST = {"VDD": 5.4, "VSS": 16.2}
+M8_PITCH = 10.8
+M8_FIRST = {"VDD": 5.4, "VSS": 10.8}
 
 def_file, out_file = sys.argv[1], sys.argv[2]
 
