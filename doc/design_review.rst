@@ -98,7 +98,7 @@ their record.
      - The split of the drop limit between the levels was not derived. With about 0.55 A for the die fed only along the spine, one M7 strap showed about 8% of drop.
      - moderate
      - The top's M7 straps are fed at every crossing with the chip's M8 straps, at most 21.6 um apart for each net, as the integration notes give. The limit is split as 0.75% in the slice and 2.25% in the top.
-     - grid and drop at the first full pass of both levels, not yet run. The top's own estimate at two lanes is 1.50% on VDD and 1.26% on VSS.
+     - runs slice-signoff-2 and top-signoff-5: 0.54% in the slice, 1.92% on VDD and 1.98% on VSS in the top. At the first pitch of 21.6 um the top read 2.62% on VDD (run top-signoff-4), so the integration notes now ask for M8 straps at most 10.8 um apart for each net.
    * - DR-11
      - Rounding a tile maximum of 0xFFFFFF up to 16 bits gives 0x10000. Wrapped, every less test on that tile culls. Saturated, with culling at equality, a triangle at 0xFFFF80 is culled against 0xFFFFFF.
      - moderate

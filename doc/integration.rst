@@ -22,25 +22,38 @@ in the specification.
 2 Hand-off views
 ================
 
-The views below are handed over for both revisions. Each has a make target.
-The first revision's views come from run top-route-1 on the slice of run
-slice-route-1. The slice is signed off (run slice-signoff-1), and the top is
-not, because its DRC has not been run to its end.
+The views below are handed over. Each has a make target,
+and each level's views come from its routed layout: the slice's from run
+slice-route-1, the top's from run top-route-1 on that slice. Both levels
+read SIGNOFF PASS on these layouts (runs slice-signoff-2 and
+top-signoff-5). They are the first revision's views; the second
+revision's are not yet built.
 
 =========  ===================================================================  ==========================================
-View       Contents                                                             Target and state
+View       Contents                                                             Target
 =========  ===================================================================  ==========================================
-GDS        layout of the top with the slices merged in                          ``quincy_hiz-gds``, routed, DRC not judged
-LEF        abstract of the slice, with the reserved M6 bands open               ``hiz_slice-lef``, from the routed slice
-Liberty    timing model of the slice at SS, TT and FF, one corner a session     ``hiz_slice-lib``, from the routed slice
-Netlist    top and slice netlists after routing                                 ``hiz_slice-netlist``, ``quincy_hiz-final``
+GDS        layout of the top with the slices merged in                          ``quincy_hiz-gds``
+LEF        abstract of the top, every layer up to M7 closed, M7 supply pins     ``quincy_hiz-lef``
+Liberty    timing model of the top at SS, TT and FF, one corner a session       ``quincy_hiz-lib``
+Netlist    the top's netlist after routing, the slices as instances             ``quincy_hiz-netlist``
+SPEF       parasitics extracted from the routed top                             ``quincy_hiz-spef``
+SDC        the top's constraints, modes ``func`` and ``shift``                  ``quincy_hiz-sdc``
+LEF        abstract of the slice, with the reserved M6 bands open               ``hiz_slice-lef``
+Liberty    timing model of the slice at SS, TT and FF, one corner a session     ``hiz_slice-lib``
+Netlist    the slice's netlist after routing                                    ``hiz_slice-netlist``
 SPEF       parasitics extracted from the routed slice                           ``hiz_slice-spef``
-SDC        the constraints of each level, modes ``func`` and ``shift``          ``hiz_slice-sdc``, ``constraints/``
+SDC        the slice's constraints, modes ``func`` and ``shift``                ``hiz_slice-sdc``
 =========  ===================================================================  ==========================================
 
-The abstract and timing views of the top itself are not yet written. The
-chip's own flat timing can read the top and slice netlists with the
-extraction of each level, as the project's flat timing check does.
+The top's timing models are written from its constraints without their
+driving cells, one corner a session, and read the top's own extraction
+with the slices' timing models. They leave out the exceptions that name
+internal points with ``-through`` or ``-to``, so a few of their arcs may
+be tighter than the top's own timing. Register to register timing inside
+the top and inside the slices is not in them: the chip's flat timing can
+read the top and slice netlists with the extraction of each level, as the
+project's flat timing check does (``make flat-timing``).
+
 
 3 Outline and pins
 ==================
@@ -180,9 +193,14 @@ specification, section Ring.
 =======
 
 The top's supply pins are its M7 straps, 0.544 um wide, with one VDD and one
-VSS strap in every 5.4 um. The chip must feed them from its own M8 straps where those cross them,
-at a pitch of at most 21.6 um for each net. The top's drop analysis takes its
-sources at those crossings.
+VSS strap in every 5.4 um. The chip must feed them from its own M8 straps
+where those cross them, at a pitch of at most 10.8 um for each net: one VDD
+and one VSS row in every 10.8 um, 5.4 um apart. The top's drop analysis
+takes its sources at those crossings, VDD rows at 5.4 um and VSS rows at
+10.8 um above each multiple of 10.8 um from the top's south edge (7,245
+points on VDD and 7,290 on VSS, written by ``make top-ir-sources``). At a
+pitch of 21.6 um the top's drop read 2.62% on VDD, over its share (run
+top-signoff-4).
 
 The static IR drop limit is 3% of the supply on each rail, counted from the M8
 crossings down to the cells. It is shared between the levels, because their
@@ -196,13 +214,14 @@ Slice   0.75%   5.25 mV
 Total   3%      21 mV
 ======  ======  =======================
 
-The unit draws about 0.55 A. Its 72 SRAM macros are taken at 3.5 mW for each
-``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, 230.4 mW in all.
-Sign-off read 0.54% in the slice (run slice-signoff-1) and 1.28% on VDD and
-1.33% on VSS in the top (run top-ir-1). The top's figure takes its
-sources on every M7 strap, sign-off's default, and not only at the M8
-crossings above, so it is lower than the drop that the chip will see. A run
-with the crossings as sources has not been made.
+The unit draws about 0.9 A (633 mW at 0.7 V, run top-signoff-5). Its 72
+SRAM macros are taken at 3.5 mW for each ``fakeram_256x128`` and 0.8 mW for
+each ``fakeram7_256x32``, 230.4 mW in all.
+Sign-off read 0.54% in the slice (run slice-signoff-2) and 1.92% on VDD and
+1.98% on VSS in the top (run top-signoff-5), with every slice counted at the
+68.39 mW of its own run. The lowest voltages lie
+at the slices. The top's figure holds only while the chip's M8 straps keep
+the pitch above.
 
 
 10 Not yet delivered
@@ -210,7 +229,4 @@ with the crossings as sources has not been made.
 
 The items below are not yet delivered.
 
-- The top's DRC has not been run to its end (about 3 to 4 hours on the
-  build machine), so the top is not signed off.
-- The top's own abstract and timing views are not written.
 - The second revision, which changes the bank grant, is not yet built.

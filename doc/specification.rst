@@ -1012,18 +1012,21 @@ band of a third of the height would leave about 22 um.
 The top crosses the slices with M7 straps of 0.544 um, one every 5.4 um, which
 are its supply pins, and brings them down to its cell rails in the spine on M5
 and M6. The M7 straps land on each slice's M6 straps. The chip feeds the M7
-straps where its own M8 straps cross them, at a pitch of at most 21.6 um for
-each net, as the integration notes state. The top places no straps in the
+straps where its own M8 straps cross them, at a pitch of at most 10.8 um for
+each net, as the integration notes state. At 21.6 um the top's drop read
+2.62% on VDD, over its share, with the lowest voltages at the slices (run
+top-signoff-4). The top places no straps in the
 slices' reserved M6 bands. The top's drop analysis takes its sources at the M8
 crossings.
 
 The static drop limit of 3% for each rail is shared between the levels, because
 their drops add. The slice has 0.75% and the top 2.25%, which is 5.25 mV and
 15.75 mV at the nominal 0.7 V. The top takes the larger share because its
-straps carry the current of all eight slices, about 0.55 A for the unit, while
-a slice strap carries only its own slice's current over a short run. The
-top's own estimate at two lanes, with chip M8 feeds every 21.6 um, is 1.50% on
-VDD and 1.26% on VSS. It is not a sign-off figure. The analysis takes 3.5 mW
+straps carry the current of all eight slices, about 0.9 A for the unit
+(633 mW, run top-signoff-5), while a slice strap carries only its own
+slice's current over a short run. Sign-off reads 1.92% on VDD and 1.98% on
+VSS in the top (run top-signoff-5) and 0.54% in the slice (run
+slice-signoff-2). The analysis takes 3.5 mW
 for each ``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, which is
 28.8 mW of macro power in a slice and 230.4 mW in the unit. Cell power comes
 from the activity of the sustained workload run.
@@ -1450,5 +1453,5 @@ One-cycle grant fanning out to every bank       arbiters placed at their banks, 
 Spine run of about 800 um in one cycle          port registers in regions 100 um in from each edge, met with 51.9 ps to spare in run top-place-3, a register region for each column if routing loses it
 Typical-only SRAM views                         10% derate, figures marked as estimates
 Top repeaters vary from 20,900 to 28,100        open, traced to the clock-path entries of the slice's timing view
-Top drop with a grid that ends on M7            M7 straps fed at every chip M8 crossing, at most 21.6 um apart
+Top drop with a grid that ends on M7            M7 straps fed at every chip M8 crossing, at most 10.8 um apart
 ==============================================  ==============================================================

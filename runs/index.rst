@@ -11,8 +11,7 @@ Every run that decided something is listed below, with the stage it
 reached. Timing is at the SS corner and hold at the FF corner where judged.
 Placement runs have ideal clocks and estimated wires. Routed runs give the
 sign-off figures, from extracted parasitics, and their DRC count is the
-sign-off's where it ran. The top's DRC has not been judged (n/a), though its
-router reported no violations.
+sign-off's, over the windows that it draws.
 
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 Run                Commit    Lanes  Stage reached      WNS (ps)   TNS (ps)   Hold      Ovfl   DRC    Area (um2)
@@ -27,7 +26,7 @@ top-place-3a       4ef2d79   3      detailed place     +51.9      0          +26
 top-place-3        7b18faf   3      detailed place     +2.2       0          +25 (SS)  n/a    n/a    252,897 (60%)
 ci-clean-1         e94a839   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.6      0      0      16,751 (55.4%)
-top-route-1        b25f39f   3      GDS, no DRC run    +35.8      0          +7.8      0      n/a    433,309 (die)
+top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.8      0      0      433,309 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -35,7 +34,11 @@ top-place-1, slice-place-3 (with slice-place-2 and top-place-3), ci-clean-1,
 the landing test on a clean checkout, which failed on the top's mutant
 check, slice-route-1 (with its sign-off run slice-signoff-1) and
 top-route-1 (with its sign-off checks, runs top-signoff-1, top-signoff-2
-and top-ir-1, and its mutant check, run top-mutants-1).
+and top-ir-1, and its mutant check, run top-mutants-1), and top-signoff-5,
+the whole sign-off runs of both levels on a rebuilt machine (with runs
+top-signoff-3, slice-signoff-2 and top-signoff-4). The sign-off state of
+run top-route-1 in the table is that of run top-signoff-5 on the same
+layout.
 
 The own checks ran on the routed levels as below (record checks-1). Run
 scan-final-2 shifted every chain of the final netlists (11 in the slice, 97

@@ -16,3 +16,19 @@ hiz_slice,setup_slack_ns,0.025305
 hiz_slice,synth_cells,25652
 hiz_slice,timed_endpoints,34505
 hiz_slice,wire_length_um,372995
+quincy_hiz,bench_cull_pixels_per_cycle,6144
+quincy_hiz,bench_query_lanes,3
+quincy_hiz,cell_area_um2,6311.03
+quincy_hiz,core_area_um2,169095
+quincy_hiz,cull_rate_per_lane,2048
+quincy_hiz,die_area_um2,433100
+quincy_hiz,excepted_endpoints,202
+quincy_hiz,exceptions,5
+quincy_hiz,hold_slack_ns,0.007814
+quincy_hiz,max_delays_ns,0.909
+quincy_hiz,period_ns,0.909
+quincy_hiz,power_mw,633.152
+quincy_hiz,setup_slack_ns,0.035751
+quincy_hiz,synth_cells,10906
+quincy_hiz,timed_endpoints,36522
+quincy_hiz,wire_length_um,2.82044e+06

@@ -91,3 +91,8 @@ a whole run needs about 3 to 4 hours on this machine. Until one is made,
 the top has no whole sign-off run, its figures are not recorded, and the
 design is not signed off. An earlier whole run of the top was stopped by
 the machine's memory limit while other runs shared it.
+
+Record top-signoff-5 has since run the whole sign-off of both levels on
+this layout, rebuilt byte for byte from the committed sources: the top's
+DRC passed in the windows that sign-off draws, and the top reads SIGNOFF
+PASS (run top-signoff-5).
