@@ -28,7 +28,7 @@ its log.
    real  33m4.529s
 
 The slice flow, its log and floorplan checks, the equivalence of the
-placed slice (EQUIVALENT) and the early checks of both levels passed.
+placed slice (proved equal) and the early checks of both levels passed.
 The whole run took 33 minutes, most of it the top's mutant check.
 
 3 Diagnosis and what followed
