@@ -47,6 +47,9 @@ at the top) and run xreset-final-2 gave no unknown control output after
 reset on the RTL and the final netlists (layouts of commit b25f39f). Run flat-1 timed the top with the
 eight slices and their extraction, and run targets-1 measured the targets
 that sign-off does not (layouts of commit b25f39f).
+On the rebuilt machine, runs scan-final-3, xreset-final-3, flat-2 and
+targets-2 repeated them on the same layouts with the same figures (record
+top-signoff-5).
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.

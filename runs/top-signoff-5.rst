@@ -133,6 +133,18 @@ The verdict lines of the run read as below.
 
 The run recorded its main figures in ``runs/signoff.csv``.
 
+The project's own checks ran again on the rebuilt files, in the calls
+that ``make signoff`` makes after the sign-off runs: run scan-final-3
+shifted every chain of the final netlists (11 in the slice, 97 at the
+top), run xreset-final-3 gave no unknown control output after
+reset on the RTL and the final netlists of both levels, run flat-2 timed
+the top with the eight slices and their extraction in six sessions
+(``flat_timing: PASS, 6 modes and corners``, +32.2 ps setup at SS and
++5.9 ps hold at FF between registers, -1.3 ps on a ring input port path
+at FF, reported only), and run targets-2 passed every target that has a
+stated figure (``check_targets: PASS, 34 items without a stated limit``).
+Their figures equal those of record checks-1.
+
 6 Weak points
 =============
 
