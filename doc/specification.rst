@@ -1192,11 +1192,12 @@ credit rule at the ports with an assertion.
        each lane's share of a saturated bank, and a query of every block
    * - ``test=kill``
      - top
-     - a residency write or clear that frees a page's way while every lane
-       of a slice looks the page up, with an update that allocates another
-       page of the set into that way accepted in the same cycle, the
-       lookups swept from 8 cycles before to 4 cycles after the fall of
-       ``update_ready`` that the command causes
+     - in each slice in turn, a residency write or clear that frees a
+       page's way while every lane of the slice looks the page up, with an
+       update that allocates another page of the set into that way
+       accepted in the same cycle, the lookups swept from 8 cycles before
+       to 4 cycles after the fall of ``update_ready`` that the command
+       causes
 
 The workload run prints the lines below.
 

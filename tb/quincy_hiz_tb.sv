@@ -1548,32 +1548,32 @@ module quincy_hiz_tb;
     localparam bit [10:0] KILL_OLD_PAGE = 11'd8;
     localparam bit [10:0] KILL_NEW_PAGE = 11'd16;
 
-    // a packet to slice 0, sent on an idle ring; first is the cycle in
+    // a packet to slice k, sent on an idle ring; first is the cycle in
     // which the ring port took it
-    task automatic kill_send(bit clear, bit [1:0] surface, bit [31:0] bits, output int first);
+    task automatic kill_send(int k, bit clear, bit [1:0] surface, bit [31:0] bits, output int first);
         wait_ring_idle();
         if (clear)
-            ring_send(OP_CLEAR, 4'd0, 8'(surface), 32'd0);
+            ring_send(OP_CLEAR, 4'(k), 8'(surface), 32'd0);
         else
-            ring_send(OP_RES_WRITE, 4'd0, {surface, 6'd0}, bits);
+            ring_send(OP_RES_WRITE, 4'(k), {surface, 6'd0}, bits);
         while (flight.size() == 0)
             @(negedge clk);
         first = ring_accept_cyc;
     endtask
 
-    // cycle in which slice 0's update_ready fell for the command taken in
+    // cycle in which slice k's update_ready fell for the command taken in
     // cycle first
-    function int kill_fall(int first, string what);
-        if (ready_fall[0] <= first) begin
-            fail($sformatf("slice 0: update_ready did not fall for the %s taken in cycle %0d", what, first));
+    function int kill_fall(int k, int first, string what);
+        if (ready_fall[k] <= first) begin
+            fail($sformatf("slice %0d: update_ready did not fall for the %s taken in cycle %0d", k, what, first));
             return first;
         end
-        return ready_fall[0];
+        return ready_fall[k];
     endfunction
 
     // One round. Both pages leave the tags and the old page is allocated
     // into way 0 with bounds in one block. The command then frees way 0
-    // again while every lane of slice 0 queries that block of the old page
+    // again while every lane of slice k queries that block of the old page
     // and an update to the same block of the new page is accepted in the
     // same cycle, aimed at offset aim from the fall of update_ready. A
     // residency write makes the new page resident, and a clear leaves it
@@ -1582,7 +1582,7 @@ module quincy_hiz_tb;
     // new page's. The new page's place in the tags then depends on the
     // side of the command that the update fell on, so the next round's
     // first command removes it again before anything else meets the set.
-    task automatic kill_round(bit clear, int aim, output int offset);
+    task automatic kill_round(int k, bit clear, int aim, output int offset);
         bit [1:0]  surface;
         bit [31:0] bits;
         bit [5:0]  block;
@@ -1596,39 +1596,41 @@ module quincy_hiz_tb;
         bits    = (32'd1 << KILL_OLD_PAGE[4:0]) | (32'd1 << KILL_NEW_PAGE[4:0]);
         block   = 6'($urandom_range(63, 0));
 
-        kill_send(clear, surface, 32'd1 << KILL_OLD_PAGE[4:0], first);
+        kill_send(k, clear, surface, 32'd1 << KILL_OLD_PAGE[4:0], first);
         wait_ring_idle();
-        delay = kill_fall(first, "first command") - first;
+        delay = kill_fall(k, first, "first command") - first;
 
         // tiles 0 and 1 culled by the old page, every tile by the new one
         old_update = flat_update(surface, KILL_OLD_PAGE, block, 24'h100000, 24'hF00000);
         old_update.max[23:0]  = 24'h200000;
         old_update.max[47:24] = 24'h200000;
         new_update = flat_update(surface, KILL_NEW_PAGE, block, 24'h100000, 24'h300000);
-        send_update(0, 0, 1'b0, old_update);
+        send_update(k, 0, 1'b0, old_update);
         wait_traffic_idle();
 
-        kill_send(clear, surface, bits, first);
+        kill_send(k, clear, surface, bits, first);
         at = first + delay + aim;
         if (at <= now_cycle())
             fail($sformatf("kill sweep: cycle %0d for offset %0d has passed", at, aim));
         for (int l = 0; l < LANES; l++)
-            send_query(l, at, 1'b1, flat_query(surface, KILL_OLD_PAGE, block, 1'b0, 24'h800000));
-        send_update(0, at, 1'b1, new_update, 1'b1);
+            send_query(k * LANES + l, at, 1'b1, flat_query(surface, KILL_OLD_PAGE, block, 1'b0, 24'h800000));
+        send_update(k, at, 1'b1, new_update, 1'b1);
         wait_traffic_idle();
         wait_ring_idle();
-        offset = at - kill_fall(first, "second command");
+        offset = at - kill_fall(k, first, "second command");
         if (trace)
-            $display("trace %0d kill round %s block %0d: command taken in %0d, lookups in %0d, offset %0d aimed at %0d",
-                     now_cycle(), clear ? string'("clear") : string'("residency write"), block, first, at, offset, aim);
+            $display("trace %0d kill round slice %0d %s block %0d: command taken in %0d, lookups in %0d, offset %0d aimed at %0d",
+                     now_cycle(), k, clear ? string'("clear") : string'("residency write"), block, first, at, offset, aim);
     endtask
 
-    // Each command in turn, until every offset of the window is met on
-    // every lane of slice 0.
+    // In every slice, each command in turn, until every offset of the
+    // window is met on every lane of that slice.
     task automatic run_kill();
         ring_send(OP_CFG_WRITE, 4'b1000, 8'd0, 32'hF);
-        ring_send(OP_RES_WRITE, 4'd0, 8'h40, (32'd1 << KILL_OLD_PAGE[4:0]) | (32'd1 << KILL_NEW_PAGE[4:0]));
+        for (int k = 0; k < SLICES; k++)
+            ring_send(OP_RES_WRITE, 4'(k), 8'h40, (32'd1 << KILL_OLD_PAGE[4:0]) | (32'd1 << KILL_NEW_PAGE[4:0]));
         wait_ring_idle();
+        for (int k = 0; k < SLICES; k++)
         for (int clear = 0; clear < 2; clear++) begin
             bit    met [KILL_OFFSETS];
             int    rounds;
@@ -1643,7 +1645,7 @@ module quincy_hiz_tb;
             for (int target = KILL_FIRST; target <= KILL_LAST; target++)
                 while (!met[target - KILL_FIRST] && rounds < 3 * KILL_OFFSETS) begin
                     int offset;
-                    kill_round(1'(clear), target - bias, offset);
+                    kill_round(k, 1'(clear), target - bias, offset);
                     rounds++;
                     bias = offset - (target - bias);
                     if (offset >= KILL_FIRST && offset <= KILL_LAST)
@@ -1653,10 +1655,10 @@ module quincy_hiz_tb;
             foreach (met[i])
                 if (!met[i])
                     missing++;
-            $display("kill sweep, %s: %0d of %0d offsets from %0d to %0d met in %0d rounds",
-                     what, KILL_OFFSETS - missing, KILL_OFFSETS, KILL_FIRST, KILL_LAST, rounds);
+            $display("kill sweep, slice %0d, %s: %0d of %0d offsets from %0d to %0d met in %0d rounds",
+                     k, what, KILL_OFFSETS - missing, KILL_OFFSETS, KILL_FIRST, KILL_LAST, rounds);
             if (missing > 0)
-                fail($sformatf("kill sweep, %s: %0d offsets of the window never met", what, missing));
+                fail($sformatf("kill sweep, slice %0d, %s: %0d offsets of the window never met", k, what, missing));
         end
     endtask
 
