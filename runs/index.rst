@@ -31,15 +31,16 @@ top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
-top-place-1, slice-place-3 (with slice-place-2 and top-place-3), ci-clean-1,
-the landing test on a clean checkout, which failed on the top's mutant
-check, ci-clean-2, the same test after sign-off, which passed, slice-route-1 (with its sign-off run slice-signoff-1) and
-top-route-1 (with its sign-off checks, runs top-signoff-1, top-signoff-2
-and top-ir-1, and its mutant check, run top-mutants-1), and top-signoff-5,
-the whole sign-off runs of both levels on a rebuilt machine (with runs
-top-signoff-3, slice-signoff-2 and top-signoff-4). The sign-off state of
-run top-route-1 in the table is that of run top-signoff-5 on the same
-layout.
+top-place-1, slice-place-3 (with slice-place-2 and top-place-3),
+ci-clean-1, the landing test on a clean checkout, which failed on the top's
+mutant check, ci-clean-2, the same test after sign-off, which passed,
+slice-route-1 (with its sign-off run slice-signoff-1) and top-route-1 (with
+its sign-off checks, runs top-signoff-1, top-signoff-2 and top-ir-1, and
+its mutant check, run top-mutants-1), and top-signoff-5, the whole sign-off
+runs of both levels on a rebuilt machine (with runs top-signoff-3,
+slice-signoff-2 and top-signoff-4), and top-mutants-3, a second draw of the
+top's mutants (with run top-mutants-2). The sign-off state of run
+top-route-1 in the table is that of run top-signoff-5 on the same layout.
 
 The own checks ran on the routed levels as below (record checks-1). Run
 scan-final-2 shifted every chain of the final netlists (11 in the slice, 97
