@@ -37,3 +37,12 @@ slice to the RTL (proved equal) and the early constraint checks of both
 levels passed too. The mutant checks left the survivors that
 ``signoff/pending`` lists for both levels (slice 20, 26, 96, 102 and 109;
 top 0).
+
+3 Run ci-clean-3
+================
+
+The same script ran again on a clean clone of commit e54ffa7, after the
+top bench's kill run was swept over every slice, and every part passed:
+the benches (16 and 15 items), both mutant checks (slice 387 s, top
+1,549 s) and both coverage checks, the slice flow, the equivalence of
+the placed slice and the early checks. The run took 26 minutes.
