@@ -196,8 +196,9 @@ The top's supply pins are its M7 straps, 0.544 um wide, with one VDD and one
 VSS strap in every 5.4 um. The chip must feed them from its own M8 straps
 where those cross them, at a pitch of at most 10.8 um for each net: one VDD
 and one VSS row in every 10.8 um, 5.4 um apart. The top's drop analysis
-takes its sources at those crossings, VDD rows at 5.4 um and VSS rows at
-10.8 um above each multiple of 10.8 um from the top's south edge (7,245
+takes its sources at those crossings, VDD rows at 5.4 um above each
+multiple of 10.8 um from the top's south edge and VSS rows on each
+multiple from 10.8 um up (7,245
 points on VDD and 7,290 on VSS, written by ``make top-ir-sources``). At a
 pitch of 21.6 um the top's drop read 2.62% on VDD, over its share (run
 top-signoff-4).

@@ -4,9 +4,10 @@
 # Usage: python3 ir_sources.py ROUTED.def OUT.toml
 #
 # The chip feeds the top's M7 straps from its own horizontal M8 straps,
-# one VDD and one VSS strap every 10.8 um, VDD rows at 5.4 um and VSS
-# rows at 10.8 um above each multiple of 10.8 um. Each crossing of an
-# M8 row with an M7 strap of its net becomes one source point.
+# one VDD and one VSS strap every 10.8 um, VDD rows at 5.4 um above
+# each multiple of 10.8 um and VSS rows on each multiple from 10.8 um up.
+# Each crossing of an M8 row with an M7 strap of its net becomes one
+# source point.
 
 import re
 import sys
