@@ -40,3 +40,7 @@ min = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"        # the outline at 52% starting utilization, 1.5:1, set at RTL freeze
+max = 31000
