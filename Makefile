@@ -14,6 +14,7 @@ include tools/xreset.mk
 include scripts/targets.mk
 include tools/equiv.mk
 include model/model.mk
+include eco/eco.mk
 
 SIGNOFF    ?= signoff
 SIGNOFF_OUT = build/signoff
