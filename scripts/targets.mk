@@ -165,3 +165,15 @@ top-ir-sources:
         check-targets-slice check-targets-top \
         $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner))) \
         $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),check-targets-clock-$(level)-$(corner)))
+
+# ==================================================================
+# Cells by class
+# ==================================================================
+
+# What each level's placed cell count holds, read from its routed DEF
+# and its synthesized netlist. It builds nothing.
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p build/checks
+	python3 scripts/cell_classes.py $(SLICE)/final.def $(SLICE)/synth.v | tee build/checks/cell_classes_hiz_slice.txt
+	python3 scripts/cell_classes.py $(TOP)/final.def $(TOP)/synth.v | tee build/checks/cell_classes_quincy_hiz.txt
