@@ -86,29 +86,43 @@ ci-early: hiz_slice-place quincy_hiz-synth
 # ==================================================================
 
 # Both levels from their sources to GDS, the whole sign-off of each, the
-# slice first, and the project's own checks on the final files. Every
-# part runs even when an earlier one fails, and the target fails unless
-# each level reads SIGNOFF PASS and every own check passes.
-SIGNOFF_JOBS ?= 8
+# slice first (the top's levels check reads the slice's run), and the
+# project's own checks on the final files. Every part runs even when an
+# earlier one fails, and the target fails unless each level reads
+# SIGNOFF PASS and every own check passes.
+#
+# The target must fit the machine by itself (15 cores, 47 GB): the levels
+# run one after the other, never side by side, and nothing else should
+# run meanwhile. The top's run peaked near 40 GB at 12 jobs (record
+# top-signoff-5), most of it in DRC and the drop analysis, so it takes 10.
+# A sampler writes the memory in use every 30 s to build/signoff/memory.log
+# and the peak is printed at the end.
+SIGNOFF_JOBS_SLICE ?= 12
+SIGNOFF_JOBS_TOP   ?= 10
 
 # The checks are called through a variable of their own, so that make -n
 # prints this recipe instead of running it.
 CHECK_MAKE    = make --no-print-directory
 
-# signoff_level CONFIG NAME: whole run into build/signoff/NAME
+# signoff_level CONFIG NAME JOBS: whole run into build/signoff/NAME
 define signoff_level
-$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) || status=1; \
+echo "signoff: $(2) from $$(date -u +%H:%M:%S)"; \
+$(SIGNOFF) run $(1) -j $(3) || status=1; \
 grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(2)/report.json || { echo "signoff: $(2) is not signed off"; status=1; };
 endef
 
 .PHONY: signoff
 
 signoff: hiz_slice-final quincy_hiz-final
-	@status=0; \
-	$(call signoff_level,signoff/hiz_slice.toml,hiz_slice) \
-	$(call signoff_level,signoff/quincy_hiz.toml,quincy_hiz) \
+	@status=0; mkdir -p $(SIGNOFF_OUT); \
+	( while :; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/{print $$3}')"; sleep 30; done ) > $(SIGNOFF_OUT)/memory.log & sampler=$$!; \
+	$(call signoff_level,signoff/hiz_slice.toml,hiz_slice,$(SIGNOFF_JOBS_SLICE)) \
+	$(call signoff_level,signoff/quincy_hiz.toml,quincy_hiz,$(SIGNOFF_JOBS_TOP)) \
+	echo "signoff: own checks from $$(date -u +%H:%M:%S)"; \
 	$(CHECK_MAKE) scan-shift xreset xreset-slice-netlist xreset-top-netlist \
 	    SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
 	    XRESET_NETLIST=$(SLICE)/final.v XRESET_TOP_NETLIST=$(TOP)/final.v || status=1; \
 	$(CHECK_MAKE) -j 2 flat-timing check-targets || status=1; \
+	kill $$sampler; \
+	echo "signoff: ended $$(date -u +%H:%M:%S), peak memory in use $$(sort -k2 -n $(SIGNOFF_OUT)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
 	exit $$status
