@@ -15,6 +15,7 @@ include scripts/targets.mk
 include tools/equiv.mk
 include model/model.mk
 include eco/eco.mk
+include eco/top.mk
 
 SIGNOFF    ?= signoff
 SIGNOFF_OUT = build/signoff
