@@ -321,3 +321,76 @@ to fail on a copy of the RTL with the fix removed.
      - moderate
      - A query takes its block-valid bit and its bank word in the cycle in which its read is granted, in both revisions. The base design already does so.
      - slice ``test=review``, case 5, with writes at the edge that ends the lookup, and its stalled form, which the base grant rule never reaches. The pipeline model's second-revision run, and counterexample G for the bit taken at the first request. The second revision is not yet built.
+
+
+5 Review of the second revision
+===============================
+
+The change of the grant rule (specification, section 13) was reviewed before
+it was built into the routed slice, by a review that had no part in it. It
+read the requirements and only the sections that the change touches: the
+query lane, update pipe, write buffer, bank arbitration, ordering,
+forwarding and cancellation, resets, clocking, scan and clock gating, and the
+second revision in the specification, and credit, latency and concurrent
+requests in the interface specification. It read no RTL, bench or script and
+ran nothing. It worked six cases through the change cycle by cycle: the
+latency bound when a lane loses to an aged update, a query stalled in Q2
+while the aged update writes and leaves the buffer, back-to-back aged updates
+to one bank, a core reset during a wait, the counter's clock leaf gated while
+the head waits, and the counter's flops in shift mode. It reported only
+faults that it could show, listed below in the form of section 2. The
+specification now holds each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-23
+     - One lane sends a query to bank b in every cycle, and one update U to bank b enters an empty write buffer. Every second-revision run that was listed (the stalled ``test=review`` among them) passes on the base design too, since in the base design the query reads first and then matches the live U in Q3. No run checks when the head is granted, so a counter that ages at 3, never clears or stops would pass.
+     - serious
+     - The benches check the grant rule itself: on the head's request and grant, the head is granted in its fifth request cycle, no earlier and no later, and never over a requesting lane before that; at the ports, the first late result is that of the query accepted five cycles after U's first request. The same checks fail on the base design.
+     - second revision: the head-wait assertion of both benches and the stress run; see section 5.1
+   * - DR-24
+     - The specification did not say what clears the wait counter or whether the core reset does. A counter cleared only by a grant, without a reset, lets the first update after a reset during a wait, or the head after a cancelled head, or after a scan load, win after 0 or 1 lost cycles.
+     - moderate
+     - Section 13: the count returns to 0 on any cycle in which the head is granted or presents no request, the core reset clears it, and the head is aged at a count of 4 or more. Section 6.2 lists the counter.
+     - second revision: section 5.1
+   * - DR-25
+     - The counter's flops on a gated leaf, such as the update payload's, stop counting while the buffer takes no update, and the head then waits without bound.
+     - moderate
+     - Sections 13 and 7.3: the counter sits on the ungated ``clk`` leaf that drives ``u_update.bank_req``, behind no clock gate.
+     - second revision: the ECO stage's leaf check; see section 5.1
+   * - DR-26
+     - The chain with the most room is chain 10, which shifts on ``ring_clk``. The counter's ``clk`` flops stitched there would cross two asynchronous clocks inside one chain.
+     - moderate
+     - Sections 13 and 7.2: the counter goes into one of the ``clk`` chains 0 to 9.
+     - second revision: the scan shift simulation of the ECO'd slice and the chain check of the ECO stage; see section 5.1
+   * - DR-27
+     - Three lanes stream to one bank and the head is aged while lane 1 leads. Whether the turn pointer holds, moves past the leader or counts the head as a fourth requester was left open, and lane 1 then waits 3, 5 or 4 cycles.
+     - minor
+     - Section 3.5: in a cycle in which the head wins the bank, the pointer does not move and the lane that led keeps the lead.
+     - second revision: section 5.1
+
+The review found these sound: a query stalled in Q2 while the aged update
+writes sees it, since the bank has one port and the read comes after the
+write, and a query granted before the write matches the live slot in Q3;
+block-valid bits taken in the grant cycle; ordering rules 1 to 4 and the
+interface's outcomes for one block and one bank; the update credit, its
+threshold and ``update_ready``, and the query credit; no update waits more
+than four lost cycles at the head and no lane starves, since lanes keep at
+least four of every five cycles of a contested bank; a back-to-back head's
+count starting at its first request; the latency figures of 5 and 7 cycles,
+since a lost grant to an aged update counts as a bank conflict; one cycle of
+arbitration with no new stall path; a ring reset alone leaving the counter
+running; and three new flops fitting any ``clk`` chain.
+
+5.1 Covering runs
+-----------------
+
+The covering runs of the second revision are being built and are listed
+here as they pass.

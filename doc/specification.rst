@@ -337,8 +337,10 @@ and of the write-buffer head, grants one, and drives the winner's address,
 over the update (``update_win = update_req & ~lane_any``), and the lanes share a
 bank through a rotating pointer, with the lane after the winner leading next.
 Every requester stalls on its own grant signal, so a change of the grant
-function (section 13) leaves the stall logic alone. Arbitration and issue
-together take one cycle.
+function (section 13) leaves the stall logic alone. In a cycle in which the
+write-buffer head wins the bank (in the second revision, over requesting
+lanes), the pointer does not move, and the lane that led keeps the lead in
+the next cycle. Arbitration and issue together take one cycle.
 
 3.6 Ordering
 ------------
@@ -610,6 +612,7 @@ A core reset with the ring running has the effects below.
   before the reset return no result.
 - Every tag and block-valid bit is cleared and the round-robin pointers return
   to 0.
+- In the second revision the head's wait counter returns to 0.
 - The surface enables return to all disabled.
 - After the reset ends, the slice writes zeros to all 256 residency words, one
   word per cycle. It grants no credit at the query and update ports until the
@@ -736,8 +739,8 @@ have no hold check.
 --------
 
 Every flop is a scan flop (``SDFH`` cells). A chain keeps to one clock domain
-and holds at most about 700 flops, with a few places left for the second
-revision. The chains are stitched by location after the first global
+and holds at most about 700 flops, with places left in the ``clk`` chains for
+the second revision's wait counter. The chains are stitched by location after the first global
 placement. The RTL leaves ``scan_in`` unread and ties ``scan_out`` to 0. Shift
 runs at 100 MHz on both clocks, so a full load of 700 flops takes 7 us.
 
@@ -775,7 +778,8 @@ to 7) shift on ``ring_clk``, 9 chains in all, and the other 88 on ``clk``.
 
 Clock gates are ``ICGx1`` cells behind ``hiz_clock_gate``, with the test enable
 on ``scan_en``. They gate the lane and update payload registers, the
-block-valid rows and the configuration register.
+block-valid rows and the configuration register. The second revision's wait
+counter is not gated.
 
 Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing needs it
 and RVT where slack allows. SLVT cells make up at most 28% of the cells.
@@ -1276,14 +1280,31 @@ The second revision changes the grant rule. An update at the head of the write
 buffer that has requested its bank in four cycles without a grant wins the bank
 in the next cycle over every lane. Its wait is therefore at most four cycles,
 and a query can then lose its bank to an update, which counts as a bank
-conflict. The ordering rules are unchanged. A wait counter is added to the head
-slot and each bank's grant function is changed, with no new stall path. The
-change starts from the update's bank-request flops (``u_update.bank_req``) and
+conflict. The ordering rules are unchanged.
+
+A wait counter of three flops (``u_update.head_wait``) is added to the head of
+the write buffer. It counts the cycles in which the head presents its bank
+request and is not granted, and returns to 0 on the edge that ends any other
+cycle: a cycle in which the head is granted, and a cycle without a request, as
+after the head was cancelled and before it leaves as a slot that is not live.
+The core reset clears it. The head is aged in a cycle in which it presents its
+request and the count is 4 or more (the counter's top bit), and an aged head is
+always granted, so the count never passes 4 in use and a value that scan
+leaves behind lasts one cycle at most. Each bank's grant term becomes
+``update_win = update_req & (~lane_any | aged)``: the lanes' requests are
+masked while the head is aged, so that their grants fall and the turn pointer
+holds (section 3.5). Every requester still stalls on its own grant, so there
+is no new stall path. The change starts from the update's bank-request flops (``u_update.bank_req``) and
 the grant term ``update_win = update_req & ~lane_any`` of each bank in the
 crossbar.
 
-The counter's flops sit on a clock leaf that runs while the head waits, and go
-into chains with places to spare. The change is applied as a script on the
+The counter's flops sit on the ungated ``clk`` leaf that drives the update's
+bank-request flops (``u_update.bank_req``): no clock gate lies between ``clk``
+and their clock pins, so they are clocked in every cycle of a wait and of a
+core reset. A leaf behind ``hiz_clock_gate`` must not be used, since the update
+payload's gate can stay closed while the head waits. They go into one of the
+``clk`` chains 0 to 9, never chain 10, which shifts on ``ring_clk``; each
+``clk`` chain has at least 66 places to spare. The change is applied as a script on the
 routed slice, within 80 added cells (about 55 are expected) and 300 moved
 cells, with no macro or pin moved, the clock tree frozen and new flops on
 existing clock leaves and scan chains. It is proved equivalent to the changed
