@@ -58,7 +58,7 @@
       "+test=ring",
       "+test=bucket",
       "+test=review",
-      "+test=covered",
+      "+test=covered+stale +resid_unknown=ffffffff",
       "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+12",
       "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+13",

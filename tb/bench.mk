@@ -19,9 +19,12 @@ BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_mo
 
 # runs, each its plusargs joined by commas; seed 1 unless given. The reset
 # runs of both benches start the design from random values (Verilator's own
-# plusargs).
+# plusargs). The sign-off takes at most twelve runs of a bench, so
+# test=stale shares a run with test=covered, with the residency RAM's
+# unknown read data set to ones.
 RANDOM_START := verilator+rand+reset+2
-SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review test=covered \
+SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review \
+              test=covered+stale,resid_unknown=ffffffff \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \

@@ -1431,6 +1431,152 @@ module hiz_slice_tb;
         end
     endtask
 
+    // ------------------------------------------------------------------
+    // Update in U1 while a residency write removes its page
+    // ------------------------------------------------------------------
+
+    // page 8 of surface 0 (word 0x00) is removed, page 1 of surface 2
+    // (word 0x80) stays in the tags
+    localparam bit [10:0] STALE_PAGE   = 11'd8;
+    localparam bit [10:0] STALE_OTHER  = 11'd1;
+    localparam int        STALE_ROUNDS = 4;
+
+    // mid-way through the high phase, after update_ready has settled and
+    // before the falling edge at which the port is driven
+    task automatic stale_edge();
+        @(posedge clk);
+        #(clk_high_ns / 2.0);
+    endtask
+
+    // an update for the current cycle, driven at its falling edge
+    function void stale_present(update_t u);
+        send_update(now_cycle(), 1'b1, u, 1'b1);
+    endfunction
+
+    function string stale_lead_text(int lead);
+        case (lead)
+            0:       return "idle before";
+            1:       return "sure hits before";
+            2:       return "covered updates before, idle at the fall";
+            default: return "covered updates before, a sure hit at the fall";
+        endcase
+    endfunction
+
+    // One round. The page is made resident and allocated, then a residency
+    // write makes it non-resident. An update U to the page is presented in
+    // the cycle in which the command uses the residency port, so U sits in
+    // U1 while the command removes the page's tag. That cycle is the fall
+    // of update_ready when the port was idle or carried sure hits on the
+    // other page, and the cycle after it when the port carried updates to
+    // the page, on which the command waits. Ready rises two cycles after
+    // it, which confirms the aim. Whichever side of the command U falls
+    // on, the page misses afterwards: before it, U writes the page and
+    // loses it to the command; after it, U reads the new word and is
+    // dropped. A U that skips that read and takes the RAM's unknown read
+    // data, all ones under +resid_unknown, allocates the page instead.
+    task automatic stale_round(int lead, int tag, output bit met);
+        bit [5:0] block;
+        int       sent;
+        int       fall;
+        int       rise;
+        int       aimed;
+        int       accepted;
+        update_t  u;
+
+        block = 6'($urandom_range(63, 0));
+        u     = low_update(2'd0, STALE_PAGE, block);
+
+        wait_ring_idle();
+        ring_send(OP_RES_WRITE, 4'd0, 8'h00, 32'd1 << STALE_PAGE[4:0]);
+        wait_ring_idle();
+        send_update(0, 1'b0, high_update(2'd0, STALE_PAGE, other_block_in_bank(block)));
+        wait_traffic_idle();
+
+        ring_send(OP_RES_WRITE, 4'd0, 8'h00, 32'd0);
+        sent = now_cycle();
+        fall = 0;
+        while (fall == 0) begin
+            stale_edge();
+            if (update_ready !== 1'b1)
+                fall = now_cycle();
+            else if (now_cycle() > sent + RING_WATCHDOG)
+                break;
+            else if (lead == 1)
+                stale_present(high_update(2'd2, STALE_OTHER, 6'($urandom_range(63, 0))));
+            else if (lead >= 2)
+                stale_present(high_update(2'd0, STALE_PAGE, 6'($urandom_range(63, 0))));
+        end
+        if (fall == 0) begin
+            fail($sformatf("stale reads, %s: update_ready did not fall for the residency write sent in cycle %0d",
+                           stale_lead_text(lead), sent));
+            met = 1'b0;
+            return;
+        end
+
+        if (lead >= 2) begin
+            if (lead == 3)
+                stale_present(high_update(2'd2, STALE_OTHER, 6'($urandom_range(63, 0))));
+            stale_edge();
+        end
+        stale_present(u);
+        aimed    = now_cycle();
+        accepted = 0;
+        rise     = 0;
+        while (rise == 0 && now_cycle() < aimed + 16) begin
+            stale_edge();
+            if (accepted == 0 && update_valid && update_surface == u.surface && update_page == u.page &&
+                update_block == u.block && update_max == u.max)
+                accepted = now_cycle() - 1;
+            if (update_ready === 1'b1)
+                rise = now_cycle();
+        end
+        met = accepted == aimed && rise == accepted + 2;
+        if (trace || !met)
+            $display("stale reads, %s: command sent in cycle %0d, update_ready low from %0d to %0d, update presented in %0d, accepted in %0d",
+                     stale_lead_text(lead), sent, fall, rise - 1, aimed, accepted);
+        wait_ring_idle();
+        wait_traffic_idle();
+
+        send_tagged(0, 0, 1'b0, tag, mid_query(2'd0, STALE_PAGE, block));
+        send_query(LANES - 1, 0, 1'b0, mid_query(2'd2, STALE_OTHER, block));
+        wait_traffic_idle();
+        if (!directed.exists(tag) || !directed[tag].has_result)
+            fail($sformatf("stale reads, %s: the query to the removed page has no result", stale_lead_text(lead)));
+        else if (directed[tag].mask !== 4'd0)
+            fail($sformatf("stale reads, %s: the removed page s0 p%0d block %0d returned mask %h in cycle %0d, expected 0; the update accepted in cycle %0d allocated it",
+                           stale_lead_text(lead), STALE_PAGE, block, directed[tag].mask, directed[tag].result_cycle, accepted));
+    endtask
+
+    // Each lead-in in turn. The run needs read data that is not zero in
+    // the cycles without a read, or an update that uses it goes unseen.
+    task automatic run_stale();
+        bit [31:0] unknown_word;
+        if (!$value$plusargs("resid_unknown=%h", unknown_word) || !unknown_word[STALE_PAGE[4:0]]) begin
+            fail($sformatf("test=stale needs +resid_unknown=HEX with bit %0d set", STALE_PAGE[4:0]));
+            return;
+        end
+        ring_send(OP_CFG_WRITE, 4'd0, 8'd0, 32'hF);
+        ring_send(OP_RES_WRITE, 4'd0, 8'h80, 32'd1 << STALE_OTHER[4:0]);
+        wait_ring_idle();
+        send_update(0, 1'b0, high_update(2'd2, STALE_OTHER, 6'd0));
+        wait_traffic_idle();
+        for (int lead = 0; lead < 4; lead++) begin
+            int count;
+            count = 0;
+            for (int round = 0; round < STALE_ROUNDS; round++) begin
+                bit met;
+                stale_round(lead, 1 + lead * STALE_ROUNDS + round, met);
+                if (met)
+                    count++;
+            end
+            $display("stale reads, %s: %0d of %0d rounds took the update in the cycle of the command's residency access",
+                     stale_lead_text(lead), count, STALE_ROUNDS);
+            if (count != STALE_ROUNDS)
+                fail($sformatf("stale reads, %s: %0d rounds missed the cycle of the residency access",
+                               stale_lead_text(lead), STALE_ROUNDS - count));
+        end
+    endtask
+
     // DR-11: buckets at 0, 0xFFFFFF and equal buckets, both tests
     task automatic run_bucket();
         bit [23:0] values[12];
@@ -2180,6 +2326,11 @@ module hiz_slice_tb;
             "mixed":      run_mixed();
             "review":     run_review();
             "covered":    run_covered();
+            "stale":      run_stale();
+            "covered+stale": begin
+                run_covered();
+                run_stale();
+            end
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
