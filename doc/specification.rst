@@ -1152,13 +1152,22 @@ credit rule at the ports with an assertion.
        full set, dropped updates on idle banks, a burst of misses before a
        hit, an update behind a starved buffer head, and writes between a
        query's lookup and its grant
-   * - ``test=covered``
+   * - ``test=covered+stale,resid_unknown=ffffffff``
      - slice
-     - a residency write or clear of the page of a sure hit in U1, the
-       update swept from 6 cycles before to 3 cycles after the fall of
-       ``update_ready`` that the command causes, with the lanes on the
-       update's bank and a page of another surface allocated in the next
-       cycle into the way that the command frees
+     - ``test=covered``: a residency write or clear of the page of a sure hit
+       in U1, the update swept from 6 cycles before to 3 cycles after the
+       fall of ``update_ready`` that the command causes, with the lanes on
+       the update's bank and a page of another surface allocated in the next
+       cycle into the way that the command frees. Then ``test=stale``: a
+       residency write makes a resident page non-resident while an update to
+       the page, accepted in the cycle in which the command uses the
+       residency port, is in U1, after four lead-ins of four rounds each; the
+       page must miss afterwards. In this run the residency RAM model drives
+       ones as its read data after a write or an idle cycle
+       (``+resid_unknown``), which a two-state simulation would otherwise read
+       as zero, so that a lookup that takes the read data of a cycle without
+       a read is seen. The two tests share one run because sign-off's design
+       check allows at most 12 runs a bench.
    * - ``test=reset,kind=core``, ``test=reset,kind=ring``,
        ``test=reset,kind=both``
      - both
