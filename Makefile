@@ -37,33 +37,53 @@ xsim: xsim-slice xsim-top
 # by the timer as a warning, so the flow itself would go on.
 UNMATCHED = \[WARNING STA-0(36[0-9]|471)\]
 
-.PHONY: ci ci-function ci-function-slice ci-function-top ci-coverage ci-coverage-slice ci-coverage-top \
-        ci-place ci-logs ci-equiv ci-early
+.PHONY: ci ci-function ci-function-slice ci-function-top ci-mutants-top ci-bench-top \
+        ci-coverage ci-coverage-slice ci-coverage-top ci-place ci-logs ci-equiv \
+        ci-early ci-early-slice ci-early-top
 
-# The parts are independent, so make -j runs them side by side.
-ci: ci-function ci-place ci-equiv ci-early ci-coverage
+# The parts are independent, and make -j starts them in the order below.
+# The top's mutant check takes most of the time, because its model with
+# every mutant is built on one thread and then compiled on four (run
+# ci-clean-4). It therefore starts first, and the other parts run beside it
+# while that model is built.
+ci: ci-mutants-top ci-function-slice ci-early ci-bench-top ci-coverage ci-place ci-equiv
+
+# Every part but the top's mutant check has minutes to spare, so its
+# sign-off calls run at a lower priority and never slow that check.
+SIGNOFF_NICE = nice -n 10 $(SIGNOFF)
 
 # bench, design description and mutants at both levels
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/hiz_slice.toml  --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-hiz_slice
+	$(SIGNOFF_NICE) run signoff/hiz_slice.toml  --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-hiz_slice
 
-ci-function-top:
-	$(SIGNOFF) run signoff/quincy_hiz.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-quincy_hiz
+ci-function-top: ci-mutants-top ci-bench-top
+
+# In the top's mutant check every mutant first gets a proof of about 20 s
+# on one core, and one core stays for the survivors, so eight cores check
+# seven mutants at a time. A call with the bench as well gives the bench's
+# compile the cores first, and the mutant model then waits for it.
+TOP_MUTANT_CORES ?= 8
+
+ci-mutants-top:
+	$(SIGNOFF) run signoff/quincy_hiz.toml --only mutants -j $(TOP_MUTANT_CORES) --out $(SIGNOFF_OUT)/ci-mutants-quincy_hiz
+
+ci-bench-top:
+	$(SIGNOFF_NICE) run signoff/quincy_hiz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ci-quincy_hiz
 
 # line and branch coverage of the RTL over every bench run
 COVERAGE_CORES ?= 2
 
-ci-coverage: ci-coverage-slice ci-coverage-top
+ci-coverage: ci-coverage-top ci-coverage-slice
 
 ci-coverage-slice:
-	$(SIGNOFF) run signoff/hiz_slice.toml  --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-hiz_slice
+	$(SIGNOFF_NICE) run signoff/hiz_slice.toml  --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-hiz_slice
 
 ci-coverage-top:
-	$(SIGNOFF) run signoff/quincy_hiz.toml --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-quincy_hiz
+	$(SIGNOFF_NICE) run signoff/quincy_hiz.toml --only coverage -j $(COVERAGE_CORES) --out $(SIGNOFF_OUT)/ci-coverage-quincy_hiz
 
 # slice flow through placement, held to its floorplan and scan targets
 ci-place: hiz_slice-place ci-logs hiz_slice-check-floorplan
@@ -76,10 +96,15 @@ ci-logs: hiz_slice-place
 
 ci-equiv: hiz_slice-equiv
 
-# constraints and taps of both levels before routing
-ci-early: hiz_slice-place quincy_hiz-synth
-	$(SIGNOFF) run signoff/hiz_slice.toml  --early $(SLICE)/placed.def --out $(SIGNOFF_OUT)/early-hiz_slice
-	$(SIGNOFF) run signoff/quincy_hiz.toml --early $(TOP)/synth.v      --out $(SIGNOFF_OUT)/early-quincy_hiz
+# constraints and taps of both levels before routing; the slice's check
+# runs while the slice is routed for the top's timing views
+ci-early: ci-early-slice ci-early-top
+
+ci-early-slice: hiz_slice-place
+	$(SIGNOFF_NICE) run signoff/hiz_slice.toml  --early $(SLICE)/placed.def --out $(SIGNOFF_OUT)/early-hiz_slice
+
+ci-early-top: quincy_hiz-synth
+	$(SIGNOFF_NICE) run signoff/quincy_hiz.toml --early $(TOP)/synth.v      --out $(SIGNOFF_OUT)/early-quincy_hiz
 
 # ==================================================================
 # Sign-off
