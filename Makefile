@@ -62,10 +62,11 @@ ci-function-slice:
 
 ci-function-top: ci-mutants-top ci-bench-top
 
-# In the top's mutant check every mutant first gets a proof of about 20 s
-# on one core, and one core stays for the survivors, so eight cores check
-# seven mutants at a time. A call with the bench as well gives the bench's
-# compile the cores first, and the mutant model then waits for it.
+# In the top's mutant check each mutant first gets a proof of about 20 s
+# on one core. Eight cores take seven mutants at a time, so that they are
+# done before the analysis of the draw's survivor ends. A call with the
+# bench as well gives the bench's compile the cores first, and the mutant
+# model then waits for it (run ci-clean-4).
 TOP_MUTANT_CORES ?= 8
 
 ci-mutants-top:
