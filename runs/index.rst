@@ -27,6 +27,7 @@ top-place-3        7b18faf   3      detailed place     +2.2       0          +25
 ci-clean-1         e94a839   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 ci-clean-2         5d34cca   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 ci-clean-3         e54ffa7   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ci-clean-4         996ff08   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.6      0      0      16,751 (55.4%)
 top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.8      0      0      433,309 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
@@ -35,7 +36,8 @@ The records are lanes-count, slice-place-1 (with its rework, 1b),
 top-place-1, slice-place-3 (with slice-place-2 and top-place-3),
 ci-clean-1, the landing test on a clean checkout, which failed on the top's
 mutant check, ci-clean-2, the same test after sign-off, which passed (with its rerun
-ci-clean-3),
+ci-clean-3), ci-clean-4, the same test with the top's mutant check started
+first in a call of its own,
 slice-route-1 (with its sign-off run slice-signoff-1) and top-route-1 (with
 its sign-off checks, runs top-signoff-1, top-signoff-2 and top-ir-1, and
 its mutant check, run top-mutants-1), and top-signoff-5, the whole sign-off
