@@ -5,6 +5,7 @@
 set ::clock_tree_built 0
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
@@ -37,7 +38,7 @@ proc net_driver {net} {
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $buffers \
                      -root_buf BUFx12f_ASAP7_75t_L \
-                     -max_skew $::env(CTS_MAX_SKEW)
+                     {*}[tree_skew_bound $::env(CTS_MAX_SKEW)]
 
 # ==================================================================
 # SRAM clocks
@@ -113,7 +114,7 @@ report_stage cts_built
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_MARGIN)
 
 # Sizing for timing can leave a driver short of a slew limit.
 repair_design

@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(LAYOUT_HOOKS)
 
 set reports $::env(REPORTS)
 detailed_route -output_drc $reports/detailed_route_drc.rpt \
@@ -19,6 +20,6 @@ check_placement
 global_connect
 
 # The router's own check, afresh on the filled layout.
-detailed_route -check_only -output_drc $reports/detailed_route_check.rpt
+route_check $reports/detailed_route_check.rpt
 
 write_db $::env(STAGE_OUT)

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -35,7 +36,7 @@ set sites      [expr {int(ceil($core_w / $site_x))}]
 set rows       [expr {2 * int(ceil($core_h / $site_y / 2))}]
 set margin     $::env(CORE_MARGIN)
 
-initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
+initialize_floorplan {*}[floorplan_rows_sites $rows $sites] -core_space $margin -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # ==================================================================

@@ -122,7 +122,7 @@ define run_stage
 	    || { tail -20 $(SLICE)/logs/$(1).log; exit 1; }
 endef
 
-LOAD    = $(FLOW_DIR)/load.tcl $(SDC_FILE)
+LOAD    = $(FLOW_DIR)/load.tcl $(LAYOUT_HOOKS) $(SDC_FILE)
 LIBSETS = $(PLATFORM_DIR) $(MACROS) $(DONT_USE_CELLS) $(SIGNOFF_MODE) \
           $(MIN_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MAX_ROUTING_LAYER)
 
@@ -191,7 +191,7 @@ $(SLICE)/9_detailed_place.odb: $(SLICE)/9_detailed_place.sum
 $(SLICE)/placed.def: $(SLICE)/9_detailed_place.odb
 
 # settings of every stage from the clock tree on
-LOAD_CORNERS = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_reports.tcl $(SDC_FILE)
+LOAD_CORNERS = $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/stage_reports.tcl $(LAYOUT_HOOKS) $(SDC_FILE)
 ROUTESETS    = $(LIBSETS) $(ROUTE_THREADS) $(CLOCK_PORT) $(SETUP_MARGIN) $(HOLD_MARGIN)
 ROUTED       = $(SLICE)/10_cts.odb $(SLICE)/11_shift_hold.odb $(SLICE)/12_global_route.odb \
                $(SLICE)/13_detailed_route.odb $(SLICE)/final.odb

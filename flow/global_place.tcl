@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Every port that switches gets its own buffer. buffer_ports passes over
 # inputs under case analysis, so the scan enable gets its one by hand.
@@ -11,7 +12,7 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_p
 
 global_placement -timing_driven -routability_driven \
                  -density $::env(PLACE_DENSITY) \
-                 -random_seed $::env(PLACE_SEED)
+                 {*}[placement_seed $::env(PLACE_SEED)]
 
 # slew, capacitance and fanout, the scan enable's tree among them
 estimate_parasitics -placement

@@ -5,6 +5,7 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 # ==================================================================
 # Capacity
@@ -34,7 +35,7 @@ report_stage global_route_built
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_MARGIN)
 
 # Paths between registers and SRAMs get a wider hold margin than port
 # paths: flat timing at the top reads them 4 to 6 ps worse than the
@@ -44,7 +45,7 @@ set ports_in  [all_inputs]
 set ports_out [all_outputs]
 set_false_path -hold -from $ports_in
 set_false_path -hold -to   $ports_out
-repair_timing -hold -hold_margin $::env(REGISTER_HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(REGISTER_HOLD_MARGIN)
 unset_path_exceptions -hold -from $ports_in
 unset_path_exceptions -hold -to   $ports_out
 

@@ -3,12 +3,13 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # first placement, for the places of the flops alone
-global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -density $::env(PLACE_DENSITY) {*}[placement_seed $::env(PLACE_SEED)]
 
 # ==================================================================
 # Flops and their clocks

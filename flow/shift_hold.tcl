@@ -8,9 +8,10 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load_corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
+source $::env(LAYOUT_HOOKS)
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only
+repair_hold_missed $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement

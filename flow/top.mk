@@ -123,7 +123,7 @@ define top_stage
 	    || { tail -20 $(TOP)/logs/$(or $(5),$(notdir $(basename $(3)))).log; exit 1; }
 endef
 
-TOP_LOAD = $(TOP_FLOW)/load.tcl $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB)
+TOP_LOAD = $(TOP_FLOW)/load.tcl $(LAYOUT_HOOKS) $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB)
 
 # slice abstract, from the slice database
 $(SLICE_VIEWS)/views.sum: $(SLICE_DB) FORCE

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
@@ -38,7 +39,7 @@ puts "cts: [dict size $port_registers] port registers held in place"
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW)
+    {*}[tree_skew_bound $::env(CTS_MAX_SKEW)]
 
 # From here the clocks are propagated, and the constraints are read
 # again so that the port delays count from the mean arrival.
@@ -56,7 +57,7 @@ report_clock_latency -include_internal_latency > $reports/top_cts_latency.txt
 # ==================================================================
 
 # slew, load and fanout, the scan enable tree included
-repair_design -case_ports
+repair_design_case_ports
 
 # Setup first, then hold at both corners with a margin for the wires to
 # come.

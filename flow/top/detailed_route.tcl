@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set reports $::env(REPORTS)
 
@@ -18,8 +19,8 @@ detailed_route \
 # ==================================================================
 
 # The router's own count, then timing on the extracted wires.
-detailed_route -check_only -output_drc $reports/top_route_drc_check.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+route_check $reports/top_route_drc_check.rpt
+extract_for_timing $platform/rcx_patterns.rules
 
 stage_reports $reports route
 

@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block   [ord::get_db_block]
 set reports $::env(REPORTS)
@@ -120,8 +121,8 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(FINAL_NETLIST)
 
 # The router's count on the final layout, then timing on its extracted
 # wires at both corners.
-detailed_route -check_only -output_drc $reports/top_final_drc.rpt
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+route_check $reports/top_final_drc.rpt
+extract_for_timing $platform/rcx_patterns.rules
 
 stage_reports $reports final
 

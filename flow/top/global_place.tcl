@@ -3,12 +3,13 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 
 global_placement \
     -density     $::env(PLACE_DENSITY) \
-    -random_seed $::env(PLACE_SEED)
+    {*}[placement_seed $::env(PLACE_SEED)]
 
 # The port register regions have done their work once the registers
 # stand at the edges. Buffers that the repairs add behind a register
@@ -29,7 +30,8 @@ foreach group [$block getGroups] {
 # area is cheap in the nearly empty spine, but every repeater counts
 # against the top's cell budget, so speed is bought at a low price and
 # the repairs choose from all buffer sizes.
-set_opt_config -area_per_period 0.5 -disable_buffer_pruning 1
+price_area_per_period 0.5
+set_opt_config -disable_buffer_pruning 1
 estimate_parasitics -placement
 
 # The spine runs are repeated with BUFx6f and larger, which the later
@@ -57,7 +59,7 @@ foreach net [$block getNets] {
         lappend long_nets [$net getName]
     }
 }
-set_net_routing -layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $long_nets]
+route_nets_on_layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $long_nets]
 puts "global_place: [llength $long_nets] nets over 50 um on M4 and up"
 
 report_design_area

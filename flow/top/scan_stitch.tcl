@@ -3,12 +3,13 @@
 # ------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(LAYOUT_HOOKS)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # A first placement without timing gives the flops their places.
-global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -density $::env(PLACE_DENSITY) {*}[placement_seed $::env(PLACE_SEED)]
 
 # ==================================================================
 # Chains
