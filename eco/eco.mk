@@ -24,3 +24,20 @@ $(REVB_RTL): $(REVB)/rtl/.patched
 
 .PHONY: revb-rtl
 revb-rtl: $(REVB)/rtl/.patched
+
+# ==================================================================
+# Synthesis of the second revision
+# ==================================================================
+
+# The slice's synthesis rule of flow/flow.mk, run on the patched copy
+# into build/revb/hiz_slice. Its netlist is the second revision's
+# synthesized netlist for sign-off, and the source of the ECO's cells.
+REVB_SLICE       = $(REVB)/hiz_slice
+REVB_SLICE_RTL   = $(patsubst rtl/%,$(REVB)/rtl/%,$(SLICE_RTL))
+REVB_SLICE_VARS  = SLICE=$(REVB_SLICE) SLICE_RTL="$(REVB_SLICE_RTL)" \
+                   SLICE_HEADERS=$(REVB)/rtl/hiz_params.vh SLICE_INCLUDE=$(REVB)/rtl
+
+.PHONY: revb-synth
+revb-synth: $(REVB)/rtl/.patched
+	$(MAKE) --no-print-directory $(REVB_SLICE)/synth.v $(REVB_SLICE_VARS)
+
