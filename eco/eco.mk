@@ -41,3 +41,62 @@ REVB_SLICE_VARS  = SLICE=$(REVB_SLICE) SLICE_RTL="$(REVB_SLICE_RTL)" \
 revb-synth: $(REVB)/rtl/.patched
 	$(MAKE) --no-print-directory $(REVB_SLICE)/synth.v $(REVB_SLICE_VARS)
 
+# ==================================================================
+# ECO on the routed slice
+# ==================================================================
+
+# The edits start from the frozen routed database and never place or
+# build a clock tree again. Routing repeats exactly only at a fixed
+# thread count, so the stages pin their own.
+REVB_THREADS     = 4
+REVB_FROZEN_DB   = $(SLICE)/final.odb
+REVB_FROZEN_SPEF = $(SLICE)/final.spef
+REVB_SETS        = $(LIBSETS) $(REVB_THREADS) $(CLOCK_PORT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                   $(GRT_ADJUSTMENTS) $(CHECK_CHAIN_MAX) $(SCAN_SYNC_FIRST)
+REVB_ROUTED      = $(REVB_SLICE)/1_revb_edit.odb $(REVB_SLICE)/2_revb_route.odb $(REVB_SLICE)/final.odb
+$(REVB_ROUTED): private THREADS = $(REVB_THREADS)
+
+# Runs layout script $(1) from $(2) into $(3), with the further
+# settings $(4).
+define revb_stage
+	@mkdir -p $(REVB_SLICE)/logs $(REVB_SLICE)/reports
+	$(4) STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(REVB_SLICE)/reports \
+	    $(PLACE_ROUTE) $(1) > $(REVB_SLICE)/logs/$(notdir $(basename $(1))).log 2>&1 \
+	    || { tail -20 $(REVB_SLICE)/logs/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+# new registers and grant logic, placed among the locked cells, with
+# the touched nets routed globally again
+$(REVB_SLICE)/1_revb_edit.sum: $(REVB_FROZEN_DB) FORCE
+	$(call sum_inputs,$< $(REVB_FROZEN_SPEF) $(REVB_RTL_PATCH) $(LOAD_CORNERS) eco/revb_edit.tcl,$(REVB_SETS))
+$(REVB_SLICE)/1_revb_edit.odb: $(REVB_SLICE)/1_revb_edit.sum
+	$(call revb_stage,eco/revb_edit.tcl,$(REVB_FROZEN_DB),$@,REVB_FROZEN_SPEF=$(REVB_FROZEN_SPEF))
+
+# detailed routes and fill, by the flow's own stage
+$(REVB_SLICE)/2_revb_route.sum: $(REVB_SLICE)/1_revb_edit.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/detailed_route.tcl,$(REVB_SETS) $(FILL_CELLS))
+$(REVB_SLICE)/2_revb_route.odb: $(REVB_SLICE)/2_revb_route.sum
+	$(call revb_stage,$(FLOW_DIR)/detailed_route.tcl,$(REVB_SLICE)/1_revb_edit.odb,$@)
+
+# final database, DEF, netlists and parasitics, by the flow's own stage
+REVB_OUTPUTS = $(REVB_SLICE)/final.def $(REVB_SLICE)/final.v $(REVB_SLICE)/final_physical.v $(REVB_SLICE)/final.spef
+$(REVB_SLICE)/final.sum: $(REVB_SLICE)/2_revb_route.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/final.tcl,$(REVB_SETS))
+$(REVB_SLICE)/final.odb: $(REVB_SLICE)/final.sum
+	$(call revb_stage,$(FLOW_DIR)/final.tcl,$(REVB_SLICE)/2_revb_route.odb,$@,FINAL_DEF=$(REVB_SLICE)/final.def \
+	    FINAL_NETLIST=$(REVB_SLICE)/final.v FINAL_PHYSICAL_NETLIST=$(REVB_SLICE)/final_physical.v \
+	    FINAL_SPEF=$(REVB_SLICE)/final.spef)
+$(REVB_OUTPUTS): $(REVB_SLICE)/final.odb
+
+# GDS, merged as the first revision's
+$(REVB_SLICE)/final_gds.sum: $(REVB_SLICE)/final.def FORCE
+	$(call sum_inputs,$< scripts/merge_gds.py,$(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
+$(REVB_SLICE)/final.gds: $(REVB_SLICE)/final_gds.sum
+	GDS_TECH=$(GDS_TECH) GDS_DEF=$(REVB_SLICE)/final.def GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_EMPTY='$(GDS_EMPTY)' GDS_TOP=$(DESIGN) GDS_OUT=$@ \
+	    $(MERGE_GDS) > $(REVB_SLICE)/logs/gds.log 2>&1 || { tail -20 $(REVB_SLICE)/logs/gds.log; exit 1; }
+
+.PHONY: revb-edit revb-route revb-final
+revb-edit:  $(REVB_SLICE)/1_revb_edit.odb
+revb-route: $(REVB_SLICE)/2_revb_route.odb
+revb-final: $(REVB_SLICE)/final.odb $(REVB_SLICE)/final.gds
