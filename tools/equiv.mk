@@ -39,35 +39,53 @@ EQUIV_CHECK          = eqcheck --config in/job.yaml
 # Equivalence of the placed slice
 # ==================================================================
 
+# equiv_proof DIR DB RTL INCLUDE NAME: prove the netlist of database DB
+# equal to RTL in working folder DIR, in four steps: the reference from
+# the RTL, the netlist without the scan outputs, the job and the proof.
 # Each run clears the results of the last, so that none of them can
 # stand for this one. Only exit 0 of the checker passes.
-hiz_slice-equiv: $(SLICE)/9_detailed_place.odb $(SLICE_RTL) $(SLICE_HEADERS) \
-                 tools/equiv_ref.tcl tools/equiv_net.tcl tools/equiv_job.yaml
-	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/logs $(EQUIV_DIR)/report.json $(EQUIV_DIR)/eqcheck.log
-	mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/logs
+define equiv_proof
+	rm -rf $(1)/in $(1)/logs $(1)/report.json $(1)/eqcheck.log
+	mkdir -p $(1)/in $(1)/logs
 
-# reference from the RTL
 	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" EQUIV_TOP=$(DESIGN) \
-	EQUIV_RTL="$(SLICE_RTL)" EQUIV_INCLUDE=$(SLICE_INCLUDE) \
-	EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_REF=$(EQUIV_DIR)/in/ref.v \
-	    $(EQUIV_REFERENCE) > $(EQUIV_DIR)/logs/reference.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/logs/reference.log; exit 1; }
+	EQUIV_RTL="$(3)" EQUIV_INCLUDE=$(4) \
+	EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" EQUIV_REF=$(1)/in/ref.v \
+	    $(EQUIV_REFERENCE) > $(1)/logs/reference.log 2>&1 \
+	    || { tail -20 $(1)/logs/reference.log; exit 1; }
 
-# netlist of the detailed placement, without the scan outputs
-	EQUIV_DB=$(SLICE)/9_detailed_place.odb EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
-	EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v \
-	    $(EQUIV_WRITE_NETLIST) > $(EQUIV_DIR)/logs/netlist.log 2>&1 \
-	    || { tail -20 $(EQUIV_DIR)/logs/netlist.log; exit 1; }
+	EQUIV_DB=$(2) EQUIV_REMOVE_PORTS="$(EQUIV_REMOVE_PORTS)" \
+	EQUIV_NETLIST=$(1)/in/net.v \
+	    $(EQUIV_WRITE_NETLIST) > $(1)/logs/netlist.log 2>&1 \
+	    || { tail -20 $(1)/logs/netlist.log; exit 1; }
 
-# job
 	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" \
 	    -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET_WALL_S@|$(EQUIV_BUDGET_WALL_S)|" \
-	    tools/equiv_job.yaml > $(EQUIV_DIR)/in/job.yaml
+	    tools/equiv_job.yaml > $(1)/in/job.yaml
 
-# proof
-	cd $(EQUIV_DIR) && $(EQUIV_CHECK) > logs/check.log 2>&1; \
+	cd $(1) && $(EQUIV_CHECK) > logs/check.log 2>&1; \
 	status=$$?; \
-	grep -h 'Verdict' $(EQUIV_DIR)/logs/check.log | sed 's/^.*\] //'; \
-	if [ $$status -ne 0 ]; then echo "hiz_slice-equiv: the checker exited $$status"; exit 1; fi
+	grep -h 'Verdict' $(1)/logs/check.log | sed 's/^.*\] //'; \
+	if [ $$status -ne 0 ]; then echo "$(5): the checker exited $$status"; exit 1; fi
+endef
 
-.PHONY: hiz_slice-equiv
+hiz_slice-equiv: $(SLICE)/9_detailed_place.odb $(SLICE_RTL) $(SLICE_HEADERS) \
+                 tools/equiv_ref.tcl tools/equiv_net.tcl tools/equiv_job.yaml
+	$(call equiv_proof,$(EQUIV_DIR),$(SLICE)/9_detailed_place.odb,$(SLICE_RTL),$(SLICE_INCLUDE),hiz_slice-equiv)
+
+# ==================================================================
+# Equivalence of the second revision
+# ==================================================================
+
+# The ECO'd routed slice against the patched copy of the RTL that
+# eco/eco.mk writes under build/revb.
+REVB                ?= build/revb
+EQUIV_REVB_DB        = $(REVB)/hiz_slice/final.odb
+EQUIV_REVB_RTL       = $(patsubst rtl/%,$(REVB)/rtl/%,$(SLICE_RTL))
+EQUIV_REVB_DIR       = $(shell realpath -m $(REVB)/hiz_slice/equiv)
+
+hiz_slice-revb-equiv: $(EQUIV_REVB_DB) $(REVB)/rtl/.patched \
+                      tools/equiv_ref.tcl tools/equiv_net.tcl tools/equiv_job.yaml
+	$(call equiv_proof,$(EQUIV_REVB_DIR),$(EQUIV_REVB_DB),$(EQUIV_REVB_RTL),$(REVB)/rtl,hiz_slice-revb-equiv)
+
+.PHONY: hiz_slice-equiv hiz_slice-revb-equiv
