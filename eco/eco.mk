@@ -100,3 +100,44 @@ $(REVB_SLICE)/final.gds: $(REVB_SLICE)/final_gds.sum
 revb-edit:  $(REVB_SLICE)/1_revb_edit.odb
 revb-route: $(REVB_SLICE)/2_revb_route.odb
 revb-final: $(REVB_SLICE)/final.odb $(REVB_SLICE)/final.gds
+
+# ==================================================================
+# Checks of the ECO
+# ==================================================================
+
+# Every macro of the frozen layout keeps its place and orientation.
+revb-check-macros: $(REVB_SLICE)/final.def
+	python3 eco/macro_places.py $(SLICE)/final.def $(REVB_SLICE)/final.def $(MACROS)
+
+.PHONY: revb-check-macros
+
+# The slice's own checks on the second revision's netlist and layout,
+# each into a folder of its own under build/revb. The target checks
+# take the parasitics of a sign-off run of the second revision, named
+# by REVB_SIGNOFF_OUT.
+REVB_DFT         = $(REVB)/dft
+REVB_SIGNOFF_OUT ?= build/signoff/hiz_slice_revb
+
+revb-scan-shift: $(REVB_SLICE)/final.v
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=$(REVB_SLICE)/final.v DFT_DIR=$(REVB_DFT)
+
+revb-xreset: $(REVB_SLICE)/final.v $(REVB)/rtl/.patched
+	$(MAKE) --no-print-directory xreset-slice xreset-slice-netlist XRESET_NETLIST=$(REVB_SLICE)/final.v \
+	    XRESET_RTL_DIR=$(REVB)/rtl DFT_DIR=$(REVB_DFT) XRESET_DIR=$(REVB_DFT)/xreset
+
+.PHONY: revb-scan-shift revb-xreset
+
+# ==================================================================
+# Views for the top
+# ==================================================================
+
+# Abstract with the M6 bands open and Liberty at SS, TT and FF, one
+# corner a session, by the first revision's rule in flow/top.mk, from
+# the ECO'd slice; its SPEF is $(REVB_SLICE)/final.spef.
+REVB_VIEWS = $(REVB)/slice
+
+revb-slice-views: $(REVB_SLICE)/final.odb
+	$(MAKE) --no-print-directory top-slice-views SLICE_DB=$(REVB_SLICE)/final.odb SLICE_SPEF=$(REVB_SLICE)/final.spef \
+	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz ROUTE_THREADS=$(REVB_THREADS)
+
+.PHONY: revb-slice-views
