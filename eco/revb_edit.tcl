@@ -159,6 +159,7 @@ foreach inst [$block getInsts] {
 }
 
 set added   {}
+set created [dict create]
 set touched [dict create]
 
 proc add_cell {master name} {
@@ -172,11 +173,12 @@ proc add_cell {master name} {
 }
 
 proc add_net {name} {
-    global block
+    global block created
     set net [odb::dbNet_create $block $name]
     if {$net eq "NULL"} {
         error "revb_edit: cannot create net $name"
     }
+    dict set created $net 1
     return $net
 }
 
@@ -620,29 +622,40 @@ puts "revb_edit: head_wait\[0:2\] in chain $chain after [plain [$after getName]]
 # Legal places
 # ==================================================================
 
-# Every cell of the frozen layout is locked, so only the new cells move.
-foreach inst [$block getInsts] {
-    if {[dict exists $before_place $inst]} {
+# Every cell of the frozen layout is locked while cells are added or
+# placed, so only the new cells move.
+proc lock_frozen {} {
+    global before_place
+    foreach inst [dict keys $before_place] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $before_place $inst]} {
+
+proc unlock_frozen {} {
+    global before_place
+    foreach inst [dict keys $before_place] {
         $inst setPlacementStatus [lindex [dict get $before_place $inst] 3]
     }
 }
-check_placement
 
-set moved 0
-foreach inst [dict keys $before_place] {
-    lassign [dict get $before_place $inst] x y orient
-    lassign [$inst getLocation] now_x now_y
-    if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
-        incr moved
+proc place_new_cells {} {
+    global block before_place
+    lock_frozen
+    detailed_placement
+    unlock_frozen
+    check_placement
+
+    set moved 0
+    foreach inst [dict keys $before_place] {
+        lassign [dict get $before_place $inst] x y orient
+        lassign [$inst getLocation] now_x now_y
+        if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
+            incr moved
+        }
     }
+    puts "revb_edit: [expr {[llength [$block getInsts]] - [dict size $before_place]}] cells added, $moved cells of the frozen layout moved"
 }
-puts "revb_edit: [llength $added] cells added, $moved cells of the frozen layout moved"
+place_new_cells
 
 # ==================================================================
 # Routes of the touched nets
@@ -670,6 +683,50 @@ puts "revb_edit: $rerouted nets to route again"
 
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/revb_global_route_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage revb_edit_global_route
+
+# ==================================================================
+# Repair of the edits
+# ==================================================================
+
+# Setup and hold are repaired to the flow's margins on the new cells
+# and nets alone: every cell and net of the frozen layout is held and
+# locked, and the repair leaves the clock tree as it is.
+foreach inst [dict keys $before_place] {
+    $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {![dict exists $created $net]} {
+        $net setDoNotTouch 1
+    }
+}
+
+global_route -start_incremental
+lock_frozen
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
+              -skip_last_gasp -skip_remap -copy_registers off
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+unlock_frozen
+place_new_cells
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/revb_repair_congestion.rpt
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+set resized 0
+foreach inst [dict keys $before_master] {
+    if {[[$inst getMaster] getName] ne [dict get $before_master $inst]} {
+        incr resized
+    }
+}
+puts "revb_edit: $resized cells of the frozen layout resized"
 
 estimate_parasitics -global_routing
 report_stage revb_global_route
