@@ -141,3 +141,21 @@ revb-slice-views: $(REVB_SLICE)/final.odb
 	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz ROUTE_THREADS=$(REVB_THREADS)
 
 .PHONY: revb-slice-views
+
+# Targets of the slice alone: its SLVT share, utilization and M6
+# bands, and its clock insertion and skew at each corner. The unit's
+# figures wait for the second revision's top.
+REVB_TARGET_OUT = $(REVB)/checks/targets
+
+revb-check-targets: $(REVB_SLICE)/final.def $(REVB_VIEWS)/hiz_slice.lef
+	$(MAKE) --no-print-directory check-targets-slice \
+	    $(foreach corner,$(TARGET_CORNERS),check-targets-clock-slice-$(corner)) \
+	    TARGET_SLICE_DEF=$(REVB_SLICE)/final.def TARGET_SLICE_NETLIST=$(REVB_SLICE)/synth.v \
+	    TARGET_ABSTRACT=$(REVB_VIEWS)/hiz_slice.lef TARGET_SLICE_SPEF=$(REVB_SIGNOFF_OUT)/parasitics/CORNER.spef \
+	    TARGET_OUT=$(REVB_TARGET_OUT)
+	TARGET_SLICE=$(REVB_TARGET_OUT)/slice.txt TARGET_TOP= \
+	TARGET_CLOCKS="$(foreach corner,$(TARGET_CORNERS),$(REVB_TARGET_OUT)/clock_slice_$(corner).txt)" \
+	TARGET_CORNERS="$(TARGET_CORNERS)" TARGET_SUMMARY=$(REVB_TARGET_OUT)/summary.txt \
+	    $(CHECK_TCLSH) scripts/check_targets_summary.tcl
+
+.PHONY: revb-check-targets

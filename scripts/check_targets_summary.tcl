@@ -59,7 +59,15 @@ take $::env(TARGET_SLICE) check_targets {
     slice_slvt_share start_utilization final_utilization m6_band_height m6_band_share
     m6_band_signal_wires m6_band_abstract
 }
-take $::env(TARGET_TOP) check_targets {top_slvt_share channel_width}
+# Without the top's results (TARGET_TOP empty) the slice is judged
+# alone, and the figures across both levels are left to a run that has
+# the top.
+set with_top [expr {$::env(TARGET_TOP) ne ""}]
+if {$with_top} {
+    take $::env(TARGET_TOP) check_targets {top_slvt_share channel_width}
+} else {
+    lappend notes "slice alone: top_slvt_share, channel_width, unit_slvt_share and clk_balance are judged with the top"
+}
 foreach file $::env(TARGET_CLOCKS) {
     lassign [lrange [split [file rootname [file tail $file]] _] end-1 end] level corner
     set wanted {}
@@ -80,7 +88,7 @@ if {[dict exists $counts slice cells] && [dict exists $counts top cells]} {
     set share [expr {100.0 * $slvt / $cells}]
     lappend items [list unit_slvt_share [format %.1f%% $share] "<= 28%" \
                        [expr {$share <= 28.0 ? "PASS" : "FAIL"}] "$slvt of $cells cells, eight slices and the top"]
-} else {
+} elseif {$with_top} {
     lappend items [list unit_slvt_share - "<= 28%" UNMEASURED "a level's cell count is missing"]
 }
 
@@ -88,7 +96,7 @@ if {[dict exists $counts slice cells] && [dict exists $counts top cells]} {
 # arrival at the slices' registers, the slice pin plus the slice's own
 # insertion, against the mean at the top's registers. The specification
 # gives no figure for the difference.
-foreach corner $::env(TARGET_CORNERS) {
+foreach corner [expr {$with_top ? $::env(TARGET_CORNERS) : {}}] {
     set slice_file clock_slice_$corner
     set top_file   clock_top_$corner
     if {[dict exists $means $slice_file clk_registers_$corner] &&
