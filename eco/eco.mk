@@ -96,7 +96,17 @@ $(REVB_SLICE)/final.gds: $(REVB_SLICE)/final_gds.sum
 	GDS_EMPTY='$(GDS_EMPTY)' GDS_TOP=$(DESIGN) GDS_OUT=$@ \
 	    $(MERGE_GDS) > $(REVB_SLICE)/logs/gds.log 2>&1 || { tail -20 $(REVB_SLICE)/logs/gds.log; exit 1; }
 
-.PHONY: revb-edit revb-route revb-final
+# paths through the new cells, on the final extraction, in both modes
+revb-paths: $(REVB_SLICE)/final.odb
+	$(call revb_stage,eco/revb_paths.tcl,$(REVB_SLICE)/final.odb,,REVB_SPEF=$(REVB_SLICE)/final.spef \
+	    REVB_FROZEN_NETLIST=$(SLICE)/final.v)
+	@mv $(REVB_SLICE)/logs/revb_paths.log $(REVB_SLICE)/logs/revb_paths_func.log
+	$(call revb_stage,eco/revb_paths.tcl,$(REVB_SLICE)/final.odb,,SIGNOFF_MODE=shift REVB_SPEF=$(REVB_SLICE)/final.spef \
+	    REVB_FROZEN_NETLIST=$(SLICE)/final.v)
+	@mv $(REVB_SLICE)/logs/revb_paths.log $(REVB_SLICE)/logs/revb_paths_shift.log
+	@grep -h -A5 '^revb_paths' $(REVB_SLICE)/logs/revb_paths_func.log $(REVB_SLICE)/logs/revb_paths_shift.log | grep -v '^--'
+
+.PHONY: revb-edit revb-route revb-final revb-paths
 revb-edit:  $(REVB_SLICE)/1_revb_edit.odb
 revb-route: $(REVB_SLICE)/2_revb_route.odb
 revb-final: $(REVB_SLICE)/final.odb $(REVB_SLICE)/final.gds
