@@ -691,10 +691,11 @@ report_stage revb_edit_global_route
 # Repair of the edits
 # ==================================================================
 
-# Setup and hold are repaired to the flow's margins on the new cells
-# and nets alone: every cell and net of the frozen layout is held and
-# locked, and the repair leaves the clock tree as it is.
-foreach inst [dict keys $before_place] {
+# Setup and hold are repaired to the flow's margins on the new logic
+# alone: every cell and net of the frozen layout is held and locked, so
+# the clock tree stays as it is, and the new flops are held too, so that
+# no register is copied or resized.
+foreach inst [concat [dict keys $before_place] $wait_flops] {
     $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
@@ -705,9 +706,8 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 lock_frozen
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_cell_moves -skip_placing_again \
-              -skip_last_gasp -skip_remap -copy_registers off
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -skip_cell_moves
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 unlock_frozen
 place_new_cells
 global_connect
