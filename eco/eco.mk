@@ -169,3 +169,14 @@ revb-check-targets: $(REVB_SLICE)/final.def $(REVB_VIEWS)/hiz_slice.lef
 	    $(CHECK_TCLSH) scripts/check_targets_summary.tcl
 
 .PHONY: revb-check-targets
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+# The second revision's slice from the frozen one to GDS and views, and
+# its own checks.
+revb: revb-synth revb-final revb-slice-views
+revb-checks: revb-check-macros revb-scan-shift revb-xreset revb-check-targets
+
+.PHONY: revb revb-checks

@@ -225,7 +225,7 @@ proc request_n {bank} {
     return [[[dict get $update_request $bank] findITerm QN] getNet]
 }
 
-# any request: no bit of the one-hot request is up in either half
+# idle: no request bit up in either half of the banks
 set idle_low  [add_net u_update.revb_idle_low]
 set idle_high [add_net u_update.revb_idle_high]
 set cell [add_cell AND4x1_ASAP7_75t_L u_update.revb_idle_low_and]
@@ -254,7 +254,7 @@ join_pin $cell B  $grant_low
 join_pin $cell C  $grant_high
 join_pin $cell Y  $waiting
 
-# count: bit 0 toggles, bit 1 takes bit 0, bit 2 the carry of both
+# count: bit 0 toggles, bit 1 toggles on bit 0, bit 2 on the carry of both
 set toggle_1 [add_net u_update.revb_wait_toggle_1]
 set carry    [add_net u_update.revb_wait_carry]
 set toggle_2 [add_net u_update.revb_wait_toggle_2]
@@ -570,7 +570,8 @@ foreach chain [lsort -integer [dict keys $chain_length]] {
 }
 
 # The new flops go in after the nearest flop on the same leaf whose
-# chain has room, so the chain keeps its clock.
+# chain has room, so the chain keeps its clock, and before the flop
+# that followed it.
 set sum_x 0
 set sum_y 0
 foreach flop $wait_flops {
@@ -589,6 +590,9 @@ foreach iterm [$leaf getITerms] {
     if {[dict get $chain_length [dict get $chain_of $inst]] + 3 > $::env(CHECK_CHAIN_MAX)} {
         continue
     }
+    if {[string match *dbBTerm* [scan_next [[$inst findITerm QN] getNet]]]} {
+        continue
+    }
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$after eq "" || $distance < $after_distance} {
@@ -601,12 +605,7 @@ if {$after eq ""} {
 }
 set chain [dict get $chain_of $after]
 
-# scan input of the next flop, or the chain's scan output
 set follower [scan_next [[$after findITerm QN] getNet]]
-set shift_in [[$after findITerm QN] getNet]
-if {[string match *dbBTerm* $follower]} {
-    error "revb_edit: [plain [$after getName]] ends chain $chain"
-}
 set shift_in [$follower getNet]
 set scan_enable [[$after findITerm SE] getNet]
 foreach flop $wait_flops {
