@@ -148,7 +148,7 @@ REVB_VIEWS = $(REVB)/slice
 
 revb-slice-views: $(REVB_SLICE)/final.odb
 	$(MAKE) --no-print-directory top-slice-views SLICE_DB=$(REVB_SLICE)/final.odb SLICE_SPEF=$(REVB_SLICE)/final.spef \
-	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz ROUTE_THREADS=$(REVB_THREADS)
+	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz THREADS=$(REVB_THREADS)
 
 .PHONY: revb-slice-views
 
@@ -157,7 +157,7 @@ revb-slice-views: $(REVB_SLICE)/final.odb
 # figures wait for the second revision's top.
 REVB_TARGET_OUT = $(REVB)/checks/targets
 
-revb-check-targets: $(REVB_SLICE)/final.def $(REVB_VIEWS)/hiz_slice.lef
+revb-check-targets: $(REVB_SLICE)/final.def revb-slice-views
 	$(MAKE) --no-print-directory check-targets-slice \
 	    $(foreach corner,$(TARGET_CORNERS),check-targets-clock-slice-$(corner)) \
 	    TARGET_SLICE_DEF=$(REVB_SLICE)/final.def TARGET_SLICE_NETLIST=$(REVB_SLICE)/synth.v \
