@@ -36,8 +36,8 @@ Wait counter flops          3      ``u_update.head_wait[2:0]``, ``SDFH`` scan fl
 Wait counter logic          11     any request, grant (the banks' write enables), count, synchronous reset
 Lane request masks          39     one gate a lane request and load polarity, 24 inverted and 15 true
 Aged bit buffers            4      ``head_wait[2]`` to the mask gates, west to east
-Repair buffers              3      added by setup repair on the new nets
-Total                       60
+Repair buffers              5      three from setup and two from hold repair, on new nets
+Total                       62
 ==========================  =====  ===============================================================
 
 Each lane request flop feeds its own hold path (its data gate), the next
@@ -59,8 +59,8 @@ at the net of the same polarity nearest the update's requests.
 The new cells are placed at the mean place of their connections and
 legalized by ``detailed_placement`` with every frozen cell locked. Setup
 and hold are then repaired to the flow's margins (5 ps and 6 ps) on the new
-cells and nets alone, with every frozen cell and net set ``dont_touch`` and
-locked. Fill is removed first and placed again after detailed routing.
+logic alone, with every frozen cell and net and the three new flops set
+``dont_touch`` and the frozen cells locked. Fill is removed first and placed again after detailed routing.
 The touched nets lose their wires and are routed globally in incremental
 rounds, then by the flow's detailed routing stage.
 
@@ -83,12 +83,27 @@ cells.
 
 Setup repair on the new cells then moved a frozen inverter
 (``lane[0].u_lane._05437_``, 0.32 um) while it placed a buffer, although
-the cell was ``dont_touch`` and ``-skip_cell_moves`` was given. The frozen
-cells are now locked for the whole repair as well, and no frozen cell
-moves.
+the cell was ``dont_touch`` and the repair was told to move no cell. The
+frozen cells are now locked for the whole repair as well, and no frozen
+cell moves. That round (commit a0a5fb5, 60 cells, runs revb-equiv-2 and
+revb-timing-2) also gave the repair options that OpenROAD's
+``repair_timing`` does not have, while the layout scripts keep to
+OpenROAD's commands. The repair now uses OpenROAD's options alone and holds
+the new flops as well, so that no register is copied or resized. Without
+the option that leaves narrow hold ends alone, hold repair put two buffers
+on new nets, and the ECO adds 62 cells.
 
 Repair also resized 34 of the new cells, 32 of them to another threshold.
-Of the 60 new cells, 27 are SLVT, 9 RVT and 24 LVT. The slice's SLVT share goes from 8.9% to 9.0%.
+Of the 62 new cells, 27 are SLVT, 11 RVT and 24 LVT. The slice's SLVT share
+goes from 8.9% to 9.0%.
+
+A first call that wrote the second revision's views with the ECO's thread
+count set through ``ROUTE_THREADS`` ran the frozen stages from the clock
+tree to the final outputs again in the ECO's build folder, because that
+setting is part of their sums. At 4 threads they wrote the same databases,
+DEF, netlists and SPEF as at 8, byte for byte, and their sums were put
+back. The views now take the thread count through ``THREADS``, which no
+frozen stage's sum holds.
 
 4 Figures
 =========
@@ -102,11 +117,11 @@ The customer's limits and the figures of sign-off run revb-equiv
 ================================  ===========  ====================================
 Limit                             Figure       Source
 ================================  ===========  ====================================
-Cells added, at most 80           60           revb-equiv, goals
+Cells added, at most 80           62           revb-equiv, goals
 Cells moved, at most 300          0            revb-equiv, goals
 Cells removed                     0            revb-equiv
 Cells resized                     0            revb-equiv
-Nets rerouted                     135          revb-equiv
+Nets rerouted                     137          revb-equiv
 No macro moved                    9 of 9 kept  revb-equiv, frozen placement; revb-check-macros
 No pin moved                      0 changes    revb-equiv, frozen pins, pin_order, ports
 Clock tree frozen                 0 changes    revb-equiv, frozen clock_tree, three flops excepted
@@ -132,8 +147,8 @@ Stage, run                      Setup WNS       Hold WNS        Cells
 frozen, final (slice-route-1)   +20.8 ps        +2.9 ps         30,973
 frozen, global-route estimate   +11.7 ps        +6.1 ps         30,973
 after the edits, estimate       +4.0 ps         +6.1 ps         31,030
-after repair, estimate          +11.7 ps        +6.1 ps         31,033
-final, extracted (eco-revb-1)   +20.8 ps        +2.9 ps         31,033
+after repair, estimate          +11.7 ps        +6.1 ps         31,035
+final, extracted (eco-revb-1)   +20.8 ps        +2.9 ps         31,035
 ==============================  ==============  ==============  ===========
 
 The paths through the new cells (``make revb-paths``, on the final
@@ -146,25 +161,32 @@ and the worst hold path ends at bank 1's ``ce_in``.
 Run                Setup at SS       Hold at FF      Hold at SS
 =================  ================  ==============  ==============
 eco-revb-0         +21.5 ps          +13.5 ps        +57.6 ps
-eco-revb-1         +38.3 ps          +14.4 ps        +57.3 ps
+eco-revb-1         +37.6 ps          +23.5 ps        +57.3 ps
 =================  ================  ==============  ==============
 
 The sign-off timing runs (``--only timing``) before and after the ECO are
 listed below. Every check of the group passed in both runs on the ECO'd
 layouts. The worst paths are the same port paths as before the ECO.
 
-====================  ==================  ====================  =================
-Figure                slice-signoff-2     revb-timing-1         revb-timing
-====================  ==================  ====================  =================
-Layout                frozen              eco-revb-0            eco-revb-1
-Setup, SS / TT / FF   +25.3 / 96.3 /      +25.4 / 96.1 /        +25.4 / 96.1 /
-                      134.9 ps            134.8 ps              134.9 ps
-Hold, FF / SS         +2.6 / +6.9 ps      +2.5 / +7.1 ps        +2.6 / +7.1 ps
-Clock slew, TT        33.4 ps             33.4 ps               33.4 ps
-Port skew, clk, SS    7.1 ps              7.1 ps                7.1 ps
-Clock pins            6,384               6,387                 6,387
-Groups passed         whole run           8 of 8                8 of 8
-====================  ==================  ====================  =================
+=====================  ===============  ===============  ===============  ===============
+Figure                 slice-signoff-2  revb-timing-1    revb-timing-2    revb-timing
+=====================  ===============  ===============  ===============  ===============
+Layout                 frozen           eco-revb-0       a0a5fb5          eco-revb-1
+Cells added            \-               57               60               62
+Setup at SS            +25.3 ps         +25.4 ps         +25.4 ps         +25.4 ps
+Setup at TT            +96.3 ps         +96.1 ps         +96.1 ps         +96.5 ps
+Setup at FF            +134.9 ps        +134.8 ps        +134.9 ps        +134.8 ps
+Hold at FF             +2.6 ps          +2.5 ps          +2.6 ps          +2.5 ps
+Hold at SS             +6.9 ps          +7.1 ps          +7.1 ps          +7.1 ps
+Clock slew at TT       33.4 ps          33.4 ps          33.4 ps          33.4 ps
+Port skew of clk, SS   7.1 ps           7.1 ps           7.1 ps           7.1 ps
+Clock pins             6,384            6,387            6,387            6,387
+Timing groups passed   whole run        8 of 8           8 of 8           8 of 8
+=====================  ===============  ===============  ===============  ===============
+
+The hold figure of +2.5 ps at FF is that of the port path
+``update_max[40]`` to ``u_update.slot[4].data[56]``, which the ECO does
+not touch. It differs by 0.1 ps between the layouts.
 
 4.3 Equivalence
 ---------------
@@ -175,7 +197,9 @@ Groups passed         whole run           8 of 8                8 of 8
 copy whose mask gate for lane 0, bank 3 read bank 4's update request
 (exit 2, no relation found). Sign-off run revb-equiv passed equiv (6 of 6,
 6,378 registers against ``synth.v``), rtl (6 of 6, all 6,378 registers
-proved against the patched RTL, no random runs) and frozen (7 of 7).
+proved against the patched RTL, no random runs) and frozen (7 of 7). Runs
+revb-equiv-1 and revb-equiv-2 passed the same three checks on the earlier
+layouts.
 
 4.4 Own checks
 --------------
@@ -186,7 +210,7 @@ proved against the patched RTL, no random runs) and frozen (7 of 7).
   after reset on the patched RTL and the final netlist, resets together and
   staggered.
 - revb-check-targets (folder ``build/revb/checks/targets``, with the
-  extraction of run revb-timing): SLVT share 9.0% (2,793 of 31,033 cells),
+  extraction of run revb-timing): SLVT share 9.0% (2,793 of 31,035 cells),
   starting utilization 52.0%, M6 bands 33.3% and 9.472 um, no signal wire in
   a band, none open in the abstract, clock insertion 189.0 ps and skew 13.5
   ps at SS. The unit's figures wait for the second revision's top. The
@@ -201,8 +225,10 @@ proved against the patched RTL, no random runs) and frozen (7 of 7).
 ----------
 
 The ECO from the frozen database to the GDS took about 40 s. Run twice, it
-wrote the same ``1_revb_edit.odb``, ``final.def`` (sha256 ``773dda7b...``),
-``final.v`` and ``final.spef``. The GDS differs only in its time stamps:
+wrote the same ``1_revb_edit.odb``, ``final.def`` (sha256 ``4fb011e8...``),
+``final.v`` and ``final.spef``. Each earlier layout repeated in the same
+way, and eco-revb-0 wrote the same DEF again when it was rebuilt from
+commit ac3aebf into ``build/revb/first``. The GDS differs only in its time stamps:
 ``strmcmp`` finds the two layouts equal.
 
 5 Not run

@@ -29,7 +29,7 @@ ci-clean-2         5d34cca   3      detailed place     not read   not read   no 
 ci-clean-3         e54ffa7   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.6      0      0      16,751 (55.4%)
 top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.8      0      0      433,309 (die)
-eco-revb-1         a0a5fb5   3      ECO, timing        +25.4      0          +2.6      0      n/a    16,759 (55.5%)
+eco-revb-1         e584dd8   3      ECO, timing        +25.4      0          +2.5      0      n/a    16,759 (55.5%)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -57,8 +57,8 @@ top-signoff-5).
 
 Run eco-revb-1 applied the second revision to the routed slice of run
 slice-route-1 (record eco-revb-1, with its first database eco-revb-0 and
-the sign-off runs revb-equiv and revb-timing of the groups equiv, rtl,
-frozen, goals and timing). No whole sign-off has judged it, so it has no
+the sign-off runs revb-equiv and revb-timing, and their earlier runs, of
+the groups equiv, rtl, frozen, goals and timing). No whole sign-off has judged it, so it has no
 DRC figure.
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
