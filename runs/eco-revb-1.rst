@@ -60,9 +60,10 @@ The new cells are placed at the mean place of their connections and
 legalized by ``detailed_placement`` with every frozen cell locked. Setup
 and hold are then repaired to the flow's margins (5 ps and 6 ps) on the new
 logic alone, with every frozen cell and net and the three new flops set
-``dont_touch`` and the frozen cells locked. Fill is removed first and placed again after detailed routing.
-The touched nets lose their wires and are routed globally in incremental
-rounds, then by the flow's detailed routing stage.
+``dont_touch`` and the frozen cells locked. Fill is removed first and
+placed again after detailed routing. The touched nets lose their wires and
+are routed globally in incremental rounds, then by the flow's detailed
+routing stage.
 
 3 Findings and fixes
 ====================
@@ -165,7 +166,7 @@ eco-revb-1         +37.6 ps          +23.5 ps        +57.3 ps
 =================  ================  ==============  ==============
 
 The sign-off timing runs (``--only timing``) before and after the ECO are
-listed below. Every check of the group passed in both runs on the ECO'd
+listed below. Every check of the group passed in each run on the ECO'd
 layouts. The worst paths are the same port paths as before the ECO.
 
 =====================  ===============  ===============  ===============  ===============
@@ -193,8 +194,8 @@ not touch. It differs by 0.1 ps between the layouts.
 
 ``make hiz_slice-revb-equiv`` proved the netlist of the ECO'd
 ``final.odb`` equal to the patched RTL (folder
-``build/revb/hiz_slice/equiv``, about 20 s, exit 0). It was seen to fail on a
-copy whose mask gate for lane 0, bank 3 read bank 4's update request
+``build/revb/hiz_slice/equiv``, about 20 s, exit 0). It was seen to fail
+on a copy whose mask gate for lane 0, bank 3 read bank 4's update request
 (exit 2, no relation found). Sign-off run revb-equiv passed equiv (6 of 6,
 6,378 registers against ``synth.v``), rtl (6 of 6, all 6,378 registers
 proved against the patched RTL, no random runs) and frozen (7 of 7). Runs
@@ -212,8 +213,8 @@ layouts.
 - revb-check-targets (folder ``build/revb/checks/targets``, with the
   extraction of run revb-timing): SLVT share 9.0% (2,793 of 31,035 cells),
   starting utilization 52.0%, M6 bands 33.3% and 9.472 um, no signal wire in
-  a band, none open in the abstract, clock insertion 189.0 ps and skew 13.5
-  ps at SS. The unit's figures wait for the second revision's top. The
+  a band and no abstract shape in one, clock insertion 189.0 ps and skew
+  13.5 ps at SS. The unit's figures wait for the second revision's top. The
   slice-only summary was seen to fail on a copy with one band figure failed
   and one corner's results missing.
 - revb-slice-views (folder ``build/revb/slice``): abstract with the five M6
@@ -228,8 +229,8 @@ The ECO from the frozen database to the GDS took about 40 s. Run twice, it
 wrote the same ``1_revb_edit.odb``, ``final.def`` (sha256 ``4fb011e8...``),
 ``final.v`` and ``final.spef``. Each earlier layout repeated in the same
 way, and eco-revb-0 wrote the same DEF again when it was rebuilt from
-commit ac3aebf into ``build/revb/first``. The GDS differs only in its time stamps:
-``strmcmp`` finds the two layouts equal.
+commit ac3aebf into ``build/revb/first``. The GDS differs only in its
+time stamps: ``strmcmp`` finds the two layouts equal.
 
 5 Not run
 =========
