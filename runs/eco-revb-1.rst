@@ -112,7 +112,7 @@ frozen stage's sum holds.
 4.1 Limits
 ----------
 
-The customer's limits and the figures of sign-off run revb-equiv
+The specification's limits on the ECO and the figures of sign-off run revb-equiv
 (``--only equiv,rtl,frozen,goals``) are listed below.
 
 ================================  ===========  ====================================

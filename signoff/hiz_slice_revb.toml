@@ -18,7 +18,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_update.head_wait*"]
 reason = "the second revision's wait counter adds three flops to the update's clock leaf"
 
-# the customer's limits on the ECO
+# the specification's limits on the ECO (section 13)
 [[goal]]
 figure = "cells_added"
 max    = 80
