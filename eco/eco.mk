@@ -24,3 +24,159 @@ $(REVB_RTL): $(REVB)/rtl/.patched
 
 .PHONY: revb-rtl
 revb-rtl: $(REVB)/rtl/.patched
+
+# ==================================================================
+# Synthesis of the second revision
+# ==================================================================
+
+# The slice's synthesis rule of flow/flow.mk, run on the patched copy
+# into build/revb/hiz_slice. Its netlist is the second revision's
+# synthesized netlist for sign-off, and the source of the ECO's cells.
+REVB_SLICE       = $(REVB)/hiz_slice
+REVB_SLICE_RTL   = $(patsubst rtl/%,$(REVB)/rtl/%,$(SLICE_RTL))
+REVB_SLICE_VARS  = SLICE=$(REVB_SLICE) SLICE_RTL="$(REVB_SLICE_RTL)" \
+                   SLICE_HEADERS=$(REVB)/rtl/hiz_params.vh SLICE_INCLUDE=$(REVB)/rtl
+
+.PHONY: revb-synth
+revb-synth: $(REVB)/rtl/.patched
+	$(MAKE) --no-print-directory $(REVB_SLICE)/synth.v $(REVB_SLICE_VARS)
+
+# ==================================================================
+# ECO on the routed slice
+# ==================================================================
+
+# The edits start from the frozen routed database and never place or
+# build a clock tree again. Routing repeats exactly only at a fixed
+# thread count, so the stages pin their own.
+REVB_THREADS     = 4
+REVB_FROZEN_DB   = $(SLICE)/final.odb
+REVB_FROZEN_SPEF = $(SLICE)/final.spef
+REVB_SETS        = $(LIBSETS) $(REVB_THREADS) $(CLOCK_PORT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+                   $(GRT_ADJUSTMENTS) $(CHECK_CHAIN_MAX) $(SCAN_SYNC_FIRST)
+REVB_ROUTED      = $(REVB_SLICE)/1_revb_edit.odb $(REVB_SLICE)/2_revb_route.odb $(REVB_SLICE)/final.odb
+$(REVB_ROUTED): private THREADS = $(REVB_THREADS)
+
+# Runs layout script $(1) from $(2) into $(3), with the further
+# settings $(4).
+define revb_stage
+	@mkdir -p $(REVB_SLICE)/logs $(REVB_SLICE)/reports
+	$(4) STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(REVB_SLICE)/reports \
+	    $(PLACE_ROUTE) $(1) > $(REVB_SLICE)/logs/$(notdir $(basename $(1))).log 2>&1 \
+	    || { tail -20 $(REVB_SLICE)/logs/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+# new registers and grant logic, placed among the locked cells, with
+# the touched nets routed globally again
+$(REVB_SLICE)/1_revb_edit.sum: $(REVB_FROZEN_DB) FORCE
+	$(call sum_inputs,$< $(REVB_FROZEN_SPEF) $(REVB_RTL_PATCH) $(LOAD_CORNERS) eco/revb_edit.tcl,$(REVB_SETS))
+$(REVB_SLICE)/1_revb_edit.odb: $(REVB_SLICE)/1_revb_edit.sum
+	$(call revb_stage,eco/revb_edit.tcl,$(REVB_FROZEN_DB),$@,REVB_FROZEN_SPEF=$(REVB_FROZEN_SPEF))
+
+# detailed routes and fill, by the flow's own stage
+$(REVB_SLICE)/2_revb_route.sum: $(REVB_SLICE)/1_revb_edit.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/detailed_route.tcl,$(REVB_SETS) $(FILL_CELLS))
+$(REVB_SLICE)/2_revb_route.odb: $(REVB_SLICE)/2_revb_route.sum
+	$(call revb_stage,$(FLOW_DIR)/detailed_route.tcl,$(REVB_SLICE)/1_revb_edit.odb,$@)
+
+# final database, DEF, netlists and parasitics, by the flow's own stage
+REVB_OUTPUTS = $(REVB_SLICE)/final.def $(REVB_SLICE)/final.v $(REVB_SLICE)/final_physical.v $(REVB_SLICE)/final.spef
+$(REVB_SLICE)/final.sum: $(REVB_SLICE)/2_revb_route.odb FORCE
+	$(call sum_inputs,$< $(LOAD_CORNERS) $(FLOW_DIR)/final.tcl,$(REVB_SETS))
+$(REVB_SLICE)/final.odb: $(REVB_SLICE)/final.sum
+	$(call revb_stage,$(FLOW_DIR)/final.tcl,$(REVB_SLICE)/2_revb_route.odb,$@,FINAL_DEF=$(REVB_SLICE)/final.def \
+	    FINAL_NETLIST=$(REVB_SLICE)/final.v FINAL_PHYSICAL_NETLIST=$(REVB_SLICE)/final_physical.v \
+	    FINAL_SPEF=$(REVB_SLICE)/final.spef)
+$(REVB_OUTPUTS): $(REVB_SLICE)/final.odb
+
+# GDS, merged as the first revision's
+$(REVB_SLICE)/final_gds.sum: $(REVB_SLICE)/final.def FORCE
+	$(call sum_inputs,$< scripts/merge_gds.py,$(GDS_TECH) $(GDS_LEFS) $(GDS_CELLS) $(GDS_EMPTY))
+$(REVB_SLICE)/final.gds: $(REVB_SLICE)/final_gds.sum
+	GDS_TECH=$(GDS_TECH) GDS_DEF=$(REVB_SLICE)/final.def GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" \
+	GDS_EMPTY='$(GDS_EMPTY)' GDS_TOP=$(DESIGN) GDS_OUT=$@ \
+	    $(MERGE_GDS) > $(REVB_SLICE)/logs/gds.log 2>&1 || { tail -20 $(REVB_SLICE)/logs/gds.log; exit 1; }
+
+# paths through the new cells, on the final extraction, in both modes
+revb-paths: $(REVB_SLICE)/final.odb
+	$(call revb_stage,eco/revb_paths.tcl,$(REVB_SLICE)/final.odb,,REVB_SPEF=$(REVB_SLICE)/final.spef \
+	    REVB_FROZEN_NETLIST=$(SLICE)/final.v)
+	@mv $(REVB_SLICE)/logs/revb_paths.log $(REVB_SLICE)/logs/revb_paths_func.log
+	$(call revb_stage,eco/revb_paths.tcl,$(REVB_SLICE)/final.odb,,SIGNOFF_MODE=shift REVB_SPEF=$(REVB_SLICE)/final.spef \
+	    REVB_FROZEN_NETLIST=$(SLICE)/final.v)
+	@mv $(REVB_SLICE)/logs/revb_paths.log $(REVB_SLICE)/logs/revb_paths_shift.log
+	@grep -h -A5 '^revb_paths' $(REVB_SLICE)/logs/revb_paths_func.log $(REVB_SLICE)/logs/revb_paths_shift.log | grep -v '^--'
+
+.PHONY: revb-edit revb-route revb-final revb-paths
+revb-edit:  $(REVB_SLICE)/1_revb_edit.odb
+revb-route: $(REVB_SLICE)/2_revb_route.odb
+revb-final: $(REVB_SLICE)/final.odb $(REVB_SLICE)/final.gds
+
+# ==================================================================
+# Checks of the ECO
+# ==================================================================
+
+# Every macro of the frozen layout keeps its place and orientation.
+revb-check-macros: $(REVB_SLICE)/final.def
+	python3 eco/macro_places.py $(SLICE)/final.def $(REVB_SLICE)/final.def $(MACROS)
+
+.PHONY: revb-check-macros
+
+# The slice's own checks on the second revision's netlist and layout,
+# each into a folder of its own under build/revb. The target checks
+# take the parasitics of a sign-off run of the second revision, named
+# by REVB_SIGNOFF_OUT.
+REVB_DFT         = $(REVB)/dft
+REVB_SIGNOFF_OUT ?= build/signoff/hiz_slice_revb
+
+revb-scan-shift: $(REVB_SLICE)/final.v
+	$(MAKE) --no-print-directory scan-shift-slice SCAN_SLICE_NETLIST=$(REVB_SLICE)/final.v DFT_DIR=$(REVB_DFT)
+
+revb-xreset: $(REVB_SLICE)/final.v $(REVB)/rtl/.patched
+	$(MAKE) --no-print-directory xreset-slice xreset-slice-netlist XRESET_NETLIST=$(REVB_SLICE)/final.v \
+	    XRESET_RTL_DIR=$(REVB)/rtl DFT_DIR=$(REVB_DFT) XRESET_DIR=$(REVB_DFT)/xreset
+
+.PHONY: revb-scan-shift revb-xreset
+
+# ==================================================================
+# Views for the top
+# ==================================================================
+
+# Abstract with the M6 bands open and Liberty at SS, TT and FF, one
+# corner a session, by the first revision's rule in flow/top.mk, from
+# the ECO'd slice; its SPEF is $(REVB_SLICE)/final.spef.
+REVB_VIEWS = $(REVB)/slice
+
+revb-slice-views: $(REVB_SLICE)/final.odb
+	$(MAKE) --no-print-directory top-slice-views SLICE_DB=$(REVB_SLICE)/final.odb SLICE_SPEF=$(REVB_SLICE)/final.spef \
+	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz THREADS=$(REVB_THREADS)
+
+.PHONY: revb-slice-views
+
+# Targets of the slice alone: its SLVT share, utilization and M6
+# bands, and its clock insertion and skew at each corner. The unit's
+# figures wait for the second revision's top.
+REVB_TARGET_OUT = $(REVB)/checks/targets
+
+revb-check-targets: $(REVB_SLICE)/final.def revb-slice-views
+	$(MAKE) --no-print-directory check-targets-slice \
+	    $(foreach corner,$(TARGET_CORNERS),check-targets-clock-slice-$(corner)) \
+	    TARGET_SLICE_DEF=$(REVB_SLICE)/final.def TARGET_SLICE_NETLIST=$(REVB_SLICE)/synth.v \
+	    TARGET_ABSTRACT=$(REVB_VIEWS)/hiz_slice.lef TARGET_SLICE_SPEF=$(REVB_SIGNOFF_OUT)/parasitics/CORNER.spef \
+	    TARGET_OUT=$(REVB_TARGET_OUT)
+	TARGET_SLICE=$(REVB_TARGET_OUT)/slice.txt TARGET_TOP= \
+	TARGET_CLOCKS="$(foreach corner,$(TARGET_CORNERS),$(REVB_TARGET_OUT)/clock_slice_$(corner).txt)" \
+	TARGET_CORNERS="$(TARGET_CORNERS)" TARGET_SUMMARY=$(REVB_TARGET_OUT)/summary.txt \
+	    $(CHECK_TCLSH) scripts/check_targets_summary.tcl
+
+.PHONY: revb-check-targets
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+# The second revision's slice from the frozen one to GDS and views, and
+# its own checks.
+revb: revb-synth revb-final revb-slice-views
+revb-checks: revb-check-macros revb-scan-shift revb-xreset revb-check-targets
+
+.PHONY: revb revb-checks
