@@ -16,9 +16,9 @@ gds   = "build/revb/quincy_hiz/final.gds"
 # hardened slice
 [[macro]]
 name = "hiz_slice"
-lef    = "build/revb/quincy_hiz/slice/hiz_slice.lef"
+lef    = "build/revb/slice/hiz_slice.lef"
 gds    = "build/revb/hiz_slice/final.gds"
-lib    = { slow = "build/revb/quincy_hiz/slice/hiz_slice_ss.lib", typical = "build/revb/quincy_hiz/slice/hiz_slice_tt.lib", fast = "build/revb/quincy_hiz/slice/hiz_slice_ff.lib" }
+lib    = { slow = "build/revb/slice/hiz_slice_ss.lib", typical = "build/revb/slice/hiz_slice_tt.lib", fast = "build/revb/slice/hiz_slice_ff.lib" }
 report = "build/signoff/hiz_slice_revb/report.json"
 
 # the top's own layout is the first revision's
