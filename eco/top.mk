@@ -75,3 +75,21 @@ quincy_hiz_revb-lib:  $(foreach corner,$(SLICE_CORNERS),$(REVB_TOP_HANDOFF)/quin
         hiz_slice_revb-netlist hiz_slice_revb-spef hiz_slice_revb-sdc \
         quincy_hiz_revb-gds quincy_hiz_revb-netlist quincy_hiz_revb-sdc quincy_hiz_revb-lef \
         quincy_hiz_revb-spef quincy_hiz_revb-lib
+
+# ==================================================================
+# Own checks of the second revision's top
+# ==================================================================
+
+# The scan shift simulation through all 97 chains and the four-state
+# reset runs of the top, with the second revision's slice netlist in
+# every slice, each into a folder of its own under build/revb.
+revb-top-scan-shift: $(REVB_SLICE)/final.v $(TOP)/final.v
+	$(MAKE) --no-print-directory scan-shift-top SCAN_SLICE_NETLIST=$(REVB_SLICE)/final.v \
+	    SCAN_TOP_NETLIST=$(TOP)/final.v DFT_DIR=$(REVB_DFT)
+
+revb-top-xreset: $(REVB_SLICE)/final.v $(TOP)/final.v $(REVB)/rtl/.patched
+	$(MAKE) --no-print-directory xreset-top xreset-top-netlist XRESET_NETLIST=$(REVB_SLICE)/final.v \
+	    XRESET_TOP_NETLIST=$(TOP)/final.v XRESET_RTL_DIR=$(REVB)/rtl DFT_DIR=$(REVB_DFT) \
+	    XRESET_DIR=$(REVB_DFT)/xreset
+
+.PHONY: revb-top-scan-shift revb-top-xreset
