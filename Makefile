@@ -112,18 +112,24 @@ ci-early-top: quincy_hiz-synth
 # Sign-off
 # ==================================================================
 
-# Both levels from their sources to GDS, the whole sign-off of each, the
-# slice first (the top's levels check reads the slice's run), and the
-# project's own checks on the final files. Every part runs even when an
-# earlier one fails, and the target fails unless each level reads
-# SIGNOFF PASS and every own check passes.
+# Both revisions of both levels from their sources to GDS (the second
+# revision's slice by the ECO stage on the first's routed database), the
+# whole sign-off of each, and the project's own checks on the final
+# files. Every part runs even when an earlier one fails, and the target
+# fails unless all four runs read SIGNOFF PASS and every own check
+# passes.
 #
-# The target must fit the machine by itself (15 cores, 47 GB): the levels
-# run one after the other, never side by side, and nothing else should
-# run meanwhile. The top's run peaked near 40 GB at 12 jobs (record
-# top-signoff-5), most of it in DRC and the drop analysis, so it takes 10.
-# A sampler writes the memory in use every 30 s to build/signoff/memory.log
-# and the peak is printed at the end.
+# The target must fit the machine by itself (15 cores, 47 GB): nothing
+# else should run meanwhile. The sign-off runs go one after the other,
+# the slices first, since each top's levels check reads its slice's run.
+# The top's run peaked near 40 GB at 12 jobs (record top-signoff-5), most
+# of it in DRC and the drop analysis, so it takes 10. The own checks that
+# read no sign-off output (scan shift and four-state reset runs, the
+# macro check) run beside the slices' runs, and those that read the
+# sign-off runs' netlists and extractions (flat timing and the targets)
+# run last. A sampler writes the memory in use every 30 s to
+# build/signoff/memory.log, and the peak is printed at the end; each own
+# check's output goes to a log of its own under build/signoff.
 SIGNOFF_JOBS_SLICE ?= 12
 SIGNOFF_JOBS_TOP   ?= 10
 
@@ -138,18 +144,35 @@ $(SIGNOFF) run $(1) -j $(3) || status=1; \
 grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(2)/report.json || { echo "signoff: $(2) is not signed off"; status=1; };
 endef
 
+# own_checks NAME TARGETS: one make call into build/signoff/NAME.log
+define own_checks
+{ $(CHECK_MAKE) $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1 && echo "signoff: own checks $(1) pass" \
+  || { echo "signoff: own checks $(1) FAIL (build/signoff/$(1).log)"; false; }; }
+endef
+
+OWN_CHECKS_EARLY = scan-shift xreset xreset-slice-netlist xreset-top-netlist \
+                   SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
+                   XRESET_NETLIST=$(SLICE)/final.v XRESET_TOP_NETLIST=$(TOP)/final.v
+OWN_CHECKS_EARLY_REVB = revb-check-macros revb-scan-shift revb-xreset revb-top-scan-shift revb-top-xreset
+OWN_CHECKS_LATE  = -j 2 flat-timing check-targets
+OWN_CHECKS_LATE_REVB = revb-flat-timing revb-top-check-targets revb-check-targets
+
 .PHONY: signoff
 
-signoff: hiz_slice-final quincy_hiz-final
+signoff: hiz_slice-final quincy_hiz-final revb quincy_hiz_revb-final
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	( while :; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/{print $$3}')"; sleep 30; done ) > $(SIGNOFF_OUT)/memory.log & sampler=$$!; \
+	echo "signoff: own checks before sign-off from $$(date -u +%H:%M:%S)"; \
+	( status=0; $(call own_checks,own-checks-early,$(OWN_CHECKS_EARLY)) || status=1; \
+	  $(call own_checks,own-checks-early-revb,$(OWN_CHECKS_EARLY_REVB)) || status=1; exit $$status ) & early=$$!; \
 	$(call signoff_level,signoff/hiz_slice.toml,hiz_slice,$(SIGNOFF_JOBS_SLICE)) \
+	$(call signoff_level,signoff/hiz_slice_revb.toml,hiz_slice_revb,$(SIGNOFF_JOBS_SLICE)) \
+	wait $$early || status=1; \
 	$(call signoff_level,signoff/quincy_hiz.toml,quincy_hiz,$(SIGNOFF_JOBS_TOP)) \
-	echo "signoff: own checks from $$(date -u +%H:%M:%S)"; \
-	$(CHECK_MAKE) scan-shift xreset xreset-slice-netlist xreset-top-netlist \
-	    SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
-	    XRESET_NETLIST=$(SLICE)/final.v XRESET_TOP_NETLIST=$(TOP)/final.v || status=1; \
-	$(CHECK_MAKE) -j 2 flat-timing check-targets || status=1; \
+	$(call signoff_level,signoff/quincy_hiz_revb.toml,quincy_hiz_revb,$(SIGNOFF_JOBS_TOP)) \
+	echo "signoff: own checks after sign-off from $$(date -u +%H:%M:%S)"; \
+	$(call own_checks,own-checks-late,$(OWN_CHECKS_LATE)) || status=1; \
+	$(call own_checks,own-checks-late-revb,$(OWN_CHECKS_LATE_REVB)) || status=1; \
 	kill $$sampler; \
 	echo "signoff: ended $$(date -u +%H:%M:%S), peak memory in use $$(sort -k2 -n $(SIGNOFF_OUT)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
 	exit $$status

@@ -25,8 +25,7 @@ endef
 
 # top GDS: the frozen top's DEF, the cells' layouts and the second
 # revision's slice
-$(REVB_SLICE_LEF): revb-slice-views
-$(REVB_TOP)/final_gds.sum: $(TOP)/final.def $(REVB_SLICE_LEF) FORCE
+$(REVB_TOP)/final_gds.sum: $(TOP)/final.def revb-slice-views FORCE
 	$(call sum_inputs,$< $(REVB_SLICE_LEF) $(REVB_SLICE)/final.gds scripts/merge_gds.py,$(TOP_PLATFORM) $(TOP_GDS_EMPTY))
 $(REVB_TOP)/final.gds: $(REVB_TOP)/final_gds.sum
 	@mkdir -p $(REVB)/logs
