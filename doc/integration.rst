@@ -27,7 +27,7 @@ and each level's views come from its routed layout: the slice's from run
 slice-route-1, the top's from run top-route-1 on that slice. Both levels
 read SIGNOFF PASS on these layouts (runs slice-signoff-2 and
 top-signoff-5). They are the first revision's views; the second
-revision's are not yet built.
+revision's are listed in section 10.
 
 =========  ===================================================================  ==========================================
 View       Contents                                                             Target
@@ -225,9 +225,48 @@ at the slices. The top's figure holds only while the chip's M8 straps keep
 the pitch above.
 
 
-10 Not yet delivered
-====================
+10 Second revision
+==================
 
-The items below are not yet delivered.
+Both revisions are delivered. The second (specification, section 13)
+changes only the grant rule of each bank inside the slice: an update that
+has waited four cycles at the head of the write buffer wins its bank over
+every lane. It is applied as a scripted ECO on the routed slice (record
+eco-revb-1), and the top's own netlist, placement and wires are the first
+revision's.
 
-- The second revision, which changes the bank grant, is not yet built.
+What differs between the revisions, as seen from the chip:
+
+- Pins: nothing. Both revisions have the same ports, pin shapes, outline,
+  supply pins and reserved M6 bands; the second revision's slice abstract
+  is the first's, and so is the top's.
+- Function: the grant rule above. A query can lose its bank to an aged
+  update for one cycle, which counts as a bank conflict; the latency
+  figures and ordering rules of the interface specification hold for both.
+- Timing views: the second revision's slice Liberty is written from the
+  ECO'd slice, one corner a session, by the same script as the first's;
+  its arcs at the slice's ports are the first revision's within the
+  differences listed in the second revision's sign-off records. The top's
+  Liberty of the second revision reads those slice views.
+- Supply straps, port budgets and the clock insertion delay at the top's
+  ports: as for the first revision (sections 5 and 9), since the top's
+  layout and the slice's outline, grid and clock tree do not change.
+
+The second revision's views have targets of their own.
+
+==========  ============================================================  ===============================
+View        Contents                                                      Target
+==========  ============================================================  ===============================
+GDS         the top, with the second revision's slice merged in           ``quincy_hiz_revb-gds``
+LEF         abstract of the top                                           ``quincy_hiz_revb-lef``
+Liberty     timing model of the top at SS, TT and FF                      ``quincy_hiz_revb-lib``
+Netlist     the top's netlist after routing (the first revision's)        ``quincy_hiz_revb-netlist``
+SPEF        parasitics of the routed top (the first revision's)           ``quincy_hiz_revb-spef``
+SDC         the top's constraints                                         ``quincy_hiz_revb-sdc``
+GDS         the ECO'd slice                                               ``hiz_slice_revb-gds``
+LEF         abstract of the ECO'd slice, reserved M6 bands open           ``hiz_slice_revb-lef``
+Liberty     timing model of the ECO'd slice at SS, TT and FF              ``hiz_slice_revb-lib``
+Netlist     the ECO'd slice's netlist                                     ``hiz_slice_revb-netlist``
+SPEF        parasitics extracted from the ECO'd slice                     ``hiz_slice_revb-spef``
+SDC         the slice's constraints                                       ``hiz_slice_revb-sdc``
+==========  ============================================================  ===============================
