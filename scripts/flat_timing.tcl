@@ -6,8 +6,8 @@
 # for every slice instance), FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_CLOCKS
 # (propagated or ideal), FLAT_SLICES (instances expected) and
 # FLAT_REPORT. The figures go to FLAT_REPORT as FIGURE lines, which
-# flat_timing_summary.tcl reads. An input that is missing, unread or
-# unmatched stops the run with exit 1.
+# flat_timing_summary.tcl reads, and the constraints as read beside it.
+# An input that is missing, unread or unmatched stops the run with exit 1.
 
 sta::suppress_msg 1212
 
@@ -166,18 +166,102 @@ if {$unannotated > 0} {
 # Constraints
 # ==================================================================
 
-# The top's own constraints, which reach into each slice. With
-# propagated clocks their port budgets count from the mean arrival at
-# every register of the flat design, the slices' included.
+# The top's own constraints, which reach into each slice. Their port
+# delays count from the register nearest the mean clock arrival, which
+# the top's own layout takes over the top's registers alone, the slices
+# being blocks there. Flat, the timer would take the slices' registers
+# in too, so a copy of the constraints is read in which each reference
+# comes from top_reference below instead.
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built [expr {$::env(FLAT_CLOCKS) eq "propagated"}]
+
+# Rising-edge registers of the clock, of the top alone or of the whole
+# design, with the middle of their early and late clock arrival in ps,
+# as {pin time}. Clock gates pass the clock on and are no registers of
+# the tree.
+proc register_arrivals {clock top_only} {
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {$top_only && [owner $pin] ne "top"} continue
+        set gate 0
+        foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {$gate} continue
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            halt "[get_full_name $pin] has no clock arrival of [get_name $clock]"
+        }
+        lappend found $pin [expr {($early + $late) / 2.0}]
+    }
+    return $found
+}
+proc mean {arrivals} {
+    set sum 0.0
+    foreach {pin time} $arrivals {
+        set sum [expr {$sum + $time}]
+    }
+    expr {$sum / ([llength $arrivals] / 2)}
+}
+
+# The words -clock CLOCK -reference_pin PIN, for the top's register
+# nearest the mean arrival over the top's registers; ties go to the
+# first name. Before the tree, -clock CLOCK alone.
+set references      {}
+set reference_calls 0
+proc top_reference {name} {
+    set clock [get_clocks $name]
+    if {$clock eq ""} {
+        halt "top_reference: no clock $name"
+    }
+    if {!$::clock_tree_built} {
+        return [list -clock $name]
+    }
+    set_propagated_clock [all_clocks]
+    set top [register_arrivals $clock 1]
+    if {[llength $top] == 0} {
+        halt "top_reference: $name reaches no register of the top"
+    }
+    set top_mean [mean $top]
+    set ranked {}
+    foreach {pin time} $top {
+        lappend ranked [list [expr {abs($time - $top_mean)}] [get_full_name $pin] $pin $time]
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin time
+    set all_mean [mean [register_arrivals $clock 0]]
+    incr ::reference_calls
+    lappend ::references [list $name $label [expr {[llength $top] / 2}] $top_mean $time $all_mean]
+    puts [format "flat_timing: %s reference %s at %.1f ps, top mean %.1f ps over %d registers, all registers %.1f ps" \
+              $name $label $time $top_mean [expr {[llength $top] / 2}] $all_mean]
+    return [list -clock $name -reference_pin $pin]
+}
+
+set sdc_in [open $::env(FLAT_SDC)]
+set sdc_text [read $sdc_in]
+close $sdc_in
+set calls [regsub -all {\mat_mean_arrival\M} $sdc_text top_reference sdc_text]
+if {$calls == 0} {
+    halt "$::env(FLAT_SDC) takes no port reference from at_mean_arrival"
+}
+set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
+set sdc_out [open $flat_sdc w]
+puts -nonewline $sdc_out $sdc_text
+close $sdc_out
+puts "flat_timing: $calls port references taken from the top's registers, in $flat_sdc"
+
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-strict "top constraints" [list read_sdc $::env(FLAT_SDC)]
+strict "top constraints" [list read_sdc $flat_sdc]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
+    if {$reference_calls != $calls} {
+        halt "$calls references in the constraints, $reference_calls taken"
+    }
 }
 
 # The slice's constraints hold two rules that the top's do not repeat,
@@ -253,36 +337,66 @@ figure unconstrained  $unconstrained
 figure loops          $loops
 figure setup_warnings $others
 
-# Paths between registers are judged here. Paths from or to a port are
-# only reported: a port's budget counts from the mean clock arrival at
-# the registers, which flat takes over the slices' registers too, while
-# the top's own sign-off takes the top's registers and judges them.
+# The port references, each with the number of the top's registers on
+# its clock, their mean arrival, the chosen register's arrival and the
+# mean over every register, the slices' included.
+foreach reference $references {
+    lassign $reference name label registers top_mean time all_mean
+    puts $report [format "REFERENCE %s %s %d %.1f %.1f %.1f" $name $label $registers $top_mean $time $all_mean]
+}
+
+# Every path is judged, from and to the ports too. Figures are given
+# for all paths and, apart, for paths between registers and for paths
+# that start or end at a port.
 proc at_port {end} {
     expr {[[get_property $end startpoint] is_top_level_port] || [[get_property $end endpoint] is_top_level_port]}
 }
+set worst_ports {}
 foreach {side label} {max setup min hold} {
-    set total 0.0
+    set total   0.0
+    set failing 0
+    set at_ports 0
     foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
-        if {![at_port $end]} {
-            set total [expr {$total + [get_property $end slack]}]
+        set slack [get_property $end slack]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+            if {[at_port $end]} {
+                incr at_ports
+            }
         }
     }
     set internal none
     set port     none
+    set worst_port {}
     foreach end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
         set slack [get_property $end slack]
         if {[at_port $end]} {
             if {$port eq "none" || $slack < $port} {
                 set port $slack
+                set worst_port [list [get_property $end startpoint] [get_property $end endpoint]]
             }
         } elseif {$internal eq "none" || $slack < $internal} {
             set internal $slack
         }
     }
-    figure ${label}_all_wns_ps  [ps [sta::worst_slack_cmd $side]]
-    figure ${label}_wns_ps      [expr {$internal eq "none" ? "none" : [format %.1f $internal]}]
-    figure ${label}_tns_ps      [format %.1f $total]
-    figure ${label}_port_wns_ps [expr {$port eq "none" ? "none" : [format %.1f $port]}]
+    figure ${label}_all_wns_ps      [ps [sta::worst_slack_cmd $side]]
+    figure ${label}_tns_ps          [format %.1f $total]
+    figure ${label}_failing         $failing
+    figure ${label}_port_failing    $at_ports
+    figure ${label}_wns_ps          [expr {$internal eq "none" ? "none" : [format %.1f $internal]}]
+    figure ${label}_port_wns_ps     [expr {$port eq "none" ? "none" : [format %.1f $port]}]
+    dict set worst_ports $label $worst_port
+}
+
+# minimum pulse width and period at every clock pin
+foreach {check option} {pulse_width -min_pulse_width period -min_period} {
+    set text [capture [list report_check_types $option -violators]]
+    figure ${check}_failing [regexp -all -line {\(VIOLATED\)$} $text]
+    if {[string trim $text] ne ""} {
+        puts $report "CHECKS $check"
+        puts $report $text
+    }
 }
 
 # Paths that cross a slice's edge: top to slice, slice to top and
@@ -326,6 +440,11 @@ foreach {side label} {max setup min hold} {
             puts $report [capture [list report_checks -from $start -through $edge_pins -to $finish \
                                        -path_delay $side {*}$fields]]
         }
+    }
+    if {[llength [dict get $worst_ports $label]]} {
+        lassign [dict get $worst_ports $label] start finish
+        puts $report "PATHS $label port"
+        puts $report [capture [list report_checks -from $start -to $finish -path_delay $side {*}$fields]]
     }
     puts $report "PATHS $label worst"
     puts $report [capture [list report_checks -path_delay $side -group_path_count $paths \

@@ -2,15 +2,17 @@
 # flat_timing_summary.tcl  verdict over every flat timing report
 # ------------------------------------------------------------------
 # Runs in tclsh. FLAT_REPORTS lists one report of flat_timing.tcl for
-# each mode and corner, FLAT_SUMMARY names the table to write. A report
+# each mode and corner, FLAT_REQUIRED the sessions (MODE_CORNER) that
+# must be among them, FLAT_SUMMARY names the table to write. A report
 # that is missing, unfinished or lacks a figure fails the check, as does
-# any negative slack between registers or any register, endpoint or net
-# left untimed.
+# any negative slack on any path, from and to the ports too, or any
+# register, endpoint or net left untimed.
 
 set wanted {
     mode corner clocks slices instances unannotated unclocked unconstrained loops setup_warnings
-    setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps
-    setup_all_wns_ps hold_all_wns_ps setup_port_wns_ps hold_port_wns_ps
+    setup_all_wns_ps setup_tns_ps setup_failing setup_port_failing setup_wns_ps setup_port_wns_ps
+    hold_all_wns_ps hold_tns_ps hold_failing hold_port_failing hold_wns_ps hold_port_wns_ps
+    pulse_width_failing period_failing
     setup_crossing_endpoints hold_crossing_endpoints
     setup_top_to_slice_wns_ps setup_slice_to_top_wns_ps setup_slice_to_slice_wns_ps
     hold_top_to_slice_wns_ps hold_slice_to_top_wns_ps hold_slice_to_slice_wns_ps
@@ -24,7 +26,9 @@ proc fail {text} {
     puts "FAIL  $text"
 }
 
-set rows {}
+set rows           {}
+set reference_rows {}
+set seen           {}
 foreach report $::env(FLAT_REPORTS) {
     if {![file readable $report]} {
         fail "$report is missing"
@@ -71,22 +75,50 @@ foreach report $::env(FLAT_REPORTS) {
             fail "$label: $name [dict get $figures $name]"
         }
     }
-    foreach name {setup_wns_ps hold_wns_ps} {
+    foreach name {setup_all_wns_ps hold_all_wns_ps setup_wns_ps hold_wns_ps} {
         if {[dict get $figures $name] eq "none"} {
-            fail "$label: $name has no path between registers"
+            fail "$label: $name has no path"
         } elseif {[dict get $figures $name] < 0} {
             fail "$label: $name [dict get $figures $name]"
         }
     }
     foreach name {setup_port_wns_ps hold_port_wns_ps} {
         if {[dict get $figures $name] ne "none" && [dict get $figures $name] < 0} {
-            puts "note  $label: $name [dict get $figures $name], judged by the top's sign-off"
+            fail "$label: $name [dict get $figures $name]"
         }
     }
+    foreach name {setup_failing hold_failing setup_port_failing hold_port_failing pulse_width_failing period_failing
+                  setup_top_to_slice_failing setup_slice_to_top_failing setup_slice_to_slice_failing
+                  hold_top_to_slice_failing hold_slice_to_top_failing hold_slice_to_slice_failing} {
+        if {[dict get $figures $name] > 0} {
+            fail "$label: $name [dict get $figures $name] endpoints"
+        }
+    }
+
+    # With propagated clocks every port delay counts from a register of
+    # the top, one reference a clock of the constraints.
+    set references [regexp -all -inline -line {^REFERENCE (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)$} $text]
+    if {[dict get $figures clocks] eq "propagated" && [llength $references] == 0} {
+        fail "$label: no port reference"
+    }
+    foreach {-> clock pin registers top_mean time all_mean} $references {
+        lappend reference_rows [list $label $clock $pin $registers $top_mean $time $all_mean]
+    }
+    dict set seen "[dict get $figures mode]_[dict get $figures corner]" 1
     if {[dict get $figures clocks] ne "propagated"} {
         puts "note  $label: clocks ideal, figures are estimates"
     }
     lappend rows $figures
+}
+
+if {![info exists ::env(FLAT_REQUIRED)] || [llength $::env(FLAT_REQUIRED)] == 0} {
+    fail "FLAT_REQUIRED names no session"
+} else {
+    foreach session $::env(FLAT_REQUIRED) {
+        if {![dict exists $seen $session]} {
+            fail "no report of $session"
+        }
+    }
 }
 
 # ==================================================================
@@ -98,21 +130,32 @@ proc line {text} {
     puts $::out $text
     puts $text
 }
-set format "%-6s %-3s %-10s %9s %10s %9s %10s %9s %9s %9s %9s %9s %9s %9s %9s"
-line [format $format Mode Cnr Clocks "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "S port" "H port" \
+set format "%-6s %-3s %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s"
+line [format $format Mode Cnr Clocks "S all" "S TNS" "S reg" "S port" "H all" "H TNS" "H reg" "H port" \
           "S top>sl" "S sl>top" "S sl>sl" "H top>sl" "H sl>top" "H sl>sl"]
 foreach figures $rows {
     line [format $format [dict get $figures mode] [dict get $figures corner] [dict get $figures clocks] \
-              [dict get $figures setup_wns_ps] [dict get $figures setup_tns_ps] \
-              [dict get $figures hold_wns_ps] [dict get $figures hold_tns_ps] \
-              [dict get $figures setup_port_wns_ps] [dict get $figures hold_port_wns_ps] \
+              [dict get $figures setup_all_wns_ps] [dict get $figures setup_tns_ps] \
+              [dict get $figures setup_wns_ps] [dict get $figures setup_port_wns_ps] \
+              [dict get $figures hold_all_wns_ps] [dict get $figures hold_tns_ps] \
+              [dict get $figures hold_wns_ps] [dict get $figures hold_port_wns_ps] \
               [dict get $figures setup_top_to_slice_wns_ps] [dict get $figures setup_slice_to_top_wns_ps] \
               [dict get $figures setup_slice_to_slice_wns_ps] [dict get $figures hold_top_to_slice_wns_ps] \
               [dict get $figures hold_slice_to_top_wns_ps] [dict get $figures hold_slice_to_slice_wns_ps]]
 }
-line "Slack in ps. WNS and TNS count paths between registers. S port and H port give the worst setup and hold"
-line "slack of paths from or to a port, which the top's sign-off judges. The last six columns give the worst"
-line "slack of paths that cross a slice edge."
+line "Slack in ps. S all and H all give the worst setup and hold slack of every path, S TNS and H TNS the"
+line "negative slack summed over every endpoint, S reg and H reg the worst between registers and S port and"
+line "H port the worst from or to a port. The last six columns give the worst slack of paths that cross a"
+line "slice edge."
+line ""
+set format "%-10s %-9s %-36s %9s %9s %9s %9s"
+line [format $format Session Clock "Port reference" Registers "Top mean" Reference "All mean"]
+foreach row $reference_rows {
+    lassign $row label clock pin registers top_mean time all_mean
+    line [format $format [string map {" " _} $label] $clock $pin $registers $top_mean $time $all_mean]
+}
+line "Port delays count from the reference, the top's register nearest the mean clock arrival over the"
+line "top's registers (ps, midway between early and late). All mean takes in the slices' registers too."
 
 if {$failures > 0} {
     line "flat_timing: FAIL, $failures findings"

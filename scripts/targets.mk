@@ -42,6 +42,10 @@ FLAT_MODES         ?= func shift
 FLAT_CORNERS       ?= SS TT FF
 FLAT_OUT           ?= $(CHECK_OUT)/flat
 
+# Setup and hold are judged in every session, and each mode must have
+# been timed at the slow and the fast corner.
+FLAT_REQUIRED      ?= $(foreach mode,$(FLAT_MODES),$(mode)_SS $(mode)_FF)
+
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).rpt))
 
 # One session a mode and corner. An old report is removed first, so that
@@ -60,7 +64,7 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
-	FLAT_REPORTS="$(FLAT_REPORTS)" FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
+	FLAT_REPORTS="$(FLAT_REPORTS)" FLAT_REQUIRED="$(FLAT_REQUIRED)" FLAT_SUMMARY=$(FLAT_OUT)/summary.txt \
 	    $(CHECK_TCLSH) scripts/flat_timing_summary.tcl
 
 # Until the layouts are routed: netlists written from the placed DEFs,
