@@ -52,7 +52,9 @@ eight slices and their extraction, and run targets-1 measured the targets
 that sign-off does not (layouts of commit b25f39f).
 On the rebuilt machine, runs scan-final-3, xreset-final-3, flat-2 and
 targets-2 repeated them on the same layouts with the same figures (record
-top-signoff-5).
+top-signoff-5). Run flat-3 then judged every flat path, port
+paths included, with the port delays counted from the top's own registers,
+and passed in both modes at SS, TT and FF (record flat-3).
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
