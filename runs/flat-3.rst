@@ -110,3 +110,10 @@ The targets check puts the slices' registers 1.2 ps after the top's at SS
 own insertion delay. Flat, the mean over every register lies 10.6 ps before
 the top's mean at SS and 8.3 ps at FF, so the slices' registers are clocked
 earlier than that sum says.
+
+Hold from a slice output to a top register is closer flat than through the
+slice's timing view. At FF the top's sign-off reads +51.9 ps from
+``g_slice[0].u_slice/result_mask[2]`` to ``result_mask_q[2]`` and +33.5 ps
+at its worst such path (run top-signoff-5), while flat reads +6.5 ps on the
+first. The view's clock-to-output at FF (167 to 182 ps for that pin) is
+longer than the flat path, so only flat timing judges these paths closely.
