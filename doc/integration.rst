@@ -52,7 +52,11 @@ internal points with ``-through`` or ``-to``, so a few of their arcs may
 be tighter than the top's own timing. Register to register timing inside
 the top and inside the slices is not in them: the chip's flat timing can
 read the top and slice netlists with the extraction of each level, as the
-project's flat timing check does (``make flat-timing``).
+project's flat timing check does (``make flat-timing``). Read flat, the
+constraints would take the mean clock arrival over the slices' registers
+too, which are clocked about 10 ps before the top's. The check therefore
+counts the port delays from the top's own registers, as the top's layout
+does, and judges every path, port paths included (run flat-3).
 
 
 3 Outline and pins
@@ -137,7 +141,8 @@ specification, section Resets.
 =============
 
 The top's port budgets, taken by the chip outside the block, are listed below.
-They are counted from the mean clock arrival at the top's port registers.
+They are counted from the top's register nearest the mean clock arrival over
+the top's own registers, the slices' registers left out.
 
 =============================  ============  ======
 Ports                          Clock         Budget

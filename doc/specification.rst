@@ -1053,7 +1053,9 @@ delay, and timing across both levels is judged flat.
 ---------------------
 
 The top's port budgets are counted from the mean clock arrival at the port
-registers. The time left inside is the period less the budget and the setup
+registers: the constraints take the top's register nearest the mean clock
+arrival over the top's own registers, the slices' registers left out. Flat
+timing across both levels counts them the same way (run flat-3). The time left inside is the period less the budget and the setup
 uncertainty.
 
 =============================  ============  ======  ===========

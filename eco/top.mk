@@ -98,11 +98,11 @@ revb-top-xreset: $(REVB_SLICE)/final.v $(TOP)/final.v $(REVB)/rtl/.patched
 REVB_SIGNOFF_TOP_OUT ?= build/signoff/quincy_hiz_revb
 
 revb-flat-timing:
-	$(MAKE) --no-print-directory -j 2 flat-timing SIGNOFF_SLICE_OUT=$(REVB_SIGNOFF_OUT) \
+	$(MAKE) --no-print-directory -j 6 flat-timing SIGNOFF_SLICE_OUT=$(REVB_SIGNOFF_OUT) \
 	    SIGNOFF_TOP_OUT=$(REVB_SIGNOFF_TOP_OUT) FLAT_OUT=$(REVB)/checks/flat
 
 revb-top-check-targets: revb-slice-views
-	$(MAKE) --no-print-directory -j 2 check-targets SIGNOFF_SLICE_OUT=$(REVB_SIGNOFF_OUT) \
+	$(MAKE) --no-print-directory -j 6 check-targets SIGNOFF_SLICE_OUT=$(REVB_SIGNOFF_OUT) \
 	    SIGNOFF_TOP_OUT=$(REVB_SIGNOFF_TOP_OUT) TARGET_SLICE_DEF=$(REVB_SLICE)/final.def \
 	    TARGET_SLICE_NETLIST=$(REVB_SLICE)/synth.v TARGET_VIEWS=$(REVB_SLICE_VIEWS) \
 	    TARGET_OUT=$(REVB)/checks/targets-unit
