@@ -15,8 +15,8 @@ REVB_SLICE_LEF    = $(REVB_SLICE_VIEWS)/hiz_slice.lef
 REVB_SLICE_LIBS   = $(foreach corner,$(SLICE_CORNERS),$(REVB_SLICE_VIEWS)/hiz_slice_$(corner).lib)
 REVB_TOP_HANDOFF  = $(REVB_TOP)/views
 
-# revb_stage SCRIPT IN OUT SETTINGS LOG: one layout session, logged
-define revb_stage
+# revb_top_stage SCRIPT IN OUT SETTINGS LOG: one layout session, logged
+define revb_top_stage
 	@mkdir -p $(REVB)/logs
 	$(TOP_ENV) $(4) STAGE_IN=$(2) STAGE_OUT=$(3) REPORTS=$(REVB)/reports \
 	    $(PLACE_ROUTE) $(1) > $(REVB)/logs/$(5).log 2>&1 \
@@ -40,11 +40,11 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/final_gds.sum
 $(REVB_TOP_HANDOFF)/views.sum: $(TOP)/final.odb revb-slice-views FORCE
 	$(call sum_inputs,$< $(TOP_SDC) $(REVB_SLICE_LEF) $(REVB_SLICE_LIBS) $(TOP_FLOW)/top_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
 $(REVB_TOP_HANDOFF)/quincy_hiz.lef: $(REVB_TOP_HANDOFF)/views.sum
-	$(call revb_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_lef)
+	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_lef)
 $(REVB_TOP_HANDOFF)/quincy_hiz.spef: $(REVB_TOP_HANDOFF)/views.sum
-	$(call revb_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=spef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_spef)
+	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=spef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_spef)
 $(REVB_TOP_HANDOFF)/quincy_hiz_%.lib: $(REVB_TOP_HANDOFF)/views.sum $(REVB_TOP_HANDOFF)/quincy_hiz.spef
-	$(call revb_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(REVB_SLICE_VIEWS) \
+	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(REVB_SLICE_VIEWS) \
 	    TOP_SDC=$(TOP_SDC) TOP_SPEF=$(REVB_TOP_HANDOFF)/quincy_hiz.spef,top_$*)
 
 # ==================================================================
