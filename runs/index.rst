@@ -57,7 +57,9 @@ On the rebuilt machine, runs scan-final-3, xreset-final-3, flat-2 and
 targets-2 repeated them on the same layouts with the same figures (record
 top-signoff-5). Run flat-3 then judged every flat path, port
 paths included, with the port delays counted from the top's own registers,
-and passed in both modes at SS, TT and FF (record flat-3).
+and passed in both modes at SS, TT and FF (record flat-3). Run cells-1
+(``make cell-classes``, commit 652c706) sorted the routed top's cells by
+class (record top-route-1, section 5).
 
 Run eco-revb-1 applied the second revision to the routed slice of run
 slice-route-1 (record eco-revb-1, with its first database eco-revb-0 and

@@ -96,3 +96,35 @@ Record top-signoff-5 has since run the whole sign-off of both levels on
 this layout, rebuilt byte for byte from the committed sources: the top's
 DRC passed in the windows that sign-off draws, and the top reads SIGNOFF
 PASS (run top-signoff-5).
+
+5 Cells by class
+================
+
+The top's layout holds 55,577 cells of its own, against the
+specification's estimate of about 14,000 for its logic. Run cells-1
+(``make cell-classes``, commit 652c706, on the routed top of this record,
+``final.def`` sha256 e520b5c2…) sorts them as below, from the routed DEF
+and the synthesized netlist.
+
+==================================  ======  ==========================================
+Class                               Cells   What
+==================================  ======  ==========================================
+Synthesized logic                   10,873  the top's logic, 5,352 of it flops
+Repeaters (slew, length, load)      23,100  design repair on long and loaded nets
+Hold buffers                        13,815  hold repair at SS and FF
+Setup repair buffers                 7,505  setup repair
+Clock buffers                          241  the top's clock trees
+Port buffers                            20  buffers at ports that meet logic directly
+Gates remapped by setup repair          23  logic rebuilt by setup repair
+Own cells                           55,577  the sum of the rows above
+Taps                                42,181  well taps, not counted as own cells
+Fill                                18,218  fill, not counted as own cells
+Hardened blocks                          8  the slices
+==================================  ======  ==========================================
+
+Synthesis gave 10,906 cells, of which 10,873 stand as placed; repair
+resized, remapped or removed the others. The estimate of 14,000 was for
+the logic alone. The rest is repair: 23,100 repeaters that design repair
+put on long and heavily loaded nets, the spine buses among them, 13,815
+hold buffers and 7,505 setup buffers. Which of the repeaters stand on the
+spine buses was not counted.
