@@ -61,6 +61,7 @@
       "+test=sets",
       "+test=edges",
       "+test=kill",
+      "+test=stress",
       "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+21",
       "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+22",
       "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+23"

@@ -20,13 +20,15 @@ BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_mo
 # runs, each its plusargs joined by commas; seed 1 unless given. The reset
 # runs of both benches start the design from random values (Verilator's own
 # plusargs).
+# A design description holds at most twelve runs, so the slice's stress
+# test follows its conflict test in one run.
 RANDOM_START := verilator+rand+reset+2
-SLICE_RUNS := test=workload test=conflict test=alloc test=ring test=bucket test=review test=covered \
+SLICE_RUNS := test=workload test=conflict,then=stress test=alloc test=ring test=bucket test=review test=covered \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+13 \
               test=mixed,seed=1 test=mixed,seed=2
-TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 test=ring test=sets test=edges test=kill \
+TOP_RUNS   := test=workload test=order test=mapping test=mixed,seed=1 test=ring test=sets test=edges test=kill test=stress \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+21 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+22 \
               test=reset,kind=both,$(RANDOM_START),verilator+seed+23

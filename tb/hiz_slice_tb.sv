@@ -209,6 +209,7 @@ module hiz_slice_tb;
     hiz_stimulus    stim;
 
     string test_name;
+    string then_name;
     string reset_kind;
     int    seed;
     int    errors = 0;
@@ -1685,6 +1686,138 @@ module hiz_slice_tb;
     endtask
 
     // ==================================================================
+    // Bank-conflict stress
+    // ==================================================================
+
+    // Two resident pages. Each tile of an update holds low or high bounds
+    // at random, so that a flat query at mid depth returns a mask that
+    // shows which update it saw.
+    localparam int STRESS_BANK   = 5;
+    localparam int STRESS_CYCLES = 1500;
+
+    bit [1:0]  stress_surface[2] = '{2'd1, 2'd2};
+    bit [10:0] stress_page[2]    = '{11'd19, 11'd44};
+
+    function update_t stress_update(int index, bit [5:0] block);
+        update_t u;
+        u.surface = stress_surface[index];
+        u.page    = stress_page[index];
+        u.block   = block;
+        for (int t = 0; t < 4; t++) begin
+            bit [23:0] low;
+            low = $urandom_range(1, 0) ? 24'($urandom_range(24'h2F0000, 24'h100000))
+                                       : 24'($urandom_range(24'hEF0000, 24'hD00000));
+            u.min[24*t +: 24] = low;
+            u.max[24*t +: 24] = low + 24'($urandom_range(24'h00FFFF, 0));
+        end
+        return u;
+    endfunction
+
+    function query_t stress_query(int bank);
+        int       index;
+        bit       func;
+        bit [5:0] block;
+        index = $urandom_range(1, 0);
+        func  = 1'($urandom_range(1, 0));
+        block = stim.block_in(1 << bank);
+        if ($urandom_range(3, 0) == 0)
+            return stim.make_query(stress_surface[index], stress_page[index], block, func);
+        return flat_query(stress_surface[index], stress_page[index], block, func, 24'h800000);
+    endfunction
+
+    // One phase. Lane l queries bank lane_bank[l] back to back while
+    // updates to STRESS_BANK come as fast as credit allows. The lanes and
+    // the updates then stop, and the slice drains. The results, the
+    // results without a bank conflict and the updates accepted in the
+    // phase are given back.
+    task automatic stress_phase(string what, int lane_bank[LANES], output int results, output int clean, output int accepted);
+        int start;
+        int stop;
+        int results_before;
+        int clean_before;
+        int longest_before;
+        int clean_longest_before;
+        int low;
+        int low_longest;
+
+        wait_traffic_idle();
+        results_before        = chk.results;
+        clean_before          = chk.latency_checked;
+        longest_before        = chk.max_latency;
+        clean_longest_before  = chk.max_clean_latency;
+        chk.max_latency       = 0;
+        chk.max_clean_latency = 0;
+        low                   = 0;
+        low_longest           = 0;
+        start                 = now_cycle();
+        while (now_cycle() < start + STRESS_CYCLES) begin
+            for (int l = 0; l < query_items.size(); l++)
+                while (query_items[l].size() < 2)
+                    send_query(l, 0, 1'b0, stress_query(lane_bank[l]));
+            while (update_items.size() < 2)
+                send_update(0, 1'b0, stress_update($urandom_range(1, 0), stim.block_in(1 << STRESS_BANK)));
+            low         = (update_ready === 1'b1) ? 0 : low + 1;
+            low_longest = (low > low_longest) ? low : low_longest;
+            @(negedge clk);
+        end
+        stop = now_cycle();
+        wait_traffic_idle();
+
+        results  = chk.results - results_before;
+        clean    = chk.latency_checked - clean_before;
+        accepted = 0;
+        foreach (update_outcome[c])
+            if (c >= start && c < stop)
+                accepted++;
+        $display("stress, %s: cycles %0d to %0d, %0d results, longest latency %0d, %0d results without a bank conflict, longest latency %0d against the bound of %0d, %0d updates to bank %0d accepted, update_ready low for up to %0d cycles in a row",
+                 what, start, stop - 1, results, chk.max_latency, clean, chk.max_clean_latency, LATENCY_BOUND,
+                 accepted, STRESS_BANK, low_longest);
+        if (chk.max_latency < longest_before)
+            chk.max_latency = longest_before;
+        if (chk.max_clean_latency < clean_longest_before)
+            chk.max_clean_latency = clean_longest_before;
+    endtask
+
+    // Every lane on the bank of the updates, then lane 0 alone on it with
+    // the other lanes on banks of their own, then every word once more.
+    task automatic run_stress();
+        int shared_bank[LANES];
+        int own_bank[LANES];
+        int results;
+        int clean;
+        int accepted;
+
+        stim.pool_clear();
+        foreach (stress_page[i])
+            stim.pool_add(stress_surface[i], stress_page[i], 1'b1);
+        load_state(4'hF);
+
+        // bounds taken from the pool, so that Verilator keeps loops instead of unrolling them
+        for (int n = 0; n < stim.pool_page.size() * 64; n++)
+            send_update(0, 1'b0, stress_update(n / 64, 6'(n % 64)));
+        wait_traffic_idle();
+
+        // one read of the bank in nearly every cycle shows that the lanes held it
+        foreach (shared_bank[l])
+            shared_bank[l] = STRESS_BANK;
+        sender_mode = 0;
+        stress_phase("every lane on one bank", shared_bank, results, clean, accepted);
+        if (4 * results < 3 * STRESS_CYCLES)
+            fail($sformatf("stress: %0d results in %0d cycles, the lanes did not hold bank %0d", results, STRESS_CYCLES, STRESS_BANK));
+
+        // the other lanes meet no conflict, so their latency is held to the bound
+        foreach (own_bank[l])
+            own_bank[l] = (STRESS_BANK + 2 * l) % 8;
+        stress_phase("lane 0 alone on the bank of the updates", own_bank, results, clean, accepted);
+        if (10 * clean < 9 * (LANES - 1) * STRESS_CYCLES)
+            fail($sformatf("stress: %0d results without a bank conflict in %0d cycles, too few to hold the latency to its bound", clean, STRESS_CYCLES));
+
+        for (int n = 0; n < stim.pool_page.size() * 128; n++)
+            send_query(n % LANES, 0, 1'b0, flat_query(stress_surface[n / 128], stress_page[n / 128], 6'(n / 2 % 64), 1'(n % 2), 24'h800000));
+        wait_traffic_idle();
+    endtask
+
+    // ==================================================================
     // Review cases
     // ==================================================================
 
@@ -2173,6 +2306,7 @@ module hiz_slice_tb;
         case (test_name)
             "workload":   run_workload();
             "conflict":   run_conflict();
+            "stress":     run_stress();
             "alloc":      run_alloc();
             "ring":       run_ring();
             "bucket":     run_bucket();
@@ -2182,6 +2316,13 @@ module hiz_slice_tb;
             "covered":    run_covered();
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
+
+        // a further test in the same run
+        if ($value$plusargs("then=%s", then_name))
+            case (then_name)
+                "stress": run_stress();
+                default:  fail($sformatf("unknown test %s after %s", then_name, test_name));
+            endcase
         finish_run();
     end
 

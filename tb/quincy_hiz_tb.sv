@@ -1535,6 +1535,162 @@ module quincy_hiz_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Bank-conflict stress
+    // ------------------------------------------------------------------
+
+    // Two resident pages in every slice, and a bank of its own for each
+    // slice. Each tile of an update holds low or high bounds at random,
+    // so that a flat query at mid depth returns a mask that shows which
+    // update it saw. At the top the latency bound is the slice's plus the
+    // two port registers.
+    localparam int STRESS_BANK   = 5;
+    localparam int STRESS_CYCLES = 1000;
+    localparam int TOP_LATENCY   = 7 + 2;
+
+    bit [1:0]  stress_surface[2] = '{2'd1, 2'd2};
+    bit [10:0] stress_page[2]    = '{11'd19, 11'd44};
+
+    function int stress_bank(int k);
+        return (STRESS_BANK + k) % 8;
+    endfunction
+
+    function update_t stress_update(int index, bit [5:0] block);
+        update_t u;
+        u.surface = stress_surface[index];
+        u.page    = stress_page[index];
+        u.block   = block;
+        for (int t = 0; t < 4; t++) begin
+            bit [23:0] low;
+            low = $urandom_range(1, 0) ? 24'($urandom_range(24'h2F0000, 24'h100000))
+                                       : 24'($urandom_range(24'hEF0000, 24'hD00000));
+            u.min[24*t +: 24] = low;
+            u.max[24*t +: 24] = low + 24'($urandom_range(24'h00FFFF, 0));
+        end
+        return u;
+    endfunction
+
+    function query_t stress_query(int k, int bank);
+        int       index;
+        bit       func;
+        bit [5:0] block;
+        index = $urandom_range(1, 0);
+        func  = 1'($urandom_range(1, 0));
+        block = stim[k].block_in(1 << bank);
+        if ($urandom_range(3, 0) == 0)
+            return stim[k].make_query(stress_surface[index], stress_page[index], block, func);
+        return flat_query(stress_surface[index], stress_page[index], block, func, 24'h800000);
+    endfunction
+
+    // One phase. Lane l of slice k queries bank stress_bank(k) + shift * l
+    // back to back while updates to stress_bank(k) come as fast as ready
+    // allows. The lanes and the updates then stop, and the unit drains.
+    // The results, the results without a bank conflict and the fewest
+    // updates accepted in a slice are given back.
+    task automatic stress_phase(string what, int shift, output int results, output int clean, output int fewest);
+        int start;
+        int stop;
+        int results_before [SLICES];
+        int clean_before   [SLICES];
+        int longest_before [SLICES];
+        int clean_before_longest [SLICES];
+        int sent     [SLICES];
+        int accepted [SLICES];
+        int low      [SLICES];
+        int low_longest;
+        int longest;
+        int clean_longest;
+
+        wait_traffic_idle();
+        for (int k = 0; k < SLICES; k++) begin
+            results_before[k]       = chk[k].results;
+            clean_before[k]         = chk[k].latency_checked;
+            longest_before[k]       = chk[k].max_latency;
+            clean_before_longest[k] = chk[k].max_clean_latency;
+            chk[k].max_latency       = 0;
+            chk[k].max_clean_latency = 0;
+            sent[k]                  = 0;
+            low[k]                   = 0;
+        end
+        low_longest = 0;
+        start       = now_cycle();
+        while (now_cycle() < start + STRESS_CYCLES) begin
+            for (int n = 0; n < query_items.size(); n++)
+                while (query_items[n].size() < 2)
+                    send_query(n, 0, 1'b0, stress_query(n / LANES, (stress_bank(n / LANES) + shift * (n % LANES)) % 8));
+            for (int k = 0; k < update_items.size(); k++) begin
+                while (update_items[k].size() < 2) begin
+                    send_update(k, 0, 1'b0, stress_update($urandom_range(1, 0), stim[k].block_in(1 << stress_bank(k))));
+                    sent[k]++;
+                end
+                low[k]      = (update_ready[k] === 1'b1) ? 0 : low[k] + 1;
+                low_longest = (low[k] > low_longest) ? low[k] : low_longest;
+            end
+            @(negedge clk);
+        end
+        stop = now_cycle();
+        for (int k = 0; k < SLICES; k++)
+            accepted[k] = sent[k] - update_items[k].size();
+        wait_traffic_idle();
+
+        results       = 0;
+        clean         = 0;
+        fewest        = accepted[0];
+        longest       = 0;
+        clean_longest = 0;
+        for (int k = 0; k < SLICES; k++) begin
+            results      += chk[k].results - results_before[k];
+            clean        += chk[k].latency_checked - clean_before[k];
+            fewest        = (accepted[k] < fewest) ? accepted[k] : fewest;
+            longest       = (chk[k].max_latency > longest) ? chk[k].max_latency : longest;
+            clean_longest = (chk[k].max_clean_latency > clean_longest) ? chk[k].max_clean_latency : clean_longest;
+            if (chk[k].max_latency < longest_before[k])
+                chk[k].max_latency = longest_before[k];
+            if (chk[k].max_clean_latency < clean_before_longest[k])
+                chk[k].max_clean_latency = clean_before_longest[k];
+        end
+        $display("stress, %s: cycles %0d to %0d, %0d results, longest latency %0d, %0d results without a bank conflict, longest latency %0d against the bound of %0d, at least %0d updates accepted in each slice, update_ready low for up to %0d cycles in a row",
+                 what, start, stop - 1, results, longest, clean, clean_longest, TOP_LATENCY, fewest, low_longest);
+    endtask
+
+    // Every lane of each slice on the bank of its slice's updates, then
+    // lane 0 alone on it with the other lanes on banks of their own, then
+    // every word once more.
+    task automatic run_stress();
+        int results;
+        int clean;
+        int fewest;
+
+        for (int k = 0; k < SLICES; k++) begin
+            stim[k].pool_clear();
+            foreach (stress_page[i])
+                stim[k].pool_add(stress_surface[i], stress_page[i], 1'b1);
+            chk[k].latency_bound = TOP_LATENCY;
+            chk[k].check_latency = 1'b1;
+        end
+        load_state(4'hF);
+
+        // bounds taken from the queues, so that Verilator keeps loops instead of unrolling them
+        for (int n = 0; n < update_items.size() * 2 * 64; n++)
+            send_update(n / 128, 0, 1'b0, stress_update((n / 64) % 2, 6'(n % 64)));
+        wait_traffic_idle();
+
+        // one read of the bank in nearly every cycle shows that the lanes held it
+        stress_phase("every lane of a slice on one bank", 0, results, clean, fewest);
+        if (4 * results < 3 * SLICES * STRESS_CYCLES)
+            fail($sformatf("stress: %0d results in %0d cycles of %0d slices, the lanes did not hold their banks", results, STRESS_CYCLES, SLICES));
+
+        // the other lanes meet no conflict, so their latency is held to the bound
+        stress_phase("lane 0 of a slice alone on the bank of the updates", 2, results, clean, fewest);
+        if (10 * clean < 9 * SLICES * (LANES - 1) * STRESS_CYCLES)
+            fail($sformatf("stress: %0d results without a bank conflict in %0d cycles, too few to hold the latency to its bound", clean, STRESS_CYCLES));
+
+        for (int n = 0; n < update_items.size() * 2 * 64; n++)
+            send_query((n / 128) * LANES + n % LANES, 0, 1'b0,
+                       flat_query(stress_surface[(n / 64) % 2], stress_page[(n / 64) % 2], 6'(n % 64), 1'(n % 2), 24'h800000));
+        wait_traffic_idle();
+    endtask
+
+    // ------------------------------------------------------------------
     // Ring kill against lookups and an allocation
     // ------------------------------------------------------------------
 
@@ -1841,6 +1997,7 @@ module quincy_hiz_tb;
             "sets":       run_sets();
             "edges":      run_edges();
             "kill":       run_kill();
+            "stress":     run_stress();
             "reset":      reset_sweep(reset_kind == "core" ? 1 : reset_kind == "ring" ? 2 : 3);
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
