@@ -1,0 +1,90 @@
+{
+  "top": "hiz_slice",
+  "files": [
+    "build/revb/rtl/hiz_clock_gate.v",
+    "build/revb/rtl/hiz_sync.v",
+    "build/revb/rtl/hiz_bank_ram.v",
+    "build/revb/rtl/hiz_resid_ram.v",
+    "build/revb/rtl/hiz_ring_node.v",
+    "build/revb/rtl/hiz_tag.v",
+    "build/revb/rtl/hiz_update_pipe.v",
+    "build/revb/rtl/hiz_bank_xbar.v",
+    "build/revb/rtl/hiz_query_lane.v",
+    "build/revb/rtl/hiz_slice.v"
+  ],
+  "inc": [
+    "build/revb/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hiz_slice_tb",
+    "files": [
+      "build/revb/tb/models/icg_cell.v",
+      "build/revb/tb/hiz_ref_model.sv",
+      "build/revb/tb/hiz_slice_tb.sv"
+    ],
+    "inc": [
+      "build/revb/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict +then=stress",
+      "+test=alloc",
+      "+test=ring",
+      "+test=bucket",
+      "+test=review",
+      "+test=covered",
+      "+test=reset +kind=core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset +kind=ring +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset +kind=both +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/revb/tb/hiz_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/hiz_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cull_rate_per_lane",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
