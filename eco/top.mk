@@ -23,13 +23,18 @@ define revb_top_stage
 	    || { tail -20 $(REVB)/logs/$(5).log; exit 1; }
 endef
 
-# top GDS: the frozen top's DEF, the cells' layouts and the second
-# revision's slice
-$(REVB_TOP)/final_gds.sum: $(TOP)/final.def revb-slice-views FORCE
+# The second revision's top DEF is a copy of the frozen top's, so that
+# its sign-off can hold it to the frozen one by a [frozen] table.
+$(REVB_TOP)/final.def: $(TOP)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+# top GDS: that DEF, the cells' layouts and the second revision's slice
+$(REVB_TOP)/final_gds.sum: $(REVB_TOP)/final.def revb-slice-views FORCE
 	$(call sum_inputs,$< $(REVB_SLICE_LEF) $(REVB_SLICE)/final.gds scripts/merge_gds.py,$(TOP_PLATFORM) $(TOP_GDS_EMPTY))
 $(REVB_TOP)/final.gds: $(REVB_TOP)/final_gds.sum
 	@mkdir -p $(REVB)/logs
-	GDS_TECH=$(TOP_PLATFORM)/KLayout/asap7.lyt GDS_DEF=$(TOP)/final.def \
+	GDS_TECH=$(TOP_PLATFORM)/KLayout/asap7.lyt GDS_DEF=$(REVB_TOP)/final.def \
 	GDS_LEFS="$(TOP_CELL_LEFS) $(REVB_SLICE_LEF)" GDS_CELLS="$(TOP_CELL_GDS) $(REVB_SLICE)/final.gds" \
 	GDS_EMPTY='$(TOP_GDS_EMPTY)' GDS_TOP=quincy_hiz GDS_OUT=$@ \
 	    klayout -zz -r scripts/merge_gds.py > $(REVB)/logs/top_gds.log 2>&1 \
@@ -51,7 +56,7 @@ $(REVB_TOP_HANDOFF)/quincy_hiz_%.lib: $(REVB_TOP_HANDOFF)/views.sum $(REVB_TOP_H
 # Targets
 # ==================================================================
 
-quincy_hiz_revb-final: $(TOP)/final.odb $(REVB_TOP)/final.gds revb-slice-views
+quincy_hiz_revb-final: $(TOP)/final.odb $(REVB_TOP)/final.def $(REVB_TOP)/final.gds revb-slice-views
 
 # hand-off views of the second revision's slice
 hiz_slice_revb-gds:     $(REVB_SLICE)/final.gds

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
 # quincy_hiz_revb.toml  sign-off configuration of the top, second revision
 # ------------------------------------------------------------------
-# The top's own netlist, placement and routing are the first revision's
-# (the [frozen] table shows it); its GDS merges the second revision's
+# The top's own netlist, placement and routing are the first revision's:
+# its DEF is a copy of the first revision's routed top, which the [frozen]
+# table holds it to, and its GDS merges the second revision's
 # slice, and its timing reads that slice's views. The limits are the
 # first revision's, from the same file.
 include = ["signoff/quincy_hiz.limits.toml", "signoff/quincy_hiz.sources.toml"]
@@ -10,7 +11,7 @@ design  = "designs/quincy_hiz_revb.json"
 
 [files]
 synth = "build/quincy_hiz/synth.v"
-def   = "build/quincy_hiz/final.def"
+def   = "build/revb/quincy_hiz/final.def"
 gds   = "build/revb/quincy_hiz/final.gds"
 
 # hardened slice
