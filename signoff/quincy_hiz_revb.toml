@@ -2,8 +2,9 @@
 # quincy_hiz_revb.toml  sign-off configuration of the top, second revision
 # ------------------------------------------------------------------
 # The top's own netlist, placement and routing are the first revision's:
-# its DEF is a copy of the first revision's routed top, which the [frozen]
-# table holds it to, and its GDS merges the second revision's
+# its DEF is the first revision's routed top under a line that names it,
+# which the [frozen] table holds to the first revision's, and its GDS
+# merges the second revision's
 # slice, and its timing reads that slice's views. The limits are the
 # first revision's, from the same file.
 include = ["signoff/quincy_hiz.limits.toml", "signoff/quincy_hiz.sources.toml"]
@@ -25,9 +26,9 @@ report = "build/signoff/hiz_slice_revb/report.json"
 # the top's own layout is the first revision's
 [frozen]
 start  = "build/quincy_hiz/final.def"
-keep   = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the second revision changes only the slice; the top's own netlist, placement and wires stay as routed"
+reason = "the second revision changes only the slice; the top's own netlist, placement, wires and fill stay as routed"
 
 # kit macros inside the slice
 [[macro]]
