@@ -122,8 +122,9 @@ ci-early-top: quincy_hiz-synth
 # The target must fit the machine by itself (15 cores, 47 GB): nothing
 # else should run meanwhile. The sign-off runs go one after the other,
 # the slices first, since each top's levels check reads its slice's run.
-# The top's run peaked near 40 GB at 12 jobs (record top-signoff-5), most
-# of it in DRC and the drop analysis, so it takes 10. The own checks that
+# The top's run peaked near 40 GB at 12 jobs and took 70 minutes when
+# alone on the machine (record top-signoff-5), most of it in DRC and the
+# drop analysis; it keeps 12. The own checks that
 # read no sign-off output (scan shift and four-state reset runs, the
 # macro check) run beside the slices' runs, and those that read the
 # sign-off runs' netlists and extractions (flat timing and the targets)
@@ -131,16 +132,20 @@ ci-early-top: quincy_hiz-synth
 # build/signoff/memory.log, and the peak is printed at the end; each own
 # check's output goes to a log of its own under build/signoff.
 SIGNOFF_JOBS_SLICE ?= 12
-SIGNOFF_JOBS_TOP   ?= 10
+SIGNOFF_JOBS_TOP   ?= 12
 
 # The checks are called through a variable of their own, so that make -n
 # prints this recipe instead of running it.
 CHECK_MAKE    = make --no-print-directory
 
-# signoff_level CONFIG NAME JOBS: whole run into build/signoff/NAME
+# signoff_level CONFIG NAME JOBS: whole run into build/signoff/NAME. A
+# configuration with no row in runs/signoff.csv yet records its figures
+# there, as sign-off's record check asks of a first run; the file is then
+# committed, and later runs are compared with it.
 define signoff_level
 echo "signoff: $(2) from $$(date -u +%H:%M:%S)"; \
-$(SIGNOFF) run $(1) -j $(3) || status=1; \
+record=; grep -q '^$(2),' runs/signoff.csv || { record=--record; echo "signoff: $(2) records its figures"; }; \
+$(SIGNOFF) run $(1) -j $(3) $$record || status=1; \
 grep -q '"verdict": "PASS"' $(SIGNOFF_OUT)/$(2)/report.json || { echo "signoff: $(2) is not signed off"; status=1; };
 endef
 
