@@ -244,7 +244,7 @@ diff --git a/tb/hiz_slice_probe.sv b/tb/hiz_slice_probe.sv
 diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
 --- a/tb/hiz_slice_tb.sv
 +++ b/tb/hiz_slice_tb.sv
-@@ -1805,6 +1805,13 @@ module hiz_slice_tb;
+@@ -1871,6 +1871,13 @@ module hiz_slice_tb;
          if (4 * results < 3 * STRESS_CYCLES)
              fail($sformatf("stress: %0d results in %0d cycles, the lanes did not hold bank %0d", results, STRESS_CYCLES, STRESS_BANK));
  
@@ -258,7 +258,7 @@ diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
          // the other lanes meet no conflict, so their latency is held to the bound
          foreach (own_bank[l])
              own_bank[l] = (STRESS_BANK + 2 * l) % 8;
-@@ -2104,7 +2111,9 @@ module hiz_slice_tb;
+@@ -2170,7 +2177,9 @@ module hiz_slice_tb;
      endtask
  
      // Case 4. Lanes 1 and 2 hold bank 0, updates to bank 0 fill the write
@@ -269,7 +269,7 @@ diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
      task automatic review_buffer_behind();
          bit [10:0] page;
          bit [5:0]  x;
-@@ -2165,12 +2174,13 @@ module hiz_slice_tb;
+@@ -2231,12 +2240,13 @@ module hiz_slice_tb;
          expect_exact(4, shift_before);
          void'(outcomes(4, m, m + 5, "hhhhhh"));
  

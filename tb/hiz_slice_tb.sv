@@ -1702,6 +1702,72 @@ module hiz_slice_tb;
                 wait_traffic_idle();
         end
         wait_traffic_idle();
+        bucket_bits(page);
+    endtask
+
+    // Every bit of the stored bounds on every lane, read from every bank
+    // and forwarded from every write-buffer slot. A less test on bucket q
+    // meets maxima q (no cull) and q-1 (cull) in alternate tiles, and q has
+    // bit i set and the bits below it clear, so that bit i of either
+    // maximum stuck at either value changes the mask. A greater test on
+    // bucket q meets minima q+1 (cull) and q (no cull), with bit i of q
+    // clear and the bits below it set. Six updates in a row take the six
+    // slots, each met by a query in the next cycle, so that the query
+    // finds it still buffered. Each lane meets each slot in one of three
+    // rounds, and reads back every bank over the rounds.
+    task automatic bucket_bits(bit [10:0] page);
+        int steps;
+        int slots;
+
+        // variable bounds, so that Verilator keeps loops instead of unrolling them
+        steps = 16 * 2 * 2 * 3;
+        slots = 6;
+        for (int step = 0; step < steps; step++) begin
+            int        i;
+            bit        func;
+            int        swap;
+            int        round;
+            int        n;
+            bit [15:0] above;
+            bit [15:0] q;
+            bit [5:0]  block[6];
+            update_t   u;
+            i     = step / 12;
+            func  = 1'(step / 6 % 2);
+            swap  = step / 3 % 2;
+            round = step % 3;
+            above = 16'($urandom) & ~((16'd2 << i) - 16'd1);
+            q     = func ? (above | ((16'd1 << i) - 16'd1)) : (above | (16'd1 << i));
+            u.surface = 2'd2;
+            u.page    = page;
+            for (int t = 0; t < 4; t++) begin
+                if (func == 1'b0) begin
+                    u.min[24*t +: 24] = 24'h000000;
+                    u.max[24*t +: 24] = {((t + swap) % 2 == 0) ? q : q - 16'd1, 8'($urandom)};
+                end else begin
+                    u.min[24*t +: 24] = {((t + swap) % 2 == 0) ? q + 16'd1 : q, 8'($urandom)};
+                    u.max[24*t +: 24] = 24'hFFFFFF;
+                end
+            end
+            for (int k = 0; k < slots; k++) begin
+                bit [2:0] by;
+                by       = 3'($urandom_range(7, 0));
+                block[k] = {by, by ^ 3'(k + 2 * round)};
+            end
+
+            wait_ports_ready();
+            n = now_cycle() + 3;
+            for (int k = 0; k < slots; k++) begin
+                u.block = block[k];
+                send_update(n + k, 1'b1, u);
+                send_query((k + round) % LANES, n + k + 1, 1'b1, flat_query(2'd2, page, block[k], func, {q, 8'($urandom)}));
+            end
+            wait_traffic_idle();
+            for (int k = 0; k < slots; k++)
+                for (int l = 0; l < query_items.size(); l++)
+                    send_query(l, 0, 1'b0, flat_query(2'd2, page, block[k], func, {q, 8'($urandom)}));
+            wait_traffic_idle();
+        end
     endtask
 
     // a packet that changes state, for the reset sweeps
