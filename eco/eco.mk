@@ -240,7 +240,9 @@ define run_probed
       fi; \
   done; \
   grep -h '^FIGURE ' $(2)/test=workload.log 2>/dev/null; \
-  grep -h -e '^stress' -e '^head watch' $(2)/*stress*.log 2>/dev/null; \
+  for run in $(3); do \
+      case $$run in *stress*) grep -h -e '^stress' -e '^head watch' $(2)/$$run.log;; esac; \
+  done; \
   exit $$failed )
 endef
 

@@ -235,7 +235,7 @@ diff --git a/tb/hiz_slice_probe.sv b/tb/hiz_slice_probe.sv
 +                need("case 5 stalled form: writes to the block while a query to it waited in Q2", cnt_landed_stall[6], 1);
          end
 -        $display("probe errors %0d", probe_errors);
-+        if (tb.test_name == "stress" || tb.then_name == "stress")
++        if (tb.test_name == "stress" || tb.test_name == "conflict+stress")
 +            need("stress: heads that took the bank from a lane after four cycles", watch_aged, 1);
 +        $display("probe errors %0d", probe_errors + watch_errors);
      end
@@ -244,7 +244,7 @@ diff --git a/tb/hiz_slice_probe.sv b/tb/hiz_slice_probe.sv
 diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
 --- a/tb/hiz_slice_tb.sv
 +++ b/tb/hiz_slice_tb.sv
-@@ -1871,6 +1871,13 @@ module hiz_slice_tb;
+@@ -2016,6 +2016,13 @@ module hiz_slice_tb;
          if (4 * results < 3 * STRESS_CYCLES)
              fail($sformatf("stress: %0d results in %0d cycles, the lanes did not hold bank %0d", results, STRESS_CYCLES, STRESS_BANK));
  
@@ -258,7 +258,7 @@ diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
          // the other lanes meet no conflict, so their latency is held to the bound
          foreach (own_bank[l])
              own_bank[l] = (STRESS_BANK + 2 * l) % 8;
-@@ -2170,7 +2177,9 @@ module hiz_slice_tb;
+@@ -2315,7 +2322,9 @@ module hiz_slice_tb;
      endtask
  
      // Case 4. Lanes 1 and 2 hold bank 0, updates to bank 0 fill the write
@@ -269,7 +269,7 @@ diff --git a/tb/hiz_slice_tb.sv b/tb/hiz_slice_tb.sv
      task automatic review_buffer_behind();
          bit [10:0] page;
          bit [5:0]  x;
-@@ -2231,12 +2240,13 @@ module hiz_slice_tb;
+@@ -2376,12 +2385,13 @@ module hiz_slice_tb;
          expect_exact(4, shift_before);
          void'(outcomes(4, m, m + 5, "hhhhhh"));
  
