@@ -164,7 +164,7 @@ OWN_CHECKS_LATE_REVB = revb-flat-timing revb-top-check-targets revb-check-target
 
 .PHONY: signoff
 
-signoff: hiz_slice-final quincy_hiz-final revb revb-tb quincy_hiz_revb-final
+signoff: hiz_slice-final quincy_hiz-final revb quincy_hiz_revb-final
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	( while :; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/{print $$3}')"; sleep 30; done ) > $(SIGNOFF_OUT)/memory.log & sampler=$$!; \
 	echo "signoff: own checks before sign-off from $$(date -u +%H:%M:%S)"; \

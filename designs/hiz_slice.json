@@ -53,7 +53,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=conflict +then=stress",
+      "+test=conflict+stress",
       "+test=alloc",
       "+test=ring",
       "+test=bucket",

@@ -25,7 +25,26 @@ $(REVB_RTL): $(REVB)/rtl/.patched
 .PHONY: revb-rtl
 revb-rtl: $(REVB)/rtl/.patched
 
-# ===========================================================# Synthesis of the second revision
+# patched benches
+# Every hunk must match its context exactly, so that a bench changed since
+# the patch was made stops the build instead of taking a loose match.
+REVB_TB_PATCH   = eco/revb_tb.patch
+REVB_TB_SOURCES = $(wildcard tb/*.sv tb/*.mk tb/models/*.v)
+
+$(REVB)/tb.sum: FORCE
+	$(call sum_inputs,$(REVB_TB_SOURCES) $(REVB_TB_PATCH),revb-tb)
+$(REVB)/tb/.patched: $(REVB)/tb.sum
+	@rm -rf $(REVB)/tb
+	@mkdir -p $(REVB)
+	cp -r tb $(REVB)/tb
+	patch -p1 -s -d $(REVB) --no-backup-if-mismatch --fuzz=0 < $(REVB_TB_PATCH)
+	@touch $@
+
+.PHONY: revb-tb
+revb-tb: $(REVB)/tb/.patched
+
+# ==================================================================
+# Synthesis of the second revision
 # ==================================================================
 
 # The slice's synthesis rule of flow/flow.mk, run on the patched copy
@@ -170,34 +189,6 @@ revb-check-targets: $(REVB_SLICE)/final.def revb-slice-views
 .PHONY: revb-check-targets
 
 # ==================================================================
-# Targets
-# ==================================================================
-
-# The second revision's slice from the frozen one to GDS and views, and
-# its own checks.
-revb: revb-synth revb-final revb-slice-views
-revb-checks: revb-check-macros revb-scan-shift revb-xreset revb-check-targets
-
-.PHONY: revb revb-checks
-# patched benches
-# Every hunk must match its context exactly, so that a bench changed since
-# the patch was made stops the build instead of taking a loose match.
-REVB_TB_PATCH   = eco/revb_tb.patch
-REVB_TB_SOURCES = $(wildcard tb/*.sv tb/*.mk tb/models/*.v)
-
-$(REVB)/tb.sum: FORCE
-	$(call sum_inputs,$(REVB_TB_SOURCES) $(REVB_TB_PATCH),revb-tb)
-$(REVB)/tb/.patched: $(REVB)/tb.sum
-	@rm -rf $(REVB)/tb
-	@mkdir -p $(REVB)
-	cp -r tb $(REVB)/tb
-	patch -p1 -s -d $(REVB) --no-backup-if-mismatch --fuzz=0 < $(REVB_TB_PATCH)
-	@touch $@
-
-.PHONY: revb-tb
-revb-tb: $(REVB)/tb/.patched
-
-# ==================================================================
 # Second-revision benches
 # ==================================================================
 
@@ -263,3 +254,14 @@ sim-slice-revb: $(REVB_BENCH)/slice/hiz_slice_probe
 
 sim-top-revb: $(REVB_BENCH)/top/quincy_hiz_probe
 	@$(call run_probed,$<,$(REVB_BENCH)/top/runs,$(REVB_TOP_RUNS))
+
+# ==================================================================
+# Targets
+# ==================================================================
+
+# The second revision's slice from the frozen one to GDS and views, with
+# the patched benches that its sign-off reads, and its own checks.
+revb: revb-tb revb-synth revb-final revb-slice-views
+revb-checks: revb-check-macros revb-scan-shift revb-xreset revb-check-targets
+
+.PHONY: revb revb-checks

@@ -21,10 +21,9 @@ BENCH_TOP_FILES   := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_RTL_TOP) tb/hiz_ref_mo
 # runs of both benches start the design from random values (Verilator's own
 # plusargs). The sign-off takes at most twelve runs of a bench, so
 # test=stale shares a run with test=covered, with the residency RAM's
-# unknown read data set to ones, and the slice's stress test follows its
-# conflict test in one run.
+# unknown read data set to ones, and test=stress with test=conflict.
 RANDOM_START := verilator+rand+reset+2
-SLICE_RUNS := test=workload test=conflict,then=stress test=alloc test=ring test=bucket test=review \
+SLICE_RUNS := test=workload test=conflict+stress test=alloc test=ring test=bucket test=review \
               test=covered+stale,resid_unknown=ffffffff \
               test=reset,kind=core,$(RANDOM_START),verilator+seed+11 \
               test=reset,kind=ring,$(RANDOM_START),verilator+seed+12 \

@@ -209,7 +209,6 @@ module hiz_slice_tb;
     hiz_stimulus    stim;
 
     string test_name;
-    string then_name;
     string reset_kind;
     int    seed;
     int    errors = 0;
@@ -2519,6 +2518,10 @@ module hiz_slice_tb;
             "workload":   run_workload();
             "conflict":   run_conflict();
             "stress":     run_stress();
+            "conflict+stress": begin
+                run_conflict();
+                run_stress();
+            end
             "alloc":      run_alloc();
             "ring":       run_ring();
             "bucket":     run_bucket();
@@ -2533,13 +2536,6 @@ module hiz_slice_tb;
             end
             default:      fail($sformatf("unknown test %s", test_name));
         endcase
-
-        // a further test in the same run
-        if ($value$plusargs("then=%s", then_name))
-            case (then_name)
-                "stress": run_stress();
-                default:  fail($sformatf("unknown test %s after %s", then_name, test_name));
-            endcase
         finish_run();
     end
 
