@@ -158,7 +158,8 @@ endef
 OWN_CHECKS_EARLY = scan-shift xreset xreset-slice-netlist xreset-top-netlist \
                    SCAN_SLICE_NETLIST=$(SLICE)/final.v SCAN_TOP_NETLIST=$(TOP)/final.v \
                    XRESET_NETLIST=$(SLICE)/final.v XRESET_TOP_NETLIST=$(TOP)/final.v
-OWN_CHECKS_EARLY_REVB = revb-check-macros revb-scan-shift revb-xreset revb-top-scan-shift revb-top-xreset
+OWN_CHECKS_EARLY_REVB = revb-check-macros revb-scan-shift revb-xreset revb-top-scan-shift revb-top-xreset \
+                        sim-slice-revb sim-top-revb
 OWN_CHECKS_LATE  = -j 6 flat-timing check-targets
 OWN_CHECKS_LATE_REVB = revb-flat-timing revb-top-check-targets revb-check-targets
 
