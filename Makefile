@@ -126,7 +126,9 @@ ci-early-top: quincy_hiz-synth
 # alone on the machine (record top-signoff-5), most of it in DRC and the
 # drop analysis; it keeps 12. The own checks that
 # read no sign-off output (scan shift and four-state reset runs, the
-# macro check) run beside the slices' runs, and those that read the
+# macro check, and the second revision's bench runs with the probes that
+# hold each head's wait to four cycles) run beside the slices' runs, and
+# those that read the
 # sign-off runs' netlists and extractions (flat timing and the targets)
 # run last. A sampler writes the memory in use every 30 s to
 # build/signoff/memory.log, and the peak is printed at the end; each own
