@@ -1132,10 +1132,12 @@ credit rule at the ports with an assertion.
      - both
      - every lane and the update port busy on distinct banks, throughput,
        latency, activity for power
-   * - ``test=conflict``
+   * - ``test=conflict+stress``
      - slice
-     - bank-conflict stress with the ordering rules, forwarding sequences on
-       one page and in a frame just allocated
+     - ``test=conflict``: bank-conflict stress with the ordering rules,
+       forwarding sequences on one page and in a frame just allocated.
+       Then ``test=stress``, as at the top. The two tests share one run
+       because sign-off's design check allows at most 12 runs a bench
    * - ``test=alloc``
      - slice
      - tag misses, allocation, eviction with writes buffered, non-resident
@@ -1146,7 +1148,9 @@ credit rule at the ports with an assertion.
        during the zero fill
    * - ``test=bucket``
      - slice
-     - the cull rule at equal buckets and at 0 and 0xFFFFFF
+     - the cull rule at equal buckets and at 0 and 0xFFFFFF, and each bit of
+       the stored minima and maxima at either value, on every lane, read from
+       every bank and forwarded from every write-buffer slot
    * - ``test=review``
      - slice
      - the directed cases of the design review's second review of the plan
@@ -1213,6 +1217,25 @@ credit rule at the ports with an assertion.
        accepted in the same cycle, the lookups swept from 8 cycles before
        to 4 cycles after the fall of ``update_ready`` that the command
        causes
+   * - ``test=stress``
+     - both
+     - every lane of a slice on one bank with back-to-back queries while
+       updates to that bank arrive as fast as credit allows, then lane 0
+       alone on that bank with the other lanes on banks of their own, each
+       phase 1,500 cycles at the slice and 1,000 at the top and ended by
+       stopping the lanes, then every written block once more. Each tile of
+       an update holds low or high bounds, so that every mask shows which
+       update the query saw, and the reference model checks every result.
+       Queries without a bank conflict must return within 7 cycles at the
+       slice and 9 at the top
+
+The stress run prints, for each phase, its results and longest latency,
+the results without a bank conflict with their longest latency, the updates
+accepted and the longest stretch of ``update_ready`` low. In the base
+revision the slice accepts 6 updates in the 1,500 cycles in which every
+lane holds the bank, with ``update_ready`` low for 1,496 cycles in a row,
+and the 4,503 results of the second phase return in 5 cycles (``make
+sim-slice``).
 
 The workload run prints the lines below.
 
@@ -1322,10 +1345,34 @@ existing clock leaves and scan chains. It is proved equivalent to the changed
 RTL and signed off at both levels under its own configurations with the same
 limits. Both revisions use the same port names.
 
-The second revision runs every slice and top run, with a lost grant to an
-update counted as a bank conflict. It also runs the stalled form of
-``test=review`` (``+review_only=6``), in which a query to the block of a
-waiting update loses its bank to that update and must see it.
+The second revision runs every slice and top run from a copy of the
+benches with their change applied (``eco/revb_tb.patch``; ``make
+sim-slice-revb``, ``make sim-top-revb``). A query counts as meeting a bank
+conflict when an update to its bank was accepted from 32 cycles before it
+to 4 cycles before its result: an update requests its bank from 3 cycles
+after its acceptance, and behind at most five older slots that leave within
+five cycles each, it is written within 32 cycles. Review case 4 expects each
+of its six updates to bank 0 to take the bank once, and ``test=stress`` at
+least one update accepted for each five cycles while every lane holds the
+bank (358 in 1,500 cycles at the slice, at least 230 in 1,000 in each slice
+at the top).
+
+Probe wrappers of both benches hold the head of every slice's write buffer
+to at most four cycles of requesting one bank word without a grant, and
+require the stalled form of ``test=review`` (``+review_only=6``), in which a
+query to the block of a waiting update loses its bank to that update, to
+write that block while the query waits in Q2. The wrappers reach inside the
+slice and are not part of sign-off's benches, so ``make signoff`` runs them
+among its own checks. In the runs named above the longest wait is 4 cycles
+in every slice. A copy of the RTL without the aged grant fails the probe in
+11 of the 12 slice runs. The probes check the upper bound of the wait, not
+that the head is never granted earlier than its fifth request cycle.
+
+The ECO on the routed slice (record eco-revb-1) adds 62 cells, against the
+55 expected: 3 counter flops, 11 cells of counter logic, 39 mask gates, one
+for each lane request and load polarity, 4 buffers of the aged bit and 5
+repair buffers. It moves, removes and resizes no frozen cell. The counter
+joins ``clk`` chain 3, which grows from 632 to 635 flops.
 
 
 14 Protocol models
