@@ -131,5 +131,6 @@ said before.
   never granted over a requesting lane before its fifth request cycle.
 - The conflict window of 32 cycles is wide, so in the second revision the
   queries of lane 0 on the updates' bank are not held to the latency bound.
-- The four-state runs of the simulator, coverage and gate-level simulation
-  were not run on these benches here; ``make signoff`` runs them.
+- Coverage and gate-level simulation were not run on these benches here;
+  the whole sign-off runs of ``make signoff`` run them. The simulator's
+  four-state runs of the benches (``make xsim``) were not run on them.
