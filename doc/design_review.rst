@@ -392,5 +392,56 @@ running; and three new flops fitting any ``clk`` chain.
 5.1 Covering runs
 -----------------
 
-The covering runs of the second revision are being built and are listed
-here as they pass.
+The runs that cover each finding of the second revision's review are
+listed below, with what they leave open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Finding
+     - Covered by
+     - Left open
+   * - DR-23
+     - The probe builds of both benches (``make sim-slice-revb``, ``make
+       sim-top-revb``, among ``make signoff``'s own checks) hold every
+       slice's head to at most four cycles of requesting its bank without
+       a grant, in every run; the stress run requires at least one update
+       accepted for each five cycles while every lane holds the bank, and
+       review case 4 each update to take the bank once. A copy of the RTL
+       without the aged grant fails the probe in 11 of the 12 slice runs
+       and sign-off's bench in the stress run and case 4 (run
+       revb-bench-1).
+     - No run checks that the head is never granted over a requesting lane
+       before its fifth request cycle, nor the exact cycle of the first
+       late result at the ports.
+   * - DR-24
+     - The counter is cleared by the core reset and by every cycle without
+       a wait (eco/revb_rtl.patch). The four-state reset runs of the
+       second revision's RTL and netlists (``make revb-xreset``, ``make
+       revb-top-xreset``) leave no control output unknown after reset, so
+       an unreset counter, which starts unknown there, would fail them. The
+       reset runs of both benches reset the core in mid-traffic, with the
+       probes watching each head.
+     - No run cancels the head in mid-wait and checks that the next head
+       waits its full four cycles, and no run loads the counter by scan
+       before a reset.
+   * - DR-25
+     - The ECO stage puts the counter on the leaf of ``u_update.bank_req``
+       and stops unless only buffers lie between that leaf and ``clk``
+       (record eco-revb-1); sign-off's clock checks of the second
+       revision's slice pass.
+     - The stage's leaf check was not seen to fail on a bad input.
+   * - DR-26
+     - The ECO stage stitches the counter into ``clk`` chain 3 (632 to 635
+       flops), and the scan shift simulation of the second revision's
+       slice and top (``make revb-scan-shift``, ``make
+       revb-top-scan-shift``) shifts every chain; sign-off's crossing check
+       of the second revision's slice passes.
+     - \-
+   * - DR-27
+     - In the RTL the aged head masks the lanes' requests before the
+       arbiter, so no lane is granted and the turn pointer keeps its value;
+       equivalence proves the ECO'd netlist equal to that RTL.
+     - No run checks the order of the lanes after an aged win; the
+       interface leaves the order of lanes free.
