@@ -419,8 +419,9 @@ listed below, with what they leave open.
      - The counter is cleared by the core reset and by every cycle without
        a wait (eco/revb_rtl.patch). The four-state reset runs of the
        second revision's RTL and netlists (``make revb-xreset``, ``make
-       revb-top-xreset``) leave no control output unknown after reset, so
-       an unreset counter, which starts unknown there, would fail them. The
+       revb-top-xreset``) leave no control output unknown after reset; a
+       counter without reset starts unknown there and should fail them,
+       which was not tried on a bad copy. The
        reset runs of both benches reset the core in mid-traffic, with the
        probes watching each head.
      - No run cancels the head in mid-wait and checks that the next head
