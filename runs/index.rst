@@ -64,8 +64,10 @@ class (record top-route-1, section 5).
 Run eco-revb-1 applied the second revision to the routed slice of run
 slice-route-1 (record eco-revb-1, with its first database eco-revb-0 and
 the sign-off runs revb-equiv and revb-timing, and their earlier runs, of
-the groups equiv, rtl, frozen, goals and timing). No whole sign-off has judged it, so it has no
-DRC figure.
+the groups equiv, rtl, frozen, goals and timing). Run revb-bench-1 ran
+every slice and top bench run on both revisions, the stress runs and the
+second revision's probes, and the second revision's mutant draws (record
+revb-bench-1).
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
