@@ -249,10 +249,12 @@ What differs between the revisions, as seen from the chip:
   update for one cycle, which counts as a bank conflict; the latency
   figures and ordering rules of the interface specification hold for both.
 - Timing views: the second revision's slice Liberty is written from the
-  ECO'd slice, one corner a session, by the same script as the first's;
-  its arcs at the slice's ports are the first revision's within the
-  differences listed in the second revision's sign-off records. The top's
-  Liberty of the second revision reads those slice views.
+  ECO'd slice, one corner a session, by the same script as the first's.
+  It has the same pins and the same 2,988 tables as the first revision's;
+  the largest difference of a table entry is 3.1 at SS, 2.0 at TT and 1.7
+  at FF (in ps for delays and transitions), and the cell area grows by
+  7.5 um2 (views of run ms-1). The second revision's top Liberty reads
+  those slice views.
 - Supply straps, port budgets and the clock insertion delay at the top's
   ports: as for the first revision (sections 5 and 9), since the top's
   layout and the slice's outline, grid and clock tree do not change.
