@@ -54,7 +54,9 @@ Top run                                       Base, ms    Second, ms
 ``test=edges``                                590         940
 ``test=kill``                                 3,738       6,524
 ``test=stress``                               663         894
-``test=reset``, core, ring, both              2,223, 2,667, 2,024   3,539, 3,976, 3,408
+``test=reset``, ``kind=core``                 2,223       3,539
+``test=reset``, ``kind=ring``                 2,667       3,976
+``test=reset``, ``kind=both``                 2,024       3,408
 ============================================  ==========  ===========
 
 The workload figures are the same in both revisions: 768 pixels a cycle a
