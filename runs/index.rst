@@ -69,5 +69,12 @@ every slice and top bench run on both revisions, the stress runs and the
 second revision's probes, and the second revision's mutant draws (record
 revb-bench-1).
 
+Run ms-1 ran ``make signoff`` as one call on a clean checkout of commit
+a0cb987: it built both revisions of both levels, and the four whole
+sign-off runs (``hiz_slice``, ``hiz_slice_revb``, ``quincy_hiz``,
+``quincy_hiz_revb``) read SIGNOFF PASS, with every own check of both
+revisions passing, in 2 h 58 min (record ms-1). It signs off release
+1.0.
+
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
