@@ -123,7 +123,7 @@ their record.
      - In the second revision, a wait counter kept for the head only restarts with each new head, the update payload clock gate is off while the head waits, and chains stitched full leave no place for new flops.
      - minor
      - The wait is the number of cycles the head entry has requested its bank. The counter sits on a clock leaf that runs while the head waits, and the chains keep spare places.
-     - slice ``test=conflict`` on both revisions, with a wait of at most four cycles under saturated query traffic in the second and the unbounded wait shown in the base. The second revision is not yet built.
+     - slice ``test=conflict+stress`` and top ``test=stress`` on both revisions: in the base an update waits as long as the lanes hold its bank (6 updates in 1,500 cycles in the slice), in the second revision the probes read a longest head wait of 4 cycles (run revb-bench-1, run ms-1). The counter sits on the ungated leaf of ``u_update.bank_req`` and in ``clk`` chain 3, which had places to spare (record eco-revb-1).
    * - DR-16
      - The requirement has the top route the eight backend ports to the slices, while the plan wires port k to slice k.
      - minor, declined
@@ -320,7 +320,7 @@ to fail on a copy of the RTL with the fix removed.
      - In the second revision, a query takes its block-valid bit at its tag lookup and then waits in Q2. The aged update wins the bank, writes and leaves the buffer before the query's match, so the query uses full range and misses the update.
      - moderate
      - A query takes its block-valid bit and its bank word in the cycle in which its read is granted, in both revisions. The base design already does so.
-     - slice ``test=review``, case 5, with writes at the edge that ends the lookup, and its stalled form, which the base grant rule never reaches. The pipeline model's second-revision run, and counterexample G for the bit taken at the first request. The second revision is not yet built.
+     - slice ``test=review``, case 5, with writes at the edge that ends the lookup, and its stalled form, which the base grant rule never reaches. The pipeline model's second-revision run, and counterexample G for the bit taken at the first request. In the second revision, ``test=review`` with ``review_only=6`` in the probe build, which checks that the block is written while the query waits in Q2 (run revb-bench-1).
 
 
 5 Review of the second revision
