@@ -74,7 +74,9 @@ a0cb987: it built both revisions of both levels, and the four whole
 sign-off runs (``hiz_slice``, ``hiz_slice_revb``, ``quincy_hiz``,
 ``quincy_hiz_revb``) read SIGNOFF PASS, with every own check of both
 revisions passing, in 2 h 58 min (record ms-1). It signs off release
-1.0.
+1.0. Run ci-clean-5 then ran the landing test alone on the
+machine on the release's code and passed in 24 min 26 s (record
+ci-clean-5).
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.
