@@ -373,7 +373,7 @@ specification now holds each fix.
    * - DR-27
      - Three lanes stream to one bank and the head is aged while lane 1 leads. Whether the turn pointer holds, moves past the leader or counts the head as a fourth requester was left open, and lane 1 then waits 3, 5 or 4 cycles.
      - minor
-     - Section 3.5: in a cycle in which the head wins the bank, the pointer does not move and the lane that led keeps the lead.
+     - Section 3.5: in a cycle in which the head wins the bank, the pointer does not move and the lane that was first keeps its turn.
      - second revision: section 5.1
 
 The review found these sound: a query stalled in Q2 while the aged update

@@ -339,7 +339,7 @@ bank through a rotating pointer, with the lane after the winner leading next.
 Every requester stalls on its own grant signal, so a change of the grant
 function (section 13) leaves the stall logic alone. In a cycle in which the
 write-buffer head wins the bank (in the second revision, over requesting
-lanes), the pointer does not move, and the lane that led keeps the lead in
+lanes), the pointer does not move, and the lane that was first keeps its turn in
 the next cycle. Arbitration and issue together take one cycle.
 
 3.6 Ordering
