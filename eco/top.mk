@@ -115,3 +115,13 @@ revb-top-check-targets: revb-slice-views
 	    TARGET_OUT=$(REVB)/checks/targets-unit
 
 .PHONY: revb-flat-timing revb-top-check-targets
+
+# picture of the second revision's routed slice, drawn as the first's
+$(PICTURES)/hiz_slice_revb_routed.png: $(REVB_SLICE)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_HIDE="" \
+	PICTURE_LEFS="$(foreach macro,$(MACROS),$(TOP_PLATFORM)/lef/$(macro).lef)" \
+	    $(PICTURE_LAYOUT) > $(REVB)/logs/picture_routed.log 2>&1 || { tail -20 $(REVB)/logs/picture_routed.log; exit 1; }
+
+revb-picture: $(PICTURES)/hiz_slice_revb_routed.png
+
+.PHONY: revb-picture
