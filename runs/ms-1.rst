@@ -17,8 +17,8 @@ to GDS, the second revision's slice by the ECO stage on the first
 revision's routed database, and the second revision's top GDS and views.
 It then ran the four whole sign-off runs and the project's own checks of
 both revisions, and exited 0. Commits after a0cb987 change documents and
-records only, and add the second revision's rows of ``runs/signoff.csv``,
-which these runs wrote.
+records only, add the second revision's rows of ``runs/signoff.csv``,
+which these runs wrote, and add a make target for a picture.
 
 The layouts came out as before, byte for byte. The slice's ``final.def``
 has sha256 44f050b8… and the top's e520b5c2…, the layouts of records
