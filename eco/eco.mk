@@ -11,34 +11,36 @@ REVB_RTL_PATCH   = eco/revb_rtl.patch
 REVB_RTL_SOURCES = $(wildcard rtl/*.v) $(wildcard rtl/*.vh)
 REVB_RTL         = $(patsubst rtl/%,$(REVB)/rtl/%,$(REVB_RTL_SOURCES))
 
+# patched_copy FOLDER PATCH: copies FOLDER to $(REVB)/FOLDER and applies
+# PATCH there. Every hunk must match its context exactly, so that a source
+# changed since the patch was made stops the build instead of taking a
+# loose match.
+define patched_copy
+	@rm -rf $(REVB)/$(1)
+	@mkdir -p $(REVB)
+	cp -r $(1) $(REVB)/$(1)
+	patch -p1 -s -d $(REVB) --no-backup-if-mismatch --fuzz=0 < $(2)
+	@touch $(REVB)/$(1)/.patched
+endef
+
 # patched RTL
 $(REVB)/rtl.sum: FORCE
 	$(call sum_inputs,$(REVB_RTL_SOURCES) $(REVB_RTL_PATCH),revb-rtl)
 $(REVB)/rtl/.patched: $(REVB)/rtl.sum
-	@rm -rf $(REVB)/rtl
-	@mkdir -p $(REVB)
-	cp -r rtl $(REVB)/rtl
-	patch -p1 -s -d $(REVB) --no-backup-if-mismatch < $(REVB_RTL_PATCH)
-	@touch $@
+	$(call patched_copy,rtl,$(REVB_RTL_PATCH))
 $(REVB_RTL): $(REVB)/rtl/.patched
 
 .PHONY: revb-rtl
 revb-rtl: $(REVB)/rtl/.patched
 
 # patched benches
-# Every hunk must match its context exactly, so that a bench changed since
-# the patch was made stops the build instead of taking a loose match.
 REVB_TB_PATCH   = eco/revb_tb.patch
 REVB_TB_SOURCES = $(wildcard tb/*.sv tb/*.mk tb/models/*.v)
 
 $(REVB)/tb.sum: FORCE
 	$(call sum_inputs,$(REVB_TB_SOURCES) $(REVB_TB_PATCH),revb-tb)
 $(REVB)/tb/.patched: $(REVB)/tb.sum
-	@rm -rf $(REVB)/tb
-	@mkdir -p $(REVB)
-	cp -r tb $(REVB)/tb
-	patch -p1 -s -d $(REVB) --no-backup-if-mismatch --fuzz=0 < $(REVB_TB_PATCH)
-	@touch $@
+	$(call patched_copy,tb,$(REVB_TB_PATCH))
 
 .PHONY: revb-tb
 revb-tb: $(REVB)/tb/.patched
