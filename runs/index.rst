@@ -78,5 +78,18 @@ revisions passing, in 2 h 58 min (record ms-1). It signs off release
 machine on the release's code and passed in 24 min 26 s (record
 ci-clean-5).
 
+Two runs on the way decided the shape of ``make signoff``. Run
+hooks-check rebuilt both levels of the first revision from a clean clone
+after the layout tool's own options moved into ``tools/hooks.tcl`` (5 min
+43 s): the slice's and the top's ``final.def``, netlists, SPEF and slice
+views came out byte for byte as before, and the second revision's ECO
+from that clone gave the same ``final.def`` (sha256 4fb011e8…). Run
+slice-revb-pre, a whole sign-off of the second revision's slice on that
+clone, passed every check but record, which failed because
+``runs/signoff.csv`` had no row for the configuration yet; ``make
+signoff`` therefore records a configuration's figures on its first run.
+A first start of run ms-1 was stopped in its builds to add the second
+revision's probe runs to the own checks, and started again.
+
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit.

@@ -10,7 +10,9 @@ Run ms-1: make signoff from a clean checkout, both revisions
 1 Run
 =====
 
-``make signoff`` ran as one call on a clean clone of commit a0cb987, with
+A first start, on the commit before, was stopped during its builds so
+that the second revision's probe runs could join the own checks.
+``make signoff`` then ran as one call on a clean clone of commit a0cb987, with
 an empty build folder (a new link under /var/cache), on this machine (15
 cores, 47 GB). It built both levels of the first revision from the sources
 to GDS, the second revision's slice by the ECO stage on the first
