@@ -37,8 +37,11 @@ SLICE_LEF         ?= $(SLICE_VIEWS)/hiz_slice.lef
 SLICE_LIB         ?= $(SLICE_VIEWS)/hiz_slice_ss.lib
 SLICE_CORNERS     ?= ss tt ff
 
-# floorplan and taps
+# floorplan and taps: the shares of the spine's M4 and M6 tracks and
+# of the slices' band tracks that the spine's height counts on
 TOP_TAP_DISTANCE  ?= 25
+TOP_BUS_SHARE     ?= 0.5
+TOP_BAND_SHARE    ?= 0.75
 
 # scan
 TOP_SCAN_FLOPS    ?= DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
@@ -94,7 +97,7 @@ TOP_ENV = DESIGN=quincy_hiz FLOW_DIR=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
           DONT_USE_CELLS="$(TOP_DONT_USE)" \
           MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
           MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
+          TAP_DISTANCE=$(TOP_TAP_DISTANCE) BAND_SHARE=$(TOP_BAND_SHARE) BUS_SHARE=$(TOP_BUS_SHARE) \
           SCAN_FLOPS="$(TOP_SCAN_FLOPS)" SCAN_SYNC_FIRST="$(TOP_SYNC_FIRST)" \
           PARAMS_FILE=$(TOP_HEADERS) PORT_INSET=$(TOP_PORT_INSET) \
           PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(TOP_SEED)
@@ -153,7 +156,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 
 # floorplan: outline, slice rows, spine, pins and taps
 $(TOP)/1_floorplan.sum: $(TOP)/synth.v FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/floorplan.tcl,$(TOP_SETTINGS) $(TOP_TAP_DISTANCE))
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/floorplan.tcl,$(TOP_SETTINGS) $(TOP_TAP_DISTANCE) $(TOP_BAND_SHARE) $(TOP_BUS_SHARE))
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,,$@,STAGE_NETLIST=$(TOP)/synth.v)
 

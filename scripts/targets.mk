@@ -181,3 +181,22 @@ cell-classes:
 	@mkdir -p build/checks
 	python3 scripts/cell_classes.py $(SLICE)/final.def $(SLICE)/synth.v | tee build/checks/cell_classes_hiz_slice.txt
 	python3 scripts/cell_classes.py $(TOP)/final.def $(TOP)/synth.v | tee build/checks/cell_classes_quincy_hiz.txt
+
+# ==================================================================
+# Global-route reads of the top
+# ==================================================================
+
+# Nets across each cut of the spine, wire in the reserved bands and a
+# map of horizontal wire against tracks, from the top's global-route
+# database. GROUTE_READS names the output; the map is a PNG beside it.
+GROUTE_DB    ?= build/quincy_hiz/9_global_route.odb
+GROUTE_READS ?= build/checks/groute/quincy_hiz
+
+top-groute-reads:
+	@mkdir -p $(dir $(GROUTE_READS))
+	STAGE_IN=$(GROUTE_DB) READS_OUT=$(GROUTE_READS) $(PLACE_ROUTE) scripts/groute_reads.tcl > $(GROUTE_READS).log 2>&1 \
+	    || { tail -5 $(GROUTE_READS).log; exit 1; }
+	magick $(GROUTE_READS).ppm -scale 400%x100% -resize 600x $(GROUTE_READS).png
+	cat $(GROUTE_READS).txt
+
+.PHONY: top-groute-reads

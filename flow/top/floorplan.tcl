@@ -75,18 +75,54 @@ for {set cut 0} {$cut <= 4} {incr cut} {
     set worst_cut [expr {max($worst_cut, $wires)}]
 }
 
-# The buses take half of the M4 and M6 tracks. The other half is left for
-# the wiring of the spine's own registers, the supply straps on M6 and
-# the vias of the drops to the slice pins on M5.
-set bus_share 0.5
-set row_h     0.27
-set m4_pitch  [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
-set m6_pitch  [expr {double([[$tech findLayer M6] getPitch]) / $dbu}]
+# Reserved M6 bands: the stretches of the slice's height that its
+# abstract leaves open on M6. A wire in a band keeps its spacing from
+# the obstructions on both sides, so a track counts only where the wire
+# and that spacing fit inside the opening.
+set m6       [$tech findLayer M6]
+set m6_pitch [expr {double([$m6 getPitch]) / $dbu}]
+set m6_keep  [expr {(double([$m6 getWidth]) / 2 + [$m6 getSpacing]) / $dbu}]
+set closed {}
+foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend closed [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+}
+set bands {}
+set low 0.0
+foreach box [lsort -real -index 0 $closed] {
+    lassign $box box_lo box_hi
+    if {$box_lo > $low} {
+        lappend bands [list $low $box_lo]
+    }
+    set low [expr {max($low, $box_hi)}]
+}
+if {$low < $slice_h} {
+    lappend bands [list $low $slice_h]
+}
+set band_tracks 0
+foreach band $bands {
+    lassign $band band_lo band_hi
+    incr band_tracks [expr {int(floor(($band_hi - $band_lo - 2 * $m6_keep) / $m6_pitch)) + 1}]
+}
+puts [format "slice abstract: %d M6 bands, %d tracks a slice" [llength $bands] $band_tracks]
+
+# The buses take BUS_SHARE of the M4 and M6 tracks in the spine. The
+# rest is left for the wiring of the spine's own registers, the supply
+# straps on M6 and the vias of the drops to the slice pins on M5. Over
+# each slice row the bands carry BAND_SHARE of their tracks, and the
+# rest is left for the vias of the M7 drops and the router's detours
+# around them.
+set bus_share  $::env(BUS_SHARE)
+set band_share $::env(BAND_SHARE)
+set row_h      0.27
+set m4_pitch   [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set tracks_per_um [expr {1.0 / $m4_pitch + 1.0 / $m6_pitch}]
-set spine_rows [expr {int(ceil($worst_cut / ($tracks_per_um * $bus_share) / $row_h))}]
+set band_wires [expr {int(floor(2 * $band_tracks * $band_share))}]
+set spine_rows [expr {int(ceil(($worst_cut - $band_wires) / ($tracks_per_um * $bus_share) / $row_h))}]
 set spine_h    [expr {$spine_rows * $row_h}]
-puts [format "spine: %d wires, %.2f tracks/um, %.0f%% share -> %.2f um (%d rows)" \
-    $worst_cut $tracks_per_um [expr {100 * $bus_share}] $spine_h $spine_rows]
+puts [format "spine: %d wires, %d in the bands, %.2f tracks/um, %.0f%% share -> %.2f um (%d rows)" \
+    $worst_cut $band_wires $tracks_per_um [expr {100 * $bus_share}] $spine_h $spine_rows]
 
 # ==================================================================
 # Outline
@@ -168,9 +204,9 @@ create_blockage -region [list $core_x0 $row_hi $core_x1 $core_y1]
 # Pins
 # ==================================================================
 
-# Slots on the horizontal layers along one edge, every second track of
+# Slots on the horizontal layers along one edge, every step-th track of
 # M4 and M6, from the top of the range down.
-proc edge_slots {low high} {
+proc edge_slots {low high {step 2}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set slots {}
@@ -179,7 +215,7 @@ proc edge_slots {low high} {
         set index 0
         foreach y [$grid getGridY] {
             set y [expr {double($y) / $dbu}]
-            if {$y >= $low && $y <= $high && [incr index] % 2} {
+            if {$y >= $low && $y <= $high && ([incr index] - 1) % $step == 0} {
                 lappend slots [list $y $layer]
             }
         }
@@ -225,7 +261,10 @@ proc slice_of {name widths} {
 
 # Spine slots: the north row's buses from the top down and the south
 # row's from the bottom up, the column that the buses reach first
-# outermost, clock and core reset between the rows.
+# outermost, clock and core reset between the rows. A pin takes every
+# second track while those suffice. Where they run short, as on the west
+# edge, every track of M4 and M6 is a slot, and the slots left free are
+# spread evenly among the pins.
 proc place_spine_edge {master patterns from_west x middle low high} {
     set names  [ports_matching $patterns]
     set widths {}
@@ -258,28 +297,39 @@ proc place_spine_edge {master patterns from_west x middle low high} {
             lappend lower $name
         }
     }
-    set slots [edge_slots $low $high]
-    set free  [expr {[llength $slots] - [llength $upper] - [llength $lower] - [llength $middle]}]
+    set pins [expr {[llength $upper] + [llength $lower] + [llength $middle]}]
+    set slots [edge_slots $low $high 2]
+    if {[llength $slots] < $pins} {
+        set slots [edge_slots $low $high 1]
+    }
+    set free [expr {[llength $slots] - $pins}]
     if {$free < 0} {
         error "spine edge needs [expr {-$free}] more slots"
     }
-    set ordered [concat $upper [lrepeat [expr {$free / 2}] {}] $middle \
-        [lrepeat [expr {$free - $free / 2}] {}] [lreverse $lower]]
-    foreach port $ordered slot $slots {
-        if {$port eq ""} continue
-        lassign $slot y layer
+    puts [format "edge at x %.3f: %d pins on %d slots" $x $pins [llength $slots]]
+    set ordered [concat $upper $middle [lreverse $lower]]
+    for {set index 0} {$index < $pins} {incr index} {
+        set port [lindex $ordered $index]
+        lassign [lindex $slots [expr {$index * [llength $slots] / $pins}]] y layer
         place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
     }
 }
 
-# rasterizer on the west edge, backend on the east edge, both at the spine
-place_spine_edge $master {query_* result_*} 1 0      $spine_middle $spine_lo $spine_hi
+# Rasterizer on the west edge, backend on the east edge, both at the
+# spine. The ring and scan wires come down the west margin and turn
+# into the spine at its northwest and southwest corners, so the query
+# pins leave them one horizontal track each at those ends.
+set ring_ports [concat ring_clk ring_rst_n [ports_matching {ring_in_* ring_out_*}]]
+set test_ports [concat scan_en [ports_matching {scan_in* scan_out*}]]
+set ring_keep [expr {ceil([llength $ring_ports] / $tracks_per_um / $row_h) * $row_h}]
+set test_keep [expr {ceil([llength $test_ports] / $tracks_per_um / $row_h) * $row_h}]
+puts [format "west edge: %.2f um kept for the ring wires, %.2f um for scan" $ring_keep $test_keep]
+place_spine_edge $master {query_* result_*} 1 0      $spine_middle \
+    [expr {$spine_lo + $test_keep}] [expr {$spine_hi - $ring_keep}]
 place_spine_edge $master {update_*}         0 $die_w {}          $spine_lo $spine_hi
 
 # ring at the northwest corner, test ports at the southwest corner
-set ring_ports [concat ring_clk ring_rst_n [ports_matching {ring_in_* ring_out_*}]]
 place_edge $ring_ports [edge_slots [expr {$spine_hi + 1}] [expr {$die_h - 1}]] 0
-set test_ports [concat scan_en [ports_matching {scan_in* scan_out*}]]
 place_edge $test_ports [lreverse [edge_slots 1 [expr {$spine_lo - 1}]]] 0
 
 foreach bterm [$block getBTerms] {
