@@ -40,8 +40,8 @@ SLICE_CORNERS     ?= ss tt ff
 # floorplan and taps: the shares of the spine's M4 and M6 tracks and
 # of the slices' band tracks that the spine's height counts on
 TOP_TAP_DISTANCE  ?= 25
-TOP_BUS_SHARE     ?= 0.5
-TOP_BAND_SHARE    ?= 0.75
+TOP_BUS_SHARE     ?= 0.65
+TOP_BAND_SHARE    ?= 0
 
 # scan
 TOP_SCAN_FLOPS    ?= DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \

@@ -196,7 +196,7 @@ top-groute-reads:
 	@mkdir -p $(dir $(GROUTE_READS))
 	STAGE_IN=$(GROUTE_DB) READS_OUT=$(GROUTE_READS) $(PLACE_ROUTE) scripts/groute_reads.tcl > $(GROUTE_READS).log 2>&1 \
 	    || { tail -5 $(GROUTE_READS).log; exit 1; }
-	magick $(GROUTE_READS).ppm -scale 400%x100% -resize 600x $(GROUTE_READS).png
+	magick $(GROUTE_READS).ppm -scale 400%x100% -resize 450x -strip -colors 32 $(GROUTE_READS).png
 	cat $(GROUTE_READS).txt
 
 .PHONY: top-groute-reads

@@ -77,8 +77,9 @@ for {set cut 0} {$cut <= 4} {incr cut} {
 
 # Reserved M6 bands: the stretches of the slice's height that its
 # abstract leaves open on M6. A wire in a band keeps its spacing from
-# the obstructions on both sides, so a track counts only where the wire
-# and that spacing fit inside the opening.
+# the obstructions on both sides, and the slice may stand anywhere on
+# the track grid, so a band counts the whole pitches that fit in the
+# room left for the wire's centre line.
 set m6       [$tech findLayer M6]
 set m6_pitch [expr {double([$m6 getPitch]) / $dbu}]
 set m6_keep  [expr {(double([$m6 getWidth]) / 2 + [$m6 getSpacing]) / $dbu}]
@@ -103,7 +104,7 @@ if {$low < $slice_h} {
 set band_tracks 0
 foreach band $bands {
     lassign $band band_lo band_hi
-    incr band_tracks [expr {int(floor(($band_hi - $band_lo - 2 * $m6_keep) / $m6_pitch)) + 1}]
+    incr band_tracks [expr {int(floor(($band_hi - $band_lo - 2 * $m6_keep) / $m6_pitch))}]
 }
 puts [format "slice abstract: %d M6 bands, %d tracks a slice" [llength $bands] $band_tracks]
 
