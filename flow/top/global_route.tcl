@@ -48,6 +48,31 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 
+# The repairs above size the scan enable tree's buffers by slews that
+# they read on case-held nets, and left a BUFx2 driving 37 scan inputs,
+# which read 357 ps of slew against 320 ps once routed (run top-fp-13).
+# A buffer of the tree with more than 12 loads is made at least x4.
+set sized 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match BUF* $master]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend nets $output
+        set loads [expr {[llength [$output getITerms]] - 1}]
+        if {$loads > 12 && [regexp {^BUFx[23]_ASAP7_75t_(\w+)$} $master -> vt]} {
+            replace_cell [$inst getName] BUFx4f_ASAP7_75t_$vt
+            incr sized
+        }
+    }
+}
+puts "global_route: $sized scan enable buffers made x4"
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repaired.rpt
 
