@@ -200,3 +200,16 @@ top-groute-reads:
 	cat $(GROUTE_READS).txt
 
 .PHONY: top-groute-reads
+
+# The top's signal pins before and after a change of its floorplan, for
+# the integration notes. PIN_MOVES_OLD_DEF is the earlier release's
+# routed top; the table is committed, so rerun this after a change.
+PIN_MOVES_OLD_DEF  ?= build-1.0/quincy_hiz/final.def
+PIN_MOVES_OLD_NAME ?= release 1.0's routed top (commit a0cb987)
+PIN_MOVES_NEW_NAME ?= this release's routed top
+
+top-pin-moves:
+	python3 scripts/pin_moves.py $(PIN_MOVES_OLD_DEF) $(TOP)/final.def doc/quincy_hiz_pins.csv \
+	    "$(PIN_MOVES_OLD_NAME)" "$(PIN_MOVES_NEW_NAME)"
+
+.PHONY: top-pin-moves
