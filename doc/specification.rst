@@ -953,55 +953,229 @@ southwest corner. The port registers stand in regions 100 um in from each edge,
 whose input wire gives the hold margin at the fast corner. The top routes on M1
 to M7.
 
-9.7 Spine width
----------------
+9.7 Spine height
+----------------
 
-The spine width is set by the section that carries the most wires. Each lane
-has 142 query wires (140 payload bits, valid and ready) and 5 result wires, 147
-in all, so a slice has 441 at three lanes. Each update group has 213 wires. At
-a cut through the spine, the query buses of the slices east of the cut cross it
-from the west, and the update buses of the slices west of the cut cross it from
-the east, and ``clk`` and ``rst_n`` cross every cut. Moving the cut east by one
-column removes 2 x 441 query wires and adds 2 x 213 update wires, so the
-fullest section is the west end, which carries every query bus:
+The spine's height is set by the section that carries the most wires. Each
+lane has 142 query wires (140 payload bits, valid and ready) and 5 result
+wires, 147 in all, so a slice has 441 at three lanes. Each update group has
+213 wires. At a cut through the spine, the query buses of the slices east of
+the cut cross it from the west, the update buses of the slices west of the cut
+cross it from the east, and ``clk`` and ``rst_n`` cross every cut. The counts
+at the cuts are listed below, column 0 being the west column.
 
-- wires: 8 x 441 + 2 = 3,530,
-- horizontal tracks: M4 at 48 nm and M6 at 64 nm give 20.83 + 15.63 = 36.46
-  tracks per um,
-- half of them kept for the spine's own registers, the M6 supply straps and the
-  vias to the slice pins, 18.23 wires per um,
-- width: 3,530 / 18.23 = 193.6 um, which is 718 rows, 193.86 um.
+=========================  =====  ======  =====  =====
+Cut                        Query  Update  Clock  Wires
+=========================  =====  ======  =====  =====
+West end                   3,528  0       2      3,530
+Between columns 0 and 1    2,646  426     2      3,074
+Between columns 1 and 2    1,764  852     2      2,618
+Between columns 2 and 3    882    1,278   2      2,162
+East end                   0      1,704   2      1,706
+=========================  =====  ======  =====  =====
 
-The same steps gave 2,354 wires and 129.3 um at two lanes, the width of the
-first top placement. The reserved M6 bands over the slices are not counted.
+The west end is also where the query pins meet their port registers, 100 um in
+from the edge (section 9.8). Between the edge and the registers the cut also
+carries the wires from the registers back west to the west column's query
+pins, which begin 21.5 um in from the slice's edge, so the busiest cut lies
+about 60 um in from the edge. The global routes of section 9.9 count 3,740 to
+3,890 nets across it.
 
-9.8 Top outline
----------------
+The spine carries its wires on the horizontal layers M4 (48 nm pitch) and M6
+(64 nm pitch), 20.83 + 15.63 = 36.46 tracks per um. Over each slice row the
+reserved M6 bands (section 9.5) run the length of the die, and the top may
+route in them. The slice's abstract leaves each band open over 9.472 um. A
+wire of 32 nm keeps 32 nm from the obstruction on either side, so its centre
+line has 9.376 um of room, which holds 146 whole pitches of 64 nm wherever the
+slice stands on the track grid: 730 tracks a slice, 1,460 across any cut
+through both rows. On the top's track grid the slices hold 733 (north row) and
+732 (south row).
+
+The first revision kept half of the spine's tracks for the wiring of the
+spine's own registers, the M6 supply straps and the drops to the slice pins,
+18.23 wires per um, and counted no band: 3,530 / 18.23 = 193.6 um, 718 rows,
+193.86 um. Counting 75% of the band tracks, 1,095 wires, would leave 2,435
+wires to the spine and a height of 133.65 um (495 rows), a die of 379,622 um2.
+The global routes and detailed routes of section 9.9 showed that this does
+not hold:
+
+- the router kept the buses in the spine in every run and put under 1% of
+  the bands' track length to use, since the busiest cut, 60 um in from the
+  west edge, has both ends of its wires in the spine, and a bus wire in a
+  band can only be repeated where it comes back to the spine,
+- at 133.65 um that cut carried 3,838 nets on the spine's 4,873 M4 and M6
+  tracks, 79% of them, and detailed routing did not complete (run
+  top-fp-12),
+- at 149.04 um the same cut carried 3,786 to 3,918 nets on 5,434 tracks,
+  70 to 72%, and detailed routing completed in seven passes (runs top-fp-8
+  and top-fp-13).
+
+Release 1.1 therefore counts no band and lets the buses take 65% of the
+spine's tracks at the plan's west-end count:
+
+- height: 3,530 / (36.46 x 0.65) = 149.0 um, which is 552 rows, 149.04 um.
+
+This misses the area target of 380,000 um2 (section 9.8). The bands stay
+open and empty, a reserve for the router.
+
+9.8 Top outline and pins
+------------------------
 
 The top's die follows from the slice die, the channels, the spine and margins
-of 8.1 um west, 5.4 um east and 2.7 um north and south. The west margin carries
-the ring and scan wires from the corners to the spine. The figures are listed
-below. The two-lane top gives a slice die of (866.8 - 28.5) / 4 = 209.58 um by
-(416.6 - 5.4 - 129.3) / 2 = 140.95 um, 2.33 um and 2.71 um more than its core.
-At three lanes the same margins on the estimated core of section 9.1 give a
-slice die of 215.19 x 144.73 um. Run top-place-3 placed the slice die of run
-slice-place-3, 215.03 x 144.18 um.
+of 8.1 um west, 5.4 um east and 2.7 um north and south. The figures are listed
+below with those of the first revision. The width is rounded up to the 0.054 um
+site.
 
-=========  =================================  =====================  ======================  ===================
-Figure     Formed as                          Two lanes, placed      Three lanes, estimate   Three lanes, placed
-=========  =================================  =====================  ======================  ===================
-Slice die  section 9.1                        209.58 x 140.95 um     215.19 x 144.73 um      215.03 x 144.18 um
-Width      8.1 + 4 x slice + 3 x 5.0 + 5.4    866.8 um               889.3 um                888.62 um
-Height     2.7 + 2 x slice + spine + 2.7      416.6 um               488.7 um                487.62 um
-Spine      section 9.7                        129.3 um               193.86 um               193.86 um (718 rows)
-Channels   section 9.6                        5.0 um                 5.0 um                  5.0 um
-=========  =================================  =====================  ======================  ===================
+=========  =================================  ===================  ===================
+Figure     Formed as                          First revision       Release 1.1
+=========  =================================  ===================  ===================
+Slice die  section 9.1                        214.92 x 144.18 um   214.92 x 144.18 um
+Width      8.1 + 4 x slice + 3 x 5.0 + 5.4    888.192 um           888.192 um
+Height     2.7 + 2 x slice + spine + 2.7      487.62 um            442.80 um
+Spine      section 9.7                        193.86 um            149.04 um
+Die area   width x height                     433,100 um2          393,291 um2
+Channels   section 9.6                        5.0 um               5.0 um
+=========  =================================  ===================  ===================
 
-The west edge at the spine offers one slot on every second M4 and M6 track,
-193.86 x 18.23 = 3,534 slots for the 3,528 query and result pins, ``clk`` and
-``rst_n``. The longest spine run, from the west edge to the query pins of the
-east column, is about 800 um.
+The die area is 9.2% below the first revision's, and 3.5% over the target of
+380,000 um2, which needs a spine of at most 134.08 um.
 
+A pin takes one slot on a horizontal track of M4 or M6 at the die edge. The
+west edge at the spine carries the 3,528 query and result pins, ``clk`` and
+``rst_n``, 3,530 in all, and the east edge the 1,704 update pins. The counts
+at 149.04 um are listed below.
+
+=========================================  =========  =========
+Slots                                      West edge  East edge
+=========================================  =========  =========
+Every second M4 and M6 track of the spine  2,718      2,718
+Every M4 and M6 track of the spine         5,434      5,434
+Every track, less the ring and scan ends   5,128      \-
+Pins                                       3,530      1,704
+=========================================  =========  =========
+
+The east edge keeps the first revision's rule of one pin on every second
+track. The west edge needs every track. The ring wires enter the spine at its
+northwest corner and the scan wires at its southwest corner, down the west
+margin, so the query pins leave them one horizontal track each there: 2.97 um
+(100 ring wires) at the top of the spine and 5.40 um (195 scan wires) at its
+bottom. The other 5,128 tracks take the 3,530 pins, and the 1,598 free slots
+are spread evenly between them, so 69% of those tracks hold a pin. The order
+along the edge is the first revision's: the north row's buses from the top
+down and the south row's from the bottom up, the column that the buses reach
+first outermost, with ``clk`` and ``rst_n`` between the rows. The ring ports
+stand on the west edge above the spine and the scan ports below it, on every
+second M4 and M6 track, as before.
+
+Pins on the band tracks beside the west column were tried and given up. The
+router took about 1,000 of those wires down the 8.1 um west margin to the
+spine instead of along the bands, and detailed routing there did not complete
+(run top-fp-1, section 9.9).
+
+A bus wire reaches a band from the spine by a climb on M7 over the slice, and
+leaves it by a drop on M7, each with a V6 at both ends, so a wire in a band
+passes at least four V6 transitions. M7 runs vertically at a 64 nm pitch. The
+top's M7 supply straps of 0.544 um, one every 2.7 um of either net, need
+72 nm of spacing, so each blocks 11.25 tracks, which leaves 61.9 tracks in
+every 5.4 um, or 11.46 per um. The query stretch of a slice's pin edge (37%
+of 214.92 um, 79.5 um) has about 911 M7 tracks over it for its 441 wires, and
+the update stretch (46%, 98.9 um) about 1,133 for its 213 wires. A climb or a
+drop to the band nearest the spine is 10.5 to 20.0 um long, and to the
+farthest 124.2 to 133.6 um. A wire in a band cannot be repeated over the
+slice, so a long bus would have to come back to the spine every 150 to 225 um
+for a repeater, at the cost of another climb and drop. Each row keeps its
+buses in its own bands: a south-row bus in a north band would cross the spine
+on M7 twice and take up to 882 of the 911 M7 tracks over a query stretch.
+
+The port registers stand in regions of the spine's full row height, 100 um in
+from each edge, sized at 50% density. The west region holds 3,528 registers of
+1,286 um2 and is 17.33 um wide (108.05 to 125.39 um), the east region 1,704
+registers of 621 um2 and 8.37 um wide (774.47 to 782.84 um). The longest query
+run goes from the west region to the farthest query pin of the east column, at
+768.9 um, about 644 um along the spine and up to 74 um across it, about
+718 um in all. The update buses run from the east region to column 0's
+update pins, which begin at 122.0 um, about 653 um along the spine. Both are
+repeated in the spine, within the budget of 600 ps at SS (section 11.3) with
+the derates of section 11.1.
+
+The ring's 100 ports and the 195 scan ports reach the spine down the west
+margin on M3 (36 nm pitch, 225 tracks in 8.1 um) and M5 (48 nm pitch, 168
+tracks), 393 vertical tracks, of which the ring takes 100 north of the spine
+and scan 195 south of it.
+
+The top's own cells, 52,511 of them with 6,039 um2 (taps and fill left out),
+stand in the spine's rows, 874.69 x 148.50 um, which is 4.6% of that area (run
+top-fp-13). The first revision had 55,577 cells with 6,311 um2 in 874.69 x
+193.32 um, 3.7%.
+
+9.9 Spine height by global route
+--------------------------------
+
+Each floorplan was taken to global route, with the repairs that follow it,
+and read for the nets across each cut, the wire in the bands and the worst
+paths (``make top-groute-reads``). The runs are listed below. Setup is the
+worst slack at SS and hold at FF after the repairs of the global-route stage,
+"over" counts the gcell edges beyond the router's adjusted capacity (the
+router reports free tracks on each), and "cut" the nets across the spine 60 um
+in from the west edge. Detailed routing gives the router's violations after
+its first pass and at its end.
+
+=========  =========  ================================  ======  =====  ======  =====  =====  =====================
+Run        Spine      Change                            Setup   Hold   Over    Cut    Bands  Detailed route
+=========  =========  ================================  ======  =====  ======  =====  =====  =====================
+top-fp-1   133.38 um  1,098 west pins on band tracks    +30.2   +8.1   399     3,528  2.4%   195,785, 183,914 after
+                                                                                             3 passes, stopped
+top-fp-2   119.61 um  1,349 west pins on band tracks    -113.4  +9.4   776     3,394  2.7%   \-
+top-fp-3   133.38 um  every west pin in the spine       -45.2   +10.0  89      3,746  0.4%   \-
+top-fp-4   119.61 um  every west pin in the spine       -89.2   +9.2   1,413   3,556  0.4%   \-
+top-fp-5   133.38 um  top-fp-3, clock nets on M5 to M7  -1.9    +10.1  1,740   3,749  0.3%   220,398, 164,710 after
+                                                                                             2 passes, stopped
+top-fp-6   119.61 um  top-fp-4, clock nets on M5 to M7  -92.1   -4.7   856     3,578  0.3%   \-
+top-fp-7   133.38 um  top-fp-5, spine's M4 and M6 at    -175.6  +5.9   96,414  3,740  0.6%   \-
+                      60% between the port regions
+top-fp-8   149.04 um  no band counted, 65% share        +42.8   +9.9   2,248   3,786  0.3%   114,421, 0 after
+                                                                                             8 passes
+top-fp-9   161.46 um  no band counted, 60% share        +53.1   +10.0  2,100   3,802  0.5%   84,119, 0 after
+                                                                                             7 passes
+top-fp-11  133.38 um  ring and scan ends kept           -34.0   +10.1  547     3,842  0.3%   247,319, 152,280 after
+                                                                                             8 passes, stopped
+top-fp-12  133.65 um  top-fp-11 with the band count     -9.5    +10.0  539     3,838  0.4%   246,053, 92,896 after
+                      of DR-31                                                               15 passes, stopped
+top-fp-13  149.04 um  top-fp-8 with the ring and scan   +38.3   +10.1  1,884   3,918  0.3%   80,662, 0 after
+                      ends kept                                                              7 passes
+top-fp-14  149.04 um  top-fp-13, slew margin 30%        +40.8   +10.1  \-      \-     \-     79,685, 0 after
+                                                                                             6 passes
+top-fp-15  149.04 um  top-fp-13, scan enable buffers    +11.2   +9.7   331     3,921  0.3%   79,570, 0 after
+                      with over 12 loads made x4                                             7 passes
+=========  =========  ================================  ======  =====  ======  =====  =====  =====================
+
+Run top-fp-10 was top-fp-11 with the clock nets held to M5 to M7, stopped
+before detailed routing when that hold was found to make no difference to the
+routed clock: its global route sends the root net partly over M2, which made
+the top's registers read up to 115 ps later at global route, while the
+detailed router runs it on M6 with the hold or without it, as in the first
+revision.
+
+The router kept the buses in the spine in every run. Band pins (runs top-fp-1
+and top-fp-2) were routed down the 8.1 um west margin, where detailed
+routing stalled, most of its violations within 25 um of the west edge. A
+lower spine with every pin in the spine missed setup by about 90 ps (runs
+top-fp-4 and top-fp-6), through ten repeaters of 55 to 65 ps each on a run to
+the east column. Taking capacity from the spine did not move wires to the
+bands either: in run top-fp-7 they went to M2 and overflowed. At 133.38 and
+133.65 um the detailed router did not complete, its violations standing on M6
+and M4 in the middle of the spine between 200 and 500 um from the west edge,
+where the query buses of the east columns and the update buses of the west
+columns run side by side. At 149.04 um it completed. Sign-off's electrical
+check then found 117 scan inputs of the west port registers at 357 ps of
+slew against 320 ps, behind a BUFx2 that the repairs at global route had
+left on 37 of them (run top-fp-13). A larger slew margin for those repairs
+made it worse (236 pins, run top-fp-14), so the stage now makes every buffer
+of the scan enable tree with more than 12 loads at least x4 (19 buffers,
+run top-fp-15). The routed layout of release 1.1 is run top-fp-15: +45.9 ps
+setup at SS and +9.7 ps hold at FF at the end of the routing stage, and
+52,511 cells of the top's own, 7,736 of them hold buffers against 13,815 in
+the first revision.
 
 10 Power grid and IR drop
 =========================
@@ -1011,29 +1185,36 @@ straps across the whole core, and M6 straps in the stretches between the
 reserved bands, two pairs in each stretch. Over the banks the M5 straps reach
 the banks' M4 supply bars. The M6 straps are the slice's supply pins. No point
 under a band lies more than 4.7 um (half a band) from an M6 strap, where one
-band of a third of the height would leave about 22 um.
+band of a third of the height would leave about 23.7 um.
 
-The top crosses the slices with M7 straps of 0.544 um, one every 5.4 um, which
-are its supply pins, and brings them down to its cell rails in the spine on M5
-and M6. The M7 straps land on each slice's M6 straps. The chip feeds the M7
-straps where its own M8 straps cross them, at a pitch of at most 10.8 um for
-each net, as the integration notes state. At 21.6 um the top's drop read
-2.62% on VDD, over its share, with the lowest voltages at the slices (run
-top-signoff-4). The top places no straps in the
-slices' reserved M6 bands. The top's drop analysis takes its sources at the M8
+The top crosses the slices with M7 straps of 0.544 um, one every 5.4 um for
+each net, which are its supply pins, and brings them down to its cell rails in
+the spine on M5 and M6. The M7 straps land on each slice's M6 straps. The chip
+feeds the M7 straps where its own M8 straps cross them, at a pitch of at most
+10.8 um for each net, as the integration notes state. At 21.6 um the first
+revision's drop read 2.62% on VDD, over its share, with the lowest voltages at
+the slices (run top-signoff-4). The top places no straps in the slices'
+reserved M6 bands. The top's drop analysis takes its sources at the M8
 crossings.
 
-The static drop limit of 3% for each rail is shared between the levels, because
-their drops add. The slice has 0.75% and the top 2.25%, which is 5.25 mV and
-15.75 mV at the nominal 0.7 V. The top takes the larger share because its
-straps carry the current of all eight slices, about 0.9 A for the unit
-(633 mW, run top-signoff-5), while a slice strap carries only its own
-slice's current over a short run. Sign-off reads 1.92% on VDD and 1.98% on
-VSS in the top (run top-signoff-5) and 0.54% in the slice (run
-slice-signoff-2). The analysis takes 3.5 mW
-for each ``fakeram_256x128`` and 0.8 mW for each ``fakeram7_256x32``, which is
-28.8 mW of macro power in a slice and 230.4 mW in the unit. Cell power comes
-from the activity of the sustained workload run.
+The grid of release 1.1 keeps every pitch and width of the first revision.
+Only the spine is lower, 149.04 um against 193.86 um, so it holds 14 M6
+straps of each net where it held 18, over about the same cells. The slices stand
+under the same M7 straps and M8 crossings as before.
+
+The static drop limit of 3% for each rail is shared between the levels,
+because their drops add. The slice has 0.75% and the top 2.25%, which is
+5.25 mV and 15.75 mV of the nominal 0.7 V against which sign-off states the
+drop. The unit draws about 0.9 A (633 mW, run ms-1). A 10.8 um segment of
+an M7 strap feeds 5.4 x 10.8 um of slice and drops well under 1 mV, so the
+M7 straps between the M8 crossings do not set the top's drop. The analysis
+does not say which part of the grid does, and that is open. Sign-off reads
+1.92% on VDD and 1.98% on VSS in the first revision's top (run ms-1), with the
+lowest voltages at slice pins, and 0.54% in the slice (run slice-signoff-2).
+The new outline's figure is given by its sign-off run (section 9.9). The
+analysis takes 3.5 mW for each ``fakeram_256x128`` and 0.8 mW for each
+``fakeram7_256x32``, which is 28.8 mW of macro power in a slice and 230.4 mW
+in the unit. Cell power comes from the activity of the sustained workload run.
 
 
 11 Timing
@@ -1077,12 +1258,14 @@ period from its port, with no hold check.
 A path from a top port register to a slice input register, or from a slice
 output register to a top result register, has one cycle of 909 ps. The top
 spends 66% of it, 600 ps, on the clock-to-output of its register and up to
-about 800 um of repeated spine wire. The first top placement (two lanes) met
-this budget, its worst path running from the east port register to slice 0's
-``update_max[13]``. At three lanes, with spine runs of about 650 um, run
-top-place-3 met it with 2.2 ps to spare (51.9 ps against the slice views of
-run top-place-3a), after the first repair round was held to large repeaters. Should routing lose that margin, the port registers
-get a register region for each column. The slice keeps the other 309 ps, or
+about 710 um of repeated spine wire (section 9.8). The first top placement
+(two lanes) met this budget, its worst path running from the east port
+register to slice 0's ``update_max[13]``. At three lanes, with spine runs of
+about 650 um, run top-place-3 met it at placement with 2.2 ps to spare, after
+the first repair round was held to large repeaters, and the first revision's
+routed top with 35.8 ps (run ms-1). Section 9.9 gives the routed figure of
+release 1.1. Should routing lose that margin, the port registers get a
+register region for each column. The slice keeps the other 309 ps, or
 284 ps after the uncertainty, for a short route between the pin and a register
 placed beside it.
 
