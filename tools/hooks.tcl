@@ -8,9 +8,10 @@
 # before it was moved here.
 
 # Hold repair that keeps nothing in hand at endpoints that already meet
-# the margin (laypnr's -hold_missed_only).
-proc repair_hold_missed {margin} {
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+# the margin (laypnr's -hold_missed_only). Further options of
+# repair_timing follow the margin.
+proc repair_hold_missed {margin args} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only {*}$args
 }
 
 # The skew bound of laypnr's tree builder, as options to add to
