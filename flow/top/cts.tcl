@@ -68,8 +68,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # register, late, so the derates on the whole tree stand between them.
 # The kit's hold buffers give that delay in a fraction of the cells
 # that plain buffers take, so they are allowed for this repair alone.
+# Only the ends under the margin are padded.
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold_missed $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 
 # Every port that switches meets a buffer first. Hold repair puts hold

@@ -43,9 +43,12 @@ global_route -start_incremental
 repair_design_case_ports -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# hold cells as behind the tree
+# Hold cells as behind the tree. Only the ends under the margin are
+# padded: a repair that also kept slack in hand at the others put 5,756
+# hold buffers into release 1.0's top when 43 registers lay under the
+# margin at FF (record hold-classes-1).
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold_missed $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 
 # The repairs above size the scan enable tree's buffers by slews that
