@@ -1103,9 +1103,9 @@ margin on M3 (36 nm pitch, 225 tracks in 8.1 um) and M5 (48 nm pitch, 168
 tracks), 393 vertical tracks, of which the ring takes 100 north of the spine
 and scan 195 south of it.
 
-The top's own cells, 52,511 of them with 6,039 um2 (taps and fill left out),
+The top's own cells, 51,672 of them with 5,911 um2 (taps and fill left out),
 stand in the spine's rows, 874.69 x 148.50 um, which is 4.6% of that area (run
-top-fp-13). The first revision had 55,577 cells with 6,311 um2 in 874.69 x
+top-fp-16). The first revision had 55,577 cells with 6,311 um2 in 874.69 x
 193.32 um, 3.7%.
 
 9.9 Spine height by global route
@@ -1147,6 +1147,8 @@ top-fp-14  149.04 um  top-fp-13, slew margin 30%        +40.8   +10.1  \-      \
                                                                                              6 passes
 top-fp-15  149.04 um  top-fp-13, scan enable buffers    +11.2   +9.7   331     3,921  0.3%   79,570, 0 after
                       with over 12 loads made x4                                             7 passes
+top-fp-16  149.04 um  top-fp-15, hold repairs pad      +21.0   +4.2   157     3,916  0.3%   85,831, 0 after
+                      only the ends under the margin                                         30 passes
 =========  =========  ================================  ======  =====  ======  =====  =====  =====================
 
 Run top-fp-10 was top-fp-11 with the clock nets held to M5 to M7, stopped
@@ -1172,10 +1174,11 @@ slew against 320 ps, behind a BUFx2 that the repairs at global route had
 left on 37 of them (run top-fp-13). A larger slew margin for those repairs
 made it worse (236 pins, run top-fp-14), so the stage now makes every buffer
 of the scan enable tree with more than 12 loads at least x4 (19 buffers,
-run top-fp-15). The routed layout of release 1.1 is run top-fp-15: +45.9 ps
-setup at SS and +9.7 ps hold at FF at the end of the routing stage, and
-52,511 cells of the top's own, 7,736 of them hold buffers against 13,815 in
-the first revision.
+run top-fp-15). The hold repairs of the tree and global-route stages then
+padded only the ends under their margin (run top-fp-16, section 11.5). The
+routed layout of release 1.1 is run top-fp-16: +43.2 ps setup at SS and
++8.7 ps hold at FF at the end of the routing stage, and 51,672 cells of the
+top's own, 7,023 of them hold buffers against 13,815 in the first revision.
 
 10 Power grid and IR drop
 =========================

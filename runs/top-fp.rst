@@ -61,6 +61,8 @@ top-fp-14  149.04 um  top-fp-13, slew margin of 30% at        +40.8   +10.1  not
                       global route                                           read    read   read   +41.9 / +9.7 ps
 top-fp-15  149.04 um  top-fp-13, scan enable buffers with     +11.2   +9.7   331     3,921  0.3%   79,570; 0 after 7 passes,
                       more than 12 loads made x4                                                   +45.9 / +9.7 ps
+top-fp-16  149.04 um  top-fp-15, hold repairs pad only the    +21.0   +4.2   157     3,916  0.3%   85,831; 0 after 30 passes,
+                      ends under the margin                                                        +43.2 / +8.7 ps
 =========  =========  ======================================  ======  =====  ======  =====  =====  ==========================
 
 Run top-fp-10 was top-fp-11 with the clock nets held to M5 to M7 (global
@@ -69,7 +71,7 @@ in the routed clock. The maps of all other runs are in ``runs/images``
 (``top-fp-N.png``): blue is empty, green half full, red full, for the
 spine's M4 and M6 and the bands' M6; dark grey marks the slices.
 
-.. image:: images/top-fp-15.png
+.. image:: images/top-fp-16.png
 
 3 Findings
 ==========
@@ -117,6 +119,14 @@ every wire there has both ends in the spine.
   The global-route stage now makes every buffer of the scan enable tree with
   more than 12 loads at least x4, which took 19 buffers, and the electrical
   and slack checks pass (top-fp-15, 13 of 13 and 36 of 36 items).
+- Hold buffers (top-fp-16). Record hold-classes-1 found that 99% of release
+  1.0's hold buffers stand between input ports and their registers, set by
+  the 5% derates on both clock paths, and that the repairs at the tree and
+  global-route stages kept slack in hand at ends that already met the
+  margin. With both repairs padding only the ends under the margin, the
+  routed top holds 7,023 hold buffers against 7,736 (top-fp-15) and 13,815
+  (release 1.0). Detailed routing then took 30 passes, its last 200 to 400
+  violations at the scan and ring corners of the west edge.
 
 4 Decision
 ==========
@@ -129,24 +139,24 @@ and 3.5% over the target of 380,000 um2. Three floorplans within the target
 not complete detailed routing, so the target is listed as missed with this
 figure and its cause in ``signoff/pending`` (row ``top_area``).
 
-The routed layout is run top-fp-15, at commit 8aaf98c. Its figures at the
+The routed layout is run top-fp-16, at commit f742476. Its figures at the
 end of the routing stage (the router's own extraction) are listed below with
 those of release 1.0's routed top (record top-route-1, runs cells-1 and
 flat-3).
 
 ==================================  ==============  ==============
-Figure                              Release 1.0     top-fp-15
+Figure                              Release 1.0     top-fp-16
 ==================================  ==============  ==============
 Die                                 433,100 um2     393,291 um2
 Spine                               193.86 um       149.04 um
-Setup at SS, routing stage          +34 ps          +45.9 ps
-Hold at FF, routing stage           +2.3 ps         +9.7 ps
-Detailed route, first pass          28,938          79,570
-Own cells                           55,577          52,511
-Repeaters                           23,100          33,376
-Hold buffers                        13,815          7,736
+Setup at SS, routing stage          +34 ps          +43.2 ps
+Hold at FF, routing stage           +2.3 ps         +8.7 ps
+Detailed route, first pass          28,938          85,831
+Own cells                           55,577          51,672
+Repeaters                           23,100          33,250
+Hold buffers                        13,815          7,023
 Setup repair buffers                7,505           172
-Cell area (taps and fill left out)  6,311 um2       6,039 um2
+Cell area (taps and fill left out)  6,311 um2       5,911 um2
 Spine rows                          874.69 x        874.69 x
                                     193.32 um       148.50 um
 Cell utilization of the spine rows  3.7%            4.6%
@@ -156,7 +166,7 @@ Top-fp-13, before the scan enable fix, had the same cells. Its worst setup
 endpoint at the end of routing was ``g_slice[2].u_slice/query_dzdx[2]``
 (+52.7 ps), a run from the west port registers to the third column, and its
 worst hold endpoint ``update_max_q[576]`` at its scan input (+9.6 ps).
-Sign-off's figures on top-fp-15 are in record top-signoff-6.
+Sign-off's figures on top-fp-16 are in record top-signoff-6.
 
 5 Not done
 ==========
