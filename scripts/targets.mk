@@ -213,3 +213,25 @@ top-pin-moves:
 	    "$(PIN_MOVES_OLD_NAME)" "$(PIN_MOVES_NEW_NAME)"
 
 .PHONY: top-pin-moves
+
+# ==================================================================
+# Hold buffers by path class
+# ==================================================================
+
+# The top's hold buffers sorted by the path that each one fixes, read
+# from its routed DEF with the slice's abstract and fast view. It
+# builds nothing.
+HOLD_CLASSES_DEF   ?= $(TOP)/final.def
+HOLD_CLASSES_VIEWS ?= $(TOP)/slice
+HOLD_CLASSES_OUT   ?= $(CHECK_OUT)/hold
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_CLASSES_OUT)
+	@rm -f $(HOLD_CLASSES_OUT)/classes.txt
+	PLATFORM_DIR=$(CHECK_PLATFORM) HOLD_DEF=$(HOLD_CLASSES_DEF) HOLD_LEFS=$(HOLD_CLASSES_VIEWS)/hiz_slice.lef \
+	HOLD_LIBS=$(HOLD_CLASSES_VIEWS)/hiz_slice_ff.lib HOLD_SDC=constraints/quincy_hiz.sdc \
+	HOLD_LIST=$(HOLD_CLASSES_OUT)/buffers.txt HOLD_SUMMARY=$(HOLD_CLASSES_OUT)/classes.txt \
+	    $(CHECK_OPENROAD) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/classes.log 2>&1 \
+	    || { grep -v 'Warning\|STA-1212\|ODB-0' $(HOLD_CLASSES_OUT)/classes.log | tail -5; exit 1; }
+	@cat $(HOLD_CLASSES_OUT)/classes.txt
