@@ -6,7 +6,8 @@
 # for every slice instance), FLAT_SDC, FLAT_MODE, FLAT_CORNER, FLAT_CLOCKS
 # (propagated or ideal), FLAT_SLICES (instances expected) and
 # FLAT_REPORT. The figures go to FLAT_REPORT as FIGURE lines, which
-# flat_timing_summary.tcl reads, and the constraints as read beside it.
+# flat_timing_summary.tcl reads, and the constraints as read and the
+# nets joined across the slice edges beside it.
 # An input that is missing, unread or unmatched stops the run with exit 1.
 
 sta::suppress_msg 1212
@@ -96,18 +97,28 @@ puts "flat_timing: [llength $slices] slices linked, $all_cells instances"
 # ==================================================================
 
 # Every copy of the slice takes the slice's own extraction, and the top
-# its own. A net that either file leaves out stops the run.
+# its own. Both cut a net that crosses a slice's edge at the slice pin,
+# and the timer keeps one network for each net, so the file read last
+# would leave such a net with its pin loads alone. Those nets are read
+# a third time, last, with both parts joined at the pin. Each network
+# is reduced as it is read, which keeps the session near 3.3 GB.
 foreach inst $slices {
     strict "slice SPEF for [get_full_name $inst]" \
-        [list read_spef -path [get_full_name $inst] $::env(FLAT_SLICE_SPEF)]
+        [list read_spef -reduce -path [get_full_name $inst] $::env(FLAT_SLICE_SPEF)]
 }
-strict "top SPEF" [list read_spef $::env(FLAT_TOP_SPEF)]
+strict "top SPEF" [list read_spef -reduce $::env(FLAT_TOP_SPEF)]
+set joined_spef [file rootname $::env(FLAT_REPORT)]_edges.spef
+if {[catch {exec python3 [file join [file dirname [info script]] flat_spef_join.py] \
+                $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $joined_spef \
+                {*}[lmap inst $slices {get_full_name $inst}]} message]} {
+    halt "joining the nets across the slice edges: $message"
+}
+puts $message
+strict "nets across the slice edges" [list read_spef -reduce $joined_spef]
 
 # The report names each driver whose net lacks parasitics, and each
-# whose network misses some loads. Nets that cross a slice's edge are
-# listed there although the timer joins the two files at the slice pin,
-# and a driver with no load has no wire to extract. Any other entry is
-# a net that neither file covers.
+# whose network misses some loads. A driver with no load has no wire to
+# extract. Any other entry is a net that no file covers whole.
 proc owner {pin} {
     foreach name $::inside {
         if {[string first "$name/" [get_full_name $pin]] == 0} {
@@ -117,13 +128,26 @@ proc owner {pin} {
     return top
 }
 set inside [lmap inst $slices {get_full_name $inst}]
+proc loads {driver} {
+    set own [expr {[get_property $driver is_port] ? "" : [get_full_name [get_cells -of_objects $driver]]}]
+    set count 0
+    foreach pin [get_fanout -from $driver -pin_levels 1 -flat] {
+        if {[get_property $pin is_port]} {
+            if {$pin ne $driver} {
+                incr count
+            }
+        } elseif {[get_full_name [get_cells -of_objects $pin]] ne $own} {
+            incr count
+        }
+    }
+    return $count
+}
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_drivers] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_drivers]} {
     halt "parasitic annotation report not understood"
 }
 set unannotated 0
-set joined      0
 set section     ""
 set driver      ""
 foreach line [split $annotation \n] {
@@ -137,27 +161,23 @@ foreach line [split $annotation \n] {
         if {$driver eq ""} {
             halt "annotation report names $name, which is not found"
         }
-        if {$section eq "none"} {
-            set net [get_nets -of_objects $driver]
-            if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-                incr unannotated
-                puts "flat_timing: no parasitics on the net of $name"
-            }
-        } else {
-            incr joined
+        # The loads are found over the whole net, through the slice
+        # pins, where a net object holds one level of hierarchy alone.
+        # Pins of the driver's own cell are reached through the cell.
+        if {$section eq "none" && [loads $driver] > 0} {
+            incr unannotated
+            puts "flat_timing: no parasitics on the net of $name"
         }
     } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
         set load [get_pins -quiet $name]
         if {$load eq ""} {
             halt "annotation report names $name, which is not found"
         }
-        if {[owner $load] eq [owner $driver]} {
-            incr unannotated
-            puts "flat_timing: the net of [get_full_name $driver] has no parasitics to $name"
-        }
+        incr unannotated
+        puts "flat_timing: the net of [get_full_name $driver] has no parasitics to $name"
     }
 }
-puts "flat_timing: $unannotated_drivers drivers without parasitics, $partial_drivers partly, $joined across a slice edge"
+puts "flat_timing: $unannotated_drivers drivers without parasitics, $partial_drivers partly"
 if {$unannotated > 0} {
     halt "$unannotated nets or loads have no parasitics"
 }
@@ -401,20 +421,31 @@ foreach {check option} {pulse_width -min_pulse_width period -min_period} {
 
 # Paths that cross a slice's edge: top to slice, slice to top and
 # slice to slice (the ring). The worst of each kind in figures and in
-# full, and the worst few of the whole design in full.
+# full, and the worst few of the whole design in full. The search runs
+# through one slice's edge at a time, which keeps the session within
+# its memory, and each endpoint keeps its worst path.
 set edge_pins [get_pins -of_objects $slices]
 set fields {-fields {slew capacitance fanout} -digits 1}
 foreach {side label} {max setup min hold} {
+    set endpoints {}
+    foreach inst $slices {
+        set ends [find_timing_paths -through [get_pins -of_objects $inst] -path_delay $side \
+                      -group_path_count 1000000 -endpoint_path_count 1]
+        # Path ends die with the next search, so each one's pins are kept.
+        foreach end $ends {
+            set finish [get_property $end endpoint]
+            set key    [get_full_name $finish]
+            set slack  [get_property $end slack]
+            if {![dict exists $endpoints $key] || $slack < [lindex [dict get $endpoints $key] 0]} {
+                dict set endpoints $key [list $slack [get_property $end startpoint] $finish]
+            }
+        }
+    }
     set worst   {}
     set failing {}
-    set ends [find_timing_paths -through $edge_pins -path_delay $side \
-                  -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-    # Path ends die with the next search, so each one's pins are kept.
-    foreach end $ends {
-        set start [get_property $end startpoint]
-        set finish [get_property $end endpoint]
+    dict for {key path} $endpoints {
+        lassign $path slack start finish
         set kind  [expr {[owner $start] eq "top" ? "top" : "slice"}]_to_[expr {[owner $finish] eq "top" ? "top" : "slice"}]
-        set slack [get_property $end slack]
         if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
             dict set worst $kind [list $slack $start $finish]
         }
@@ -422,7 +453,7 @@ foreach {side label} {max setup min hold} {
             dict incr failing $kind
         }
     }
-    figure ${label}_crossing_endpoints [llength $ends]
+    figure ${label}_crossing_endpoints [dict size $endpoints]
     foreach kind {top_to_slice slice_to_top slice_to_slice} {
         if {[dict exists $worst $kind]} {
             lassign [dict get $worst $kind] slack start finish
