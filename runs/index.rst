@@ -31,6 +31,7 @@ ci-clean-4         996ff08   3      detailed place     not read   not read   no 
 slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.6      0      0      16,751 (55.4%)
 top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.8      0      0      433,309 (die)
 eco-revb-1         e584dd8   3      ECO, timing        +25.4      0          +2.5      0      n/a    16,759 (55.5%)
+hold-missed-1      untagged  3      timing groups      +27.9      0          +5.6      n/a    n/a    433,309 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -78,6 +79,18 @@ revisions passing, in 2 h 58 min (record ms-1). It signs off release
 machine on the release's code and passed in 24 min 26 s (record
 ci-clean-5).
 
+On the layouts of release 1.0, run hold-classes-1 (``make
+hold-classes``) sorted the top's 13,815 hold buffers by the path that each
+fixes: 13,684 stand between input ports and their registers, where the 5%
+derates on the clock latency drive them, 7 after slice outputs and 124 on
+scan links (record hold-classes-1). Run hold-missed-1, a trial outside the
+project, padded only the ends that miss the margin at both hold repairs and
+left 7,981 hold buffers, with the timing groups of sign-off passing. Run
+flat-4 timed both levels flat with the wires across the slice edges
+joined, which run flat-3 had timed with their pin loads alone, and found
+the slice's timing view within 3.2 ps of flat timing on the worst path of
+every kind across a slice edge, 7.4 ps on the ring (record flat-4).
+
 Two runs on the way decided the shape of ``make signoff``. Run
 hooks-check rebuilt both levels of the first revision from a clean clone
 after the layout tool's own options moved into ``tools/hooks.tcl`` (5 min
@@ -92,4 +105,6 @@ A first start of run ms-1 was stopped in its builds to add the second
 revision's probe runs to the own checks, and started again.
 
 Run slice-place-1 ran on RTL from before commit 7a57266 that was never
-committed as such, so it names no commit.
+committed as such, so it names no commit. Run hold-missed-1 ran copies of
+two stage scripts of commit 72a036b with their hold repairs changed, which
+were not committed.
