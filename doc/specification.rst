@@ -1294,6 +1294,43 @@ The design review of the plan found these paths to fit the cycle: the Q3 read
 path (about 600 ps), the grant path from arbitration to the bank pins (about
 500 ps) and the spine run (about 700 ps).
 
+11.5 Hold buffers
+-----------------
+
+The top's hold buffers stand almost all between its input ports and their
+port registers. An input's data counts from the top's register nearest the
+mean clock arrival, early, and is caught at its port register, late, and the
+two clock paths share no part on which the timer gives reconvergence credit,
+so the 5% derates act on both whole latencies. At FF that is about 38 ps of
+the 50 ps by which the port register's late clock follows the reference's
+early one, and the skew between them is the other 11 ps. The balance between
+the top's tree and the slices' insertion delay acts only on the paths from a
+slice output to a top register and from a top register to a slice input,
+which held 7 of release 1.0's 13,815 hold buffers (record hold-classes-1).
+The balance is therefore left as it is, and no constraint is eased.
+
+The repairs of the tree and global-route stages pad only the ends that miss
+their margin of 10 ps. In release 1.0 the global-route repair also kept
+slack in hand at ends that already met it and added 5,756 hold buffers when
+43 registers lay under the margin. ``make hold-classes`` sorts the top's
+hold buffers by the path each one fixes. The counts are listed below.
+
+=======================================  ===========  ===========
+Path class                               Release 1.0  Release 1.1
+=======================================  ===========  ===========
+Input port to top register               13,850       6,953
+Slice output to top register             7            0
+Top register to slice input              0            0
+Top register to top register, data       0            0
+Top register to top register, scan       124          73
+All                                      13,981       7,026
+=======================================  ===========  ===========
+
+Release 1.0's figures are run hold-classes-1, on the layout of run ms-1, and
+release 1.1's are run hold-classes-2, on the layout of run top-fp-16. Both
+count the kit's hold cells that other repairs placed (166 and 3) with the
+hold repair's own.
+
 
 12 Verification
 ===============

@@ -162,7 +162,12 @@ Spine rows                          874.69 x        874.69 x
 Cell utilization of the spine rows  3.7%            4.6%
 ==================================  ==============  ==============
 
-Top-fp-13, before the scan enable fix, had the same cells. Its worst setup
+Run hold-classes-2 (``make hold-classes`` on top-fp-16) sorts its 7,026
+hold cells as 6,953 between input ports and their registers, 73 on scan
+links and none after slice outputs, against 13,850, 124 and 7 in release
+1.0 (record hold-classes-1).
+
+Top-fp-13, before the scan enable fix, had the same cells as top-fp-15. Its worst setup
 endpoint at the end of routing was ``g_slice[2].u_slice/query_dzdx[2]``
 (+52.7 ps), a run from the west port registers to the third column, and its
 worst hold endpoint ``update_max_q[576]`` at its scan input (+9.6 ps).
