@@ -452,13 +452,15 @@ listed below, with what they leave open.
 =========================================
 
 The top's floorplan of release 1.1 (specification, sections 9.7 to 9.9 and 10)
-lowers the spine from 193.86 um to 133.65 um by counting the slices' reserved
+lowered the spine from 193.86 um to 133.38 um by counting the slices' reserved
 M6 bands as capacity for the top's buses. The changed sections were reviewed
 by a review that had no part in them and read only the requirements and those
 sections. It worked four asked cases (slot and track counts, the longest bus at
 SS and FF, the drop at the farthest slice, a band shared by both rows' buses)
 and reported the faults below. The review read the plan as it stood after the
-global routes of runs top-fp-1 to top-fp-11, with a spine of 133.38 um.
+global routes of runs top-fp-1 to top-fp-11, with a spine of 133.38 um. The
+fixes and the later runs took the spine to 149.04 um (specification, section
+9.7).
 
 .. list-table::
    :header-rows: 1
@@ -472,23 +474,23 @@ global routes of runs top-fp-1 to top-fp-11, with a spine of 133.38 um.
    * - DR-28
      - The height counts 75% of the band tracks, but the busiest cut lies 60 um in from the west edge, where both ends of every wire are in the spine, and the global routes put under 1% of the bands' track length to use. That cut carries 3,740 to 3,890 nets on the spine's 4,863 tracks, 77 to 80%, against the rule's 50%. The same rule at that cut gives 152.9 um with the band credit and 213.4 um without.
      - high
-     - The specification now says that the band credit is not borne out: the router keeps the buses in the spine, which carries the busiest cut at about 79% of its M4 and M6 tracks. The height is kept at the rule's figure, which the area target asks for, and it stands or falls by the detailed route and the sign-off of the layout, not by the rule.
-     - Run top-fp-12: detailed route, extraction and timing of the 133.65 um spine; the top's sign-off run on that layout.
+     - The specification now says that the band credit is not borne out: the router keeps the buses in the spine. At 133.65 um the busiest cut filled 79% of the spine's M4 and M6 tracks and detailed routing did not complete, so release 1.1 counts no band and lets the buses take 65% of the spine's tracks: 149.04 um, 393,291 um2, which misses the area target (pending row ``top_area``).
+     - Runs top-fp-12 (133.65 um, detailed route stopped at 92,896 violations after 15 passes) and top-fp-16 (149.04 um, routed); the top's sign-off run top-signoff-6 on top-fp-16.
    * - DR-29
      - The plan called 133.38 um the lowest height at which the global route met timing, but the floorplan it adopts read -3.6 ps at global route (run top-fp-11), and the only run at that height that met timing (top-fp-1) used band pins that were given up.
      - high
      - The claim is removed. Section 9.9 gives every run's figures at global route and, where it was run, after detailed route, and the height is judged on the routed and extracted layout.
-     - Runs top-fp-8, top-fp-9 and top-fp-12 (detailed route and extraction).
+     - Runs top-fp-8, top-fp-9, top-fp-12 and top-fp-13 to top-fp-16 (detailed route and extraction).
    * - DR-30
      - The longest register-to-slice run is about 707 um. At the repeater delays of run top-fp-4 (55 to 65 ps a stage, ten stages) it takes 578 to 683 ps with the late derate before the register's clock-to-output, against 600 ps outside the slice; section 11.3 still spoke of 800 um.
      - high
      - Section 11.3 gives the run of the new floorplan (about 710 um) and the routed slack of that path. The repairs meet it with fewer, larger stages where the spine has room; the routed figure decides.
-     - The top's setup at SS in run top-fp-12 and in its sign-off run; flat timing across both levels.
+     - Run top-signoff-6: +41.3 ps setup at SS on the routed top of 149.04 um; flat timing across both levels, +43.1 ps from the top to a slice at SS.
    * - DR-31
      - Every column of a row holds the west column's 733 and 732 band tracks, so a cut crosses 1,465, not 1,470. 75% of 1,465 is 1,098, which needs 495 rows, not 494.
      - medium
      - The floorplan counts only the whole pitches that fit in a band's room, 146 a band and 730 a slice, whatever the slice's place on the track grid: 1,460 across a cut, 1,095 counted, 495 rows, 133.65 um, and a die of 379,622 um2.
-     - Run top-fp-12 (floorplan log).
+     - Run top-fp-12 (floorplan log). Release 1.1 no longer counts the bands (DR-28).
    * - DR-32
      - A bus wire reaches a band only by a climb on M7 over the slice and back, through at least four V6 transitions, and a long wire must come back to the spine every 150 to 225 um for a repeater. The plan counted the M7 drops to the pins but not these climbs, and a south-row bus in a north band would take up to 882 of the 911 M7 tracks over a query stretch.
      - medium
@@ -503,7 +505,7 @@ global routes of runs top-fp-1 to top-fp-11, with a spine of 133.38 um.
      - A 10.8 um segment of an M7 strap feeds 5.4 x 10.8 um of slice at 3.65 uA/um2 and drops 0.2 to 0.4 mV, yet the top's drop read 13.4 mV at 10.8 um and 18.3 mV at 21.6 um, so the M7 straps are not what sets it, and the reason given for the split of the limit (the top's straps carry all eight slices' current) does not hold.
      - medium
      - Section 10 no longer gives that reason or says which part of the grid sets the drop. The top's drop is measured by sign-off on the new outline, at the same strap pitches and with the same source points at the chip's M8 crossings. Which term dominates is not known and is listed as open.
-     - The drop check of the top's sign-off run on the new layout.
+     - Run top-signoff-6: 1.92% on VDD and 1.92% on VSS on the new outline, against 1.92% and 1.98% in release 1.0.
    * - DR-35
      - Section 9.8 cited the derates of section 11.3 (they are in 11.1); 9.9 said every overflowed edge had free tracks without a source; 11.3 gave two margins for one path; section 10 gave 22 um where a third of 142.02 um, halved, is 23.7 um; the drop's reference voltage was not stated.
      - low

@@ -229,8 +229,9 @@ where those cross them, at a pitch of at most 10.8 um for each net: one VDD
 and one VSS row in every 10.8 um, 5.4 um apart. The top's drop analysis
 takes its sources at those crossings, VDD rows at 5.4 um above each
 multiple of 10.8 um from the top's south edge and VSS rows on each
-multiple from 10.8 um up (7,245
-points on VDD and 7,290 on VSS, written by ``make top-ir-sources``). At a
+multiple from 10.8 um up (6,601 points on VDD and 6,480 on VSS on release
+1.1's outline, 7,245 and 7,290 on release 1.0's, written by ``make
+top-ir-sources``). At a
 pitch of 21.6 um the top's drop read 2.62% on VDD, over its share (run
 top-signoff-4).
 
@@ -246,12 +247,13 @@ Slice   0.75%   5.25 mV
 Total   3%      21 mV
 ======  ======  =======================
 
-The unit draws about 0.9 A (633 mW at 0.7 V, run top-signoff-5). Its 72
+The unit draws about 0.9 A (632 mW at 0.7 V, run top-signoff-6). Its 72
 SRAM macros are taken at 3.5 mW for each ``fakeram_256x128`` and 0.8 mW for
 each ``fakeram7_256x32``, 230.4 mW in all.
 Sign-off read 0.54% in the slice (run slice-signoff-2) and 1.92% on VDD and
-1.98% on VSS in the top (run top-signoff-5), with every slice counted at the
-68.39 mW of its own run. The lowest voltages lie
+1.92% on VSS in release 1.1's top (run top-signoff-6; release 1.0's read
+1.92% and 1.98%, run ms-1), with every slice counted at the 68.39 mW of its
+own run. The lowest voltages lie
 at the slices. The top's figure holds only while the chip's M8 straps keep
 the pitch above.
 

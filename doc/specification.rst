@@ -1147,7 +1147,7 @@ top-fp-14  149.04 um  top-fp-13, slew margin 30%        +40.8   +10.1  \-      \
                                                                                              6 passes
 top-fp-15  149.04 um  top-fp-13, scan enable buffers    +11.2   +9.7   331     3,921  0.3%   79,570, 0 after
                       with over 12 loads made x4                                             7 passes
-top-fp-16  149.04 um  top-fp-15, hold repairs pad      +21.0   +4.2   157     3,916  0.3%   85,831, 0 after
+top-fp-16  149.04 um  top-fp-15, hold repairs pad       +21.0   +4.2   157     3,916  0.3%   85,831, 0 after
                       only the ends under the margin                                         30 passes
 =========  =========  ================================  ======  =====  ======  =====  =====  =====================
 

@@ -32,6 +32,12 @@ slice-route-1      feec5d8   3      sign-off PASS      +25.3      0          +2.
 top-route-1        b25f39f   3      sign-off PASS      +35.8      0          +7.8      0      0      433,309 (die)
 eco-revb-1         e584dd8   3      ECO, timing        +25.4      0          +2.5      0      n/a    16,759 (55.5%)
 hold-missed-1      untagged  3      timing groups      +27.9      0          +5.6      n/a    n/a    433,309 (die)
+release-1          72a036b   3      sign-off PASS x4   +25.3      0          +2.6      0      0      release 1.0, both revs
+top-fp-1           6c66dca   3      detailed route     +30.2      n/a        +8.1      399    n/a    379,382 (die)
+top-fp-8           untagged  3      detailed route     +32.1      0          +5.4      2,248  0      393,291 (die)
+top-fp-12          untagged  3      detailed route     -9.5       n/a        +10.0     539    n/a    379,622 (die)
+top-fp-16          f742476   3      detailed route     +43.2      0          +8.7      157    0      393,291 (die)
+top-signoff-6      9ed96cd   3      sign-off PASS      +41.3      0          +6.0      0      0      393,291 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -108,3 +114,18 @@ Run slice-place-1 ran on RTL from before commit 7a57266 that was never
 committed as such, so it names no commit. Run hold-missed-1 ran copies of
 two stage scripts of commit 72a036b with their hold repairs changed, which
 were not committed.
+
+Record release-1 ran ``signoff run --release`` on the four configurations of
+release 1.0 from a clean clone of commit 72a036b, and all four passed. Record
+top-fp judged sixteen floorplans of the top of release 1.1 at global route,
+and some of them through detailed routing (runs top-fp-1 to top-fp-16;
+top-fp-10 stopped before detailed routing), with a congestion map of each
+in ``runs/images``. The table lists the first try, the two that set the
+height and the layout taken; the global-route figures of the others are in
+the record. Top-fp-1 and top-fp-12, within the area target, stalled in
+detailed routing and were stopped. Runs top-fp-8, top-fp-12 and top-fp-13 to
+top-fp-15 ran from scripts between the listed commits that were changed only
+in the settings that the record gives. Run top-signoff-6 is the top's whole
+sign-off on top-fp-16, with its own checks (record top-signoff-6); run
+hold-classes-2 sorted that layout's hold buffers (record top-fp).
+

@@ -4,7 +4,7 @@
    ------------------------------------------------------------------
 
 =====================================================
-Runs top-fp-1 to top-fp-13: the top's spine height
+Runs top-fp-1 to top-fp-16: the top's spine height
 =====================================================
 
 1 Cause
