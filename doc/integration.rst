@@ -52,11 +52,15 @@ internal points with ``-through`` or ``-to``, so a few of their arcs may
 be tighter than the top's own timing. Register to register timing inside
 the top and inside the slices is not in them: the chip's flat timing can
 read the top and slice netlists with the extraction of each level, as the
-project's flat timing check does (``make flat-timing``). Read flat, the
-constraints would take the mean clock arrival over the slices' registers
-too, which are clocked about 10 ps before the top's. The check therefore
-counts the port delays from the top's own registers, as the top's layout
-does, and judges every path, port paths included (run flat-3).
+project's flat timing check does (``make flat-timing``). Both extractions
+cut a net that crosses a slice edge at the slice pin, and a timer that
+keeps one network for each net times such a net with its pin loads alone.
+The check therefore joins the two parts of each such net at the pin and
+reads them last (run flat-4). Read flat, the constraints would take the
+mean clock arrival over the slices' registers too, which are clocked
+about 6 ps before the top's. The check counts the port delays from the
+top's own registers, as the top's layout does, and judges every path,
+port paths included (runs flat-3 and flat-4).
 
 
 3 Outline and pins
