@@ -100,13 +100,15 @@ puts "flat_timing: [llength $slices] slices linked, $all_cells instances"
 # its own. Both cut a net that crosses a slice's edge at the slice pin,
 # and the timer keeps one network for each net, so the file read last
 # would leave such a net with its pin loads alone. Those nets are read
-# a third time, last, with both parts joined at the pin. Each network
-# is reduced as it is read, which keeps the session near 3.3 GB.
+# a third time, last, with both parts joined at the pin. The slices'
+# networks are reduced as they are read, which saves about 1.2 GB. The
+# top's are not: a network reduced before the constraints set the loads
+# on the output ports would leave those loads out.
 foreach inst $slices {
     strict "slice SPEF for [get_full_name $inst]" \
         [list read_spef -reduce -path [get_full_name $inst] $::env(FLAT_SLICE_SPEF)]
 }
-strict "top SPEF" [list read_spef -reduce $::env(FLAT_TOP_SPEF)]
+strict "top SPEF" [list read_spef $::env(FLAT_TOP_SPEF)]
 set joined_spef [file rootname $::env(FLAT_REPORT)]_edges.spef
 if {[catch {exec python3 [file join [file dirname [info script]] flat_spef_join.py] \
                 $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF) $joined_spef \
@@ -114,7 +116,7 @@ if {[catch {exec python3 [file join [file dirname [info script]] flat_spef_join.
     halt "joining the nets across the slice edges: $message"
 }
 puts $message
-strict "nets across the slice edges" [list read_spef -reduce $joined_spef]
+strict "nets across the slice edges" [list read_spef $joined_spef]
 
 # The report names each driver whose net lacks parasitics, and each
 # whose network misses some loads. A driver with no load has no wire to
