@@ -31,7 +31,9 @@ run, flat timing and the target checks after it.
 
 The record check was not applicable because the run wrote its figures into
 ``runs/signoff.csv``. The figures are listed below with release 1.0's (run
-ms-1).
+ms-1). The spine's core is the core's width by the spine's rows, and the
+clock's mean arrival is that over the top's registers in the flat-timing
+summary (runs flat-3 and the flat run of this record).
 
 ==============================  ===============  ===============
 Figure                          Release 1.0      Release 1.1
@@ -45,6 +47,10 @@ Power, workload at TT           633.16 mW        631.58 mW
 Wire                            2.82 m           2.75 m
 Own cells placed                55,577           51,672
 Hold buffers                    13,815           7,023
+Cell area in the spine's core   6,311 in         5,911 in
+                                169,095 um2      129,892 um2
+Cell utilization, spine core    3.7%             4.6%
+Clock's mean arrival, SS        574.5 ps         562.8 ps
 Mutants, all / control          29/30, 20/20     29/30, 20/20
 Coverage, lines / branches      100 / 100%       100 / 100%
 DRC windows judged              873 of 4,361     801 of 4,005
