@@ -129,3 +129,7 @@ in the settings that the record gives. Run top-signoff-6 is the top's whole
 sign-off on top-fp-16, with its own checks (record top-signoff-6); run
 hold-classes-2 sorted that layout's hold buffers (record top-fp).
 
+Run ci-clean-6 ran the landing test on a clean clone of commit 39904a0, the
+layout scripts of release 1.1, with flat timing and the target checks of
+record top-signoff-6 beside it, and passed in 25 min 12 s.
+
