@@ -64,7 +64,8 @@ DRC windows judged              873 of 4,361     801 of 4,005
 - Four-state reset runs: the RTL and the final netlists of both levels, both
   reset orders, pass (8 of 8).
 - Flat timing across both levels, with the nets across the slice edges
-  joined (record flat-4), passes in 6 of 6 modes and corners. At SS the
+  joined (record flat-4, scripts of commit e636871), passes in 6 of 6 modes
+  and corners. At SS the
   worst setup is +32.2 ps (inside a slice) and +43.1 ps from the top to a
   slice; at FF the worst hold is +5.9 ps (inside a slice), +11.9 ps at a
   port, +48.5 ps from the top to a slice and +27.9 ps from a slice to the
