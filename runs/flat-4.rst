@@ -37,21 +37,27 @@ Flat timing now writes every net that crosses a slice edge whole, with
 the top's part and the slice's part joined at the slice pin
 (``scripts/flat_spef_join.py``), and reads that file after both
 extractions. The annotation check counts the loads of a net across the
-slice pins, and a net with a load but no parasitics stops the run. Every
-network is reduced as it is read, and the paths across the slice edges
-are searched one slice at a time. A session then peaks at 3.7 to 3.9
-million kB, where the first form of the change, with one search over
-every slice edge, passed 3.9 million kB in mode func at FF.
+slice pins, and a net with a load but no parasitics stops the run. The
+slices' networks are reduced as they are read, and the paths across the
+slice edges are searched one slice at a time. A session then peaks at
+3.96 to 4.15 million kB.
+
+A first form of the change also reduced the top's networks as they were
+read. Those were reduced before the constraints set the 10 fF loads on
+the output ports, so the loads were left out: from slice 0 to
+``scan_out[17]`` the port's net drove 26.6 fF in place of 36.6 fF, and
+its wire delay at FF was 39.9 ps in place of 62.9 ps. The top's networks
+and the joined nets are therefore read whole (commit 49bfd52).
 
 3 Result
 ========
 
-Run flat-4 ran the six sessions of ``make flat-timing`` and its summary at
-commit f0686e4 on the layouts of release 1.0 (top DEF sha256
-``e520b5c2...``) with the extraction of both levels from run ms-1. Every
-session passes (``flat_timing: PASS, 6 modes and corners``). The table below gives the
-worst slack in ps of the paths across the slice edges, with run flat-3's
-figures in brackets. The other figures of run flat-3 are unchanged.
+Run flat-4 ran ``make flat-timing`` at commit 49bfd52 on the layouts of
+release 1.0 (top DEF sha256 ``e520b5c2...``) with the extraction of both
+levels from run ms-1. Every session passes (``flat_timing: PASS, 6 modes
+and corners``). The table below gives the worst slack in ps of the paths
+across the slice edges, with run flat-3's figures in brackets. The other
+figures of run flat-3 are unchanged.
 
 =====  ======  ===============  ===============  =================  ===============  ===============  =================
 Mode   Corner  Setup, top to    Setup, slice to  Setup, slice to    Hold, top to     Hold, slice to   Hold, slice to
@@ -63,7 +69,7 @@ func   FF      +337.0 (+343.5)  +456.7 (+484.9)  +9517.0 (+9545.6)  +48.9 (+40.8
 =====  ======  ===============  ===============  =================  ===============  ===============  =================
 
 In mode shift the hold figures are those of mode func. Setup reads
-+2,875.6 (+2,894.4) ps from top to slice and +4,442.9 (+4,462.2) ps from
++2,875.6 (+2,894.4) ps from top to slice and +4,424.5 (+4,462.2) ps from
 slice to top at SS.
 
 On the path of section 1 the slice's output buffer now drives 27.2 fF,
@@ -95,7 +101,8 @@ at 446.9 ps: 190.4 ps from the slice pin, against the view's 189.1 ps.
 Over all 203 paths from a slice output to a top register, the view's
 hold slack at FF lies between 4.0 ps under and 2.2 ps over the flat
 figure (0.3 ps under on average), and its setup slack between 1.2 ps
-under and 3.5 ps over it. The worst figures of both agree within 3.2 ps
+under and 3.5 ps over it. On the 88 paths from a slice output to a scan
+output port, its hold slack lies between 2.4 ps under and 1.3 ps over. The worst figures of both agree within 3.2 ps
 at SS and FF on the paths of ``clk``, and within 7.4 ps on the ring's
 paths between slices, whose period is 10 ns. They are listed below (view,
 then flat). The view is therefore right, and it was not changed.
