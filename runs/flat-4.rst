@@ -138,12 +138,12 @@ The other sources of a difference were measured, each smaller than
 
 The check was seen to fail on a copy of the slice's FF extraction
 without the net of ``result_mask[2]``, outside the project. In mode func
-at FF the session stopped before timing:
+at FF the session stopped before timing, at commit 49bfd52:
 
 .. code-block:: text
 
-   flat_timing: no parasitics on the net of g_slice\[7\].u_slice/output593/Y
-   flat_timing: 864 drivers without parasitics, 0 partly
+   flat_timing: the net of g_slice[7].u_slice/output593/Y has no parasitics to load_slew43080/A
+   flat_timing: 856 drivers without parasitics, 8 partly
    flat_timing: ERROR 8 nets or loads have no parasitics
 
 A first form of the change, which still counted the loads of a net at one
