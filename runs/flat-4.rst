@@ -47,12 +47,12 @@ read. Those were reduced before the constraints set the 10 fF loads on
 the output ports, so the loads were left out: from slice 0 to
 ``scan_out[17]`` the port's net drove 26.6 fF in place of 36.6 fF, and
 its wire delay at FF was 39.9 ps in place of 62.9 ps. The top's networks
-and the joined nets are therefore read whole (commit 49bfd52).
+and the joined nets are therefore read whole (commit e636871).
 
 3 Result
 ========
 
-Run flat-4 ran ``make flat-timing`` at commit 49bfd52 on the layouts of
+Run flat-4 ran ``make flat-timing`` at commit e636871 on the layouts of
 release 1.0 (top DEF sha256 ``e520b5c2...``) with the extraction of both
 levels from run ms-1. Every session passes (``flat_timing: PASS, 6 modes
 and corners``). The table below gives the worst slack in ps of the paths
@@ -138,7 +138,7 @@ The other sources of a difference were measured, each smaller than
 
 The check was seen to fail on a copy of the slice's FF extraction
 without the net of ``result_mask[2]``, outside the project. In mode func
-at FF the session stopped before timing, at commit 49bfd52:
+at FF the session stopped before timing, at commit e636871:
 
 .. code-block:: text
 

@@ -36,7 +36,7 @@ the count.
 3 Result
 ========
 
-Run hold-classes-1 ran the check at commit f045cc7 on the routed top of
+Run hold-classes-1 ran the check at commit 8dc1d09 on the routed top of
 release 1.0 (``final.def`` sha256 ``e520b5c2...``). The classes are listed
 below. Of the hold-repair cells, 50 took their class from their worst path.
 
