@@ -131,5 +131,6 @@ hold-classes-2 sorted that layout's hold buffers (record top-fp).
 
 Run ci-clean-6 ran the landing test on a clean clone of commit 39904a0, the
 layout scripts of release 1.1, with flat timing and the target checks of
-record top-signoff-6 beside it, and passed in 25 min 12 s.
+record top-signoff-6 beside it, and passed in 25 min 12 s (record
+ci-clean-6).
 
