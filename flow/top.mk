@@ -75,6 +75,12 @@ TOP_HOLD_MARGIN   ?= 10
 TOP_HOLD_CELLS    ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_HOLD_BUFFERS  ?= 60
 
+# SLVT cells made LVT on the routed layout where setup slack at the slow
+# corner stays at least this, in ps: release 1.0's top was signed off
+# with +35.8 ps, and the routed layout of run top-fp-16 kept 3,626 of its
+# 19,620 SLVT cells at 35 ps (2,217 at 20 ps, 3,136 at 30 ps)
+TOP_VT_MARGIN     ?= 35
+
 # final views: the widest gap between cells that is filled, in sites,
 # and the cells that the netlist leaves out
 TOP_FILL_GAP      ?= 8
@@ -229,12 +235,18 @@ $(TOP)/10_detailed_route.sum: $(TOP)/9_global_route.odb FORCE
 $(TOP)/10_detailed_route.odb: $(TOP)/10_detailed_route.sum
 	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED))
 
+# SLVT back to LVT where slack allows, on the routed layout
+$(TOP)/11_vt_recover.sum: $(TOP)/10_detailed_route.odb FORCE
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/vt_recover.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_VT_MARGIN))
+$(TOP)/11_vt_recover.odb: $(TOP)/11_vt_recover.sum
+	$(call top_stage,$(TOP_FLOW)/vt_recover.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) VT_MARGIN=$(TOP_VT_MARGIN))
+
 # fillers, supplies, final database, DEF and netlist
-$(TOP)/final.sum: $(TOP)/10_detailed_route.odb FORCE
+$(TOP)/final.sum: $(TOP)/11_vt_recover.odb FORCE
 	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
 	    $(TOP_FILL_GAP) $(TOP_PHYSICAL))
 $(TOP)/final.odb: $(TOP)/final.sum
-	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) \
+	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) \
 	    FILL_GAP=$(TOP_FILL_GAP) TAP_CELL=TAPCELL_ASAP7_75t_L PHYSICAL_CELLS="$(TOP_PHYSICAL)" \
 	    FINAL_DEF=$(TOP)/final.def FINAL_NETLIST=$(TOP)/final.v)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
