@@ -123,6 +123,12 @@ was added, removed or renamed. For the chip this changes the following.
   as section 9 states; the drop-analysis sources follow the new outline.
 - Timing views. The top's Liberty and abstract are written again from the
   new layout (section 2). The port budgets are those of release 1.0.
+- Cells. On the routed top, SLVT cells are made LVT wherever the setup
+  slack through them stays at least 35 ps (specification, section 7.3):
+  7.0% of the top's own cells are SLVT, where release 1.0's top had
+  23.3%. The swaps keep every cell's footprint, so the top's leakage
+  falls and its GDS differs from the routed layout's only in the cells'
+  threshold layers.
 
 4 Clocks and resets
 ===================

@@ -784,6 +784,26 @@ counter is not gated.
 Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing needs it
 and RVT where slack allows. SLVT cells make up at most 28% of the cells.
 
+At the top, setup repair makes the spine buses' repeaters SLVT wherever a
+path misses at the clock tree or global route, and keeps more slack than
+its margin asks: on the layout of release 1.1's floorplan it left 38.0% of
+the top's cells SLVT with +43.2 ps of setup slack on the routed wires. A
+stage on the routed, extracted layout therefore makes each SLVT cell of
+the top LVT, the one with most setup slack first, wherever the worst setup
+slack through it stays at least 35 ps at SS on the layout flow's own
+extraction, the slack of release 1.0's signed-off top. The LVT cell has the
+same footprint and pins, so placement and routing do not change. On that
+layout 3,626 of the 51,672 cells stay SLVT, 7.0% (run top-vt-1). The slice
+has no such stage; its share is 8.9%.
+
+Sign-off's extraction reads the long bus paths slower than the flow's: on
+the worst of them, 13 buffers and an inverter from a port register of ``update_min`` to
+slice 7, the flow read +35.6 ps and sign-off +4.5 ps, with 3 to 9%
+more load capacitance on each long segment (run ms-2). The stage's margin
+therefore keeps about 5 ps at sign-off, not 35. A margin of 65 ps would
+keep 7,500 SLVT cells (14.5%) on the same layout; that layout has not been
+signed off.
+
 
 8 Size and the LANES rule
 =========================

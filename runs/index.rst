@@ -38,6 +38,8 @@ top-fp-8           untagged  3      detailed route     +32.1      0          +5.
 top-fp-12          untagged  3      detailed route     -9.5       n/a        +10.0     539    n/a    379,622 (die)
 top-fp-16          f742476   3      detailed route     +43.2      0          +8.7      157    0      393,291 (die)
 top-signoff-6      9ed96cd   3      sign-off PASS      +41.3      0          +6.0      0      0      393,291 (die)
+top-vt-1           a515f2f   3      SLVT stage         +35.0 (1)  0          +8.6 (1)  n/a    n/a    393,291 (die)
+ms-2               b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -133,4 +135,16 @@ Run ci-clean-6 ran the landing test on a clean clone of commit 39904a0, the
 layout scripts of release 1.1, with flat timing and the target checks of
 record top-signoff-6 beside it, and passed in 25 min 12 s (record
 ci-clean-6).
+
+Run top-vt-1 made the top's SLVT cells LVT where the flow's extraction kept
+35 ps of setup slack, on the routed layout of run top-fp-16 (record
+top-vt-1); (1) marks the flow's own figures on its extraction, not
+sign-off's. Run ms-2 ran ``make signoff`` as one call on a clean checkout of
+commit b060a2c: both revisions of both levels built from the sources, the
+four whole sign-off runs read SIGNOFF PASS and every own check of both
+revisions passed, in 3 h 13 min (record ms-2). It signs off release 1.1.
+The table gives its tops' figures; its slices' are those of run ms-1. Run
+clock-balance-1 timed the slice alone with and without its constraints'
+driving cell on the clock port, to explain the target check's clock
+balance (record clock-balance-1).
 
