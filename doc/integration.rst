@@ -257,11 +257,11 @@ Slice   0.75%   5.25 mV
 Total   3%      21 mV
 ======  ======  =======================
 
-The unit draws about 0.9 A (632 mW at 0.7 V, run top-signoff-6). Its 72
+The unit draws about 0.9 A (629 mW at 0.7 V, run ms-2). Its 72
 SRAM macros are taken at 3.5 mW for each ``fakeram_256x128`` and 0.8 mW for
 each ``fakeram7_256x32``, 230.4 mW in all.
 Sign-off read 0.54% in the slice (run slice-signoff-2) and 1.92% on VDD and
-1.92% on VSS in release 1.1's top (run top-signoff-6; release 1.0's read
+1.92% on VSS in release 1.1's top (runs top-signoff-6 and ms-2; release 1.0's read
 1.92% and 1.98%, run ms-1), with every slice counted at the 68.39 mW of its
 own run. The lowest voltages lie
 at the slices. The top's figure holds only while the chip's M8 straps keep
