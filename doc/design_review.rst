@@ -485,7 +485,7 @@ fixes and the later runs took the spine to 149.04 um (specification, section
      - The longest register-to-slice run is about 707 um. At the repeater delays of run top-fp-4 (55 to 65 ps a stage, ten stages) it takes 578 to 683 ps with the late derate before the register's clock-to-output, against 600 ps outside the slice; section 11.3 still spoke of 800 um.
      - high
      - Section 11.3 gives the run of the new floorplan (about 710 um) and the routed slack of that path. The repairs meet it with fewer, larger stages where the spine has room; the routed figure decides.
-     - Run top-signoff-6: +41.3 ps setup at SS on the routed top of 149.04 um; flat timing across both levels, +43.1 ps from the top to a slice at SS. After the stage that makes SLVT cells LVT (record top-vt-1), run ms-2: +4.5 ps at sign-off and +5.4 ps flat, on a register-to-slice bus of 13 buffers and an inverter, which this case names (pending row vt_margin).
+     - Run top-signoff-6: +41.3 ps setup at SS on the routed top of 149.04 um; flat timing across both levels, +43.1 ps from the top to a slice at SS. After the stage that makes SLVT cells LVT (record top-vt-1), run ms-2: +4.5 ps at sign-off and +5.4 ps flat, on a register-to-slice bus of 13 buffers and an inverter, the kind of path that this case is about (pending row vt_margin).
    * - DR-31
      - Every column of a row holds the west column's 733 and 732 band tracks, so a cut crosses 1,465, not 1,470. 75% of 1,465 is 1,098, which needs 495 rows, not 494.
      - medium
