@@ -1287,7 +1287,8 @@ register to slice 0's ``update_max[13]``. At three lanes, with spine runs of
 about 650 um, run top-place-3 met it at placement with 2.2 ps to spare, after
 the first repair round was held to large repeaters, and the first revision's
 routed top with 35.8 ps (run ms-1). Section 9.9 gives the routed figure of
-release 1.1. Should routing lose that margin, the port registers get a
+release 1.1, whose top meets it with 4.5 ps at sign-off once its SLVT cells
+are made LVT where the flow allows (run ms-2, section 7.3). Should routing lose that margin, the port registers get a
 register region for each column. The slice keeps the other 309 ps, or
 284 ps after the uncertainty, for a short route between the pin and a register
 placed beside it.
