@@ -40,6 +40,7 @@ top-fp-16          f742476   3      detailed route     +43.2      0          +8.
 top-signoff-6      9ed96cd   3      sign-off PASS      +41.3      0          +6.0      0      0      393,291 (die)
 top-vt-1           a515f2f   3      SLVT stage         +35.0 (1)  0          +8.6 (1)  n/a    n/a    393,291 (die)
 ms-2               b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
+release-2          b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -147,4 +148,9 @@ The table gives its tops' figures; its slices' are those of run ms-1. Run
 clock-balance-1 timed the slice alone with and without its constraints'
 driving cell on the clock port, to explain the target check's clock
 balance (record clock-balance-1).
+
+Record release-2 ran ``signoff run --release`` on the four configurations
+of release 1.1 in the clean clone of run ms-2, and all four passed; the
+first slice's run was repeated alone after a process of it had been killed
+by the memory limit while both slices ran side by side (record release-2).
 
