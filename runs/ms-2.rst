@@ -83,6 +83,23 @@ their leakage is the top's own cells'.
 3 The top's setup slack
 =======================
 
+Excerpts of the top's sign-off reports (timing at SS, mode func, and the
+drop):
+
+.. code-block:: text
+
+   Startpoint: update_min_q[695]$_DFF_P_
+   Endpoint: g_slice[7].u_slice (rising edge-triggered flip-flop clocked by clk)
+                                           1.2988   data arrival time
+                                -0.0250    1.2371   clock uncertainty
+                                 0.0239    1.2610   clock reconvergence pessimism
+                                 0.0423    1.3033   library setup time
+                                           1.3033   data required time
+                                           0.0045   slack (MET)
+   drop/VDD 1.9184 % (at most 2.25), 13.4 mV at g_slice[1].u_slice (335.508, 367.914)
+   drop/VSS 1.9223 % (at most 2.25), 13.5 mV at g_slice[3].u_slice (775.332, 368.682)
+   note: the deck ran on 801 of the die's 4005 windows; --seed draws others
+
 The top's worst setup path at SS reads +4.5 ps, against +41.3 ps on the
 same floorplan before the SLVT stage (run top-signoff-6) and +35.8 ps in
 release 1.0 (run ms-1). The stage had kept 35 ps on the flow's own
