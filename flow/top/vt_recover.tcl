@@ -17,9 +17,14 @@
 # size, which has the same footprint and pins, so placement and routing
 # stay as they are. The swap stands only if the worst setup slack
 # through the cell, timed again at once, is still at least the margin;
-# otherwise the cell goes back. A path is slowed only by a swap on it,
-# and each swap times every path through its cell, so no path that met
-# the margin before ends below it, and none that missed gets worse.
+# otherwise the cell goes back. Each swap times every path through its
+# cell. It does not time the paths that share only the cell's input net:
+# the LVT cell's input capacitance differs a little, which changes the
+# driver's delay to its other loads. The worst slack of the whole design
+# is reported after the swaps, and is not enforced here. The margin is
+# judged on this flow's extraction, which reads long bus paths faster
+# than sign-off's does: on the layout of run ms-2 it kept 35 ps in this
+# stage and sign-off read +4.5 ps.
 
 proc recover_vt {margin} {
     set block  [ord::get_db_block]
