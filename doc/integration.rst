@@ -127,7 +127,7 @@ was added, removed or renamed. For the chip this changes the following.
   slack through them stays at least 35 ps (specification, section 7.3):
   7.0% of the top's own cells are SLVT, where release 1.0's top had
   23.3%. The swaps keep every cell's footprint, so the top's leakage
-  falls and its GDS differs from the routed layout's only in the cells'
+  falls. A swapped cell's layout differs from the SLVT cell's only in its
   threshold layers.
 
 4 Clocks and resets

@@ -53,8 +53,8 @@ FF          111.9 ps                106.2 ps                -8.1 ps
 
 The driving cell of the slice's own constraints adds 12.4 ps at SS and
 5.7 ps at FF to the slice's insertion delay as the target check measures
-it. That is most of the disagreement: 8.8 of 8.8 ps at SS and 4.2 of 4.2
-ps at FF with the driving cell, 3.7 and 1.5 ps without it. The rest has
+it. With the driving cell the two measures differ by 8.8 ps at SS and
+4.2 ps at FF; without it, by 3.7 and 1.5 ps. The rest has
 the opposite sign and fits the transition that the top's tree gives at
 the slice pin, slower than the ideal edge of a port with no driving cell
 and faster than a BUFx4 driving the slice's clock root net.

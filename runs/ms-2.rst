@@ -35,7 +35,8 @@ LVT (record top-vt-1), and has no row for either top in
 record, and their record check was not applicable. The slices' runs
 compared their figures with the file and passed.
 
-The layouts came out as in the working builds, byte for byte:
+The slices' layouts came out as release 1.0's, and the top's as the working
+build's of run top-vt-1, byte for byte:
 
 =====================================  ==============
 File                                   sha256
@@ -46,9 +47,8 @@ top ``final.def``                      ff83a857…
 second revision's top ``final.def``    05e037ea…
 =====================================  ==============
 
-The slice's is release 1.0's (run ms-1) and the top's that of run
-top-vt-1. The second revision's top DEF is the first revision's under a
-line that names it.
+The second revision's top DEF, which was not compared with an earlier
+build, is the first revision's under a line that names it.
 
 2 Verdicts
 ==========

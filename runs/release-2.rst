@@ -18,9 +18,10 @@ signed them off (record ms-2), with that run's build and its records of
 the tops' figures. Nothing else heavy ran on the machine.
 
 The tops ran one after the other at 10 jobs. The slices ran side by side
-at 7 jobs each once the second top had ended, to end sooner. Their configurations and every input that they read
-are those of release 1.0 and of run ms-2 (``final.def`` sha256 44f050b8…
-and 4fb011e8…).
+at 7 jobs each once the second top had ended, to end sooner. The slices'
+configurations, sources and constraints are release 1.0's (no change
+since commit 72a036b), and their layouts those of run ms-2 (``final.def``
+sha256 44f050b8… and 4fb011e8…).
 
 2 Verdicts
 ==========
@@ -82,8 +83,8 @@ and its record check passed (19 of 19).
 
    SIGNOFF PASS hiz_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release bars changed nothing that these runs show beyond the whole
-runs of record ms-2, and with no pending row under a check's key nothing
-was open. The top's setup slack of +4.5 ps passes the bar of the
+The verdicts and the figures compared above equal those of run ms-2; the
+tops' record checks, not applicable in that run, now applied and passed.
+With no pending row under a check's key, nothing was open. The top's setup slack of +4.5 ps passes the bar of the
 specification, 0 ps with the uncertainty and derates counted; why it is
 that small stands in record top-vt-1 and pending row ``vt_margin``.
