@@ -68,18 +68,28 @@ TOP_CTS_SKEW      ?= 30
 # buffer at ports that meet logic directly
 TOP_PORT_BUFFER   ?= BUFx2_ASAP7_75t_L
 
-# repair behind the tree, corners and margins in ps
+# Design repair builds buffer trees from LVT and RVT cells; SLVT is left
+# to setup repair on the paths that need it
+TOP_REPAIR_DONT_USE ?= *_ASAP7_75t_SL
+
+# repair behind the tree, corners and margins in ps: setup repair aims
+# at the specification's +25 ps at sign-off, on estimates that read the
+# long bus paths as sign-off does (record rc-correlation-1)
 TOP_CORNERS       ?= ss ff
-TOP_SETUP_MARGIN  ?= 0
+TOP_SETUP_MARGIN  ?= 25
 TOP_HOLD_MARGIN   ?= 10
 TOP_HOLD_CELLS    ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 TOP_HOLD_BUFFERS  ?= 60
 
 # SLVT cells made LVT on the routed layout where setup slack at the slow
-# corner stays at least this, in ps: release 1.0's top was signed off
-# with +35.8 ps, and the routed layout of run top-fp-16 kept 3,626 of its
-# 19,620 SLVT cells at 35 ps (2,217 at 20 ps, 3,136 at 30 ps)
-TOP_VT_MARGIN     ?= 35
+# corner, on the extraction that sign-off reads, stays at least this,
+# in ps; the specification asks for +25 ps at sign-off
+TOP_VT_MARGIN     ?= 30
+
+# the routed DEF and its extraction for timing, by OpenROAD's extractor
+TOP_ROUTED_DEF    ?= $(TOP)/10_detailed_route.def
+TOP_ROUTED_SPEF   ?= $(TOP)/10_detailed_route.spef
+TOP_EXTRACT       ?= openroad -no_splash -threads 1 -exit
 
 # final views: the widest gap between cells that is filled, in sites,
 # and the cells that the netlist leaves out
@@ -100,7 +110,7 @@ TOP_SLEW_MARGIN   ?= 15
 TOP_ENV = DESIGN=quincy_hiz FLOW_DIR=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
           SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=func \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
-          DONT_USE_CELLS="$(TOP_DONT_USE)" \
+          DONT_USE_CELLS="$(TOP_DONT_USE)" DESIGN_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)" \
           MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
           MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
           TAP_DISTANCE=$(TOP_TAP_DISTANCE) BAND_SHARE=$(TOP_BAND_SHARE) BUS_SHARE=$(TOP_BUS_SHARE) \
@@ -108,7 +118,7 @@ TOP_ENV = DESIGN=quincy_hiz FLOW_DIR=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
           PARAMS_FILE=$(TOP_HEADERS) PORT_INSET=$(TOP_PORT_INSET) \
           PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(TOP_SEED)
 
-TOP_SETTINGS = $(TOP_PLATFORM) $(TOP_DONT_USE) $(TOP_MIN_LAYER) $(TOP_CLOCK_LAYER) $(TOP_MAX_LAYER)
+TOP_SETTINGS = $(TOP_PLATFORM) $(TOP_DONT_USE) $(TOP_REPAIR_DONT_USE) $(TOP_MIN_LAYER) $(TOP_CLOCK_LAYER) $(TOP_MAX_LAYER)
 
 # ==================================================================
 # Stages
@@ -233,20 +243,30 @@ $(TOP)/9_global_route.odb: $(TOP)/9_global_route.sum
 $(TOP)/10_detailed_route.sum: $(TOP)/9_global_route.odb FORCE
 	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/detailed_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS))
 $(TOP)/10_detailed_route.odb: $(TOP)/10_detailed_route.sum
-	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED))
+	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED) ROUTED_DEF=$(TOP_ROUTED_DEF))
+$(TOP_ROUTED_DEF): $(TOP)/10_detailed_route.odb
+
+# The routed wires extracted as sign-off extracts them (extract.tcl),
+# one SPEF that the later stages read at both corners.
+$(TOP_ROUTED_SPEF): $(TOP_ROUTED_DEF) $(SLICE_LEF) $(TOP_FLOW)/extract.tcl
+	PLATFORM_DIR=$(TOP_PLATFORM) SLICE_LEF=$(SLICE_LEF) EXTRACT_DEF=$(TOP_ROUTED_DEF) EXTRACT_SPEF=$@ \
+	    $(TOP_EXTRACT) $(TOP_FLOW)/extract.tcl > $(TOP)/logs/extract.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/extract.log; exit 1; }
 
 # SLVT back to LVT where slack allows, on the routed layout
-$(TOP)/11_vt_recover.sum: $(TOP)/10_detailed_route.odb FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/vt_recover.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_VT_MARGIN))
+$(TOP)/11_vt_recover.sum: $(TOP)/10_detailed_route.odb $(TOP_ROUTED_SPEF) FORCE
+	$(call top_sum,$< $(TOP_ROUTED_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/vt_recover.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_VT_MARGIN))
 $(TOP)/11_vt_recover.odb: $(TOP)/11_vt_recover.sum
-	$(call top_stage,$(TOP_FLOW)/vt_recover.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) VT_MARGIN=$(TOP_VT_MARGIN))
+	$(call top_stage,$(TOP_FLOW)/vt_recover.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) \
+	    ROUTED_SPEF=$(TOP_ROUTED_SPEF) VT_MARGIN=$(TOP_VT_MARGIN))
 
 # fillers, supplies, final database, DEF and netlist
 $(TOP)/final.sum: $(TOP)/11_vt_recover.odb FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	$(call top_sum,$< $(TOP_ROUTED_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
 	    $(TOP_FILL_GAP) $(TOP_PHYSICAL))
 $(TOP)/final.odb: $(TOP)/final.sum
-	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) \
+	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ROUTED_SPEF) \
 	    FILL_GAP=$(TOP_FILL_GAP) TAP_CELL=TAPCELL_ASAP7_75t_L PHYSICAL_CELLS="$(TOP_PHYSICAL)" \
 	    FINAL_DEF=$(TOP)/final.def FINAL_NETLIST=$(TOP)/final.v)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb

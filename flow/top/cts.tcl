@@ -56,8 +56,12 @@ report_clock_latency -include_internal_latency > $reports/top_cts_latency.txt
 # Repair
 # ==================================================================
 
-# slew, load and fanout, the scan enable tree included
+# slew, load and fanout, the scan enable tree included, with no SLVT
+# cell (DESIGN_REPAIR_DONT_USE), as at global placement
+set_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 repair_design_case_ports
+unset_dont_use $::env(DESIGN_REPAIR_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Setup first, then hold at both corners with a margin for the wires to
 # come.

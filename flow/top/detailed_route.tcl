@@ -18,10 +18,9 @@ detailed_route \
 # Reports
 # ==================================================================
 
-# The router's own count, then timing on the extracted wires.
+# The router's own count. Timing waits for the extraction of the routed
+# DEF (extract.tcl), which the next stage reads.
 route_check $reports/top_route_drc_check.rpt
-extract_for_timing $platform/rcx_patterns.rules
 
-stage_reports $reports route
-
-write_db $::env(STAGE_OUT)
+write_db  $::env(STAGE_OUT)
+write_def $::env(ROUTED_DEF)

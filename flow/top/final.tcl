@@ -119,10 +119,11 @@ write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(FINAL_NETLIST)
 # Reports
 # ==================================================================
 
-# The router's count on the final layout, then timing on its extracted
-# wires at both corners.
+# The router's count on the final layout, then timing at both corners
+# on the extraction of the routed wires (ROUTED_SPEF, read by
+# load.tcl), which fill and the supplies' connections leave as they
+# are.
 route_check $reports/top_final_drc.rpt
-extract_for_timing $platform/rcx_patterns.rules
 
 stage_reports $reports final
 

@@ -37,11 +37,15 @@ estimate_parasitics -placement
 # The spine runs are repeated with BUFx6f and larger, which the later
 # sizing takes down again where slack allows. At three lanes that left
 # the top with 52 ps of setup slack at placement, against 2 ps with
-# every buffer size allowed here, at the same area.
+# every buffer size allowed here, at the same area. Design repair takes
+# no SLVT cell (DESIGN_REPAIR_DONT_USE): the threshold of a repeater is
+# left to setup repair, on the paths that need it.
 set small_buffers {BUFx2_* BUFx3_* BUFx4_* BUFx5_*}
 set_dont_use $small_buffers
+set_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 repair_design
 unset_dont_use $small_buffers
+unset_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # A small negative margin keeps setup repair from buying its own margin

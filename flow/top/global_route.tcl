@@ -39,8 +39,12 @@ global_route -start_incremental
 
 # The scan enable tree is held constant in functional mode, so only
 # a repair that takes nets under case analysis mends it. A margin of slew is kept for the routed wires,
-# which took 33 of its flop pins 7% over the limit without one.
+# which took 33 of its flop pins 7% over the limit without one. No SLVT
+# cell here either (DESIGN_REPAIR_DONT_USE).
+set_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 repair_design_case_ports -slew_margin $::env(SLEW_MARGIN)
+unset_dont_use $::env(DESIGN_REPAIR_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold cells as behind the tree. Only the ends under the margin are

@@ -67,10 +67,18 @@ if {![info exists ::env(STAGE_NETLIST)]} {
 }
 
 # Behind the tree, the port delays count from the register nearest the
-# mean clock arrival, which the constraints pick from the estimated
-# wires, so those come first.
+# mean clock arrival, which the constraints pick from the wires that
+# the timer holds, so those come first: the placement's estimate, or
+# on the routed layout its extraction (ROUTED_SPEF, extract.tcl) at
+# each corner, as sign-off reads it before the constraints.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    estimate_parasitics -placement
+    if {[info exists ::env(ROUTED_SPEF)]} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $::env(ROUTED_SPEF)
+        }
+    } else {
+        estimate_parasitics -placement
+    }
 }
 read_sdc $::env(SDC_FILE)
 
