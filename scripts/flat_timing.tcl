@@ -254,11 +254,28 @@ proc top_reference {name} {
         lappend ranked [list [expr {abs($time - $top_mean)}] [get_full_name $pin] $pin $time]
     }
     lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin time
-    set all_mean [mean [register_arrivals $clock 0]]
+    set all [register_arrivals $clock 0]
+    set all_mean [mean $all]
+
+    # the slices' flops, their SRAMs left out as in the target check
+    set in_slices {}
+    foreach {pin arrival} $all {
+        set cell [get_cells -of_objects $pin]
+        if {[owner $pin] ne "top" && ![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+            lappend in_slices $pin $arrival
+        }
+    }
+    if {[llength $in_slices] == 0} {
+        halt "top_reference: $name reaches no register of a slice"
+    }
+    set slice_mean [mean $in_slices]
     incr ::reference_calls
-    lappend ::references [list $name $label [expr {[llength $top] / 2}] $top_mean $time $all_mean]
+    lappend ::references [list $name $label [expr {[llength $top] / 2}] $top_mean $time $all_mean \
+                              [expr {[llength $in_slices] / 2}] $slice_mean]
     puts [format "flat_timing: %s reference %s at %.1f ps, top mean %.1f ps over %d registers, all registers %.1f ps" \
               $name $label $time $top_mean [expr {[llength $top] / 2}] $all_mean]
+    puts [format "flat_timing: %s slice registers %.1f ps over %d, %.1f ps from the top's mean" \
+              $name $slice_mean [expr {[llength $in_slices] / 2}] [expr {$slice_mean - $top_mean}]]
     return [list -clock $name -reference_pin $pin]
 }
 
@@ -361,10 +378,14 @@ figure setup_warnings $others
 
 # The port references, each with the number of the top's registers on
 # its clock, their mean arrival, the chosen register's arrival and the
-# mean over every register, the slices' included.
+# mean over every register, the slices' included. The balance gives the
+# mean over the slices' registers alone, and its distance from the mean
+# over the top's, both in ps to 0.01 ps.
 foreach reference $references {
-    lassign $reference name label registers top_mean time all_mean
+    lassign $reference name label registers top_mean time all_mean slice_registers slice_mean
     puts $report [format "REFERENCE %s %s %d %.1f %.1f %.1f" $name $label $registers $top_mean $time $all_mean]
+    puts $report [format "BALANCE %s %d %.2f %d %.2f %.2f" $name $slice_registers $slice_mean \
+                      $registers $top_mean [expr {$slice_mean - $top_mean}]]
 }
 
 # Every path is judged, from and to the ports too. Figures are given

@@ -28,6 +28,7 @@ proc fail {text} {
 
 set rows           {}
 set reference_rows {}
+set balance_rows   {}
 set seen           {}
 foreach report $::env(FLAT_REPORTS) {
     if {![file readable $report]} {
@@ -104,6 +105,15 @@ foreach report $::env(FLAT_REPORTS) {
     foreach {-> clock pin registers top_mean time all_mean} $references {
         lappend reference_rows [list $label $clock $pin $registers $top_mean $time $all_mean]
     }
+
+    # each reference with the slices' mean arrival against the top's
+    set balances [regexp -all -inline -line {^BALANCE (\S+) (\d+) (-?[0-9.]+) (\d+) (-?[0-9.]+) (-?[0-9.]+)$} $text]
+    if {[llength $balances] / 7 != [llength $references] / 7} {
+        fail "$label: [expr {[llength $balances] / 7}] balance lines for [expr {[llength $references] / 7}] references"
+    }
+    foreach {-> clock slice_registers slice_mean registers top_mean balance} $balances {
+        lappend balance_rows [list $label $clock $slice_registers $slice_mean $registers $top_mean $balance]
+    }
     dict set seen "[dict get $figures mode]_[dict get $figures corner]" 1
     if {[dict get $figures clocks] ne "propagated"} {
         puts "note  $label: clocks ideal, figures are estimates"
@@ -156,6 +166,14 @@ foreach row $reference_rows {
 }
 line "Port delays count from the reference, the top's register nearest the mean clock arrival over the"
 line "top's registers (ps, midway between early and late). All mean takes in the slices' registers too."
+line ""
+set format "%-10s %-9s %9s %11s %9s %11s %9s"
+line [format $format Session Clock "Slice regs" "Slice mean" "Top regs" "Top mean" Balance]
+foreach row $balance_rows {
+    lassign $row label clock slice_registers slice_mean registers top_mean balance
+    line [format $format [string map {" " _} $label] $clock $slice_registers $slice_mean $registers $top_mean $balance]
+}
+line "Balance is the mean clock arrival over the slices' flops less the mean over the top's (ps)."
 
 if {$failures > 0} {
     line "flat_timing: FAIL, $failures findings"
