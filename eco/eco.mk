@@ -174,7 +174,8 @@ revb-slice-views: $(REVB_SLICE)/final.odb
 
 # Targets of the slice alone: its SLVT share, utilization and M6
 # bands, and its clock insertion and skew at each corner. The unit's
-# figures wait for the second revision's top.
+# figures wait for the second revision's top, so the clock ports keep
+# the driving cell of the slice's constraints here.
 REVB_TARGET_OUT = $(REVB)/checks/targets
 
 revb-check-targets: $(REVB_SLICE)/final.def revb-slice-views
@@ -182,7 +183,7 @@ revb-check-targets: $(REVB_SLICE)/final.def revb-slice-views
 	    $(foreach corner,$(TARGET_CORNERS),check-targets-clock-slice-$(corner)) \
 	    TARGET_SLICE_DEF=$(REVB_SLICE)/final.def TARGET_SLICE_NETLIST=$(REVB_SLICE)/synth.v \
 	    TARGET_ABSTRACT=$(REVB_VIEWS)/hiz_slice.lef TARGET_SLICE_SPEF=$(REVB_SIGNOFF_OUT)/parasitics/CORNER.spef \
-	    TARGET_OUT=$(REVB_TARGET_OUT)
+	    TARGET_OUT=$(REVB_TARGET_OUT) TARGET_CLOCK_DRIVE=constraints
 	TARGET_SLICE=$(REVB_TARGET_OUT)/slice.txt TARGET_TOP= \
 	TARGET_CLOCKS="$(foreach corner,$(TARGET_CORNERS),$(REVB_TARGET_OUT)/clock_slice_$(corner).txt)" \
 	TARGET_CORNERS="$(TARGET_CORNERS)" TARGET_SUMMARY=$(REVB_TARGET_OUT)/summary.txt \

@@ -6,6 +6,26 @@
 # TARGET_LIBS its macros' LEFs and Liberty at TARGET_CORNER, TARGET_SDC
 # the level's constraints, TARGET_SPEF its parasitics (or "estimate"
 # for a placement estimate) and TARGET_RESULTS the file of results.
+# For the slice, TARGET_CLOCK_DRIVE names the top's results at the same
+# corner, or is "constraints" for a slice judged alone.
+#
+# The balance of the top's tree to the slices adds the slice's insertion
+# delay, measured here on the slice alone, to the top's arrival at the
+# slice clock pin. The slice's constraints put a BUFx4 in front of every
+# input, the clock ports included, which lengthens the insertion by
+# 12.4 ps at SS and 5.7 ps at FF (record clock-balance-1), while at the
+# top the top's own tree drives the pin. The top's session therefore
+# writes the mean transition at the eight slice clock pins, and the
+# slice's session drops the driving cells and sets that transition on
+# its clock ports. The top then loads the pin with the capacitance of
+# the slice's timing view, and the slice starts from the edge that the
+# top delivers, as in flat timing. The spread of the transition over
+# the eight pins is left out, at about 0.2 ps of insertion for each ps
+# of transition.
+#
+# Flat timing gives the balance directly, but takes about 4 GB and a
+# quarter of an hour a corner. It stays the independent measure that
+# this one is compared with.
 
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
@@ -64,11 +84,89 @@ proc tree_built {port} {
 # Without any tree there is nothing to time.
 set trees [lmap clock {clk ring_clk} {tree_built $clock}]
 
+# ==================================================================
+# Clock port drive of the slice
+# ==================================================================
+
+# {clock {rise_min ... fall_max}}: transition at the slice clock pins as
+# the top's results at this corner give it, in ps. A clock that the top
+# gives none for is left out.
+proc top_transitions {file corner} {
+    if {![file readable $file]} {
+        puts "check_targets_clock: ERROR TARGET_CLOCK_DRIVE $file cannot be read"
+        exit 1
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^check_targets_clock: finished$} $text]} {
+        puts "check_targets_clock: ERROR the top's session in $file did not finish"
+        exit 1
+    }
+    set found {}
+    foreach line [split $text \n] {
+        if {![string match TRANSITION* $line]} {
+            continue
+        }
+        if {![regexp {^TRANSITION (\S+) (\S+) (rise|fall) (min|max) ([0-9]+\.[0-9]+)$} $line -> clock at edge side value]} {
+            puts "check_targets_clock: ERROR line of $file not understood: $line"
+            exit 1
+        }
+        if {$at ne $corner} {
+            puts "check_targets_clock: ERROR $file gives the transition at $at, this session times $corner"
+            exit 1
+        }
+        dict set found $clock ${edge}_$side $value
+    }
+    dict for {clock values} $found {
+        if {[dict size $values] != 4} {
+            puts "check_targets_clock: ERROR $file gives [dict size $values] of 4 transitions of $clock"
+            exit 1
+        }
+    }
+    return $found
+}
+
+set drive ""
+set sdc   $::env(TARGET_SDC)
+if {$level eq "slice"} {
+    if {![info exists ::env(TARGET_CLOCK_DRIVE)] || $::env(TARGET_CLOCK_DRIVE) eq ""} {
+        puts "check_targets_clock: ERROR TARGET_CLOCK_DRIVE names neither the top's results nor constraints"
+        exit 1
+    }
+    set drive $::env(TARGET_CLOCK_DRIVE)
+}
+set transitions {}
+if {$drive ne "" && $drive ne "constraints"} {
+    set transitions [top_transitions $drive $corner]
+
+    # The driving cell line is left out of a copy of the constraints.
+    # Only clock arrivals are read here, which no data input's driver
+    # changes.
+    set sdc_in  [open $::env(TARGET_SDC)]
+    set sdc     [file rootname $::env(TARGET_RESULTS)].sdc
+    set sdc_out [open $sdc w]
+    foreach line [split [read $sdc_in] \n] {
+        if {![string match "set_driving_cell *" [string trim $line]]} {
+            puts $sdc_out $line
+        }
+    }
+    close $sdc_in
+    close $sdc_out
+}
+
 set ::env(SIGNOFF_MODE)   func
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc $::env(TARGET_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+dict for {clock values} $transitions {
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            set_input_transition -$edge -$side [dict get $values ${edge}_$side] [get_ports $clock]
+        }
+    }
+}
 if {1 in $trees} {
     if {$spef eq "estimate"} {
         source $platform/setRC.tcl
@@ -85,6 +183,28 @@ set results [open $::env(TARGET_RESULTS) w]
 proc result {item figure limit status {note ""}} {
     puts $::results [join [list RESULT $item $figure $limit $status $note] \t]
     puts [format "%-10s %-28s %-16s %-14s %s" $status $item $figure $limit $note]
+}
+
+# Each clock port of the slice must show the top's transition, which a
+# driving cell left in the constraints would override.
+set edges {rise_min rise_max fall_min fall_max}
+foreach clock {clk ring_clk} tree $trees {
+    if {$drive eq "constraints"} {
+        puts $results "DRIVE $clock constraints"
+    } elseif {$drive ne "" && [dict exists $transitions $clock]} {
+        if {$tree} {
+            foreach edge_side $edges {
+                lassign [split $edge_side _] edge side
+                set given [dict get $transitions $clock $edge_side]
+                set seen  [get_property [get_ports $clock] slew_${side}_$edge]
+                if {![string is double -strict $seen] || abs($seen - $given) > 0.01} {
+                    puts "check_targets_clock: ERROR port $clock reads a $edge_side transition of $seen ps, not the top's $given ps"
+                    exit 1
+                }
+            }
+        }
+        puts $results "DRIVE $clock top [join [lmap edge_side $edges {dict get $transitions $clock $edge_side}]]"
+    }
 }
 
 # Arrival of the rising clock edge at a clock pin, midway between the
@@ -113,6 +233,11 @@ foreach clock {clk ring_clk} tree $trees {
     if {!$tree} {
         result ${level}_${clock}_insertion_$corner - "none stated" UNMEASURED "$clock drives its sinks with no tree"
         result ${level}_${clock}_skew_$corner      - "none stated" UNMEASURED "$clock drives its sinks with no tree"
+        continue
+    }
+    if {$drive ne "" && $drive ne "constraints" && ![dict exists $transitions $clock]} {
+        result ${level}_${clock}_insertion_$corner - "none stated" UNMEASURED "the top gives no transition at its $clock pins"
+        result ${level}_${clock}_skew_$corner      - "none stated" UNMEASURED "the top gives no transition at its $clock pins"
         continue
     }
     set times  {}
@@ -144,20 +269,35 @@ foreach clock {clk ring_clk} tree $trees {
         append note [format ", %d macro pins %.1f to %.1f ps" [llength $macros] \
                          [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
     }
+    if {$drive eq "constraints"} {
+        append note ", port behind the constraints' driving cell"
+    } elseif {$drive ne ""} {
+        append note [format ", port at the top's %.1f ps transition" [dict get $transitions $clock rise_max]]
+    }
     result ${level}_${clock}_insertion_$corner [format "%.1f ps" $mean] "none stated" NO-LIMIT $note
     result ${level}_${clock}_skew_$corner [format "%.1f ps" [expr {$high - $low}]] "none stated" NO-LIMIT \
         "latest less earliest register"
     puts $results [format "MEAN %s_registers_%s %.3f" $clock $corner $mean]
 
     # At the top, the arrival at each slice's clock pin, to which the
-    # slice's own insertion delay adds.
+    # slice's own insertion delay adds, and the transition there, which
+    # the slice's session takes for its clock port.
     if {$level eq "top"} {
-        set pins {}
+        set pins   {}
+        set slews  {}
         foreach inst [get_cells *] {
             if {[get_property $inst ref_name] eq "hiz_slice"} {
-                set time [latency [get_pins -of_objects $inst -filter "name == $clock"]]
+                set pin  [get_pins -of_objects $inst -filter "name == $clock"]
+                set time [latency $pin]
                 if {$time ne ""} {
                     lappend pins $time
+                }
+                foreach edge_side $edges {
+                    lassign [split $edge_side _] edge side
+                    set slew [get_property $pin slew_${side}_$edge]
+                    if {[string is double -strict $slew] && $slew > 0} {
+                        dict lappend slews $edge_side $slew
+                    }
                 }
             }
         }
@@ -168,6 +308,21 @@ foreach clock {clk ring_clk} tree $trees {
             result ${level}_${clock}_slice_pins_$corner [format "%.1f ps" $mean_pin] "none stated" NO-LIMIT \
                 [format "mean arrival at the 8 slice pins, %.1f to %.1f ps" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]]
             puts $results [format "MEAN %s_slice_pins_%s %.3f" $clock $corner $mean_pin]
+        }
+        set counts [lmap edge_side $edges {expr {[dict exists $slews $edge_side] ? [llength [dict get $slews $edge_side]] : 0}}]
+        if {$counts ne {8 8 8 8}} {
+            result ${level}_${clock}_slice_slew_$corner - "none stated" UNMEASURED \
+                "transitions at the 8 slice pins found $counts times (rise and fall, early and late)"
+        } else {
+            foreach edge_side $edges {
+                lassign [split $edge_side _] edge side
+                puts $results [format "TRANSITION %s %s %s %s %.3f" $clock $corner $edge $side \
+                                   [expr {[tcl::mathop::+ {*}[dict get $slews $edge_side]] / 8.0}]]
+            }
+            set late [dict get $slews rise_max]
+            result ${level}_${clock}_slice_slew_$corner [format "%.1f ps" [expr {[tcl::mathop::+ {*}$late] / 8.0}]] \
+                "none stated" NO-LIMIT [format "mean late rise at the 8 slice pins, %.1f to %.1f ps" \
+                                            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
         }
     }
 }

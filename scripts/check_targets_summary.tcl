@@ -5,14 +5,16 @@
 # check_targets.tcl, TARGET_CLOCKS those of check_targets_clock.tcl
 # (both levels, every corner), TARGET_CORNERS the corners and
 # TARGET_SUMMARY the table to write. Any FAIL, any figure that could not
-# be measured and any missing or unfinished file fail the check. A
-# target that the specification gives no figure for is listed as
-# NO-LIMIT and judged by nobody.
+# be measured, any missing or unfinished file and any line not
+# understood fail the check. A target that the specification gives no
+# figure for is listed as NO-LIMIT and judged by nobody.
 
 set failures 0
 set items    {}
 set counts   {}
 set means    {}
+set drives   {}
+set slews    {}
 set notes    {}
 
 # Reads one results file, checks its end marker and the items it must
@@ -29,7 +31,9 @@ proc take {file marker wanted} {
         lappend ::items [list $file - - FAIL "run did not finish"]
         return
     }
+    set key   [file rootname [file tail $file]]
     set found {}
+    set number {-?[0-9]+(?:\.[0-9]+)?}
     foreach line [split $text \n] {
         set fields [split $line \t]
         if {[lindex $fields 0] eq "RESULT" && [llength $fields] == 6} {
@@ -41,11 +45,19 @@ proc take {file marker wanted} {
             lappend ::items [list $item $figure $limit $status $note]
             lappend found $item
         } elseif {[regexp {^COUNT (\S+) (\d+)$} $line -> name value]} {
-            dict set ::counts [file rootname [file tail $file]] $name $value
-        } elseif {[regexp {^MEAN (\S+) (\S+)$} $line -> name value]} {
-            dict set ::means [file rootname [file tail $file]] $name $value
+            dict set ::counts $key $name $value
+        } elseif {[regexp "^MEAN (\\S+) ($number)\$" $line -> name value]} {
+            dict set ::means $key $name $value
+        } elseif {[regexp "^DRIVE (\\S+) constraints\$" $line -> clock]} {
+            dict set ::drives $key $clock constraints
+        } elseif {[regexp "^DRIVE (\\S+) top ($number) ($number) ($number) ($number)\$" $line -> clock a b c d]} {
+            dict set ::drives $key $clock [list top $a $b $c $d]
+        } elseif {[regexp "^TRANSITION (\\S+) (\\S+) (rise|fall) (min|max) ($number)\$" $line -> clock at edge side value]} {
+            dict set ::slews $key $clock ${edge}_$side $value
         } elseif {[regexp {^NOTE (.*)$} $line -> note]} {
             lappend ::notes "[file tail $file]: $note"
+        } elseif {[string trim $line] ne "" && $line ne "$marker: finished"} {
+            lappend ::items [list [file tail $file] - - FAIL "line not understood: $line"]
         }
     }
     foreach item $wanted {
@@ -95,20 +107,46 @@ if {[dict exists $counts slice cells] && [dict exists $counts top cells]} {
 # The top's tree is balanced to the slices' insertion delay: the mean
 # arrival at the slices' registers, the slice pin plus the slice's own
 # insertion, against the mean at the top's registers. The specification
-# gives no figure for the difference.
+# gives no figure for the difference. The slice's insertion counts only
+# when its clock port was timed at the transition that the top's
+# results at the same corner give.
 foreach corner [expr {$with_top ? $::env(TARGET_CORNERS) : {}}] {
     set slice_file clock_slice_$corner
     set top_file   clock_top_$corner
-    if {[dict exists $means $slice_file clk_registers_$corner] &&
-        [dict exists $means $top_file clk_slice_pins_$corner] &&
-        [dict exists $means $top_file clk_registers_$corner]} {
-        set inside [expr {[dict get $means $top_file clk_slice_pins_$corner] + [dict get $means $slice_file clk_registers_$corner]}]
-        set top    [dict get $means $top_file clk_registers_$corner]
-        lappend items [list clk_balance_$corner [format "%.1f ps" [expr {$inside - $top}]] "none stated" NO-LIMIT \
-                           [format "slice registers %.1f ps, top registers %.1f ps" $inside $top]]
-    } else {
-        lappend items [list clk_balance_$corner - "none stated" UNMEASURED "a level's clock latency is missing"]
+    set item       clk_balance_$corner
+    if {![dict exists $means $slice_file clk_registers_$corner] ||
+        ![dict exists $means $top_file clk_slice_pins_$corner] ||
+        ![dict exists $means $top_file clk_registers_$corner]} {
+        lappend items [list $item - "none stated" UNMEASURED "a level's clock latency is missing"]
+        continue
     }
+    if {![dict exists $slews $top_file clk] || [dict size [dict get $slews $top_file clk]] != 4} {
+        lappend items [list $item - "none stated" UNMEASURED "the top gives no transition at the slice clock pins"]
+        continue
+    }
+    set given [lmap edge_side {rise_min rise_max fall_min fall_max} {dict get $slews $top_file clk $edge_side}]
+    if {![dict exists $drives $slice_file clk] || [lindex [dict get $drives $slice_file clk] 0] ne "top"} {
+        lappend items [list $item - "none stated" FAIL "the slice's insertion was not timed at the top's transition"]
+        continue
+    }
+    set used    [lrange [dict get $drives $slice_file clk] 1 end]
+    set differs 0
+    foreach a $given b $used {
+        if {abs($a - $b) > 0.0005} {
+            set differs 1
+        }
+    }
+    if {$differs} {
+        lappend items [list $item - "none stated" FAIL "the slice was timed at $used ps, the top gives $given ps"]
+        continue
+    }
+    set pins   [dict get $means $top_file clk_slice_pins_$corner]
+    set slice  [dict get $means $slice_file clk_registers_$corner]
+    set top    [dict get $means $top_file clk_registers_$corner]
+    set inside [expr {$pins + $slice}]
+    lappend items [list $item [format "%.1f ps" [expr {$inside - $top}]] "none stated" NO-LIMIT \
+                       [format "slice registers %.1f ps (pins %.1f, slice %.1f at the top's %.1f ps transition), top registers %.1f ps" \
+                            $inside $pins $slice [lindex $used 1] $top]]
 }
 
 # ==================================================================

@@ -106,6 +106,12 @@ TARGET_TOP_SPEF      ?= $(FLAT_TOP_SPEF)
 TARGET_CORNERS       ?= SS TT FF
 TARGET_OUT           ?= $(CHECK_OUT)/targets
 
+# The slice's clock ports are timed at the transition that the top's
+# tree gives at the slice pins, read from the top's session at the same
+# corner. A slice judged alone sets constraints here, and keeps the
+# driving cell of its constraints.
+TARGET_CLOCK_DRIVE   ?= top
+
 TARGET_CLOCKS = $(foreach level,slice top,$(foreach corner,$(TARGET_CORNERS),$(TARGET_OUT)/clock_$(level)_$(corner).txt))
 
 # utilization, SLVT share and the reserved M6 bands of the slice
@@ -129,7 +135,7 @@ check-targets-top:
 
 # clock insertion delay and skew, one level and corner a session
 define clock_session
-check-targets-clock-$(1)-$(2):
+check-targets-clock-$(1)-$(2): $(4)
 	@mkdir -p $(TARGET_OUT)
 	@rm -f $(TARGET_OUT)/clock_$(1)_$(2).txt
 	PLATFORM_DIR=$(CHECK_PLATFORM) TARGET_LEVEL=$(1) TARGET_CORNER=$(2) \
@@ -139,7 +145,9 @@ check-targets-clock-$(1)-$(2):
 endef
 $(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_session,slice,$(corner),\
     TARGET_DEF=$(TARGET_SLICE_DEF) TARGET_LEFS="$(CHECK_MACRO_LEFS)" TARGET_LIBS="$(CHECK_MACRO_LIBS)" \
-    TARGET_SDC=constraints/hiz_slice.sdc TARGET_SPEF=$(subst CORNER,$(corner),$(TARGET_SLICE_SPEF)))))
+    TARGET_SDC=constraints/hiz_slice.sdc TARGET_SPEF=$(subst CORNER,$(corner),$(TARGET_SLICE_SPEF)) \
+    TARGET_CLOCK_DRIVE=$(if $(filter top,$(TARGET_CLOCK_DRIVE)),$(TARGET_OUT)/clock_top_$(corner).txt,constraints),\
+    $(if $(filter top,$(TARGET_CLOCK_DRIVE)),check-targets-clock-top-$(corner)))))
 $(foreach corner,$(TARGET_CORNERS),$(eval $(call clock_session,top,$(corner),\
     TARGET_DEF=$(TARGET_TOP_DEF) TARGET_LEFS=$(TARGET_ABSTRACT) \
     TARGET_LIBS=$(TARGET_VIEWS)/hiz_slice_$(call check_view_corner,$(corner)).lib \
