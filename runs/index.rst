@@ -41,6 +41,7 @@ top-signoff-6      9ed96cd   3      sign-off PASS      +41.3      0          +6.
 top-vt-1           a515f2f   3      SLVT stage         +35.0 (1)  0          +8.6 (1)  n/a    n/a    393,291 (die)
 ms-2               b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 release-2          b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
+clock-balance-2    7a260b9   3      flat timing        +5.4       0          +5.9      n/a    n/a    release 1.1
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -154,3 +155,10 @@ of release 1.1 in the clean clone of run ms-2, and all four passed; the
 first slice's run was repeated alone after a process of it had been killed
 by the memory limit while both slices ran side by side (record release-2).
 
+Run clock-balance-2 timed the slice's clock ports in the target check at
+the transition that the top's tree gives at the slice pins, in place of
+the BUFx4 of the slice's constraints, and timed both levels of release
+1.1 flat at SS, TT and FF. The check's clock balance then lay within
+0.2 ps of flat timing's, with the slices' registers clocked 2.2 ps (SS)
+and 6.6 ps (FF) before the top's (record clock-balance-2). The table
+gives flat timing's figures of that run, in mode func.
