@@ -65,9 +65,10 @@ that build, and ``OUT`` for a folder of this run.
        SIGNOFF_SLICE_OUT=REL/release/hiz_slice-2 SIGNOFF_TOP_OUT=REL/release/quincy_hiz
    make flat-timing-func-TT (same variables)
 
-The target check ran at commit 1e04b9a (before) and at commit 7a260b9
-(after); they took 3 min 19 s and 3 min 38 s, two sessions side by side,
-and passed (``check_targets: PASS``). Flat timing ran at commit 3ddb6ca,
+The target check ran before the change at commit 3ddb6ca, whose target
+check scripts are those of commit 1e04b9a, and after it at commit
+7a260b9. The two runs took 3 min 19 s and 3 min 38 s, two sessions side
+by side, and passed (``check_targets: PASS``). Flat timing ran at commit 3ddb6ca,
 whose flat timing scripts are those of commit 7a260b9, in mode func only.
 A session took 15 to 16 min with a peak of 4.09 million kB, and
 ``scripts/flat_timing_summary.tcl``, called on the three reports with
