@@ -235,3 +235,30 @@ hold-classes:
 	    $(CHECK_OPENROAD) scripts/hold_classes.tcl > $(HOLD_CLASSES_OUT)/classes.log 2>&1 \
 	    || { grep -v 'Warning\|STA-1212\|ODB-0' $(HOLD_CLASSES_OUT)/classes.log | tail -5; exit 1; }
 	@cat $(HOLD_CLASSES_OUT)/classes.txt
+
+# ==================================================================
+# Parasitics of the top
+# ==================================================================
+
+# Sign-off's extraction of the routed top against the layout flow's own
+# extraction and its global-route estimate, net by net, with the wire
+# and vias of each net read from the routed DEF. The two SPEFs of the
+# layout flow are made elsewhere and must be named. The via resistances
+# are the platform's layer RC settings, which the flow reads.
+PARASITICS_SIGNOFF  ?= $(subst CORNER,SS,$(FLAT_TOP_SPEF))
+PARASITICS_FLOW     ?=
+PARASITICS_ESTIMATE ?=
+PARASITICS_DEF      ?= $(TOP)/final.def
+PARASITICS_LEF      ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+PARASITICS_VIA_OHMS ?= V1=17.2 V2=17.2 V3=17.2 V4=11.8 V5=11.8 V6=8.2 V7=8.2 V8=6.3
+PARASITICS_OUT      ?= $(CHECK_OUT)/parasitics
+
+.PHONY: parasitics-compare
+parasitics-compare:
+	@test -n "$(PARASITICS_FLOW)" -a -n "$(PARASITICS_ESTIMATE)" \
+	    || { echo "parasitics-compare: PARASITICS_FLOW and PARASITICS_ESTIMATE must name SPEF files"; exit 1; }
+	@mkdir -p $(PARASITICS_OUT)
+	@rm -f $(PARASITICS_OUT)/compare.rst $(PARASITICS_OUT)/compare.csv
+	python3 scripts/parasitics_compare.py --signoff $(PARASITICS_SIGNOFF) --flow $(PARASITICS_FLOW) \
+	    --estimate $(PARASITICS_ESTIMATE) --def $(PARASITICS_DEF) --lef $(PARASITICS_LEF) \
+	    --via-ohms "$(PARASITICS_VIA_OHMS)" --out $(PARASITICS_OUT)/compare.rst --csv $(PARASITICS_OUT)/compare.csv
