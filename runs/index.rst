@@ -42,6 +42,7 @@ top-vt-1           a515f2f   3      SLVT stage         +35.0 (1)  0          +8.
 ms-2               b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 release-2          b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 clock-balance-2    7a260b9   3      flat timing        +5.4       0          +5.9      n/a    n/a    release 1.1
+rc-correlation-1   7e7821e   3      extraction         +4.3       n/a        n/a       n/a    n/a    release 1.1
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -162,3 +163,10 @@ the BUFx4 of the slice's constraints, and timed both levels of release
 0.2 ps of flat timing's, with the slices' registers clocked 2.2 ps (SS)
 and 6.6 ps (FF) before the top's (record clock-balance-2). The table
 gives flat timing's figures of that run, in mode func.
+
+Run rc-correlation-1 compared the layout flow's extraction and estimate of
+release 1.1's routed top with sign-off's extraction, net by net and layer
+by layer, found that sign-off hangs each segment's coupling on its far end,
+and moved the top's stages after routing to OpenROAD's extractor, whose
+SPEF equals sign-off's; the table gives the worst path's setup slack as the
+flow reads it since (record rc-correlation-1).
