@@ -102,6 +102,13 @@ foreach bterm [$block getBTerms] {
         set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
         insert_buffer -net [$net getName] -buffer_cell $port_buffer \
             -buffer_name port_buffer_$name -net_name port_net_$name
+        # held, so that no later repair takes the buffer out again: it is
+        # the cell of the port's net now, whatever number its name got
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
         puts "cts: buffer at port [$bterm getName]"
     }
 }
