@@ -89,8 +89,10 @@ TOP_VT_MARGIN     ?= 30
 # the routed DEF and its extraction for timing, by OpenROAD's extractor
 TOP_ROUTED_DEF    ?= $(TOP)/10_detailed_route.def
 TOP_ROUTED_SPEF   ?= $(TOP)/10_detailed_route.spef
-TOP_ECO_DEF       ?= $(TOP)/12_hold_eco.def
-TOP_ECO_SPEF      ?= $(TOP)/12_hold_eco.spef
+TOP_ECO_DEF       ?= $(TOP)/12_routed_eco.def
+TOP_ECO_SPEF      ?= $(TOP)/12_routed_eco.spef
+TOP_ECO2_DEF      ?= $(TOP)/13_routed_eco.def
+TOP_ECO2_SPEF     ?= $(TOP)/13_routed_eco.spef
 TOP_EXTRACT       ?= openroad -no_splash -threads 1 -exit
 
 # final views: the widest gap between cells that is filled, in sites,
@@ -263,22 +265,35 @@ $(TOP)/11_vt_recover.odb: $(TOP)/11_vt_recover.sum
 	$(call top_stage,$(TOP_FLOW)/vt_recover.tcl,$(TOP)/10_detailed_route.odb,$@,$(TOP_TIMED) \
 	    ROUTED_SPEF=$(TOP_ROUTED_SPEF) VT_MARGIN=$(TOP_VT_MARGIN))
 
-# hold repair on the routed layout, its changes routed
-$(TOP)/12_hold_eco.sum: $(TOP)/11_vt_recover.odb $(TOP_ROUTED_SPEF) FORCE
-	$(call top_sum,$< $(TOP_ROUTED_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/hold_eco.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
-	    $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
-$(TOP)/12_hold_eco.odb: $(TOP)/12_hold_eco.sum
-	$(call top_stage,$(TOP_FLOW)/hold_eco.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ROUTED_SPEF) \
-	    ROUTED_DEF=$(TOP_ECO_DEF) HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_CELLS="$(TOP_HOLD_CELLS)" \
-	    HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
-$(TOP_ECO_DEF): $(TOP)/12_hold_eco.odb
+# last setup and hold repair on the routed layout, its changes routed
+$(TOP)/12_routed_eco.sum: $(TOP)/11_vt_recover.odb $(TOP_ROUTED_SPEF) FORCE
+	$(call top_sum,$< $(TOP_ROUTED_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/routed_eco.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+$(TOP)/12_routed_eco.odb: $(TOP)/12_routed_eco.sum
+	$(call top_stage,$(TOP_FLOW)/routed_eco.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ROUTED_SPEF) \
+	    ROUTED_DEF=$(TOP_ECO_DEF) SETUP_MARGIN=$(TOP_VT_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
+$(TOP_ECO_DEF): $(TOP)/12_routed_eco.odb
+
+# A second round on the first round's extraction: the first round's
+# buffers and hold cells, once routed and extracted, can leave an end
+# just under the margin (24.67 ps against 30 on the release 1.1
+# floorplan), and the round after settles it.
+$(TOP)/13_routed_eco.sum: $(TOP)/12_routed_eco.odb $(TOP_ECO_SPEF) FORCE
+	$(call top_sum,$< $(TOP_ECO_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/routed_eco.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+$(TOP)/13_routed_eco.odb: $(TOP)/13_routed_eco.sum
+	$(call top_stage,$(TOP_FLOW)/routed_eco.tcl,$(TOP)/12_routed_eco.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ECO_SPEF) \
+	    ROUTED_DEF=$(TOP_ECO2_DEF) SETUP_MARGIN=$(TOP_VT_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
+$(TOP_ECO2_DEF): $(TOP)/13_routed_eco.odb
 
 # fillers, supplies, final database, DEF and netlist
-$(TOP)/final.sum: $(TOP)/12_hold_eco.odb $(TOP_ECO_SPEF) FORCE
-	$(call top_sum,$< $(TOP_ECO_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
+$(TOP)/final.sum: $(TOP)/13_routed_eco.odb $(TOP_ECO2_SPEF) FORCE
+	$(call top_sum,$< $(TOP_ECO2_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/final.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
 	    $(TOP_FILL_GAP) $(TOP_PHYSICAL))
 $(TOP)/final.odb: $(TOP)/final.sum
-	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/12_hold_eco.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ECO_SPEF) \
+	$(call top_stage,$(TOP_FLOW)/final.tcl,$(TOP)/13_routed_eco.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ECO2_SPEF) \
 	    FILL_GAP=$(TOP_FILL_GAP) TAP_CELL=TAPCELL_ASAP7_75t_L PHYSICAL_CELLS="$(TOP_PHYSICAL)" \
 	    FINAL_DEF=$(TOP)/final.def FINAL_NETLIST=$(TOP)/final.v)
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
