@@ -35,6 +35,8 @@ if {[llength $slices] != 8} {
 set spine_lo 1e9
 set spine_hi 0
 foreach row [$block getRows] {
+    # the spine's rows; those beside the bands stand in a channel
+    if {[string match *_side* [$row getName]]} continue
     set spine_lo [expr {min($spine_lo, [um [[$row getBBox] yMin]])}]
     set spine_hi [expr {max($spine_hi, [um [[$row getBBox] yMax]])}]
 }

@@ -34,6 +34,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set rows_lo [expr {1 << 30}]
 set rows_hi 0
 foreach row [$block getRows] {
+    # the spine's rows; those beside the bands are the band plan's
+    if {[string match *_side* [$row getName]]} continue
     set rows_lo [expr {min($rows_lo, [[$row getBBox] yMin])}]
     set rows_hi [expr {max($rows_hi, [[$row getBBox] yMax])}]
 }
@@ -68,5 +70,121 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells hiz_slice -grid
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# ==================================================================
+# Bridges beside the bands
+# ==================================================================
+
+# The rows beside the bands, in the west margin and the channels, take
+# their supplies from M5 straps of the grid above, which run through
+# them to the spine. Between the bands, where neither the slices nor
+# the band wires use M6 there, a short M6 bridge of each net joins those
+# M5 straps to the M7 straps over the same stretch, so the cells there
+# draw their current from the M7 straps nearby and not along 130 um of
+# M5. A bridge stays within the stretch, clear of the slices.
+set tech [ord::get_db_tech]
+# a via of the grid between two layers whose M6 shape is as high as a
+# bridge, so that bridge and via make one rectangle on M6 (the layer
+# takes rectangles only); the slices' M6 pins take taller ones
+proc strap_via {net bottom top height} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            if {[[$via getBottomLayer] getName] ne $bottom || [[$via getTopLayer] getName] ne $top} continue
+            foreach shape [$via getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "M6" && [$shape getDY] == $height} {
+                    return $via
+                }
+            }
+        }
+    }
+    error "no $bottom to $top via of net $net in the grid with an M6 shape $height high"
+}
+proc straps {net layer x0 x1} {
+    set found {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box getDY] > [$box getDX]} {
+                lappend found $box
+            }
+        }
+    }
+    return $found
+}
+
+# stretches beside the bands: x ranges of their rows, and y ranges of
+# the gaps between the bands' rows in each stretch
+set stretches {}
+foreach row [$block getRows] {
+    if {![string match *_side* [$row getName]]} continue
+    set box [$row getBBox]
+    dict lappend stretches [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+}
+set bridge_w [expr {round(0.288 * $dbu)}]
+set bridges 0
+set vias    0
+foreach net {VDD VSS} {
+    set via56 [strap_via $net M5 M6 $bridge_w]
+    set via67 [strap_via $net M6 M7 $bridge_w]
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    dict for {span spans} $stretches {
+        lassign $span x0 x1
+        set m5 [straps $net M5 $x0 $x1]
+        set m7 [straps $net M7 [expr {$x0 - $dbu}] [expr {$x1 + $dbu}]]
+        if {[llength $m5] == 0 || [llength $m7] == 0} {
+            error [format "no %s strap on M5 or M7 beside the rows at x %.3f to %.3f um" $net \
+                [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+        }
+        # gaps between groups of rows, and the one up to the spine
+        set spans [lsort -integer -index 0 $spans]
+        set gaps {}
+        set last [lindex $spans 0 1]
+        foreach yspan [lrange $spans 1 end] {
+            lassign $yspan y0 y1
+            if {$y0 - $last > 2 * $dbu} {
+                lappend gaps [list $last $y0]
+            }
+            set last [expr {max($last, $y1)}]
+        }
+        # and beyond the outermost bands, so that each band's rows have a
+        # bridge on both sides
+        set core [$block getCoreArea]
+        if {[lindex $spans 0 0] - [$core yMin] > 2 * $dbu} {
+            lappend gaps [list [$core yMin] [lindex $spans 0 0]]
+        }
+        if {[$core yMax] - $last > 2 * $dbu} {
+            lappend gaps [list $last [$core yMax]]
+        }
+        foreach gap $gaps {
+            lassign $gap g0 g1
+            # not across the spine, whose M6 carries the buses
+            if {$g0 < $rows_hi * $dbu && $g1 > $rows_lo * $dbu} continue
+            # VDD a third of the way up the gap, VSS two thirds
+            set y [expr {$g0 + ($net eq "VDD" ? 1 : 2) * ($g1 - $g0) / 3}]
+            set y [expr {$y - $y % 10}]
+            set xs {}
+            foreach box [concat $m5 $m7] {
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+            set bx0 [expr {min($x0, [tcl::mathfunc::min {*}$xs] - $bridge_w)}]
+            set bx1 [expr {max($x1, [tcl::mathfunc::max {*}$xs] + $bridge_w)}]
+            odb::dbSBox_create $swire [$tech findLayer M6] $bx0 [expr {$y - $bridge_w / 2}] \
+                $bx1 [expr {$y + $bridge_w / 2}] STRIPE
+            incr bridges
+            foreach box $m5 {
+                odb::dbSBox_create $swire $via56 [expr {([$box xMin] + [$box xMax]) / 2}] $y STRIPE
+                incr vias
+            }
+            foreach box $m7 {
+                odb::dbSBox_create $swire $via67 [expr {([$box xMin] + [$box xMax]) / 2}] $y STRIPE
+                incr vias
+            }
+        }
+    }
+}
+puts "power: $bridges M6 bridges with $vias vias beside the bands"
 
 write_db $::env(STAGE_OUT)
