@@ -37,36 +37,19 @@ SLICE_LEF         ?= $(SLICE_VIEWS)/hiz_slice.lef
 SLICE_LIB         ?= $(SLICE_VIEWS)/hiz_slice_ss.lib
 SLICE_CORNERS     ?= ss tt ff
 
-# floorplan and taps. The payload wires of the query and result buses
-# of column TOP_BAND_COLUMN run in the slices' M6 bands on TOP_BAND_FILL
-# of their tracks; the spine is sized to fill TOP_CUT_FILL of its M4 and
-# M6 tracks at the busiest cut; the west margin and the channel west of
-# the band column hold the band wires' port buffers and registers in rows
-# that keep TOP_CELL_CLEARANCE from the slices (specification, section
-# 9.10). Widths in um.
+# floorplan and taps: the shares of the spine's M4 and M6 tracks and
+# of the slices' band tracks that the spine's height counts on
 TOP_TAP_DISTANCE  ?= 25
-TOP_BAND_COLUMN   ?= 1
-TOP_BAND_FILL     ?= 0.34
-TOP_CUT_FILL      ?= 0.72
-TOP_CUT_OTHERS    ?= 290
-TOP_MARGIN_W      ?= 8.1
-TOP_CORE_WEST     ?= 1.08
-TOP_CHANNEL_REACH ?= 4.7
-TOP_CHANNELS      ?= 7.0 5.0 5.0
-TOP_CELL_CLEARANCE ?= 0.54
+TOP_BUS_SHARE     ?= 0.65
+TOP_BAND_SHARE    ?= 0
 
 # scan
 TOP_SCAN_FLOPS    ?= DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                      DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 TOP_SYNC_FIRST    ?= *reset_sync*meta_q*
 
-# port registers: distance of their regions from the edge, in um; the
-# buffer that ends each band input wire beside its register
+# port registers: distance of their regions from the edge, in um
 TOP_PORT_INSET    ?= 100
-TOP_BAND_LANDING  ?= BUFx2_ASAP7_75t_L
-# the cells that drive the band wires, held at their size
-TOP_BAND_BUFFER   ?= BUFx12f_ASAP7_75t_L
-TOP_BAND_INVERTER ?= INVx8_ASAP7_75t_L
 
 # placement
 TOP_DENSITY       ?= 0.60
@@ -128,18 +111,13 @@ TOP_GDS_EMPTY     ?= ^fakeram
 TOP_LAYER_ADJUST  ?= M2 0.50 M3 0.30 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 TOP_SLEW_MARGIN   ?= 15
 
-# the price of area against period in setup repair at global route
-TOP_ROUTE_AREA_PER_PERIOD ?= 10
-
 TOP_ENV = DESIGN=quincy_hiz FLOW_DIR=$(TOP_FLOW) PLATFORM_DIR=$(TOP_PLATFORM) \
           SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=func \
           SLICE_LEF=$(SLICE_LEF) SLICE_LIB=$(SLICE_LIB) \
           DONT_USE_CELLS="$(TOP_DONT_USE)" DESIGN_REPAIR_DONT_USE="$(TOP_REPAIR_DONT_USE)" \
           MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MIN_CLOCK_LAYER=$(TOP_CLOCK_LAYER) \
           MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) \
-          TAP_DISTANCE=$(TOP_TAP_DISTANCE) BAND_COLUMN=$(TOP_BAND_COLUMN) BAND_FILL=$(TOP_BAND_FILL) CUT_FILL=$(TOP_CUT_FILL) CUT_OTHERS=$(TOP_CUT_OTHERS) \
-          MARGIN_W=$(TOP_MARGIN_W) CORE_WEST=$(TOP_CORE_WEST) CHANNELS="$(TOP_CHANNELS)" CELL_CLEARANCE=$(TOP_CELL_CLEARANCE) \
-          CHANNEL_REACH=$(TOP_CHANNEL_REACH) \
+          TAP_DISTANCE=$(TOP_TAP_DISTANCE) BAND_SHARE=$(TOP_BAND_SHARE) BUS_SHARE=$(TOP_BUS_SHARE) \
           SCAN_FLOPS="$(TOP_SCAN_FLOPS)" SCAN_SYNC_FIRST="$(TOP_SYNC_FIRST)" \
           PARAMS_FILE=$(TOP_HEADERS) PORT_INSET=$(TOP_PORT_INSET) \
           PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(TOP_SEED)
@@ -198,8 +176,7 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 
 # floorplan: outline, slice rows, spine, pins and taps
 $(TOP)/1_floorplan.sum: $(TOP)/synth.v FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/floorplan.tcl,$(TOP_SETTINGS) $(TOP_TAP_DISTANCE) $(TOP_BAND_COLUMN) $(TOP_BAND_FILL) \
-	    $(TOP_CUT_FILL) $(TOP_CUT_OTHERS) $(TOP_MARGIN_W) $(TOP_CORE_WEST) $(TOP_CHANNELS) $(TOP_CELL_CLEARANCE) $(TOP_CHANNEL_REACH))
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/floorplan.tcl,$(TOP_SETTINGS) $(TOP_TAP_DISTANCE) $(TOP_BAND_SHARE) $(TOP_BUS_SHARE))
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.sum
 	$(call top_stage,$(TOP_FLOW)/floorplan.tcl,,$@,STAGE_NETLIST=$(TOP)/synth.v)
 
@@ -211,11 +188,9 @@ $(TOP)/2_scan_swap.odb: $(TOP)/2_scan_swap.sum
 
 # port registers at the ends of the spine
 $(TOP)/3_port_regions.sum: $(TOP)/2_scan_swap.odb FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/port_regions.tcl,$(TOP_SETTINGS) $(TOP_PORT_INSET) $(TOP_BAND_LANDING) \
-	    $(TOP_BAND_BUFFER) $(TOP_BAND_INVERTER))
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_FLOW)/port_regions.tcl,$(TOP_SETTINGS) $(TOP_PORT_INSET))
 $(TOP)/3_port_regions.odb: $(TOP)/3_port_regions.sum
-	$(call top_stage,$(TOP_FLOW)/port_regions.tcl,$(TOP)/2_scan_swap.odb,$@,BAND_LANDING=$(TOP_BAND_LANDING) \
-	    BAND_BUFFER=$(TOP_BAND_BUFFER) BAND_INVERTER=$(TOP_BAND_INVERTER))
+	$(call top_stage,$(TOP_FLOW)/port_regions.tcl,$(TOP)/2_scan_swap.odb,$@)
 
 # power grid
 $(TOP)/4_power.sum: $(TOP)/3_port_regions.odb FORCE
@@ -261,10 +236,10 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.sum
 # global route, repair on its wires, antennas
 $(TOP)/9_global_route.sum: $(TOP)/8_cts.odb FORCE
 	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
-	    $(TOP_LAYER_ADJUST) $(TOP_SLEW_MARGIN) $(TOP_ROUTE_AREA_PER_PERIOD) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+	    $(TOP_LAYER_ADJUST) $(TOP_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
 $(TOP)/9_global_route.odb: $(TOP)/9_global_route.sum
 	$(call top_stage,$(TOP_FLOW)/global_route.tcl,$(TOP)/8_cts.odb,$@,$(TOP_TIMED) \
-	    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUST)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) ROUTE_AREA_PER_PERIOD=$(TOP_ROUTE_AREA_PER_PERIOD) \
+	    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUST)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
 	    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
 

@@ -92,9 +92,6 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[$bterm getName] in $clock_ports} continue
-    # a band wire's port net runs straight to its register in the
-    # channel and is held (port_regions.tcl)
-    if {[$net isDoNotTouch]} continue
     set bare 0
     foreach iterm [$net getITerms] {
         if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {

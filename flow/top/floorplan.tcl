@@ -38,6 +38,43 @@ proc column {index} {
 # Spine
 # ==================================================================
 
+# Query and result buses enter from the west edge, update buses from the
+# east edge. A cut across the spine between columns j-1 and j crosses
+# the west buses of columns j and up and the east buses of the columns
+# below j; the spine carries the largest such cut on its horizontal
+# layers.
+set west_bits [lrepeat 4 0]
+set east_bits [lrepeat 4 0]
+dict for {index inst} $slices {
+    set col [column $index]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        if {[string match query_* $name] || [string match result_* $name]} {
+            lset west_bits $col [expr {[lindex $west_bits $col] + 1}]
+        } elseif {[string match update_* $name]} {
+            lset east_bits $col [expr {[lindex $east_bits $col] + 1}]
+        }
+    }
+}
+
+# The clock and the core reset run the spine's length, so they join
+# every cut; their ports stand between the rows.
+set spine_middle {clk rst_n}
+set worst_cut 0
+for {set cut 0} {$cut <= 4} {incr cut} {
+    set wires [llength $spine_middle]
+    for {set col 0} {$col < 4} {incr col} {
+        if {$col >= $cut} {
+            incr wires [lindex $west_bits $col]
+        } else {
+            incr wires [lindex $east_bits $col]
+        }
+    }
+    puts [format "spine cut %d: %5d wires" $cut $wires]
+    set worst_cut [expr {max($worst_cut, $wires)}]
+}
+
 # Reserved M6 bands: the stretches of the slice's height that its
 # abstract leaves open on M6. A wire in a band keeps its spacing from
 # the obstructions on both sides, and the slice may stand anywhere on
@@ -69,168 +106,39 @@ foreach band $bands {
     lassign $band band_lo band_hi
     incr band_tracks [expr {int(floor(($band_hi - $band_lo - 2 * $m6_keep) / $m6_pitch))}]
 }
+puts [format "slice abstract: %d M6 bands, %d tracks a slice" [llength $bands] $band_tracks]
 
-# Band wires. The payload wires of the query and result buses of column
-# BAND_COLUMN (all but each lane's valid and ready wires, which meet the
-# credit logic) run from their ports on the west edge along the M6
-# bands over column 0 to their port registers, which stand in the
-# channel west of that column level with the band, and on along the band
-# to a drop on M7 to their slice pin (specification, section 9.10). Each
-# band carries BAND_FILL of its tracks, every third track at 0.34:
-# sign-off's extraction hangs a long segment's coupling on its far end,
-# and with every second track taken the band wires' coupling to each
-# other (about 54 of their 60 fF) gave up to 430 ps of slew at the
-# channel (run band-9 of record top-fp-bands). The slice pins nearest
-# the channel take the bands; the rest of the column's wires stay in the
-# spine.
-set band_column $::env(BAND_COLUMN)
-set band_fill   $::env(BAND_FILL)
-proc band_pin {name} {
-    expr {([string match query_* $name] || [string match result_* $name]) &&
-          ![regexp {^(query|result)_(valid|ready)(\[|$)} $name]}
-}
-set band_share {}
-foreach band $bands {
-    lassign $band band_lo band_hi
-    set tracks [expr {int(floor(($band_hi - $band_lo - 2 * $m6_keep) / $m6_pitch))}]
-    lappend band_share [expr {int(floor($tracks * $band_fill))}]
-}
-set band_room 0
-foreach share $band_share {
-    incr band_room $share
-}
-set candidates {}
-foreach mterm [$master getMTerms] {
-    if {[band_pin [$mterm getName]]} {
-        lappend candidates [list [[$mterm getBBox] xCenter] [$mterm getName]]
-    }
-}
-set band_pin_names {}
-foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 [expr {$band_room - 1}]] {
-    dict set band_pin_names [lindex $candidate 1] 1
-}
-puts [format "slice abstract: %d M6 bands, %d tracks a slice; %d of column %d's %d payload wires a row in the bands (%s)" \
-    [llength $bands] $band_tracks [dict size $band_pin_names] $band_column [llength $candidates] $band_share]
-
-# Query and result buses enter from the west edge, update buses from the
-# east edge. A cut across the spine between columns j-1 and j crosses
-# the west buses of columns j and up and the east buses of the columns
-# below j; the spine carries the largest such cut on its horizontal
-# layers. The band wires leave the spine's count.
-set west_bits   [lrepeat 4 0]
-set east_bits   [lrepeat 4 0]
-set west_pins_x {}
-dict for {index inst} $slices {
-    set col [column $index]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL"} continue
-        set name [[$iterm getMTerm] getName]
-        if {[string match query_* $name] || [string match result_* $name]} {
-            if {$col == $band_column && [dict exists $band_pin_names $name]} continue
-            lset west_bits $col [expr {[lindex $west_bits $col] + 1}]
-            if {$col == 0} {
-                lappend west_pins_x [expr {double([[[$iterm getMTerm] getBBox] xCenter]) / $dbu}]
-            }
-        } elseif {[string match update_* $name]} {
-            lset east_bits $col [expr {[lindex $east_bits $col] + 1}]
-        }
-    }
-}
-
-# The clock and the core reset run the spine's length, so they join
-# every cut; their ports stand between the rows.
-set spine_middle {clk rst_n}
-set worst_cut 0
-for {set cut 0} {$cut <= 4} {incr cut} {
-    set wires [llength $spine_middle]
-    for {set col 0} {$col < 4} {incr col} {
-        if {$col >= $cut} {
-            incr wires [lindex $west_bits $col]
-        } else {
-            incr wires [lindex $east_bits $col]
-        }
-    }
-    puts [format "spine cut %d: %5d wires" $cut $wires]
-    set worst_cut [expr {max($worst_cut, $wires)}]
-}
-
-# Between the west edge and the west port registers, PORT_INSET in, the
-# busiest cut also carries the wires that run from those registers back
-# west to column 0's query and result pins. record top-fp found it about
-# 60 um in from the edge; the slice pins west of that cut are counted.
-# Other nets cross there too (the spine's own logic, scan, reset and
-# clock): CUT_OTHERS, from the routed top of release 1.1, whose cut
-# counted 3,916 nets against 3,530 + 96 of these two kinds (record
-# top-fp, run top-fp-16).
-set return_cut 60.0
-set returns 0
-foreach x $west_pins_x {
-    if {$::env(MARGIN_W) + $x < $return_cut} {
-        incr returns
-    }
-}
-set busiest [expr {$worst_cut + $returns + $::env(CUT_OTHERS)}]
-puts [format "busiest cut: %d wires at the west end, %d back to column 0 west of %.0f um, %d others, %d in all" \
-    $worst_cut $returns $return_cut $::env(CUT_OTHERS) $busiest]
-
-# East of the channel that holds the band wires' registers, the way
-# from a register to its slice pin is as short down the channel and
-# along the spine's edge as along the band and down on M7, so the
-# router may take either: the cut there counts the band wires too
-# (run band-3 of record top-fp-bands).
-set band_wires [expr {2 * [dict size $band_pin_names]}]
-set east_cut [expr {$band_wires + $::env(CUT_OTHERS) + [llength $spine_middle]}]
-for {set col 0} {$col < 4} {incr col} {
-    incr east_cut [lindex [expr {$col >= $band_column ? $west_bits : $east_bits}] $col]
-}
-puts [format "cut east of the registers' channel: %d wires, %d of them band wires, %d others" \
-    $east_cut $band_wires $::env(CUT_OTHERS)]
-set busiest [expr {max($busiest, $east_cut)}]
-
-# The spine's M4 and M6 tracks are filled to CUT_FILL at the busiest cut:
-# detailed routing completed with 70 to 72% there and did not at 79%
-# (record top-fp). The rest is left for the wiring of the spine's own
-# registers, the supply straps on M6 and the vias of the drops to the
-# slice pins on M5.
-set cut_fill   $::env(CUT_FILL)
+# The buses take BUS_SHARE of the M4 and M6 tracks in the spine. The
+# rest is left for the wiring of the spine's own registers, the supply
+# straps on M6 and the vias of the drops to the slice pins on M5. Over
+# each slice row the bands carry BAND_SHARE of their tracks, and the
+# rest is left for the vias of the M7 drops and the router's detours
+# around them.
+set bus_share  $::env(BUS_SHARE)
+set band_share $::env(BAND_SHARE)
 set row_h      0.27
 set m4_pitch   [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
 set tracks_per_um [expr {1.0 / $m4_pitch + 1.0 / $m6_pitch}]
-set spine_rows [expr {int(ceil($busiest / ($tracks_per_um * $cut_fill) / $row_h))}]
+set band_wires [expr {int(floor(2 * $band_tracks * $band_share))}]
+set spine_rows [expr {int(ceil(($worst_cut - $band_wires) / ($tracks_per_um * $bus_share) / $row_h))}]
 set spine_h    [expr {$spine_rows * $row_h}]
-puts [format "spine: %d wires at the busiest cut, %.2f tracks/um, %.0f%% fill -> %.2f um (%d rows)" \
-    $busiest $tracks_per_um [expr {100 * $cut_fill}] $spine_h $spine_rows]
+puts [format "spine: %d wires, %d in the bands, %.2f tracks/um, %.0f%% share -> %.2f um (%d rows)" \
+    $worst_cut $band_wires $tracks_per_um [expr {100 * $bus_share}] $spine_h $spine_rows]
 
 # ==================================================================
 # Outline
 # ==================================================================
 
 # The west margin carries the ring and scan wires from the corners down
-# to the spine on M3 and M5, and the band wires from their ports into
-# the bands. The channels between neighbouring slices hold the band
-# wires' repeaters and port registers, level with the bands; they are
-# CHANNEL wide, within the 10 um limit.
-set channels   $::env(CHANNELS)
-if {[llength $channels] != 3} {
-    error "CHANNELS needs the widths of the 3 channels, west to east"
-}
-# A slice stands on the 48 nm grid of its pins' tracks, so its west edge
-# is rounded up to it; a channel is at least its width.
-proc slice_x {col} {
-    global margin_w slice_w channels
-    set x $margin_w
-    for {set c 0} {$c < $col} {incr c} {
-        set x [expr {ceil($x / 0.048 - 1e-6) * 0.048 + $slice_w + [lindex $channels $c]}]
-    }
-    expr {ceil($x / 0.048 - 1e-6) * 0.048}
-}
-set margin_w   $::env(MARGIN_W)
-set core_west  $::env(CORE_WEST)
-set margin_e   5.4
-set margin_ns  2.7
-set site_w     0.054
+# to the spine on M3 and M5. Nothing of the top runs between neighbouring
+# slices, so the channels are kept to 5 um, within the 10 um limit.
+set channel   5.0
+set margin_w  8.1
+set margin_e  5.4
+set margin_ns 2.7
+set site_w    0.054
 
-set die_w [expr {[slice_x 3] + $slice_w + $margin_e}]
+set die_w [expr {$margin_w + 4 * $slice_w + 3 * $channel + $margin_e}]
 set die_w [expr {ceil($die_w / $site_w) * $site_w}]
 set die_h [expr {2 * $margin_ns + 2 * $slice_h + $spine_h}]
 set die_h [expr {ceil($die_h / $row_h) * $row_h}]
@@ -239,10 +147,9 @@ set spine_hi [expr {$spine_lo + $spine_h}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_w $die_h] \
-    -core_area [list $core_west $margin_ns [expr {$die_w - $margin_e}] [expr {$die_h - $margin_ns}]]
+    -core_area [list $margin_w $margin_ns [expr {$die_w - $margin_e}] [expr {$die_h - $margin_ns}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "die %.3f x %.3f um (%.0f um2), spine %.3f to %.3f um" $die_w $die_h [expr {$die_w * $die_h}] \
-    $spine_lo $spine_hi]
+puts [format "die %.3f x %.3f um, spine %.3f to %.3f um" $die_w $die_h $spine_lo $spine_hi]
 
 # ==================================================================
 # Slice rows
@@ -251,7 +158,7 @@ puts [format "die %.3f x %.3f um (%.0f um2), spine %.3f to %.3f um" $die_w $die_
 # Both rows turn their pin edge to the spine: the south row as drawn,
 # the north row mirrored about its x axis.
 dict for {index inst} $slices {
-    set x [slice_x [column $index]]
+    set x [expr {$margin_w + [column $index] * ($slice_w + $channel)}]
     if {$index < 4} {
         set y $spine_hi
         set orient MX
@@ -272,142 +179,27 @@ foreach inst [dict values $slices] {
 # Standard cell rows
 # ==================================================================
 
-# The top's own cells stand in the spine, one row clear of the slice
-# edges so that the slice pins keep their access, and beside the bands,
-# level with each band and up to CHANNEL_REACH above and below it: in
-# the west margin for the buffers that drive the band wires from their
-# ports, and in the channel west of the band column for the band wires'
-# port registers. Those rows keep CELL_CLEARANCE from the slices.
+# The top's own cells stand in the spine only, one row clear of the
+# slice edges so that the slice pins keep their access.
 set row_lo [expr {$spine_lo + $row_h}]
 set row_hi [expr {$spine_hi - $row_h}]
-
-# the bands in die coordinates, south row then north row, each nearest
-# the spine first
-set band_boxes {}
-foreach row {south north} {
-    set boxes {}
-    foreach band $bands {
-        lassign $band lo hi
-        if {$row eq "south"} {
-            lappend boxes [list [expr {$margin_ns + $lo}] [expr {$margin_ns + $hi}]]
-        } else {
-            lappend boxes [list [expr {$spine_hi + $slice_h - $hi}] [expr {$spine_hi + $slice_h - $lo}]]
-        }
-    }
-    # the band nearest the slice's pin edge, and so the spine, first
-    dict set band_boxes $row [lsort -real -index 0 -decreasing $boxes]
-    if {$row eq "north"} {
-        dict set band_boxes $row [lsort -real -index 0 -increasing $boxes]
-    }
-}
-
-set clearance $::env(CELL_CLEARANCE)
-proc on_site {x} {
-    global core_west site_w
-    expr {$core_west + ceil(($x - $core_west) / $site_w - 1e-6) * $site_w}
-}
-# x stretches beside the bands: the west margin, for the buffers that
-# drive the band wires from their ports, and the channels
-set margin_x [list $core_west [expr {$margin_w - $clearance}]]
-set channel_x {}
-for {set col 0} {$col < 3} {incr col} {
-    set x0 [expr {[slice_x $col] + $slice_w}]
-    lappend channel_x [list [on_site [expr {$x0 + $clearance}]] [expr {[slice_x [expr {$col + 1}]] - $clearance}]]
-}
-# of the channels, rows stand only in the one west of the band column
-set row_channel [expr {$band_column - 1}]
-# allowed boxes beside the bands: {x0 x1 y0 y1}
-set reach $::env(CHANNEL_REACH)
-set side_boxes {}
-dict for {row boxes} $band_boxes {
-    foreach box $boxes {
-        lassign $box lo hi
-        foreach stretch [list $margin_x [lindex $channel_x $row_channel]] {
-            lappend side_boxes [list {*}$stretch [expr {$lo - $reach}] [expr {$hi + $reach}]]
-        }
-    }
-}
-
-set kept 0
-set added 0
-set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set y0  [expr {double([$box yMin]) / $dbu}]
-    set y1  [expr {double([$box yMax]) / $dbu}]
-    if {[$box yMin] >= round($row_lo * $dbu) && [$box yMax] <= round($row_hi * $dbu)} {
-        incr kept
-        continue
-    }
-    set orient [$row getOrient]
-    set name   [$row getName]
-    odb::dbRow_destroy $row
-    set part 0
-    foreach side $side_boxes {
-        lassign $side x0 x1 b0 b1
-        if {$y0 < $b0 - 1e-6 || $y1 > $b1 + 1e-6} continue
-        set x0 [on_site $x0]
-        set sites [expr {int(floor(($x1 - $x0) / $site_w + 1e-6))}]
-        if {$sites < 10} continue
-        odb::dbRow_create $block ${name}_side[incr part] $site [expr {round($x0 * $dbu)}] [$box yMin] \
-            $orient HORIZONTAL $sites [$site getWidth]
-        incr added
+    if {[$box yMin] < round($row_lo * $dbu) || [$box yMax] > round($row_hi * $dbu)} {
+        odb::dbRow_destroy $row
     }
 }
-puts [format "rows: %d in the spine, %d beside the bands" $kept $added]
 
-# Placement blockages over both slice rows keep the placer and the
-# repairs from putting cells where no row is: over the slices, the east
-# margin, and the stretches of the west margin and channels between the
-# bands.
+# Placement blockages over both slice rows, channels and margins
+# included, keep the placer and the repairs from putting cells where
+# no row is.
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set strips [list [list {*}$margin_x open]]
-for {set col 0} {$col < 4} {incr col} {
-    set x0 [slice_x $col]
-    set x1 [expr {$x0 + $slice_w}]
-    set before [expr {$col == 0 ? [lindex $margin_x 1] : [lindex $channel_x $col-1 1]}]
-    lappend strips [list $before $x0 closed] [list $x0 $x1 closed]
-    if {$col < 3} {
-        lappend strips [list $x1 [lindex $channel_x $col 0] closed] \
-            [list {*}[lindex $channel_x $col] [expr {$col == $row_channel ? "open" : "closed"}]]
-    } else {
-        lappend strips [list $x1 $core_x1 closed]
-    }
-}
-set blockages 0
-foreach {area_lo area_hi} [list $core_y0 $row_lo $row_hi $core_y1] {
-    foreach strip $strips {
-        lassign $strip x0 x1 kind
-        if {$x1 - $x0 < 1e-6} continue
-        set open {}
-        if {$kind eq "open"} {
-            foreach side $side_boxes {
-                lassign $side s0 s1 b0 b1
-                if {abs($s0 - $x0) < 1e-6 && $b1 > $area_lo && $b0 < $area_hi} {
-                    lappend open [list [expr {max($b0, $area_lo)}] [expr {min($b1, $area_hi)}]]
-                }
-            }
-        }
-        set y $area_lo
-        foreach gap [lsort -real -index 0 $open] {
-            lassign $gap g0 g1
-            if {$g0 > $y + 1e-6} {
-                create_blockage -region [list $x0 $y $x1 $g0]
-                incr blockages
-            }
-            set y [expr {max($y, $g1)}]
-        }
-        if {$area_hi > $y + 1e-6} {
-            create_blockage -region [list $x0 $y $x1 $area_hi]
-            incr blockages
-        }
-    }
-}
-puts "rows: $blockages placement blockages around them"
+create_blockage -region [list $core_x0 $core_y0 $core_x1 $row_lo]
+create_blockage -region [list $core_x0 $row_hi $core_x1 $core_y1]
 
 # ==================================================================
 # Pins
@@ -474,15 +266,12 @@ proc slice_of {name widths} {
 # second track while those suffice. Where they run short, as on the west
 # edge, every track of M4 and M6 is a slot, and the slots left free are
 # spread evenly among the pins.
-proc place_spine_edge {master patterns from_west x middle low high {skip {}}} {
-    set names  {}
+proc place_spine_edge {master patterns from_west x middle low high} {
+    set names  [ports_matching $patterns]
     set widths {}
-    foreach name [ports_matching $patterns] {
+    foreach name $names {
         regexp {^([^\[]+)} $name -> bus
         dict incr widths $bus
-        if {![dict exists $skip $name]} {
-            lappend names $name
-        }
     }
     set keyed {}
     foreach name $names {
@@ -536,74 +325,8 @@ set test_ports [concat scan_en [ports_matching {scan_in* scan_out*}]]
 set ring_keep [expr {ceil([llength $ring_ports] / $tracks_per_um / $row_h) * $row_h}]
 set test_keep [expr {ceil([llength $test_ports] / $tracks_per_um / $row_h) * $row_h}]
 puts [format "west edge: %.2f um kept for the ring wires, %.2f um for scan" $ring_keep $test_keep]
-# The band wires' ports stand on the west edge level with their band,
-# on the band's M6 tracks. In each row the band ports are taken in the
-# order of their slice pins from east to west and fill the bands from
-# the one nearest the spine, in equal shares, each share spread evenly
-# over its band's tracks.
-set band_ports {}
-set row_ports {north {} south {}}
-set west_names [ports_matching {query_* result_*}]
-set west_widths {}
-foreach name $west_names {
-    regexp {^([^\[]+)} $name -> bus
-    dict incr west_widths $bus
-}
-foreach name $west_names {
-    lassign [slice_of $name $west_widths] slice pin
-    if {[column $slice] != $band_column || ![dict exists $band_pin_names $pin]} continue
-    set x_pin [[[$master findMTerm $pin] getBBox] xCenter]
-    dict set band_ports $name 1
-    dict lappend row_ports [expr {$slice < 4 ? "north" : "south"}] [list $x_pin $name]
-}
-set m6_grid [$block findTrackGrid $m6]
-set band_pins 0
-dict for {row ports} $row_ports {
-    # the result mask wires first, so that they take the band nearest
-    # the spine: the slice's outputs drive them, through the shortest
-    # climb; then the query wires from east to west
-    set results {}
-    set queries {}
-    foreach port [lsort -integer -decreasing -index 0 $ports] {
-        if {[string match result_* [lindex $port 1]]} {
-            lappend results $port
-        } else {
-            lappend queries $port
-        }
-    }
-    set ports [concat $results $queries]
-    set boxes [dict get $band_boxes $row]
-    set share [expr {int(ceil(double([llength $ports]) / [llength $boxes]))}]
-    for {set band 0} {$band < [llength $boxes]} {incr band} {
-        lassign [lindex $boxes $band] lo hi
-        set tracks {}
-        foreach y [$m6_grid getGridY] {
-            set y [expr {double($y) / $dbu}]
-            if {$y >= $lo + $m6_keep && $y <= $hi - $m6_keep} {
-                lappend tracks $y
-            }
-        }
-        # the first and last track stay free: a slice wire may run at the
-        # band's edge
-        set tracks [lrange $tracks 1 end-1]
-        set these [lrange $ports [expr {$band * $share}] [expr {($band + 1) * $share - 1}]]
-        if {[llength $these] > [llength $tracks]} {
-            error "[llength $these] band wires for [llength $tracks] tracks in band $band of the $row row"
-        }
-        set count [llength $these]
-        for {set index 0} {$index < $count} {incr index} {
-            set y [lindex $tracks [expr {$index * [llength $tracks] / $count}]]
-            place_pin -pin_name [lindex $these $index 1] -layer M6 -location [list 0 $y] -force_to_die_boundary
-            incr band_pins
-        }
-        puts [format "band %d of the %s row, %.3f to %.3f um: %d wires on %d tracks" $band $row $lo $hi \
-            $count [llength $tracks]]
-    }
-}
-puts "west edge: $band_pins band ports"
-
 place_spine_edge $master {query_* result_*} 1 0      $spine_middle \
-    [expr {$spine_lo + $test_keep}] [expr {$spine_hi - $ring_keep}] $band_ports
+    [expr {$spine_lo + $test_keep}] [expr {$spine_hi - $ring_keep}]
 place_spine_edge $master {update_*}         0 $die_w {}          $spine_lo $spine_hi
 
 # ring at the northwest corner, test ports at the southwest corner
@@ -620,10 +343,7 @@ foreach bterm [$block getBTerms] {
 # Taps
 # ==================================================================
 
-# Rows beside the bands keep CELL_CLEARANCE from the slices already, so
-# the halo that cuts rows beside a slice is set just under it.
 tapcell -distance $::env(TAP_DISTANCE) \
-    -halo_width_x [expr {$clearance - 0.054}] \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master  TAPCELL_ASAP7_75t_L
 

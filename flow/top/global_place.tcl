@@ -55,23 +55,9 @@ repair_timing -setup -setup_margin -10
 
 # Every net over 50 um is a spine run
 # and keeps to M4 and up, whose RC the estimates already take.
-# The band wires' nets, held from repair since the port regions stage,
-# keep to M6 in their band and M7 for the climbs and drops.
 set long_nets {}
-set band_nets {}
-set band_port_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
-    if {[$net isDoNotTouch]} {
-        # the run between the west margin and the channel has no turn to
-        # make: it keeps to M6, so that it stays on its band's track
-        if {[llength [$net getBTerms]] || [string match band_port_* [$net getName]]} {
-            lappend band_port_nets [$net getName]
-        } else {
-            lappend band_nets [$net getName]
-        }
-        continue
-    }
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] > 50 * [$block getDbUnitsPerMicron]} {
         lappend long_nets [$net getName]
@@ -79,13 +65,6 @@ foreach net [$block getNets] {
 }
 route_nets_on_layers M4-$::env(MAX_ROUTING_LAYER) [get_nets $long_nets]
 puts "global_place: [llength $long_nets] nets over 50 um on M4 and up"
-if {[llength $band_nets]} {
-    route_nets_on_layers M6-$::env(MAX_ROUTING_LAYER) [get_nets $band_nets]
-}
-if {[llength $band_port_nets]} {
-    route_nets_on_layers M6-M6 [get_nets $band_port_nets]
-}
-puts "global_place: [llength $band_port_nets] band nets from ports on M6, [llength $band_nets] to slice pins on M6 and up"
 
 report_design_area
 write_db $::env(STAGE_OUT)

@@ -45,19 +45,6 @@ set_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 repair_design_case_ports -slew_margin $::env(SLEW_MARGIN)
 unset_dont_use $::env(DESIGN_REPAIR_DONT_USE)
 set_dont_use $::env(DONT_USE_CELLS)
-# The spine's repeaters are a few per cent of the top's cell area, and
-# the band plan's narrower spine leaves the bus paths longer detours, so
-# setup repair here may buy speed at a higher price in area than at
-# placement (ROUTE_AREA_PER_PERIOD): at the placement's price the repair
-# of run band-6 stopped at +0.8 ps against its margin of 25 ps, reporting
-# that further steps cost more area than that price allows.
-price_area_per_period $::env(ROUTE_AREA_PER_PERIOD)
-# The band wires' ends are held from repair, and the estimate reads
-# their long M6 runs slower than sign-off does (record
-# rc-correlation-1); a repair that goes by the worst end alone then
-# stops at one of them (run band-9 of record top-fp-bands), so it closes
-# every end within reach.
-close_reachable_ends
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Hold cells as behind the tree. Only the ends under the margin are
