@@ -57,9 +57,3 @@ proc route_nets_on_layers {layers nets} {
 proc price_area_per_period {percent} {
     set_opt_config -area_per_period $percent
 }
-
-# Setup repair that closes the ends within reach even where others
-# cannot meet (laypnr's -close_reachable).
-proc close_reachable_ends {} {
-    set_opt_config -close_reachable 1
-}
