@@ -519,3 +519,95 @@ slots and the ring and scan ends, the pin stretches and longest runs, the port
 register regions, the west margin's vertical tracks, the port budgets, the
 macro power and the drop limits, and hold at FF on the shortest
 register-to-slice paths, which rest on hold buffers in the spine's rows.
+
+7 Review of the release 1.2 band plan
+=====================================
+
+The band plan of the specification, section 9.10, was reviewed by a review
+that had no part in it and read only the requirements and sections 9.5 to
+9.10, 10 and 11, with the floorplan scripts and their logs for facts. It
+worked five asked cases (sites, tracks and via stacks in the channel at one
+band; the longest band path at SS and FF with the derates; a band's climb and
+drop against the M7 straps; coupling to the slice; the drop on the straps)
+and reported the findings below against the plan as it stood after run
+band-7 (record top-fp-bands).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-36
+     - The cell between a register and its band wire is the INVx1 of synthesis, of the regular threshold, on a net held from repair: 333 to 508 ps of slew at the slice pin, and 49.5 fF against its limit of 46.08 fF toward a result port.
+     - high
+     - The port regions stage makes every cell that drives a band wire an LVT INVx8 or BUFx12f and holds its size.
+     - Run band-9: no band wire's driver over its capacitance limit, and no slice pin over the slew limit.
+   * - DR-37
+     - The result mask wires fell to the band farthest from the spine, so the slice's outputs drove 134 um of M7 and 68 um of M6, 308 ps of slew by hand and up to 351 ps at global route.
+     - high
+     - The result mask wires take the band nearest the spine.
+     - Run band-9: no result pin over the slew limit.
+   * - DR-38
+     - An input crosses 224 to 229 um of M6 unrepeated from the constraints' BUFx4; the trial read over 320 ps of slew at 654 of 706 landing buffers.
+     - high
+     - A BUFx12f in the west margin beside each band drives the band wire from the port. The routed layouts showed that this does not suffice: the wire alone gives close to 300 ps, since sign-off's extraction hangs its 54 fF of coupling at the segment's far end, and 50 inputs kept 320 to 430 ps (run band-9). Every third track in place of every second lowers the coupling (run band-10).
+     - Runs band-7 (166 pins over the limit), band-9 (50) and band-10.
+   * - DR-39
+     - The channel's cells take their supply through one M5 strap of each net, and the farthest band has a bridge on one side only: 16 to 46 mV of drop by hand at 0.1 to 0.5 toggles a cycle, against the top's share of 15.75 mV.
+     - high
+     - A bridge now stands beyond the outermost band too, so each band's rows have one on both sides (40 bridges with 80 vias in band-9). The M5 straps are not joined to the M7 straps along the band wires' free tracks. The drop is judged by sign-off's check of the routed top.
+     - Sign-off's drop analysis of the top, where a band layout is signed off.
+   * - DR-40
+     - The spine is sized at the busiest cut, but the release 1.1 runs that did not complete failed in the middle of the spine, where the cut between columns 1 and 2 carries 2,908 wires in every plan: 62.2% of the tracks at 128.25 um, over the 59.7% at which run top-fp-12 did not complete.
+     - high
+     - The middle cut is not relieved. Runs band-7 and band-9 completed detailed routing at 128.25 um with no violation but the supply bridges' vias (band-7), so the middle of the spine routes at that fill with the band plan's repairs; run band-10, at 130.68 um, routed far slower.
+     - Runs band-7, band-9 and band-10 (detailed routing).
+   * - DR-41
+     - The drops over the packed pins of bands 0 to 3 take 86 to 97% of the free M7 tracks there, not the 40% of the average.
+     - medium
+     - No change: the drops routed with no violation.
+     - Runs band-7 and band-9 (detailed routing).
+   * - DR-42
+     - The flat check with both levels extracted together counts coupling as load; it shows no crosstalk delay, which is not judged at either level. The first band track runs 64 nm from a slice M6 wire at the band's edge.
+     - medium
+     - The first and last track of each band stay free. Crosstalk stays unjudged at both levels (README, open items).
+     - The flat check with the band wires extracted together with the slice's (record flat-coupled-1).
+   * - DR-43
+     - The channel's count leaves out end caps, the stronger drivers and the clock and scan buffers: about 3,050 of 7,521 sites at one band, 41%.
+     - low
+     - Section 9.10 counts them.
+     - Placement of runs band-7 and band-9.
+   * - DR-44
+     - The port nets are held to M6 alone, so a landing buffer outside its track's row needs a way off the layer, and the regions are dissolved after global placement.
+     - medium
+     - No change: the router reached every such pin.
+     - Runs band-7 and band-9 (detailed routing).
+   * - DR-45
+     - Section 9.10 cited records that did not exist.
+     - high
+     - Records rc-correlation-1, top-fp-bands and flat-coupled-1 are in runs/.
+     - \-
+   * - DR-46
+     - Section 9.10 named a routing command that only the layout tool has.
+     - high
+     - The section speaks of a routing-layer range for each net.
+     - \-
+   * - DR-47
+     - Sections 9.6, 9.8, 10 and 11.3 and the integration notes still described the release 1.1 floorplan.
+     - low
+     - Section 9.10 states where the band plan departs from them; they describe the released floorplan.
+     - \-
+   * - DR-48
+     - The slices snap to a 48 nm grid: the channels came out 7.032, 4.968 and 5.016 um, and slice 3 ended 18 nm beyond the core.
+     - low
+     - The floorplan puts each slice on that grid and takes the die's width from the snapped places.
+     - Run band-9 (floorplan log).
+   * - DR-49
+     - The plan says nothing of the clock and scan of the 730 channel registers, 5.8 to 138 um from the spine.
+     - low
+     - The tree builder reaches them and the chains are stitched by place, as for the spine's registers; their clock comes late, which the landing buffers let hold repair pad (DR-38).
+     - Runs band-5 to band-9 (clock tree and hold repair).

@@ -1200,6 +1200,132 @@ routed layout of release 1.1 is run top-fp-16: +43.2 ps setup at SS and
 +8.7 ps hold at FF at the end of the routing stage, and 51,672 cells of the
 top's own, 7,023 of them hold buffers against 13,815 in the first revision.
 
+9.10 Band plan
+--------------
+
+Release 1.2 tried to move part of the query and result buses out of the
+spine into the slices' reserved M6 bands (section 9.5), so that the spine and
+the die would shrink. The plan was written before the runs and changed by
+them and by a review (design review record, section 7); it is given below as
+it stood at its last run. It did not meet the slew limit and is not released:
+the released floorplan is that of sections 9.7 to 9.9. The runs are those of
+record top-fp-bands.
+
+The plan follows from three limits:
+
+- no cell stands over a slice, so a band wire can only be repeated or
+  registered in a channel between slices or in a margin, about 220 um apart;
+- a band wire may therefore cross one slice between two cells, not two:
+  runs band-1 and band-2, with repeaters in each channel, read 200 to 300 ps
+  for each 220 um segment at global route;
+- a wire that leaves the spine must do so west of the busiest cut, 60 um in
+  from the west edge, which lies over column 0.
+
+**Which wires.** The payload wires of the query and result buses of column 1
+(slices 1 and 6) run in the bands: each lane's 140 query payload bits and the
+four result mask bits, 432 wires a slice. Each lane's ``query_valid``,
+``query_ready`` and ``result_valid`` stay in the spine, since they meet the
+credit logic at the ports. Of the 432, those whose slice pins lie nearest the
+channel west of the slice take the bands: 73 a band on every second track
+(730 wires, runs band-3 to band-9), or 49 a band on every third track (490
+wires, run band-10). The first and last track of a band stay free. The result
+mask wires take the band nearest the spine, so that the slice's outputs drive
+the shortest climb.
+
+**Ports, registers and drivers.** The band wires' ports stand on the west
+edge, on their band's tracks. Each input's port drives a BUFx12f in the west
+margin beside the band, which drives 224 um of M6 along the band over column
+0, with no turn, to a landing buffer and the port register in the channel
+between columns 0 and 1. The register's inverter, an LVT INVx8, drives the
+band on over column 1 to the slice pin's x and a drop on M7 to the pin. A
+result mask wire runs from its slice pin to its register in the channel, and
+from there, driven by an LVT INVx8 or BUFx12f, along the band to its port.
+The drivers are held at their size. The landing buffer ends the held wire
+from the port beside the register, so that hold repair can pad the short net
+behind it: the register stands up to 134 um from the spine, and its clock
+came 86 ps after the reference of the port's delay (section 11.2, run
+band-4).
+
+**Channel and margin.** The channel between columns 0 and 1 is 7.0 um wide,
+the others stay 5.0 um, and each slice stands on the 48 nm grid of its pins'
+tracks. The channel's rows and the west margin's keep 0.54 um from the
+slices and stand level with each band and 4.7 um above and below it. In the
+channel, 5.886 x 18.63 um (109 sites by 69 rows) at each band hold 73
+registers (25 sites each), 73 INVx8 (10 sites) and 73 landing buffers (5
+sites), 2,920 of 7,521 sites, 39%, and about 45% with 276 sites of end caps
+and the clock, scan and hold cells. The margin's rows, 6.48 um wide, hold
+the 73 port buffers (18 sites each) of a band. A wider channel is needed for
+the supply: the top's M5 straps stand 5.4 um apart for each net and 2.7 um
+from the other net's, so rows 5.886 um wide always hold one strap of each
+net, where the 3.9 um rows of a 5.0 um channel hold only one net's strap in
+some channels.
+
+**Tracks and vias in the channel at one band.** Over the 5.886 um of rows
+the channel offers 163 M3, 122 M5 and about 70 M7 vertical tracks (the M7
+straps take the rest), and over the 18.63 um of rows 517 M2, 388 M4 and 291
+M6 horizontal tracks. Each band wire needs one via stack from M6 down to its
+cell in the channel and one back up, 146 stacks of five cuts at one band.
+
+**Climb and drop.** An input reaches its band at the die edge, so it has no
+climb. A register's output leaves the band over column 1 at the slice pin's
+x and drops on M7, 10.5 to 20.0 um from the band nearest the spine and 124 to
+134 um from the farthest. Column 1's query stretch, 79.5 um of the slice
+edge, has about 911 M7 tracks between the top's M7 straps (section 9.8) for
+365 drops, 40% on average and 86 to 97% over the packed pins of one band.
+Between the register and the pin the router may equally go down the channel
+and along the spine's edge, and took that way for most wires (run band-3);
+the spine is sized for it (below).
+
+**Holding the routes.** The band wires' nets are held from design repair's
+buffering, and each is given a range of routing layers: the run between the
+west margin and the channel M6 alone, so that it stays on its track (run
+band-6), the run from the register's side to the slice pin M6 and M7. The
+registers, inverters and landing buffers stand in a region of the channel's
+rows beside their band, the port buffers in one of the margin's.
+
+**Supply beside the bands.** The rows beside the bands take their rails from
+the M5 straps that run through the margin and the channel to the spine.
+Between the bands and beyond the outermost ones, where neither the slices nor
+the band wires use M6 there, a short M6 bridge of each net joins those M5
+straps to the M7 straps over the same stretch: 40 bridges with 80 vias. Each
+bridge takes the vias of the spine's straps, whose M6 shapes are as high as
+the bridge, since M6 takes rectangles only.
+
+**Spine.** The band wires leave the cuts west of the channel. At 73 a band
+the busiest cut, 60 um in from the west edge, carries 2,800 wires from the
+west edge (3,530 less 730), 96 from the west port registers back to column
+0's pins west of it and about 290 other nets (the spine's own logic, scan,
+resets and clock, measured in run top-fp-16), 3,186 in all. East of the
+channel the cut carries 2,344 bus wires, the 730 band wires that may come
+down the channel, and the 290 others, 3,364. Filling the spine's M4 and M6
+tracks to 72% at the busier of the two, as at the busiest cut of release
+1.1, which completed detailed routing (section 9.9), gives 3,364 / (36.46 x
+0.72) = 128.2 um, 475 rows, 128.25 um. At 49 a band the west-end cut is the
+busier, 3,426 wires, and the spine 130.68 um.
+
+**Die.** With 730 band wires: 890.298 um wide (the slices on their grid and a
+5.4 um east margin) and 2.7 + 2 x 144.18 + 128.25 + 2.7 = 422.01 um high,
+375,715 um2, 1.1% under the target of 380,000 um2. With 490: 424.44 um high,
+377,878 um2.
+
+**Wires over the slices.** The slice was extracted and signed off with no
+wires above it, and the top is extracted over the slice's abstract, so
+neither extraction sees the coupling between a band wire and the slice's
+wires below it. The check that covers it is flat timing with both levels
+extracted together (the top's wires over each slice added to that slice's
+layout, and the slices' wires under the top's), with coupling counted as
+load (record flat-coupled-1); crosstalk is judged at neither level.
+
+**Outcome.** Runs band-7 and band-9 routed the 128.25 um spine through
+detailed routing, and band-7 met setup (+30.0 ps) and hold (+10.1 ps) on
+sign-off's extraction. But each band input crosses 224 um of M6 between two
+cells, and sign-off's extraction, which hangs a straight segment's coupling
+on its far end (record rc-correlation-1), reads close to 300 ps of slew from
+that wire alone: 166 landing buffers were over the 320 ps limit behind the
+constraints' BUFx4 (band-7), 50 behind a BUFx12f in the margin (band-9), and
+47 with the band wires on every third track, where detailed routing also did
+not complete (band-10). The area target stays open (README).
+
 10 Power grid and IR drop
 =========================
 
