@@ -43,6 +43,10 @@ ms-2               b060a2c   3      sign-off PASS x4   +4.5       0          +5.
 release-2          b060a2c   3      sign-off PASS x4   +4.5       0          +5.9      0      0      release 1.1, both revs
 clock-balance-2    7a260b9   3      flat timing        +5.4       0          +5.9      n/a    n/a    release 1.1
 rc-correlation-1   7e7821e   3      extraction         +4.3       n/a        n/a       n/a    n/a    release 1.1
+band-6             37c53ef   3      global route       -41.7      n/a        +2.9      10     n/a    375,669 (die)
+band-7             37c53ef   3      routed (2)         +30.0      n/a        +10.1     n/a    96     375,669 (die)
+band-9             37c53ef   3      routed (2)         -14.9      n/a        +5.3      n/a    0      375,715 (die)
+band-10            37c53ef   3      routed, part (2)   -15.2      n/a        -25.4     14     14680  377,878 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -170,3 +174,14 @@ by layer, found that sign-off hangs each segment's coupling on its far end,
 and moved the top's stages after routing to OpenROAD's extractor, whose
 SPEF equals sign-off's; the table gives the worst path's setup slack as the
 flow reads it since (record rc-correlation-1).
+
+Runs band-1 to band-10 put column 1's query and result payload wires in the
+slices' M6 bands, from ports on the west edge to registers in the channel
+west of that column (record top-fp-bands); the table lists the runs that
+decided the plan, at the stage where each was judged. (2) marks the flow's
+figures on the extraction that sign-off reads, not a sign-off run; their
+DRC column is the router's count, and run band-10's detailed routing
+stopped with 14,680 violations. Band runs 1 to 9 ran from the states of
+the band scripts before commit 37c53ef with the settings that the record
+gives. No band layout met the slew limit, and commit 8971025 took the plan
+out again.
