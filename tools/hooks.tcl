@@ -57,3 +57,10 @@ proc route_nets_on_layers {layers nets} {
 proc price_area_per_period {percent} {
     set_opt_config -area_per_period $percent
 }
+
+# The wall time after which the detailed router stops, as options to add
+# to detailed_route (laypnr's -droute_time_limit); a route that does not
+# close uses the time for new starts while they gain.
+proc route_time_limit {seconds} {
+    return [list -droute_time_limit $seconds]
+}
