@@ -86,6 +86,14 @@ TOP_HOLD_BUFFERS  ?= 60
 # in ps; the specification asks for +25 ps at sign-off
 TOP_VT_MARGIN     ?= 30
 
+# calls of the detailed router, each going on from the last one's wires,
+# until its own check is clean, and the seconds each may take: four calls
+# of the default rounds left 2,963 and 3,468 violations in the middle of
+# the spine (runs top-margin-7 and top-margin-8), where the router gave up
+# without a time limit
+TOP_ROUTE_CALLS   ?= 2
+TOP_ROUTE_TIME    ?= 1200
+
 # the routed DEF and its extraction for timing, by OpenROAD's extractor
 TOP_ROUTED_DEF    ?= $(TOP)/10_detailed_route.def
 TOP_ROUTED_SPEF   ?= $(TOP)/10_detailed_route.spef
@@ -219,7 +227,8 @@ $(TOP)/placed.def: $(TOP)/7_detailed_place.odb
 
 # Every stage from the tree on times the slow and the fast corner, with
 # the slice views of both, and prices clock wires as M5.
-TOP_TIMED = CORNERS="$(TOP_CORNERS)" SLICE_VIEWS=$(SLICE_VIEWS) CLOCK_RC_LAYER=$(TOP_CLOCK_LAYER)
+TOP_TIMED = CORNERS="$(TOP_CORNERS)" SLICE_VIEWS=$(SLICE_VIEWS) CLOCK_RC_LAYER=$(TOP_CLOCK_LAYER) \
+            ROUTE_CALLS=$(TOP_ROUTE_CALLS) ROUTE_TIME=$(TOP_ROUTE_TIME)
 TOP_VIEWS = $(foreach corner,$(TOP_CORNERS),$(SLICE_VIEWS)/hiz_slice_$(corner).lib)
 
 # clock trees, then setup and hold repair
@@ -236,16 +245,17 @@ $(TOP)/8_cts.odb: $(TOP)/8_cts.sum
 # global route, repair on its wires, antennas
 $(TOP)/9_global_route.sum: $(TOP)/8_cts.odb FORCE
 	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/global_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
-	    $(TOP_LAYER_ADJUST) $(TOP_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+	    $(TOP_LAYER_ADJUST) $(TOP_SLEW_MARGIN) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS) \
+	    $(TOP_PORT_BUFFER))
 $(TOP)/9_global_route.odb: $(TOP)/9_global_route.sum
 	$(call top_stage,$(TOP_FLOW)/global_route.tcl,$(TOP)/8_cts.odb,$@,$(TOP_TIMED) \
-	    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUST)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) \
+	    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUST)" SLEW_MARGIN=$(TOP_SLEW_MARGIN) PORT_BUFFER=$(TOP_PORT_BUFFER) \
 	    SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
 
 # detailed route
 $(TOP)/10_detailed_route.sum: $(TOP)/9_global_route.odb FORCE
-	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/detailed_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS))
+	$(call top_sum,$< $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/detailed_route.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) $(TOP_ROUTE_CALLS) $(TOP_ROUTE_TIME))
 $(TOP)/10_detailed_route.odb: $(TOP)/10_detailed_route.sum
 	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED) ROUTED_DEF=$(TOP_ROUTED_DEF))
 $(TOP_ROUTED_DEF): $(TOP)/10_detailed_route.odb
@@ -268,11 +278,11 @@ $(TOP)/11_vt_recover.odb: $(TOP)/11_vt_recover.sum
 # last setup and hold repair on the routed layout, its changes routed
 $(TOP)/12_routed_eco.sum: $(TOP)/11_vt_recover.odb $(TOP_ROUTED_SPEF) FORCE
 	$(call top_sum,$< $(TOP_ROUTED_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/routed_eco.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
-	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS) $(TOP_PORT_BUFFER))
 $(TOP)/12_routed_eco.odb: $(TOP)/12_routed_eco.sum
 	$(call top_stage,$(TOP_FLOW)/routed_eco.tcl,$(TOP)/11_vt_recover.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ROUTED_SPEF) \
 	    ROUTED_DEF=$(TOP_ECO_DEF) SETUP_MARGIN=$(TOP_VT_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS) PORT_BUFFER=$(TOP_PORT_BUFFER))
 $(TOP_ECO_DEF): $(TOP)/12_routed_eco.odb
 
 # A second round on the first round's extraction: the first round's
@@ -281,11 +291,11 @@ $(TOP_ECO_DEF): $(TOP)/12_routed_eco.odb
 # floorplan), and the round after settles it.
 $(TOP)/13_routed_eco.sum: $(TOP)/12_routed_eco.odb $(TOP_ECO_SPEF) FORCE
 	$(call top_sum,$< $(TOP_ECO_SPEF) $(TOP_LOAD) $(TOP_VIEWS) $(TOP_FLOW)/routed_eco.tcl,$(TOP_SETTINGS) $(TOP_CORNERS) \
-	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS))
+	    $(TOP_VT_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_CELLS) $(TOP_HOLD_BUFFERS) $(TOP_PORT_BUFFER))
 $(TOP)/13_routed_eco.odb: $(TOP)/13_routed_eco.sum
 	$(call top_stage,$(TOP_FLOW)/routed_eco.tcl,$(TOP)/12_routed_eco.odb,$@,$(TOP_TIMED) ROUTED_SPEF=$(TOP_ECO_SPEF) \
 	    ROUTED_DEF=$(TOP_ECO2_DEF) SETUP_MARGIN=$(TOP_VT_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS))
+	    HOLD_CELLS="$(TOP_HOLD_CELLS)" HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFERS) PORT_BUFFER=$(TOP_PORT_BUFFER))
 $(TOP_ECO2_DEF): $(TOP)/13_routed_eco.odb
 
 # fillers, supplies, final database, DEF and netlist

@@ -77,41 +77,9 @@ unset_dont_use $::env(HOLD_CELLS)
 repair_hold_missed $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
 
-# Every port that switches meets a buffer first. Hold repair puts hold
-# cells behind most inputs, but leaves a port without one where its
-# path has no hold check, as at the core reset's synchronizer. Repeaters
-# of either sense count, and the clock ports drive the tree's root.
-set port_buffer $::env(PORT_BUFFER)
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in $clock_ports} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
-    }
-    if {$bare} {
-        set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
-        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-            -buffer_name port_buffer_$name -net_name port_net_$name
-        # held, so that no later repair takes the buffer out again: it is
-        # the cell of the port's net now, whatever number its name got
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
-                [$iterm getInst] setDoNotTouch 1
-            }
-        }
-        puts "cts: buffer at port [$bterm getName]"
-    }
-}
+# Every port that switches meets a buffer first (buffer_bare_ports,
+# load.tcl).
+buffer_bare_ports $::env(PORT_BUFFER) cts
 
 detailed_placement
 check_placement -verbose

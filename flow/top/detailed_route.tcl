@@ -8,19 +8,16 @@ source $::env(LAYOUT_HOOKS)
 
 set reports $::env(REPORTS)
 
-detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-    -output_drc           $reports/top_route_drc.rpt \
-    -verbose 1
+# Calls of the router until its own check is clean (load.tcl): on
+# release 1.1's floorplan one call left 7,422 violations in the middle
+# of the spine with the repairs of run top-margin-3, where a further call
+# goes on from its wires.
+set left [route_until_clean $reports top_route]
+if {$left > 0} {
+    puts "detailed_route: $left violations left after $::env(ROUTE_CALLS) calls"
+}
 
-# ==================================================================
-# Reports
-# ==================================================================
-
-# The router's own count. Timing waits for the extraction of the routed
-# DEF (extract.tcl), which the next stage reads.
-route_check $reports/top_route_drc_check.rpt
-
+# Timing waits for the extraction of the routed DEF (extract.tcl),
+# which the next stage reads.
 write_db  $::env(STAGE_OUT)
 write_def $::env(ROUTED_DEF)

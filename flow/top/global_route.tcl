@@ -80,6 +80,10 @@ while {[llength $nets]} {
 }
 puts "global_route: $sized scan enable buffers made x4"
 
+# The repairs above may take a port's buffer out (one port in run
+# top-margin-2); it goes back in before the cells are legalized.
+buffer_bare_ports $::env(PORT_BUFFER) global_route
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/top_congestion_repaired.rpt
 

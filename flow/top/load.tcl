@@ -96,3 +96,61 @@ proc stage_reports {reports name} {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/top_${name}_hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/top_${name}_electrical.txt
 }
+
+# Detailed routing until the router's own check finds no violation, at
+# most ROUTE_CALLS calls of at most ROUTE_TIME seconds each: a route that
+# does not close within its rounds uses the time for new starts, and a
+# call that stops with violations left goes on from its wires in the
+# next. Returns the violations left. The hooks come before this is
+# called (LAYOUT_HOOKS).
+proc route_until_clean {reports name} {
+    set left -1
+    for {set call 1} {$call <= $::env(ROUTE_CALLS)} {incr call} {
+        detailed_route \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
+            -output_drc           $reports/${name}_drc.rpt \
+            {*}[route_time_limit $::env(ROUTE_TIME)] \
+            -verbose 1
+        route_check $reports/${name}_drc_check.rpt
+        set file [open $reports/${name}_drc_check.rpt]
+        set left [regexp -all -line {violation type} [read $file]]
+        close $file
+        puts "route_until_clean: call $call leaves $left violations"
+        if {$left == 0} break
+    }
+    return $left
+}
+
+# Every port that switches meets a buffer first. Hold repair puts hold
+# cells behind most inputs, but leaves a port without one where its
+# path has no hold check, as at the core reset's synchronizer. Repeaters
+# of either sense count, and the clock ports drive the tree's root. The
+# tree stage inserts them, and the stages whose repairs may take a
+# buffer out again run this after the repairs.
+proc buffer_bare_ports {cell stage} {
+    set block [ord::get_db_block]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+            insert_buffer -net [$net getName] -buffer_cell $cell \
+                -buffer_name port_buffer_$name -net_name port_net_$name
+            puts "$stage: buffer at port [$bterm getName]"
+        }
+    }
+}

@@ -57,6 +57,7 @@ if {$setup_before < $::env(SETUP_MARGIN)} {
 unset_dont_use $::env(HOLD_CELLS)
 repair_hold_missed $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set_dont_use $::env(HOLD_CELLS)
+buffer_bare_ports $::env(PORT_BUFFER) routed_eco
 
 # Cells that the repairs left as they were stay where they are; only new
 # and resized cells are placed.
@@ -109,13 +110,10 @@ puts "routed_eco: $added cells added, [dict size $touched] cells new, resized or
 global_route -end_incremental -congestion_report_file $reports/top_eco_congestion.rpt
 
 if {$changed > 0} {
-    detailed_route \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
-        -output_drc           $reports/top_eco_route_drc.rpt \
-        -verbose 1
+    route_until_clean $reports top_eco_route
+} else {
+    route_check $reports/top_eco_route_drc_check.rpt
 }
-route_check $reports/top_eco_route_drc_check.rpt
 
 # the wires of the changed nets are estimated from their routes until
 # the next extraction
