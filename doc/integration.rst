@@ -130,6 +130,20 @@ was added, removed or renamed. For the chip this changes the following.
   falls. A swapped cell's layout differs from the SLVT cell's only in its
   threshold layers.
 
+3.2 Changes on main after release 1.1
+-------------------------------------
+
+The work toward release 1.2 keeps release 1.1's floorplan, outline, pins and
+straps: a band plan that would have shrunk the die is not released
+(specification, section 9.10). The top's layout changes inside the spine:
+
+- Cells. Design repair takes no SLVT cell, and the VT stage and the last
+  repair on the routed layout keep 30 ps of setup slack at SS on the
+  extraction that sign-off reads (specification, section 7.3): 268 of the
+  top's 51,098 own cells are SLVT, 0.5% (run top-margin-9).
+- Timing views. The top's Liberty, abstract and SPEF are written again from
+  that layout when it is released. The port budgets are release 1.0's.
+
 4 Clocks and resets
 ===================
 

@@ -784,26 +784,30 @@ counter is not gated.
 Flops and clock buffers are LVT. Logic is LVT, with SLVT where timing needs it
 and RVT where slack allows. SLVT cells make up at most 28% of the cells.
 
-At the top, setup repair makes the spine buses' repeaters SLVT wherever a
-path misses at the clock tree or global route, and keeps more slack than
-its margin asks: on the layout of release 1.1's floorplan it left 38.0% of
-the top's cells SLVT with +43.2 ps of setup slack on the routed wires. A
-stage on the routed, extracted layout therefore makes each SLVT cell of
-the top LVT, the one with most setup slack first, wherever the worst setup
-slack through it stays at least 35 ps at SS on the layout flow's own
-extraction, the slack of release 1.0's signed-off top. The LVT cell has the
-same footprint and pins, so placement and routing do not change. On that
-layout 3,626 of the 51,672 cells stay SLVT, 7.0% (run top-vt-1). The slice
-has no such stage; its share is 8.9%.
+At the top, release 1.1's setup repair made the spine buses' repeaters SLVT
+wherever a path missed at the clock tree or global route, and kept more
+slack than its margin asked: 38.0% of the top's cells were SLVT with
++43.2 ps of setup slack on the routed wires, and a stage on the routed layout
+then made SLVT cells LVT down to 35 ps on the layout flow's own extraction,
+which reads the long bus paths about 31 ps faster than sign-off's (records
+top-vt-1 and rc-correlation-1). Release 1.1 was signed off at +4.5 ps.
 
-Sign-off's extraction reads the long bus paths slower than the flow's: on
-the worst of them, 13 buffers and an inverter from a port register of ``update_min`` to
-slice 7, the flow read +35.6 ps and sign-off +4.5 ps, with 3 to 9%
-more load capacitance on each long segment (run ms-2). The stage's margin
-therefore keeps about 5 ps at sign-off, not 35. A margin of 65 ps would
-keep 7,500 SLVT cells (14.5%) on the same layout; that layout has not been
-signed off.
+From release 1.2 the threshold is set where the cells are chosen:
 
+- design repair builds the spine's buffer trees from LVT and RVT cells
+  alone, and setup repair takes SLVT only on the paths that miss its margin
+  of +25 ps, the specification's margin at sign-off;
+- the stages after detailed routing time the top on the extraction that
+  sign-off reads (record rc-correlation-1);
+- the VT stage is a trim: it makes SLVT cells LVT while the setup slack
+  through each, and at the drivers of its inputs, stays at least 30 ps, and
+  fails if the design's worst setup slack ends under the lower of that and
+  the slack before it;
+- a last repair on the routed layout mends setup under 30 ps and hold under
+  10 ps, in two rounds.
+
+On release 1.1's floorplan 268 of the top's 51,098 cells stay SLVT, 0.5%
+(record top-margin). The slice has no such stage; its share is 8.9%.
 
 8 Size and the LANES rule
 =========================

@@ -3,9 +3,9 @@
    rc-correlation-1.rst  the layout flow's parasitics against sign-off's
    ------------------------------------------------------------------
 
-======================================================================
+========================================================================
 Run rc-correlation-1: the top's wires as the flow and sign-off read them
-======================================================================
+========================================================================
 
 1 Question
 ==========
@@ -142,20 +142,20 @@ resistor limit 50 ohm                               +35.6
 resistor limit 1 Mohm                               +26.9
 coupling threshold 0.1 fF                           +35.6
 the kit's via resistances set on the cut layers     +35.6
-the older engine versions (three of them)           +21.2
-the legacy engine                                   +35.6
-sign-off aim, default factors                       -360.3
-sign-off aim, coupling 1 and share 1                +35.6
-sign-off aim, coupling 1, share 1, cover 0          +35.5
-sign-off aim, plain (tables alone)                  +35.5
+three older versions of its engine                  +21.2
+its legacy engine                                   +35.6
+forecast of a sign-off with crosstalk, its default  -360.3
+that forecast without coupling or data factor       +35.6
+the same with blocks' covers as grounded metal      +35.5
+that forecast for sign-off by tables alone          +35.5
 OpenROAD's extractor with the kit's rules (2)       +4.3
 ==================================================  =========================
 
 (2) Written by ``flow/top/extract.tcl`` from the routed DEF; the SPEF it wrote
 is identical to sign-off's apart from its header lines.
 
-The sign-off aim models a sign-off with crosstalk, which this one does not
-have. None of the flow's own settings moved the long segments' delay to
+The forecasts model a sign-off with crosstalk, or by tables alone, which
+this one is not. None of the flow's own settings moved the long segments' delay to
 sign-off's.
 
 6 Change
