@@ -47,6 +47,8 @@ band-6             37c53ef   3      global route       -41.7      n/a        +2.
 band-7             37c53ef   3      routed (2)         +30.0      n/a        +10.1     n/a    96     375,669 (die)
 band-9             37c53ef   3      routed (2)         -14.9      n/a        +5.3      n/a    0      375,715 (die)
 band-10            37c53ef   3      routed, part (2)   -15.2      n/a        -25.4     14     14680  377,878 (die)
+top-margin-9       e690d80   3      routed (2)         +30.1      n/a        +10.1     n/a    0      393,291 (die)
+top-signoff-7      e690d80   3      sign-off PASS      +30.1      0          +10.1     0      0      393,291 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -185,3 +187,8 @@ stopped with 14,680 violations. Band runs 1 to 9 ran from the states of
 the band scripts before commit 37c53ef with the settings that the record
 gives. No band layout met the slew limit, and commit 8971025 took the plan
 out again.
+
+Runs top-margin-1 to top-margin-9 set the top's threshold where its cells
+are chosen and restored its setup margin on release 1.1's floorplan (record
+top-margin); run top-signoff-7 is the first revision's top's whole
+sign-off on the layout of run top-margin-9.
