@@ -575,7 +575,7 @@ band-7 (record top-fp-bands).
      - The flat check with both levels extracted together counts coupling as load; it shows no crosstalk delay, which is not judged at either level. The first band track runs 64 nm from a slice M6 wire at the band's edge.
      - medium
      - The first and last track of each band stay free. Crosstalk stays unjudged at both levels (README, open items).
-     - The flat check with the band wires extracted together with the slice's (record flat-coupled-1).
+     - Not covered: the plan was given up before a flat check with the band wires extracted together with the slice's ran on a band layout.
    * - DR-43
      - The channel's count leaves out end caps, the stronger drivers and the clock and scan buffers: about 3,050 of 7,521 sites at one band, 41%.
      - low
@@ -589,7 +589,7 @@ band-7 (record top-fp-bands).
    * - DR-45
      - Section 9.10 cited records that did not exist.
      - high
-     - Records rc-correlation-1, top-fp-bands and flat-coupled-1 are in runs/.
+     - Records rc-correlation-1 and top-fp-bands are in runs/. No record of a flat check with both levels extracted together exists: none ran on a band layout before the plan was given up.
      - \-
    * - DR-46
      - Section 9.10 named a routing command that only the layout tool has.

@@ -1315,10 +1315,12 @@ busier, 3,426 wires, and the spine 130.68 um.
 **Wires over the slices.** The slice was extracted and signed off with no
 wires above it, and the top is extracted over the slice's abstract, so
 neither extraction sees the coupling between a band wire and the slice's
-wires below it. The check that covers it is flat timing with both levels
-extracted together (the top's wires over each slice added to that slice's
-layout, and the slices' wires under the top's), with coupling counted as
-load (record flat-coupled-1); crosstalk is judged at neither level.
+wires below it. The check that would cover it is flat timing with both
+levels extracted together (the top's wires over each slice added to that
+slice's layout, and the slices' wires under the top's), with coupling
+counted as load. It is not part of the project: the plan was given up
+before such a check ran on a band layout, so that coupling is not known.
+Crosstalk is judged at neither level.
 
 **Outcome.** Runs band-7 and band-9 routed the 128.25 um spine through
 detailed routing, and band-7 met setup (+30.0 ps) and hold (+10.1 ps) on
