@@ -119,3 +119,24 @@ Mutants (all, control)         29 of 30, 20 of 20  29 of 30, 20 of 20
 The records of ``runs/signoff.csv`` for ``quincy_hiz`` are this run's. The
 second revision's top, whose layout is this one, was not signed off on it;
 its rows were removed, so that the next ``make signoff`` records them.
+
+Excerpt of its log (the verdict lines of the timing, electrical, layout and
+power groups):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 656 s
+   PASS  slack        36 of 36 items passed, 658 s
+   PASS  power        4 of 4 items passed, 733 s
+   PASS  lvs          7 of 7 items passed, 1049 s
+   PASS  routing      6 of 6 items passed, 2492 s
+   PASS  ir           2 of 2 items passed, 4092 s
+   PASS  drc          3 of 3 items passed, 5184 s
+   SIGNOFF PASS quincy_hiz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routed layout of run top-margin-9, drawn by ``make pictures``' rule for
+the routed top from its ``final.def``:
+
+.. image:: images/top-margin-9-routed.png
+   :width: 600
+   :alt: routed top of run top-margin-9, release 1.1's floorplan
