@@ -49,6 +49,7 @@ band-9             37c53ef   3      routed (2)         -14.9      n/a        +5.
 band-10            37c53ef   3      routed, part (2)   -15.2      n/a        -25.4     14     14680  377,878 (die)
 top-margin-9       e690d80   3      routed (2)         +30.1      n/a        +10.1     n/a    0      393,291 (die)
 top-signoff-7      e690d80   3      sign-off PASS      +30.1      0          +10.1     0      0      393,291 (die)
+ci-clean-7         286ed74   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -192,3 +193,7 @@ Runs top-margin-1 to top-margin-9 set the top's threshold where its cells
 are chosen and restored its setup margin on release 1.1's floorplan (record
 top-margin); run top-signoff-7 is the first revision's top's whole
 sign-off on the layout of run top-margin-9.
+
+Run ci-clean-7 ran the landing test (``.ci/run`` with an empty HOME) on a
+clean clone of commit 286ed74 and passed in 27 min 40 s, with a short job
+drawing a layout picture beside it.
