@@ -105,7 +105,7 @@ ci-early: ci-early-slice ci-early-top
 ci-early-slice: hiz_slice-place
 	$(SIGNOFF_NICE) run signoff/hiz_slice.toml  --early $(SLICE)/placed.def --out $(SIGNOFF_OUT)/early-hiz_slice
 
-ci-early-top: quincy_hiz-synth
+ci-early-top: quincy_hiz-synth hiz_slice-views
 	$(SIGNOFF_NICE) run signoff/quincy_hiz.toml --early $(TOP)/synth.v      --out $(SIGNOFF_OUT)/early-quincy_hiz
 
 # ==================================================================
@@ -167,7 +167,7 @@ OWN_CHECKS_LATE_REVB = revb-flat-timing revb-top-check-targets revb-check-target
 
 .PHONY: signoff
 
-signoff: hiz_slice-final quincy_hiz-final revb quincy_hiz_revb-final
+signoff: hiz_slice-final hiz_slice-views quincy_hiz-final revb quincy_hiz_revb-final
 	@status=0; mkdir -p $(SIGNOFF_OUT); \
 	( while :; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/{print $$3}')"; sleep 30; done ) > $(SIGNOFF_OUT)/memory.log & sampler=$$!; \
 	echo "signoff: own checks before sign-off from $$(date -u +%H:%M:%S)"; \

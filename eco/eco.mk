@@ -161,14 +161,17 @@ revb-xreset: $(REVB_SLICE)/final.v $(REVB)/rtl/.patched
 # Views for the top
 # ==================================================================
 
-# Abstract with the M6 bands open and Liberty at SS, TT and FF, one
-# corner a session, by the first revision's rule in flow/top.mk, from
-# the ECO'd slice; its SPEF is $(REVB_SLICE)/final.spef.
-REVB_VIEWS = $(REVB)/slice
+# The second revision's hand-off views of the slice, as the first
+# revision's (hiz_slice-views of flow/flow.mk): the ECO'd slice's final
+# DEF extracted as sign-off extracts it, and the abstract with the M6
+# bands open and Liberty at SS, TT and FF, one corner a session, on
+# that SPEF. The top's sign-off and hand-off views of the second
+# revision read these.
+REVB_VIEWS = $(REVB_SLICE)/views
 
-revb-slice-views: $(REVB_SLICE)/final.odb
-	$(MAKE) --no-print-directory top-slice-views SLICE_DB=$(REVB_SLICE)/final.odb SLICE_SPEF=$(REVB_SLICE)/final.spef \
-	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB)/quincy_hiz THREADS=$(REVB_THREADS)
+revb-slice-views: $(REVB_VIEWS)/hiz_slice.spef
+	$(MAKE) --no-print-directory top-slice-views SLICE_DB=$(REVB_SLICE)/final.odb SLICE_SPEF=$(REVB_VIEWS)/hiz_slice.spef \
+	    SLICE_VIEWS=$(REVB_VIEWS) TOP=$(REVB_VIEWS) THREADS=$(REVB_THREADS)
 
 .PHONY: revb-slice-views
 

@@ -3,10 +3,9 @@
 # ------------------------------------------------------------------
 # The top's own database does not change in the second revision. Its
 # GDS merges the frozen top's DEF with the second revision's slice, and
-# its timing views read that slice's views (revb-slice-views of
-# eco/eco.mk, written from the ECO'd slice database one corner a
-# session, as the first revision's are). Included after flow/top.mk and
-# eco/eco.mk.
+# its timing views read that slice's hand-off views (revb-slice-views
+# of eco/eco.mk, written from the ECO'd slice one corner a session, as
+# the first revision's are). Included after flow/top.mk and eco/eco.mk.
 
 REVB_SLICE       ?= $(REVB)/hiz_slice
 REVB_TOP         ?= $(REVB)/quincy_hiz
@@ -42,15 +41,18 @@ $(REVB_TOP)/final.gds: $(REVB_TOP)/final_gds.sum
 	    klayout -zz -r scripts/merge_gds.py > $(REVB)/logs/top_gds.log 2>&1 \
 	    || { tail -20 $(REVB)/logs/top_gds.log; exit 1; }
 
-# top hand-off views: abstract, extracted wires (the frozen top's), and
-# a timing model a corner over the second revision's slice views
-$(REVB_TOP_HANDOFF)/views.sum: $(TOP)/final.odb revb-slice-views FORCE
-	$(call sum_inputs,$< $(TOP_SDC) $(REVB_SLICE_LEF) $(REVB_SLICE_LIBS) $(TOP_FLOW)/top_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
+# top hand-off views: abstract, the second revision's top DEF extracted
+# as sign-off extracts it (the frozen top's wires), and a timing model a
+# corner on that SPEF and the second revision's slice views
+$(REVB_TOP_HANDOFF)/quincy_hiz.spef: $(REVB_TOP)/final.def $(SLICE_LEF) flow/extract.tcl
+	$(call extract_layout,$<,$@,$(SLICE_LEF),$(REVB)/logs/extract_top_views.log)
+
+$(REVB_TOP_HANDOFF)/views.sum: $(TOP)/final.odb $(REVB_TOP_HANDOFF)/quincy_hiz.spef FORCE | revb-slice-views
+	$(call sum_inputs,$< $(REVB_TOP_HANDOFF)/quincy_hiz.spef $(TOP_SDC) $(REVB_SLICE_LEF) $(REVB_SLICE_LIBS) \
+	    $(TOP_FLOW)/top_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
 $(REVB_TOP_HANDOFF)/quincy_hiz.lef: $(REVB_TOP_HANDOFF)/views.sum
 	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_lef)
-$(REVB_TOP_HANDOFF)/quincy_hiz.spef: $(REVB_TOP_HANDOFF)/views.sum
-	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=spef SLICE_VIEWS=$(REVB_SLICE_VIEWS),top_spef)
-$(REVB_TOP_HANDOFF)/quincy_hiz_%.lib: $(REVB_TOP_HANDOFF)/views.sum $(REVB_TOP_HANDOFF)/quincy_hiz.spef
+$(REVB_TOP_HANDOFF)/quincy_hiz_%.lib: $(REVB_TOP_HANDOFF)/views.sum
 	$(call revb_top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(REVB_SLICE_VIEWS) \
 	    TOP_SDC=$(TOP_SDC) TOP_SPEF=$(REVB_TOP_HANDOFF)/quincy_hiz.spef,top_$*)
 
@@ -65,7 +67,7 @@ hiz_slice_revb-gds:     $(REVB_SLICE)/final.gds
 hiz_slice_revb-lef:     revb-slice-views
 hiz_slice_revb-lib:     revb-slice-views
 hiz_slice_revb-netlist: $(REVB_SLICE)/final.v $(REVB_SLICE)/final_physical.v
-hiz_slice_revb-spef:    $(REVB_SLICE)/final.spef
+hiz_slice_revb-spef:    $(REVB_VIEWS)/hiz_slice.spef
 hiz_slice_revb-sdc:     $(SLICE_SDC)
 
 # hand-off views of the second revision's top; its netlist and SDC are

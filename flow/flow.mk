@@ -240,6 +240,37 @@ $(SLICE)/final.gds: $(SLICE)/final_gds.sum
 	    $(MERGE_GDS) > $(SLICE)/logs/gds.log 2>&1 || { tail -20 $(SLICE)/logs/gds.log; exit 1; }
 
 # ==================================================================
+# Hand-off parasitics and views
+# ==================================================================
+
+# extract_layout DEF SPEF ABSTRACTS LOG: the routed DEF extracted by
+# flow/extract.tcl, as sign-off extracts it, with the kit's rules.
+EXTRACT = openroad -no_splash -threads 1 -exit
+define extract_layout
+	@mkdir -p $(dir $(2)) $(dir $(4))
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(3)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+	    $(EXTRACT) $(FLOW_DIR)/extract.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# The slice's hand-off SPEF, of either revision's final DEF. The final
+# stage's own SPEF (final.spef, the layout tool's extraction) stays
+# the one that the top's layout flow and the second revision's ECO
+# time on.
+SLICE_MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+%/views/hiz_slice.spef: %/final.def $(FLOW_DIR)/extract.tcl
+	$(call extract_layout,$<,$@,$(SLICE_MACRO_LEFS),$*/logs/extract_views.log)
+
+# The slice's hand-off abstract and its timing models at SS, TT and FF,
+# one corner a session, on that SPEF, by the rule of flow/top.mk that
+# writes the top's flow views of the slice. Sign-off of the top reads
+# these.
+SLICE_HANDOFF = $(SLICE)/views
+
+hiz_slice-views: $(SLICE_HANDOFF)/hiz_slice.spef
+	$(MAKE) --no-print-directory top-slice-views SLICE_SPEF=$(SLICE_HANDOFF)/hiz_slice.spef \
+	    SLICE_VIEWS=$(SLICE_HANDOFF) TOP=$(SLICE_HANDOFF)
+
+# ==================================================================
 # Floorplan and scan check
 # ==================================================================
 
@@ -270,14 +301,11 @@ hiz_slice-final:     $(SLICE)/final.odb $(SLICE)/final.gds
 # hand-off views, one target each
 hiz_slice-gds:       $(SLICE)/final.gds
 hiz_slice-netlist:   $(SLICE)/final.v $(SLICE)/final_physical.v
-hiz_slice-spef:      $(SLICE)/final.spef
+hiz_slice-spef:      $(SLICE_HANDOFF)/hiz_slice.spef
 hiz_slice-sdc:       $(SDC_FILE)
-
-# abstract and timing views, which the top's flow writes from the
-# routed slice
-hiz_slice-lef hiz_slice-lib: top-slice-views
+hiz_slice-lef hiz_slice-lib: hiz_slice-views
 
 .PHONY: FORCE hiz_slice-synth hiz_slice-floorplan hiz_slice-place hiz_slice-check-floorplan \
         hiz_slice-cts hiz_slice-route hiz_slice-final hiz_slice-gds hiz_slice-netlist \
-        hiz_slice-spef hiz_slice-sdc hiz_slice-lef hiz_slice-lib
+        hiz_slice-spef hiz_slice-sdc hiz_slice-lef hiz_slice-lib hiz_slice-views
 FORCE:

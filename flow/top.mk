@@ -28,7 +28,11 @@ TOP_INCLUDE       ?= rtl
 TOP_PLATFORM      ?= $(FLOW_HOME)/platforms/asap7
 TOP_DONT_USE      ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
-# slice views: abstract and timing from the slice's routed database
+# slice views for the top's layout flow: abstract and timing from the
+# slice's routed database and the final stage's own extraction, on
+# which the top's layout was closed. Sign-off and the hand-off read the
+# slice's hand-off views (hiz_slice-views of flow/flow.mk), whose
+# timing models stand on the extraction that sign-off reads.
 SLICE_DB          ?= build/hiz_slice/final.odb
 SLICE_SPEF        ?= build/hiz_slice/final.spef
 SLICE_SDC         ?= constraints/hiz_slice.sdc
@@ -101,7 +105,6 @@ TOP_ECO_DEF       ?= $(TOP)/12_routed_eco.def
 TOP_ECO_SPEF      ?= $(TOP)/12_routed_eco.spef
 TOP_ECO2_DEF      ?= $(TOP)/13_routed_eco.def
 TOP_ECO2_SPEF     ?= $(TOP)/13_routed_eco.spef
-TOP_EXTRACT       ?= openroad -no_splash -threads 1 -exit
 
 # final views: the widest gap between cells that is filled, in sites,
 # and the cells that the netlist leaves out
@@ -260,12 +263,11 @@ $(TOP)/10_detailed_route.odb: $(TOP)/10_detailed_route.sum
 	$(call top_stage,$(TOP_FLOW)/detailed_route.tcl,$(TOP)/9_global_route.odb,$@,$(TOP_TIMED) ROUTED_DEF=$(TOP_ROUTED_DEF))
 $(TOP_ROUTED_DEF): $(TOP)/10_detailed_route.odb
 
-# The routed wires extracted as sign-off extracts them (extract.tcl),
-# one SPEF that the later stages read at both corners.
-$(TOP)/%.spef: $(TOP)/%.def $(SLICE_LEF) $(TOP_FLOW)/extract.tcl
-	PLATFORM_DIR=$(TOP_PLATFORM) SLICE_LEF=$(SLICE_LEF) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
-	    $(TOP_EXTRACT) $(TOP_FLOW)/extract.tcl > $(TOP)/logs/extract_$*.log 2>&1 \
-	    || { tail -20 $(TOP)/logs/extract_$*.log; exit 1; }
+# The routed wires extracted as sign-off extracts them (flow/extract.tcl
+# by extract_layout of flow/flow.mk), one SPEF that the later stages
+# read at both corners.
+$(TOP)/%.spef: $(TOP)/%.def $(SLICE_LEF) flow/extract.tcl
+	$(call extract_layout,$<,$@,$(SLICE_LEF),$(TOP)/logs/extract_$*.log)
 
 # SLVT back to LVT where slack allows, on the routed layout
 $(TOP)/11_vt_recover.sum: $(TOP)/10_detailed_route.odb $(TOP_ROUTED_SPEF) FORCE
@@ -318,19 +320,24 @@ $(TOP)/final.gds: $(TOP)/final_gds.sum
 	    klayout -zz -r scripts/merge_gds.py > $(TOP)/logs/final_gds.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/final_gds.log; exit 1; }
 
-# Hand-off views of the top, one session each: abstract, extracted
-# wires, and a timing model a corner from those wires.
+# Hand-off views of the top: its abstract, its final DEF extracted as
+# sign-off extracts it, and a timing model a corner, one session each,
+# on that SPEF and the slice's hand-off views. The slice's abstract is
+# the same in both sets of slice views.
 TOP_HANDOFF = $(TOP)/views
+HANDOFF_SLICE_LEF  = $(SLICE_HANDOFF)/hiz_slice.lef
+HANDOFF_SLICE_LIBS = $(foreach corner,$(SLICE_CORNERS),$(SLICE_HANDOFF)/hiz_slice_$(corner).lib)
 
-$(TOP_HANDOFF)/views.sum: $(TOP)/final.odb FORCE
-	$(call top_sum,$< $(TOP_SDC) $(SLICE_LEF) $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/hiz_slice_$(corner).lib) \
+$(TOP_HANDOFF)/quincy_hiz.spef: $(TOP)/final.def $(SLICE_LEF) flow/extract.tcl
+	$(call extract_layout,$<,$@,$(SLICE_LEF),$(TOP)/logs/extract_views.log)
+
+$(TOP_HANDOFF)/views.sum: $(TOP)/final.odb $(TOP_HANDOFF)/quincy_hiz.spef FORCE | hiz_slice-views
+	$(call top_sum,$< $(TOP_HANDOFF)/quincy_hiz.spef $(TOP_SDC) $(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_LIBS) \
 	    $(TOP_FLOW)/top_views.tcl,$(TOP_PLATFORM) $(SLICE_CORNERS))
 $(TOP_HANDOFF)/quincy_hiz.lef: $(TOP_HANDOFF)/views.sum
-	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(SLICE_VIEWS),quincy_hiz_lef)
-$(TOP_HANDOFF)/quincy_hiz.spef: $(TOP_HANDOFF)/views.sum
-	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=spef SLICE_VIEWS=$(SLICE_VIEWS),quincy_hiz_spef)
-$(TOP_HANDOFF)/quincy_hiz_%.lib: $(TOP_HANDOFF)/views.sum $(TOP_HANDOFF)/quincy_hiz.spef
-	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(SLICE_VIEWS) \
+	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=lef SLICE_VIEWS=$(SLICE_HANDOFF),quincy_hiz_lef)
+$(TOP_HANDOFF)/quincy_hiz_%.lib: $(TOP_HANDOFF)/views.sum
+	$(call top_stage,$(TOP_FLOW)/top_views.tcl,$(TOP)/final.odb,$@,VIEW=$* SLICE_VIEWS=$(SLICE_HANDOFF) \
 	    TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_HANDOFF)/quincy_hiz.spef)
 
 # ==================================================================

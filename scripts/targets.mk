@@ -99,7 +99,7 @@ flat-timing-placed: flat-timing-placed-inputs
 TARGET_SLICE_DEF     ?= build/hiz_slice/final.def
 TARGET_TOP_DEF       ?= build/quincy_hiz/final.def
 TARGET_SLICE_NETLIST ?= build/hiz_slice/synth.v
-TARGET_VIEWS         ?= build/quincy_hiz/slice
+TARGET_VIEWS         ?= build/hiz_slice/views
 TARGET_ABSTRACT      ?= $(TARGET_VIEWS)/hiz_slice.lef
 TARGET_SLICE_SPEF    ?= $(FLAT_SLICE_SPEF)
 TARGET_TOP_SPEF      ?= $(FLAT_TOP_SPEF)
@@ -270,3 +270,51 @@ parasitics-compare:
 	python3 scripts/parasitics_compare.py --signoff $(PARASITICS_SIGNOFF) --flow $(PARASITICS_FLOW) \
 	    --estimate $(PARASITICS_ESTIMATE) --def $(PARASITICS_DEF) --lef $(PARASITICS_LEF) \
 	    --via-ohms "$(PARASITICS_VIA_OHMS)" --out $(PARASITICS_OUT)/compare.rst --csv $(PARASITICS_OUT)/compare.csv
+
+# ==================================================================
+# Extractions of one level in one timer
+# ==================================================================
+
+# Each level's routed netlist timed on each SPEF named in
+# VIEW_TIMING_SPEFS (NAME=FILE words), at SS and FF, by
+# scripts/view_timing.tcl, one session a SPEF and corner; sign-off's
+# extraction of the level is always one of them. The top reads the
+# slice's hand-off timing models. The reports go to
+# build/checks/view-timing/LEVEL_NAME_CORNER.rpt, and the summary lists
+# the worst setup at SS and hold at FF of each.
+VIEW_TIMING_LEVEL  ?= top
+VIEW_TIMING_SPEFS  ?=
+VIEW_TIMING_PATHS  ?= 10
+VIEW_TIMING_OUT    ?= $(CHECK_OUT)/view-timing
+VIEW_TIMING_VIEWS  ?= $(TARGET_VIEWS)
+VIEW_TIMING_CORNERS = SS FF
+view_timing_netlist = $(if $(filter top,$(1)),$(TARGET_TOP_DEF:.def=.v),$(TARGET_SLICE_DEF:.def=.v))
+view_timing_module  = $(if $(filter top,$(1)),quincy_hiz,hiz_slice)
+view_timing_sdc     = $(if $(filter top,$(1)),constraints/quincy_hiz.sdc,constraints/hiz_slice.sdc)
+view_timing_signoff = $(if $(filter top,$(1)),$(FLAT_TOP_SPEF),$(FLAT_SLICE_SPEF))
+
+.PHONY: view-timing
+view-timing:
+	@mkdir -p $(VIEW_TIMING_OUT)
+	@rm -f $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt
+	@for spef in signoff=$(call view_timing_signoff,$(VIEW_TIMING_LEVEL)) $(VIEW_TIMING_SPEFS); do \
+	    name=$${spef%%=*}; file=$${spef#*=}; \
+	    for corner in $(VIEW_TIMING_CORNERS); do \
+	        report=$(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_$${name}_$$corner.rpt; \
+	        echo "view-timing: $(VIEW_TIMING_LEVEL) on $$name at $$corner"; \
+	        PLATFORM_DIR=$(CHECK_PLATFORM) VIEW_CORNER=$$corner \
+	        VIEW_NETLIST=$(call view_timing_netlist,$(VIEW_TIMING_LEVEL)) \
+	        VIEW_TOP=$(call view_timing_module,$(VIEW_TIMING_LEVEL)) \
+	        VIEW_LIBS="$(if $(filter top,$(VIEW_TIMING_LEVEL)),$(VIEW_TIMING_VIEWS)/hiz_slice_$$(echo $$corner | tr A-Z a-z).lib,$(CHECK_MACRO_LIBS))" \
+	        VIEW_SDC=$(call view_timing_sdc,$(VIEW_TIMING_LEVEL)) VIEW_SPEF=$${file/CORNER/$$corner} \
+	        VIEW_PATHS=$(VIEW_TIMING_PATHS) VIEW_REPORT=$$report \
+	            $(CHECK_STA) scripts/view_timing.tcl > $${report%.rpt}.log 2>&1 \
+	            || { tail -5 $${report%.rpt}.log; exit 1; }; \
+	        test -s $$report || { echo "view-timing: $$report was not written"; exit 1; }; \
+	    done; \
+	    setup=$$(sed -n 's/^view_timing: worst setup \(.*\) ps$$/\1/p' $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_$${name}_SS.rpt); \
+	    hold=$$(sed -n 's/^view_timing: worst hold \(.*\) ps$$/\1/p' $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_$${name}_FF.rpt); \
+	    test -n "$$setup" -a -n "$$hold" || { echo "view-timing: no worst slack in the reports of $$name"; exit 1; }; \
+	    printf '%-12s setup SS %8s ps   hold FF %8s ps\n' $$name $$setup $$hold >> $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt; \
+	done
+	@cat $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt

@@ -12,9 +12,9 @@ gds   = "build/quincy_hiz/final.gds"
 # hardened slice
 [[macro]]
 name = "hiz_slice"
-lef  = "build/quincy_hiz/slice/hiz_slice.lef"
+lef  = "build/hiz_slice/views/hiz_slice.lef"
 gds  = "build/hiz_slice/final.gds"
-lib  = { slow = "build/quincy_hiz/slice/hiz_slice_ss.lib", typical = "build/quincy_hiz/slice/hiz_slice_tt.lib", fast = "build/quincy_hiz/slice/hiz_slice_ff.lib" }
+lib  = { slow = "build/hiz_slice/views/hiz_slice_ss.lib", typical = "build/hiz_slice/views/hiz_slice_tt.lib", fast = "build/hiz_slice/views/hiz_slice_ff.lib" }
 
 # kit macros inside the slice
 [[macro]]

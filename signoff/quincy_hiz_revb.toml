@@ -5,7 +5,7 @@
 # its DEF is the first revision's routed top under a line that names it,
 # which the [frozen] table holds to the first revision's, and its GDS
 # merges the second revision's
-# slice, and its timing reads that slice's views. The limits are the
+# slice, and its timing reads that slice's hand-off views. The limits are the
 # first revision's, from the same file.
 include = ["signoff/quincy_hiz.limits.toml", "signoff/quincy_hiz.sources.toml"]
 design  = "designs/quincy_hiz_revb.json"
@@ -18,9 +18,9 @@ gds   = "build/revb/quincy_hiz/final.gds"
 # hardened slice
 [[macro]]
 name = "hiz_slice"
-lef    = "build/revb/slice/hiz_slice.lef"
+lef    = "build/revb/hiz_slice/views/hiz_slice.lef"
 gds    = "build/revb/hiz_slice/final.gds"
-lib    = { slow = "build/revb/slice/hiz_slice_ss.lib", typical = "build/revb/slice/hiz_slice_tt.lib", fast = "build/revb/slice/hiz_slice_ff.lib" }
+lib    = { slow = "build/revb/hiz_slice/views/hiz_slice_ss.lib", typical = "build/revb/hiz_slice/views/hiz_slice_tt.lib", fast = "build/revb/hiz_slice/views/hiz_slice_ff.lib" }
 report = "build/signoff/hiz_slice_revb/report.json"
 
 # the top's own layout is the first revision's

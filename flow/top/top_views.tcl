@@ -1,15 +1,17 @@
 # ------------------------------------------------------------------
 # top_views.tcl  the top's hand-off views for chip integration
 # ------------------------------------------------------------------
-# One session a view, from the final top: VIEW is lef, spef, or the
-# corner (ss, tt, ff) of a timing model. Timing models read the SPEF
-# that the spef view wrote.
+# One session a view, from the final top: VIEW is lef, or the corner
+# (ss, tt, ff) of a timing model. A timing model reads the top's
+# hand-off SPEF (TOP_SPEF), the final DEF extracted as sign-off
+# extracts it by flow/extract.tcl, and the slice's hand-off timing
+# model of its corner (SLICE_VIEWS).
 
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
 set view     $::env(VIEW)
-set corner   [dict get {lef SS spef SS ss SS tt TT ff FF} $view]
-set timing   [dict get {lef ss spef ss ss ss tt tt ff ff} $view]
+set corner   [dict get {lef SS ss SS tt TT ff FF} $view]
+set timing   [dict get {lef ss ss ss tt tt ff ff} $view]
 
 # the one corner's cells and the slices' view of that corner
 foreach vt {LVT RVT SLVT} {
@@ -31,16 +33,6 @@ read_db $::env(STAGE_IN)
 # each layer is closed. The M7 supply straps stay as pins.
 if {$view eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(STAGE_OUT)
-    exit
-}
-
-# ==================================================================
-# Parasitics
-# ==================================================================
-
-if {$view eq "spef"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(STAGE_OUT)
     exit
 }
 

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# extract.tcl  top: extraction of the routed layout for timing
+# extract.tcl  extraction of a routed layout as sign-off extracts it
 # ------------------------------------------------------------------
-# Runs in OpenROAD on the routed top's DEF and writes one SPEF, which
-# the stages after detailed routing read at both corners.
+# Runs in OpenROAD on a routed DEF and writes one SPEF. The top's stages
+# after detailed routing read it at both corners, and the hand-off SPEF
+# of each level, in both revisions, is this extraction of its final DEF.
 #
 # The layout flow's own extraction cuts a long wire into many short
 # pieces and spreads its ground and coupling capacitance along them.
@@ -19,15 +20,21 @@
 # rules, which is the model that sign-off reads.
 #
 # PLATFORM_DIR  the kit's platform folder (LEFs, rules, setRC.tcl)
-# SLICE_LEF     the slice's abstract
+# EXTRACT_LEFS  the abstracts of the blocks that the DEF places: the
+#               slice's at the top, the SRAMs' in the slice
 # EXTRACT_DEF   the routed DEF
 # EXTRACT_SPEF  the SPEF to write
 
 set platform $::env(PLATFORM_DIR)
 
-foreach name {EXTRACT_DEF SLICE_LEF} {
-    if {![file readable $::env($name)]} {
-        puts "extract: ERROR $name $::env($name) cannot be read"
+set inputs [list $::env(EXTRACT_DEF) {*}$::env(EXTRACT_LEFS)]
+if {[llength $inputs] < 2} {
+    puts "extract: ERROR EXTRACT_LEFS names no abstract"
+    exit 1
+}
+foreach input $inputs {
+    if {![file readable $input]} {
+        puts "extract: ERROR $input cannot be read"
         exit 1
     }
 }
@@ -36,7 +43,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $::env(SLICE_LEF)
+foreach abstract $::env(EXTRACT_LEFS) {
+    read_lef $abstract
+}
 read_def $::env(EXTRACT_DEF)
 
 # The kit's resistance of each via cut, which the extractor reads from
