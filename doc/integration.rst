@@ -159,7 +159,8 @@ Clock         Mode   Period  Use
 
 Both resets are active low and asynchronous at the top's ports. The top
 synchronizes each on its own clock, so neither needs a phase to either clock.
-Both clocks must run during either reset. The lengths below must be met at the
+Both clocks must run during either reset. Outside the resets, ``ring_clk`` may
+stop while no packet is in the ring. The lengths below must be met at the
 top's ports.
 
 ==============  =======================  ==========================================================
@@ -168,6 +169,9 @@ Reset           Minimum low              From an unknown state, such as power-up
 ``rst_n``       32 ``clk`` cycles        \-
 ``ring_rst_n``  6 ``ring_clk`` cycles    falls no later than ``rst_n`` rises
 ==============  =======================  ==========================================================
+
+The minimum of ``ring_rst_n`` holds for a ``clk`` period up to 5/3 of the
+``ring_clk`` period (specification, section Resets).
 
 At power-up a wider overlap is recommended as a margin, ``rst_n`` low until
 ``ring_rst_n`` has been low for 5 ``ring_clk`` cycles and ``ring_rst_n`` low

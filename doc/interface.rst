@@ -224,8 +224,9 @@ Reset           Minimum low at the top port   Also, from an unknown state such a
 ``ring_rst_n``  6 ``ring_clk`` cycles         falls no later than ``rst_n`` rises
 ==============  ============================  ===================================================
 
-Both clocks must run during either reset. At power-up a wider overlap is
-recommended as a margin, ``rst_n`` low until ``ring_rst_n`` has been low for 5
+The minimum of ``ring_rst_n`` holds for a ``clk`` period up to 5/3 of the
+``ring_clk`` period. Both clocks must run during either reset. At power-up a
+wider overlap is recommended as a margin, ``rst_n`` low until ``ring_rst_n`` has been low for 5
 ``ring_clk`` cycles and ``ring_rst_n`` low until ``rst_n`` has been low for 8
 ``clk`` cycles, which the benches apply.
 
@@ -243,9 +244,13 @@ Reset           Top port outputs low after                                    Sl
 With the port falling in cycle ``P``, a transfer presented at the top in
 cycles ``P`` to ``P+2`` may still be accepted and is then lost with the rest of
 the domain's state. A sender must therefore stop presenting transfers before it
-asserts a reset. When ``ring_rst_n`` rises, ``ring_in_ready`` is high again
-after 3 ``ring_clk`` edges. When ``rst_n`` rises, the top's ready follows the
-slices' credit, which stays low until the zero fill has ended.
+asserts a reset. Results due in cycles ``P`` to ``P+2`` still leave the top
+with their masks. No other query accepted before the reset returns a result.
+When ``ring_rst_n`` rises, ``ring_in_ready`` is high again after 3
+``ring_clk`` edges. With ``rst_n`` rising at the top's port in cycle ``P``,
+``query_ready`` and ``update_ready`` are first high in cycle ``P + 262``, one
+cycle later when the port rises inside the synchronizer's setup window.
+``update_ready`` stays low longer while a ring command waits (section 7.5).
 
 5.2 Credit rule at the slice
 ----------------------------
@@ -309,7 +314,9 @@ and ``ring_out_valid`` is low during the ring reset. In the first cycle after
 the ring reset ends at the slices, ``ring_in_ready`` is high. The ring runs at
 half rate, so each port takes or presents at most one packet every two
 ``ring_clk`` cycles. Packets leave ``ring_out_*`` in the order in which they
-entered ``ring_in_*``.
+entered ``ring_in_*``. The sender may raise or drop ``ring_in_valid`` and change
+the packet in any cycle. Only a packet that is taken enters the ring. Outside
+the resets, ``ring_clk`` may stop while no packet is in the ring.
 
 5.5 Results
 -----------
@@ -348,10 +355,12 @@ whatever the surface enables.
 -----------
 
 The latencies seen at the ports are listed below. The slice latency of 5
-cycles also holds right after allocations and evictions. A query meets a bank conflict
-when it, or a query ahead of it in its lane, requests its bank in a cycle in
-which the bank is granted to another requester. In the base revision only
-another lane can take a bank from a query.
+cycles also holds right after allocations and evictions. A query meets a bank
+conflict when, in a cycle after its acceptance, it or a query ahead of it in
+its lane requests its bank and the bank is granted to another requester. In the
+base revision only another lane can take a bank from a query. A query that
+misses its page or asks a disabled surface requests no bank, so it never waits
+and never makes another requester wait.
 
 ==========================================================  ======================================
 Path                                                        Cycles
@@ -547,7 +556,7 @@ Requests that meet on one bank in one cycle have the outcomes below.
    * - Requests
      - Outcome
    * - Queries of two or more lanes
-     - One is granted and the others wait. The lanes take turns, the lane after the winner leading next. Which lane goes first is free. Each waiting query meets a bank conflict.
+     - One is granted and the others wait. The lanes take turns, the lane after the winner leading next. The pointer moves after every lane grant, contended or not, and holds in every other cycle. Which lane goes first after a core reset is free. Each waiting query meets a bank conflict.
    * - Queries and the head of the write buffer
      - In the base revision a query wins and the update waits, with no bound under query traffic. The update is granted in a cycle in which no lane requests the bank. In the second revision an update that has requested its bank in four cycles without a grant wins in the next cycle. Every result follows the ordering rules whichever wins.
 

@@ -328,6 +328,9 @@ from its acceptance until its write at ``a+3``, so three slots are in use. With
 4 slots ready would be high only at one slot in use, and one update per cycle
 could not be sustained. Six slots is the least that sustains it.
 
+A slot that is not live leaves the head in one cycle without a bank request,
+from ``a+3`` on, as a granted write does, and counts as in use until then.
+
 3.5 Bank arbitration
 --------------------
 
@@ -336,6 +339,8 @@ and of the write-buffer head, grants one, and drives the winner's address,
 ``ce_in`` and ``we_in`` to the bank. In the base revision a query always wins
 over the update (``update_win = update_req & ~lane_any``), and the lanes share a
 bank through a rotating pointer, with the lane after the winner leading next.
+The pointer moves after every lane grant, contended or not, and holds in every
+other cycle.
 Every requester stalls on its own grant signal, so a change of the grant
 function (section 13) leaves the stall logic alone. In a cycle in which the
 write-buffer head wins the bank (in the second revision, over requesting
@@ -606,10 +611,12 @@ ended.
 6.2 Core reset alone
 --------------------
 
-A core reset with the ring running has the effects below.
+A core reset with the ring running has the effects below, with ``rst_n``
+falling at the top's port in cycle ``P``.
 
-- The input queues, pipelines and write buffer are emptied. Queries accepted
-  before the reset return no result.
+- The input queues, pipelines and write buffer are emptied. Results due in
+  cycles ``P`` to ``P+2`` still leave the top with their masks. No other query
+  accepted before the reset returns a result.
 - Every tag and block-valid bit is cleared and the round-robin pointers return
   to 0.
 - In the second revision the head's wait counter returns to 0.
@@ -689,7 +696,7 @@ below.
 Reset           Minimum                  Needed  Derivation
 ==============  =======================  ======  ============================================
 ``rst_n``       32 ``clk`` cycles        27      1 + 2 x T\ :sub:`ring` / T\ :sub:`clk` + 3 at the slice, + 1 at the port
-``ring_rst_n``  6 ``ring_clk`` cycles    3       2 + ceil(4 x T\ :sub:`clk` / T\ :sub:`ring`), 6 when both clocks run at 10 ns
+``ring_rst_n``  6 ``ring_clk`` cycles    5       L + 1 at the port, L the least count with L x T\ :sub:`ring` > 3 x T\ :sub:`clk` at the slice: 2 in ``func``, 5 in ``shift``
 ==============  =======================  ======  ============================================
 
 The core reset must outlast the node's answer to an acknowledge that the reset
@@ -704,13 +711,28 @@ a request that is already closed and apply its command a second time after
 the node has passed the packet on. The minimum of 32 cycles keeps 5 cycles over
 that.
 
-The ring reset must outlast the core's answer to the falling request. The core
-sees the request fall within three ``clk`` cycles and drops an acknowledge
-within one more, and the low acknowledge then takes two ``ring_clk`` periods
-through the node's synchronizer. In mode ``func`` the four ``clk`` cycles fit in
-one ``ring_clk`` cycle, so 3 cycles are needed. In mode ``shift`` both clocks
-run at 10 ns and the same count gives 2 + 4 = 6, which is the minimum for both
-modes.
+The ring reset must outlast the core's answer to the falling request. The
+node's request register takes its reset value at the first ``ring_clk`` edge of
+the reset at the slice. The core samples the low request within one ``clk``
+period, passes it through its synchronizer in a second and drops the
+acknowledge at the edge after that, so the acknowledge is low within
+3 x T\ :sub:`clk` of the reset's first edge, plus the registers' delays. The
+first stage of the node's synchronizer must take the low acknowledge no later
+than the first ``ring_clk`` edge after the reset. The node's first two edges
+after a ring reset only raise its ready and take a packet, and from the third
+on, with its request raised, it reads the acknowledge, which is then low. An
+acknowledge that was raised just before the request fell has then left the
+synchronizer, and is not taken for the answer to the new request. So the reset
+must cover L edges at the slice, with L x T\ :sub:`ring` > 3 x T\ :sub:`clk`,
+and one more at the port, whose synchronizer can take a fall one edge late and
+the rise on time. In mode ``func`` 3 x 0.909 ns is under one ``ring_clk``
+period, so 2 cycles are needed. In mode ``shift`` both clocks run at 10 ns
+with no common phase, and ``clk`` may run a little slower than ``ring_clk``,
+so that 3 x T\ :sub:`clk` is just over 3 x T\ :sub:`ring`: 4 edges at the
+slice and 5 at the port. The minimum of 6 cycles holds for both modes while
+3 x T\ :sub:`clk` stays under 5 x T\ :sub:`ring`, that is for a ``clk`` period
+up to 5/3 of the ``ring_clk`` period, less the registers' delays, and leaves
+one cycle to spare in mode ``shift``.
 
 
 7 Clocking, scan and clock gating
@@ -728,6 +750,9 @@ Clock         Mode   Period  Use
 ``clk``       shift  10 ns   scan shift, 100 MHz
 ``ring_clk``  both   10 ns   ring, 100 MHz
 ============  =====  ======  ===================
+
+With ``scan_en`` low the unit works as in ``func`` at either ``clk`` period of
+the table.
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks. Every path
 between the clocks runs inside ``hiz_ring_node``, through a synchronizer or as
