@@ -318,3 +318,17 @@ view-timing:
 	    printf '%-12s setup SS %8s ps   hold FF %8s ps\n' $$name $$setup $$hold >> $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt; \
 	done
 	@cat $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt
+
+# ==================================================================
+# Timing models compared
+# ==================================================================
+
+# Two timing models of one block, table by table, by
+# scripts/liberty_compare.py: LIBERTY_COMPARE names the two files, such
+# as a level's model of the first and of the second revision.
+LIBERTY_COMPARE ?=
+
+.PHONY: liberty-compare
+liberty-compare:
+	@test $(words $(LIBERTY_COMPARE)) -eq 2 || { echo "liberty-compare: LIBERTY_COMPARE must name two Liberty files"; exit 1; }
+	python3 scripts/liberty_compare.py $(LIBERTY_COMPARE)
