@@ -280,8 +280,10 @@ parasitics-compare:
 # scripts/view_timing.tcl, one session a SPEF and corner; sign-off's
 # extraction of the level is always one of them. The top reads the
 # slice's hand-off timing models. The reports go to
-# build/checks/view-timing/LEVEL_NAME_CORNER.rpt, and the summary lists
-# the worst setup at SS and hold at FF of each.
+# build/checks/view-timing/LEVEL_NAME_CORNER.rpt, with every endpoint's
+# slack beside them (.slacks), and the summary lists the worst setup at
+# SS and hold at FF of each, and each SPEF's endpoint slacks against
+# sign-off's (scripts/slack_compare.py).
 VIEW_TIMING_LEVEL  ?= top
 VIEW_TIMING_SPEFS  ?=
 VIEW_TIMING_PATHS  ?= 10
@@ -307,7 +309,7 @@ view-timing:
 	        VIEW_TOP=$(call view_timing_module,$(VIEW_TIMING_LEVEL)) \
 	        VIEW_LIBS="$(if $(filter top,$(VIEW_TIMING_LEVEL)),$(VIEW_TIMING_VIEWS)/hiz_slice_$$(echo $$corner | tr A-Z a-z).lib,$(CHECK_MACRO_LIBS))" \
 	        VIEW_SDC=$(call view_timing_sdc,$(VIEW_TIMING_LEVEL)) VIEW_SPEF=$${file/CORNER/$$corner} \
-	        VIEW_PATHS=$(VIEW_TIMING_PATHS) VIEW_REPORT=$$report \
+	        VIEW_PATHS=$(VIEW_TIMING_PATHS) VIEW_REPORT=$$report VIEW_SLACKS=$${report%.rpt}.slacks \
 	            $(CHECK_STA) scripts/view_timing.tcl > $${report%.rpt}.log 2>&1 \
 	            || { tail -5 $${report%.rpt}.log; exit 1; }; \
 	        test -s $$report || { echo "view-timing: $$report was not written"; exit 1; }; \
@@ -316,6 +318,11 @@ view-timing:
 	    hold=$$(sed -n 's/^view_timing: worst hold \(.*\) ps$$/\1/p' $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_$${name}_FF.rpt); \
 	    test -n "$$setup" -a -n "$$hold" || { echo "view-timing: no worst slack in the reports of $$name"; exit 1; }; \
 	    printf '%-12s setup SS %8s ps   hold FF %8s ps\n' $$name $$setup $$hold >> $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt; \
+	done
+	@for spef in $(VIEW_TIMING_SPEFS); do \
+	    name=$${spef%%=*}; base=$(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL); \
+	    python3 scripts/slack_compare.py $$name $${base}_signoff_SS.slacks $${base}_$${name}_SS.slacks \
+	        $${base}_signoff_FF.slacks $${base}_$${name}_FF.slacks >> $${base}_summary.txt || exit 1; \
 	done
 	@cat $(VIEW_TIMING_OUT)/$(VIEW_TIMING_LEVEL)_summary.txt
 

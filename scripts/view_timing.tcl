@@ -17,12 +17,15 @@
 # VIEW_SPEF     the SPEF to time on
 # VIEW_PATHS    how many paths of each check to list
 # VIEW_REPORT   the report to write
+# VIEW_SLACKS   the file of every endpoint's worst setup and hold slack,
+#               one "setup|hold ENDPOINT PS" line each
 
 set platform $::env(PLATFORM_DIR)
 set libdir   $platform/lib/NLDM
 set corner   $::env(VIEW_CORNER)
 set report   $::env(VIEW_REPORT)
-file delete -force $report
+set slacks   $::env(VIEW_SLACKS)
+file delete -force $report $slacks
 
 if {$corner ni {SS TT FF}} {
     puts "view_timing: ERROR VIEW_CORNER $corner is not SS, TT or FF"
@@ -73,7 +76,8 @@ foreach check {max min} name {setup hold} {
     if {![llength $paths]} {
         puts "view_timing: ERROR no $name path"
         close $out
-        file delete -force $report
+        set slacks   $::env(VIEW_SLACKS)
+file delete -force $report $slacks
         exit 1
     }
     puts $out [format "view_timing: worst %s %.2f ps" $name [expr {[[lindex $paths 0] slack] * 1e12}]]
@@ -83,4 +87,17 @@ foreach check {max min} name {setup hold} {
     }
 }
 close $out
-puts "view_timing: wrote $report"
+
+# every endpoint's worst path, for the comparison of two extractions
+set out [open $slacks.tmp w]
+foreach check {max min} name {setup hold} {
+    set count 0
+    foreach path [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        puts $out [format "%s %s %.3f" $name [get_full_name [get_property $path endpoint]] [expr {[$path slack] * 1e12}]]
+        incr count
+    }
+    puts [format "view_timing: %d %s endpoints" $count $name]
+}
+close $out
+file rename -force $slacks.tmp $slacks
+puts "view_timing: wrote $report and $slacks"
