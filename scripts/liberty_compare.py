@@ -10,10 +10,11 @@
 # the group's rank among those of the same key, and the table's name.
 # Prints the number of tables, the cells' areas, and the largest
 # difference of one table entry, overall and for each timing type, in
-# the library's time unit for delays, transitions and constraints.
-# Where the two tables stand on different axes, the second is read at
-# the first's points, bilinearly, and linearly beyond its last point,
-# as a timer reads a table.
+# the library's time unit for delays, transitions and constraints,
+# and for each related pin and timing type. Where the two tables stand
+# on different axes, the second is read at the first's points,
+# bilinearly, and linearly beyond its last point, as a timer reads a
+# table.
 # Exits 1 when the two files differ in their pins or tables, or when a
 # file cannot be read or holds no table.
 
@@ -178,6 +179,7 @@ def main():
         status = 1
     worst = (0.0, None)
     by_type = defaultdict(lambda: (0.0, None))
+    by_clock = defaultdict(lambda: (0.0, None))
     for key in sorted(set(first) & set(second)):
         if (first[key][1] is None) != (second[key][1] is None):
             print("liberty_compare: tables of different dimensions: %s" % "/".join(map(str, key)))
@@ -188,6 +190,9 @@ def main():
             worst = (largest, key)
         if largest > by_type[key[2]][0] or by_type[key[2]][1] is None:
             by_type[key[2]] = (largest, key)
+        clock = (key[1] or key[0], key[2])
+        if largest > by_clock[clock][0] or by_clock[clock][1] is None:
+            by_clock[clock] = (largest, key)
     print("liberty_compare: tables %d and %d, %d in both" %
           (len(first), len(second), len(set(first) & set(second))))
     if first_area is not None and second_area is not None:
@@ -197,6 +202,10 @@ def main():
     for timing_type in sorted(by_type):
         largest, key = by_type[timing_type]
         print("  %-24s %8.2f  %s" % (timing_type, largest, "/".join(map(str, key))))
+    print("liberty_compare: by related pin and timing type")
+    for clock in sorted(by_clock):
+        largest, key = by_clock[clock]
+        print("  %-10s %-24s %8.2f  %s" % (clock[0], clock[1], largest, "/".join(map(str, key))))
     return status
 
 
