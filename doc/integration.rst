@@ -22,12 +22,11 @@ in the specification.
 2 Hand-off views
 ================
 
-The views below are handed over. Each has a make target,
-and each level's views come from its routed layout: the slice's from run
-slice-route-1, the top's from run top-route-1 on that slice. Both levels
-read SIGNOFF PASS on these layouts (runs slice-signoff-2 and
-top-signoff-5). They are the first revision's views; the second
-revision's are listed in section 10.
+The views below are handed over. Each has a make target, and each level's
+views come from its routed layout: the slice's ``final.def`` sha256
+``44f050b8...`` and the top's ``e1e0ad43...``, on which both levels read
+SIGNOFF PASS in both revisions (run ms-3). They are the first revision's
+views; the second revision's are listed in section 10.
 
 =========  ===================================================================  ==========================================
 View       Contents                                                             Target
@@ -36,31 +35,36 @@ GDS        layout of the top with the slices merged in                          
 LEF        abstract of the top, every layer up to M7 closed, M7 supply pins     ``quincy_hiz-lef``
 Liberty    timing model of the top at SS, TT and FF, one corner a session       ``quincy_hiz-lib``
 Netlist    the top's netlist after routing, the slices as instances             ``quincy_hiz-netlist``
-SPEF       parasitics extracted from the routed top                             ``quincy_hiz-spef``
+SPEF       the routed top's wires, extracted as sign-off extracts them          ``quincy_hiz-spef``
 SDC        the top's constraints, modes ``func`` and ``shift``                  ``quincy_hiz-sdc``
 LEF        abstract of the slice, with the reserved M6 bands open               ``hiz_slice-lef``
 Liberty    timing model of the slice at SS, TT and FF, one corner a session     ``hiz_slice-lib``
 Netlist    the slice's netlist after routing                                    ``hiz_slice-netlist``
-SPEF       parasitics extracted from the routed slice                           ``hiz_slice-spef``
+SPEF       the routed slice's wires, extracted as sign-off extracts them        ``hiz_slice-spef``
 SDC        the slice's constraints, modes ``func`` and ``shift``                ``hiz_slice-sdc``
 =========  ===================================================================  ==========================================
 
-The top's timing models are written from its constraints without their
-driving cells, one corner a session, and read the top's own extraction
-with the slices' timing models. They leave out the exceptions that name
-internal points with ``-through`` or ``-to``, so a few of their arcs may
-be tighter than the top's own timing. Register to register timing inside
-the top and inside the slices is not in them: the chip's flat timing can
-read the top and slice netlists with the extraction of each level, as the
-project's flat timing check does (``make flat-timing``). Both extractions
-cut a net that crosses a slice edge at the slice pin, and a timer that
-keeps one network for each net times such a net with its pin loads alone.
-The check therefore joins the two parts of each such net at the pin and
-reads them last (run flat-4). Read flat, the constraints would take the
-mean clock arrival over the slices' registers too, which are clocked
-about 6 ps before the top's. The check counts the port delays from the
-top's own registers, as the top's layout does, and judges every path,
-port paths included (runs flat-3 and flat-4).
+Each level's SPEF is its final DEF extracted by OpenROAD's extractor with
+the kit's rules, the extraction that sign-off reads: it is identical to the
+parasitics file of that level's sign-off run but for its date line, and it
+serves SS, TT and FF, as sign-off's does (record handoff-views-1). A net
+that crosses a slice edge is cut at the slice pin in both levels' SPEFs.
+
+The timing models are written from each level's constraints without their
+driving cells, one corner a session, on that level's hand-off SPEF; the
+top's read the slice's hand-off models of the same corner. They leave out
+the exceptions that name internal points with ``-through`` or ``-to``, so
+a few of their arcs may be tighter than the top's own timing. Register to
+register timing inside the top and inside the slices is not in them: the
+chip's flat timing can read the top and slice netlists with the hand-off
+SPEF of each level, as the project's flat timing check does (``make
+flat-timing``). A timer that keeps one network for each net times a net
+cut at a slice pin with its pin loads alone, so the check joins the two
+parts of each such net at the pin and reads them last (run flat-4). Read
+flat, the constraints would take the mean clock arrival over the slices'
+registers too, which are clocked about 6 ps before the top's. The check
+counts the port delays from the top's own registers, as the top's layout
+does, and judges every path, port paths included (runs flat-3 and flat-4).
 
 
 3 Outline and pins
@@ -142,7 +146,9 @@ straps: a band plan that would have shrunk the die is not released
   extraction that sign-off reads (specification, section 7.3): 268 of the
   top's 51,098 own cells are SLVT, 0.5% (run top-margin-9).
 - Timing views. The top's Liberty, abstract and SPEF are written again from
-  that layout when it is released. The port budgets are release 1.0's.
+  that layout, and every SPEF and timing model of both levels now stands on
+  the extraction that sign-off reads (section 2). The port budgets are
+  release 1.0's.
 
 4 Clocks and resets
 ===================
@@ -304,13 +310,15 @@ What differs between the revisions, as seen from the chip:
 - Function: the grant rule above. A query can lose its bank to an aged
   update for one cycle, which counts as a bank conflict; the latency
   figures and ordering rules of the interface specification hold for both.
-- Timing views: the second revision's slice Liberty is written from the
-  ECO'd slice, one corner a session, by the same script as the first's.
-  It has the same pins and the same 2,988 tables as the first revision's;
-  the largest difference of a table entry is 3.1 at SS, 2.0 at TT and 1.7
-  at FF (in ps for delays and transitions), and the cell area grows by
-  7.5 um2 (views of run ms-1). The second revision's top Liberty reads
-  those slice views.
+- Timing views: the second revision's slice SPEF and Liberty are written
+  from the ECO'd slice as the first revision's are (section 2). Its
+  Liberty has the same pins and the same 2,988 tables as the first
+  revision's; the largest difference of a table entry is 2.6 ps at SS, 1.8
+  at TT and 1.5 at FF, and the cell area grows by 7.5 um2 (record
+  handoff-views-1, ``make liberty-compare``). The second revision's top
+  Liberty reads those slice views. Its top SPEF is the first revision's
+  wires, extracted from the second revision's top DEF, and is identical to
+  the first revision's.
 - Supply straps, port budgets and the clock insertion delay at the top's
   ports: as for the first revision (sections 5 and 9), since the top's
   layout and the slice's outline, grid and clock tree do not change.
@@ -324,12 +332,12 @@ GDS         the top, with the second revision's slice merged in           ``quin
 LEF         abstract of the top                                           ``quincy_hiz_revb-lef``
 Liberty     timing model of the top at SS, TT and FF                      ``quincy_hiz_revb-lib``
 Netlist     the top's netlist after routing (the first revision's)        ``quincy_hiz_revb-netlist``
-SPEF        parasitics of the routed top (the first revision's)           ``quincy_hiz_revb-spef``
+SPEF        the routed top's wires (the first revision's)                 ``quincy_hiz_revb-spef``
 SDC         the top's constraints                                         ``quincy_hiz_revb-sdc``
 GDS         the ECO'd slice                                               ``hiz_slice_revb-gds``
 LEF         abstract of the ECO'd slice, reserved M6 bands open           ``hiz_slice_revb-lef``
 Liberty     timing model of the ECO'd slice at SS, TT and FF              ``hiz_slice_revb-lib``
 Netlist     the ECO'd slice's netlist                                     ``hiz_slice_revb-netlist``
-SPEF        parasitics extracted from the ECO'd slice                     ``hiz_slice_revb-spef``
+SPEF        the ECO'd slice's wires, extracted as sign-off extracts them  ``hiz_slice_revb-spef``
 SDC         the slice's constraints                                       ``hiz_slice_revb-sdc``
 ==========  ============================================================  ===============================

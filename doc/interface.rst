@@ -226,9 +226,9 @@ Reset           Minimum low at the top port   Also, from an unknown state such a
 
 The minimum of ``ring_rst_n`` holds for a ``clk`` period up to 5/3 of the
 ``ring_clk`` period. Both clocks must run during either reset. At power-up a
-wider overlap is recommended as a margin, ``rst_n`` low until ``ring_rst_n`` has been low for 5
-``ring_clk`` cycles and ``ring_rst_n`` low until ``rst_n`` has been low for 8
-``clk`` cycles, which the benches apply.
+wider overlap is recommended as a margin, ``rst_n`` low until ``ring_rst_n``
+has been low for 5 ``ring_clk`` cycles and ``ring_rst_n`` low until ``rst_n``
+has been low for 8 ``clk`` cycles, which the benches apply.
 
 The edges from a reset's fall at the top's port to its effects are listed
 below, counted on the reset's own clock. One more edge is needed when the port

@@ -50,6 +50,8 @@ band-10            37c53ef   3      routed, part (2)   -15.2      n/a        -25
 top-margin-9       e690d80   3      routed (2)         +30.1      n/a        +10.1     n/a    0      393,291 (die)
 top-signoff-7      e690d80   3      sign-off PASS      +30.1      0          +10.1     0      0      393,291 (die)
 ci-clean-7         286ed74   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ms-3               c2d91e7   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
+handoff-views-1    c2d91e7   3      extraction         +29.6      n/a        +10.1     n/a    n/a    393,291 (die)
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -197,3 +199,13 @@ sign-off on the layout of run top-margin-9.
 Run ci-clean-7 ran the landing test (``.ci/run`` with an empty HOME) on a
 clean clone of commit 286ed74 and passed in 27 min 40 s, with a short job
 drawing a layout picture beside it.
+
+Run ms-3 ran ``make signoff`` as one call on a clean clone of commit
+c2d91e7 and signed off both levels in both revisions in 2 h 33 min, with
+the top's layout of run top-margin-9 and every own check passing (record
+ms-3). Run handoff-views-1 set the hand-off SPEFs and timing models of
+both levels before and after their move to the extraction that sign-off
+reads against sign-off's extraction of the layouts of run ms-3, and
+proved the slice equivalent without the don't-care setting on the
+reference's unknown values (record handoff-views-1); the table gives the
+top's worst setup and hold on the hand-off SPEF, as sign-off reads them.

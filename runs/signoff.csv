@@ -49,3 +49,19 @@ quincy_hiz,setup_slack_ns,0.030127
 quincy_hiz,synth_cells,10906
 quincy_hiz,timed_endpoints,36522
 quincy_hiz,wire_length_um,2.77328e+06
+quincy_hiz_revb,bench_cull_pixels_per_cycle,6144
+quincy_hiz_revb,bench_query_lanes,3
+quincy_hiz_revb,cell_area_um2,6165.91
+quincy_hiz_revb,core_area_um2,129892
+quincy_hiz_revb,cull_rate_per_lane,2048
+quincy_hiz_revb,die_area_um2,393291
+quincy_hiz_revb,excepted_endpoints,202
+quincy_hiz_revb,exceptions,5
+quincy_hiz_revb,hold_slack_ns,0.010057
+quincy_hiz_revb,max_delays_ns,0.909
+quincy_hiz_revb,period_ns,0.909
+quincy_hiz_revb,power_mw,634.168
+quincy_hiz_revb,setup_slack_ns,0.029605
+quincy_hiz_revb,synth_cells,10906
+quincy_hiz_revb,timed_endpoints,36522
+quincy_hiz_revb,wire_length_um,2.77328e+06
