@@ -52,6 +52,7 @@ top-signoff-7      e690d80   3      sign-off PASS      +30.1      0          +10
 ci-clean-7         286ed74   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 ms-3               c2d91e7   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
 handoff-views-1    c2d91e7   3      extraction         +29.6      n/a        +10.1     n/a    n/a    393,291 (die)
+ci-clean-8         aef87b8   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -209,3 +210,8 @@ reads against sign-off's extraction of the layouts of run ms-3, and
 proved the slice equivalent without the don't-care setting on the
 reference's unknown values (record handoff-views-1); the table gives the
 top's worst setup and hold on the hand-off SPEF, as sign-off reads them.
+
+Run ci-clean-8 ran the landing test (``.ci/run`` with an empty HOME) on a
+clean clone of commit aef87b8, alone on the machine, and passed in 17 min
+4 s, within the aim of 20 minutes; the top's mutant check took 1,021 s of
+it.
