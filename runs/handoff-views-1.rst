@@ -55,7 +55,7 @@ top, second revision                  identical to the first revision's top
 The slice's SPEF leaves out 219 drivers of the netlist, all without a load:
 the 112 unread input ports that the slice's sign-off configuration lists
 and 107 unused adder outputs (``CON`` pins); the final stage's own SPEF
-holds the ports and leaves out the same 107. The top's SPEF covers every
+leaves out 107 drivers, which were not listed one by one. The top's SPEF covers every
 driver.
 
 3 Each level in one timer
@@ -105,10 +105,10 @@ The worst setup paths of the top on sign-off's extraction run from the
 query port registers to slice 4's ``query_z0[1]`` (+29.61) and
 ``query_dzdy[14]`` (+29.95); on the views stage's extraction the worst runs
 from ``update_min_q[706]`` to slice 7's ``update_min[34]`` (+18.21). The old
-hand-off SPEF thus read a port path of the top up to 54 ps faster and
-others up to 26 ps slower than sign-off, and input hold at the slice pins
+hand-off SPEF thus read a path of the top into a slice up to 54 ps faster
+and others up to 26 ps slower than sign-off, and input hold at the slice pins
 up to 35 ps short: a chip that timed the unit with it would have read the
-port paths wrongly by more than the top's setup margin.
+paths into the slices wrongly by more than the top's setup margin.
 
 4 The timing models
 ===================

@@ -56,9 +56,10 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
 
-# Every net of the netlist must have its parasitics in the SPEF, or
-# the timer would estimate it and the comparison would not be of the
-# extraction alone.
+# The count of drivers that the SPEF leaves without parasitics goes into
+# the report, so that two SPEFs that cover different nets show it; the
+# timer would estimate such a net. A report that cannot be read stops
+# the session.
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
