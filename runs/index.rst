@@ -214,4 +214,4 @@ top's worst setup and hold on the hand-off SPEF, as sign-off reads them.
 Run ci-clean-8 ran the landing test (``.ci/run`` with an empty HOME) on a
 clean clone of commit aef87b8, alone on the machine, and passed in 17 min
 4 s, within the aim of 20 minutes; the top's mutant check took 1,021 s of
-it.
+it (record ci-clean-8).
