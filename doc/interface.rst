@@ -356,11 +356,12 @@ whatever the surface enables.
 
 The latencies seen at the ports are listed below. The slice latency of 5
 cycles also holds right after allocations and evictions. A query meets a bank
-conflict when, in a cycle after its acceptance, it or a query ahead of it in
-its lane requests its bank and the bank is granted to another requester. In the
-base revision only another lane can take a bank from a query. A query that
-misses its page or asks a disabled surface requests no bank, so it never waits
-and never makes another requester wait.
+conflict when it requests its bank in a cycle in which the bank is granted to
+another requester, or when the query ahead of it in its lane returns its result
+5 or more cycles after this query's acceptance at the slice (7 or more at the
+top). In the base revision only another lane can take a bank from a query. A
+query that misses its page or asks a disabled surface requests no bank, so it
+never waits and never makes another requester wait.
 
 ==========================================================  ======================================
 Path                                                        Cycles
