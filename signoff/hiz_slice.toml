@@ -18,6 +18,15 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Turn order at a bank (interface specification, section 8.2). The slice
+# bench checks every result but not which lane a bank grants first, so
+# this bench judges that order from the result ports.
+[[extra_bench]]
+top      = "hiz_turn_tb"
+files    = ["tb/models/icg_cell.v", "tb/hiz_turn_tb.sv"]
+inc      = ["rtl"]
+plusargs = ["+revision=1"]
+
 # slice port budgets: the top's register and spine wire take 66% of the
 # core cycle outside the slice, its last reset stage 40%
 [[timing.port]]
