@@ -36,6 +36,16 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Turn order at a bank (interface specification, section 8.2), with the
+# aged update of section 13 taking the bank between lane grants. The slice
+# bench checks every result but not which lane a bank grants first, so
+# this bench judges that order from the result ports.
+[[extra_bench]]
+top      = "hiz_turn_tb"
+files    = ["build/revb/tb/models/icg_cell.v", "build/revb/tb/hiz_turn_tb.sv"]
+inc      = ["build/revb/rtl"]
+plusargs = ["+revision=2"]
+
 # slice port budgets: the top's register and spine wire take 66% of the
 # core cycle outside the slice, its last reset stage 40%
 [[timing.port]]
