@@ -443,9 +443,11 @@ listed below, with what they leave open.
    * - DR-27
      - In the RTL the aged head masks the lanes' requests before the
        arbiter, so no lane is granted and the turn pointer keeps its value;
-       equivalence proves the ECO'd netlist equal to that RTL.
-     - No run checks the order of the lanes after an aged win; the
-       interface leaves the order of lanes free.
+       equivalence proves the ECO'd netlist equal to that RTL. The turn
+       order bench of the second revision judges the lanes' contention
+       after each aged win on every bank against the held pointer (run
+       ms-4).
+     - \-
 
 
 6 Review of the release 1.1 top floorplan

@@ -1638,6 +1638,32 @@ lane holds the bank, with ``update_ready`` low for 1,496 cycles in a row,
 and the 4,503 results of the second phase return in 5 cycles (``make
 sim-slice``).
 
+A second slice bench, ``hiz_turn_tb``, checks the lanes' turn order at a
+bank (interface specification, section 8.2), which the slice bench does not
+check. Every query hits page 0 of surface 0, and only its block, which
+selects the bank, changes. On each bank in turn, a lone grant of each lane
+is followed by a gap of 0 to 3 cycles, with or without an update's write,
+and then by every lane, or by two lanes, requesting the bank in one cycle.
+Then every lane holds the bank for three queries while an update waits.
+A query's grant is taken as 3 cycles before its result, and its requests as
+starting 2 cycles after its acceptance or in the cycle after the grant of
+the query ahead of it in its lane (section 3.2). The winner of each
+contention must be the first requesting lane at or after the lane that
+follows the bank's last lane grant. The first contention on a bank after the
+core reset is counted and not judged. The run fails unless each bank judges
+at least 60 contentions, 24 of them after a cycle without a lane grant and 8
+after an update. With ``+revision=2`` a cycle in which every requesting lane
+waits is allowed only singly and only when an update to the bank was
+accepted 7 to 32 cycles before, and each bank must show one. In the base
+revision such a cycle fails.
+
+Sign-off runs ``hiz_turn_tb`` as an extra bench of both slice
+configurations, so it counts in the mutant and coverage checks. It is not
+run on the netlists by sign-off, and sign-off's mutant check at a release
+does not count it. The bench does not judge pointer faults between banks,
+since it drives one bank at a time, or the exact cycle of an aged update's
+win.
+
 The workload run prints the lines below.
 
 ================================  ====================================================
