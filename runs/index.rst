@@ -53,6 +53,7 @@ ci-clean-7         286ed74   3      detailed place     not read   not read   no 
 ms-3               c2d91e7   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
 handoff-views-1    c2d91e7   3      extraction         +29.6      n/a        +10.1     n/a    n/a    393,291 (die)
 ci-clean-8         aef87b8   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ms-4               05965a1   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -215,3 +216,10 @@ Run ci-clean-8 ran the landing test (``.ci/run`` with an empty HOME) on a
 clean clone of commit aef87b8, alone on the machine, and passed in 17 min
 4 s, within the aim of 20 minutes; the top's mutant check took 1,021 s of
 it (record ci-clean-8).
+
+Run ms-4 ran ``make signoff`` as one call on a clean clone of commit
+05965a1, which adds the turn order bench to both slices' sign-off, and
+read SIGNOFF PASS at every level in both revisions in 2 h 11 min. Its
+layouts and figures are run ms-3's, and the slices' mutant checks caught
+the turn-pointer mutants (19 of 20 in control logic in both revisions,
+record ms-4).
