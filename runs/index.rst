@@ -54,6 +54,7 @@ ms-3               c2d91e7   3      sign-off PASS x4   +29.6      0          +10
 handoff-views-1    c2d91e7   3      extraction         +29.6      n/a        +10.1     n/a    n/a    393,291 (die)
 ci-clean-8         aef87b8   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 ms-4               05965a1   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
+ci-clean-9         9f31b22   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -223,3 +224,6 @@ read SIGNOFF PASS at every level in both revisions in 2 h 11 min. Its
 layouts and figures are run ms-3's, and the slices' mutant checks caught
 the turn-pointer mutants (19 of 20 in control logic in both revisions,
 record ms-4).
+
+Run ci-clean-9 ran the landing test on a clean clone of commit 9f31b22
+and passed in 16 min 32 s (record ci-clean-9).
