@@ -60,7 +60,8 @@ passed. The layouts came out as those of run ms-3, byte for byte
 =========
 
 Every figure of the four runs equals run ms-3's but the slices' mutant
-counts and the benches' run times. Line and branch coverage of the slice stays at 290 of 294.
+counts and the benches' run times. The slice's coverage reads 290 of 294
+lines and 133 of 135 branches, the same percentages as in run ms-3.
 
 ==========================  ===============  ===============  ===============  ===============
 Mutant check                ms-3 slice       ms-4 slice       ms-3 revb slice  ms-4 revb slice
