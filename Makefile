@@ -63,12 +63,12 @@ ci-function-slice:
 
 ci-function-top: ci-mutants-top ci-bench-top
 
-# In the top's mutant check each mutant first gets a proof of about 20 s
-# on one core. Eight cores take seven mutants at a time, so that they are
-# done before the analysis of the draw's survivor ends. A call with the
-# bench as well gives the bench's compile the cores first, and the mutant
-# model then waits for it (run ci-clean-4).
-TOP_MUTANT_CORES ?= 8
+# The top's mutant check spends its first 12 minutes building its model on
+# one core, and the other parts are done by then. Its compile, proofs and
+# mutant runs that follow take every core but one (run ci-clean-10). A
+# call with the bench as well gives the bench's compile the cores first,
+# and the mutant model then waits for it (run ci-clean-4).
+TOP_MUTANT_CORES ?= 14
 
 ci-mutants-top:
 	$(SIGNOFF) run signoff/quincy_hiz.toml --only mutants -j $(TOP_MUTANT_CORES) --out $(SIGNOFF_OUT)/ci-mutants-quincy_hiz
