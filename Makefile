@@ -63,11 +63,12 @@ ci-function-slice:
 
 ci-function-top: ci-mutants-top ci-bench-top
 
-# The top's mutant check spends its first 12 minutes building its model on
-# one core, and the other parts are done by then. Its compile, proofs and
-# mutant runs that follow take every core but one (run ci-clean-10). A
-# call with the bench as well gives the bench's compile the cores first,
-# and the mutant model then waits for it (run ci-clean-4).
+# The top's mutant check spends its first 12 to 17 minutes building its
+# model on one core, and the other parts are done by then. Its compile
+# keeps four jobs, and its proofs and mutant runs then take every core but
+# one (runs ci-clean-10 to ci-clean-12). A call with the bench as well
+# gives the bench's compile the cores first, and the mutant model then
+# waits for it (run ci-clean-4).
 TOP_MUTANT_CORES ?= 14
 
 ci-mutants-top:

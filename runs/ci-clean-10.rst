@@ -57,4 +57,5 @@ mutant check ran, on 8 of the 15 cores.
 
 The top's mutant check is given 14 cores (``TOP_MUTANT_CORES``), so that
 its compile and its runs take the cores that the other parts have left.
-Run ci-clean-11 times the test with it.
+Runs ci-clean-11 and ci-clean-12 timed the test with it (record
+ci-clean-11). The aim of 20 minutes was not met again.

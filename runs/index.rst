@@ -55,6 +55,10 @@ handoff-views-1    c2d91e7   3      extraction         +29.6      n/a        +10
 ci-clean-8         aef87b8   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 ms-4               05965a1   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
 ci-clean-9         9f31b22   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ci-clean-10        4c5d875   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ms-5               4c5d875   3      sign-off PASS x4   +29.6      0          +10.1     0      0      393,291 (die), both revs
+ci-clean-11        2773d06   3      detailed place     not read   not read   no tree   n/a    n/a    not read
+ci-clean-12        2773d06   3      detailed place     not read   not read   no tree   n/a    n/a    not read
 =================  ========  =====  =================  =========  =========  ========  =====  =====  ====================
 
 The records are lanes-count, slice-place-1 (with its rework, 1b),
@@ -227,3 +231,15 @@ record ms-4).
 
 Run ci-clean-9 ran the landing test on a clean clone of commit 9f31b22
 and passed in 16 min 32 s (record ci-clean-9).
+
+The machine was replaced after run ci-clean-9. Run ci-clean-10 ran the
+landing test on a clean clone of commit 4c5d875 there and passed in 21 min
+39 s, over its aim of 20 minutes, with every part 1.3 to 1.8 times as long
+as before (record ci-clean-10). Run ms-5 ran ``make signoff`` on a clean
+clone of the same commit there, rebuilt the layouts of run ms-4 byte for
+byte and read SIGNOFF PASS at every level in both revisions in 3 h 24 min
+(record ms-5).
+
+Runs ci-clean-11 and ci-clean-12 ran the landing test with the top's
+mutant check on 14 cores and passed in 30 min 2 s and 27 min 44 s, on a
+machine whose speed varied between the runs (record ci-clean-11).
