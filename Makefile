@@ -63,13 +63,12 @@ ci-function-slice:
 
 ci-function-top: ci-mutants-top ci-bench-top
 
-# The top's mutant check spends its first 12 to 17 minutes building its
-# model on one core, and the other parts are done by then. Its compile
-# keeps four jobs, and its proofs and mutant runs then take every core but
-# one (runs ci-clean-10 to ci-clean-12). A call with the bench as well
-# gives the bench's compile the cores first, and the mutant model then
-# waits for it (run ci-clean-4).
-TOP_MUTANT_CORES ?= 14
+# In the top's mutant check each mutant first gets a proof of about 20 s
+# on one core. Eight cores take seven mutants at a time, so that they are
+# done before the analysis of the draw's survivor ends. A call with the
+# bench as well gives the bench's compile the cores first, and the mutant
+# model then waits for it (run ci-clean-4).
+TOP_MUTANT_CORES ?= 8
 
 ci-mutants-top:
 	$(SIGNOFF) run signoff/quincy_hiz.toml --only mutants -j $(TOP_MUTANT_CORES) --out $(SIGNOFF_OUT)/ci-mutants-quincy_hiz

@@ -45,7 +45,7 @@ Step of the top's mutant check              From (UTC)       Took
 Mutated netlist, proof model                21:45:09         1 min
 Bench model from the 113 MB netlist          21:46:22         11 min 43 s
 Compile of the model, 4 jobs                21:58:05         4 min 7 s
-Mutant runs and proofs, 7 at a time         22:02:12         4 min 29 s
+Mutant runs (6 at most) and proofs (2)      22:02:12         4 min 29 s
 ==========================================  ===============  ==========
 
 The model's build reports 703 s on one thread. Every other part of the
@@ -55,7 +55,9 @@ mutant check ran, on 8 of the 15 cores.
 3 Fix
 =====
 
-The top's mutant check is given 14 cores (``TOP_MUTANT_CORES``), so that
-its compile and its runs take the cores that the other parts have left.
-Runs ci-clean-11 and ci-clean-12 timed the test with it (record
-ci-clean-11). The aim of 20 minutes was not met again.
+Commit 2773d06 gave the top's mutant check 14 cores
+(``TOP_MUTANT_CORES``), so that its compile and its runs would take the
+cores that the other parts leave. Runs ci-clean-11 and ci-clean-12 timed
+the test with it: the compile kept 4 jobs and no more than 6 mutant runs
+stood at once, as here, so the change gained nothing and was taken back
+(record ci-clean-11). The aim of 20 minutes is not met on this machine.

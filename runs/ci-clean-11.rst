@@ -39,10 +39,10 @@ Top mutant runs and survivor analysis       4 min 29 s      5 min 25 s       4 m
 Every other part done, before the model     yes             yes              yes
 ==========================================  ==============  ===============  ===============
 
-The compile keeps 4 jobs whatever the core count, so the added cores
-shortened only the mutant runs. Scaled by the model build's time, the
-last step took about 3 min 41 s in run ci-clean-12 against 4 min 29 s.
-About 21 minutes of run ci-clean-12 are the build and compile of the
+The compile keeps 4 jobs whatever the core count, and in both runs, as in
+run ci-clean-10 on 8 cores, no more than 6 mutant runs and 2 proofs stood
+at once (from the start and end times of their files). The added cores
+raised no part's parallelism, so the core count is set back to 8. About 21 minutes of run ci-clean-12 are the build and compile of the
 top's mutant model inside the sign-off command, which the project's job
 counts and order cannot shorten. Every check stays in the test. Pending row
 ``ci_time`` holds the miss.

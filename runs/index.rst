@@ -242,4 +242,5 @@ byte and read SIGNOFF PASS at every level in both revisions in 3 h 24 min
 
 Runs ci-clean-11 and ci-clean-12 ran the landing test with the top's
 mutant check on 14 cores and passed in 30 min 2 s and 27 min 44 s, on a
-machine whose speed varied between the runs (record ci-clean-11).
+machine whose speed varied between the runs. No more mutants ran at once
+than on 8 cores, so the count was set back to 8 (record ci-clean-11).
